@@ -1,0 +1,185 @@
+source [file join [file dirname [info script]] lib.tcl]
+load_stage $build_dir/1_setup.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cell area as it will be after scan replacement
+proc scan_twin_area {master} {
+  set name [$master getName]
+  if {[regexp {^sg13g2_(df.*)$} $name -> flop]} {
+    set twin [[ord::get_db] findMaster sg13g2_s$flop]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  } else {
+    set cell_area [expr {$cell_area + [scan_twin_area $master]}]
+  }
+}
+
+# Outline: a 4:1 die around a core of the cell and macro area at the starting utilization
+set utilization 0.53
+set aspect 4.0
+set margin_x 7.68
+set margin_y 7.56
+set row_height 3.78
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {2.0 * $aspect * $margin_y + 2.0 * $margin_x}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+set die_width [expr {$aspect * $die_height}]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.0f um2 (%.1f x %.1f), die %.2f x %.2f" \
+  $cell_area $macro_area [expr {$core_width * $core_height}] $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Tracks on the cell grid: 0.48 um across, 0.42 um along the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SRAM roles
+set tags [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *tag*]
+set datas [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *data*]
+set walk_caches [srams_of RM_IHPSG13_1P_256x48_c2_bm_bist *]
+if {[llength $tags] != 4 || [llength $datas] != 4 || [llength $walk_caches] != 2} {
+  error "expected 4 tag, 4 data and 2 walk cache SRAMs, found: $tags / $datas / $walk_caches"
+}
+
+# Macro rows along the long edges, pins facing the middle band.
+# Within a row the macros stand apart by the channel only, and the rest of the width goes to the port gap.
+set channel 20.0
+set min_gap 200.0
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+
+proc macro_width {name} { return [um [[[[ord::get_db_block] findInst $name] getMaster] getWidth]] }
+proc macro_height {name} { return [um [[[[ord::get_db_block] findInst $name] getMaster] getHeight]] }
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+
+set x $core_lx
+foreach way {0 1} {
+  set west_x($way) [snap $x 0.48]
+  set x [expr {$x + [macro_width [lindex $tags $way]] + $channel}]
+}
+set gap_lx [expr {$west_x(1) + [macro_width [lindex $tags 1]]}]
+
+set wc_x [snap [expr {$core_ux - [macro_width [lindex $walk_caches 0]]}] 0.48]
+set x $wc_x
+foreach way {3 2} {
+  set x [snap [expr {$x - $channel - [macro_width [lindex $tags $way]]}] 0.48]
+  set west_x($way) $x
+}
+set gap_ux $west_x(2)
+set gap [expr {$gap_ux - $gap_lx}]
+puts [format "port gap: %.1f um from x %.1f to %.1f" $gap $gap_lx $gap_ux]
+if {$gap < $min_gap} {
+  error [format "port gap of %.1f um is under %.0f um: the outline is too narrow for the macro rows" $gap $min_gap]
+}
+
+set north_y [expr {$core_uy - [macro_height [lindex $tags 0]]}]
+set south_y $core_ly
+foreach way {0 1 2 3} {
+  place_macro -macro_name [lindex $tags $way] -location [list $west_x($way) $north_y] -orientation R0 -exact
+  place_macro -macro_name [lindex $datas $way] -location [list $west_x($way) $south_y] -orientation MX -exact
+}
+place_macro -macro_name [lindex $walk_caches 0] -location [list $wc_x $north_y] -orientation R0 -exact
+place_macro -macro_name [lindex $walk_caches 1] -location [list $wc_x $south_y] -orientation MX -exact
+foreach name [concat $tags $datas $walk_caches] {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# Keep-outs: rows clear of the pin edges, channels closed to cells
+set pin_halo 7.56
+set side_halo 2.88
+cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo
+set north_bottom $north_y
+set south_top [expr {$south_y + [macro_height [lindex $datas 0]]}]
+foreach way {0 2 3} {
+  set channel_lx [expr {$west_x($way) + [macro_width [lindex $tags $way]]}]
+  set channel_ux [expr {$way == 3 ? $wc_x : $west_x([expr {$way + 1}])}]
+  create_blockage -region [list $channel_lx $north_bottom $channel_ux $core_uy]
+  create_blockage -region [list $channel_lx $core_ly $channel_ux $south_top]
+}
+
+# Pins by edge: core ports in the north gap, AXI and interrupt in the south gap, clocks, resets and scan on the west
+set north_ports [get_ports {if_* ls_*}]
+set south_ports [get_ports {m_axi_* fault_irq}]
+set west_ports [get_ports {clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}]
+set sided [expr {[llength $north_ports] + [llength $south_ports] + [llength $west_ports]}]
+if {$sided != [llength [get_ports *]]} {
+  error "[expr {[llength [get_ports *]] - $sided}] ports belong to no edge"
+}
+set pin_inset 10.0
+set gap_region [format "%.2f-%.2f" [expr {$gap_lx + $pin_inset}] [expr {$gap_ux - $pin_inset}]]
+set band_region [format "%.2f-%.2f" [expr {$south_top + $pin_inset}] [expr {$north_bottom - $pin_inset}]]
+set_io_pin_constraint -pin_names $north_ports -region top:$gap_region
+set_io_pin_constraint -pin_names $south_ports -region bottom:$gap_region
+set_io_pin_constraint -pin_names $west_ports -region left:$band_region
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 \
+  -write_pin_placement $build_dir/pins.txt
+
+# Placement region of the region unit, in the way-2 slice beside the south gap, clear of the capture flops
+set region_pattern $::env(REGION_PATTERN)
+set region_density 0.65
+set capture_strip 15.0
+set region_area 0.0
+set region_insts {}
+foreach inst [$block getInsts] {
+  if {[string match $region_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend region_insts $inst
+    set region_area [expr {$region_area + [scan_twin_area [$inst getMaster]]}]
+  }
+}
+if {[llength $region_insts] == 0} {
+  puts "no instance matches $region_pattern: the netlist keeps no region unit hierarchy, so no placement region is made"
+} else {
+  set slice_width [macro_width [lindex $datas 2]]
+  set box_area [expr {$region_area / $region_density}]
+  set box_ly [expr {$south_top + $pin_halo + $capture_strip}]
+  set box_room [expr {$north_bottom - $pin_halo - $capture_strip - $box_ly}]
+  set box_width [expr {max(sqrt($box_area), $box_area / $box_room)}]
+  set box_height [expr {$box_area / $box_width}]
+  set box_lx $west_x(2)
+  set box_uy [expr {$box_ly + $box_height}]
+  if {$box_width > $slice_width} {
+    error [format "region unit needs %.0f um2, more than the way-2 slice holds" $box_area]
+  }
+  set region [odb::dbRegion_create $block region_unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $box_lx] [dbu $box_ly] [dbu [expr {$box_lx + $box_width}]] [dbu $box_uy]
+  set group [odb::dbGroup_create $region region_unit]
+  foreach inst $region_insts {
+    $group addInst $inst
+  }
+  puts [format "region unit: %d cells, %.0f um2, box %.1f x %.1f um at (%.1f, %.1f)" \
+    [llength $region_insts] $region_area $box_width $box_height $box_lx $box_ly]
+}
+
+# Scan flops go in before the grid, because replacing cells under a built grid fails
+if {$::env(SCAN)} {
+  source $flow_dir/scan_insert.tcl
+}
+
+save_stage 2_floorplan
