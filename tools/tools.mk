@@ -1,0 +1,71 @@
+# Tool commands for the flow, kept here so that the rest of the project names no tool
+THREADS ?= 4
+SYNTH   ?= gatesyn
+PNR     ?= laypnr -exit
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+
+# Views
+KIT_VIEWS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB   ?= $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/verilog/$(name).v) \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Synthesis
+# CLK_PERIOD, when set, reaches the functional constraints
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mmu_synth.v
+
+.PHONY: synth equiv equiv-layout scan-sim scan-sim-broken
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/mmu_func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Equivalence with the RTL
+EQUIV_ENV = EQUIV="$(EQUIV)" THREADS=$(THREADS) LIBERTY="$(CELL_LIB)"
+
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV_ENV) tools/equiv.sh $(SYNTH_DIR)/equiv $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/stages
+
+# The layout's netlist holds stitched chains, so its reference has no scan outputs
+LAYOUT_NETLIST ?= build/mmu/4_place.v
+SCAN_CHAINS    ?= build/mmu/reports/scan_chains.txt
+
+$(SYNTH_DIR)/reference_scan.v: design.json $(RTL_FILES)
+	$(SYNTH) ref --top mmu --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) -o $@ $(RTL_FILES)
+
+equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/reference_scan.v $(SYNTH_NETLIST)
+	$(EQUIV_ENV) tools/equiv.sh $(SYNTH_DIR)/equiv-layout $(LAYOUT_NETLIST) $(SYNTH_DIR)/reference_scan.v \
+	  $(SYNTH_DIR)/stages scan
+
+# Scan shift simulation of the stitched netlist
+SCAN_SIM_DIR ?= $(SYNTH_DIR)/scan-sim
+
+$(SCAN_SIM_DIR)/cells.v: $(CELL_LIB)
+	mkdir -p $(SCAN_SIM_DIR)
+	$(SYNTH) models --lib $(CELL_LIB) -o $@
+
+scan_sim = $(SIM) sim -D FUNCTIONAL $(SCAN_SIM_DIR)/cells.v tests/scan/clock_gate_model.v $(SRAM_MODELS) $(1) \
+	tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_CHAINS) +flops=$$(grep -c "^ *sg13g2_sdf" $(1))
+
+scan-sim: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST) $(SCAN_CHAINS)
+	$(call scan_sim,$(LAYOUT_NETLIST)) | tee $(SCAN_SIM_DIR)/scan_sim.log
+
+# The same simulation on a copy with one scan data pin tied low must fail
+scan-sim-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST) $(SCAN_CHAINS)
+	line=$$(grep -n "\.SCD(" $(LAYOUT_NETLIST) | grep -v scan_in | awk 'NR == 100 { print $$1 }' FS=:); \
+	  sed "$${line}s/\.SCD([^)]*)/.SCD(1'b0)/" $(LAYOUT_NETLIST) > $(SCAN_SIM_DIR)/broken.v
+	! $(call scan_sim,$(SCAN_SIM_DIR)/broken.v) > $(SCAN_SIM_DIR)/scan_sim_broken.log 2>&1
+	grep "FAIL chain" $(SCAN_SIM_DIR)/scan_sim_broken.log
+
+# Leave the default goal to the Makefile that includes this file
+.DEFAULT_GOAL :=
