@@ -1,0 +1,738 @@
+Matelasse-MMU specification
+===========================
+
+Matelasse-MMU is the memory translation and protection unit of a 130 nm
+automotive domain controller. The chip has one, placed between the fetch and
+load/store ports of its RV32 application core and the system interconnect.
+The core runs a supervisor-mode OS under a machine-mode separation kernel, and
+the MMU serves both. It translates 32-bit virtual addresses into 34-bit
+physical addresses through Sv32 page tables, checks every page and every
+page-table read against ``NUM_REGIONS`` protection regions, and keeps the
+resolved result in a combined TLB. A repeated access is then answered in four
+cycles from one SRAM read, with its region check already done.
+
+The page-table format is the one defined in The RISC-V Instruction Set Manual,
+Volume II: Privileged Architecture, section "Sv32: Page-Based 32-bit
+Virtual-Memory System". Everything seen at the ports, including the
+configuration registers and the outcome of colliding requests, is specified in
+Matelasse-MMU interface. This document is the plan behind that interface and
+the physical design that carries it.
+
+The block is built flat in IHP SG13G2 with ten SRAM macros. The base revision
+is closed at 140 MHz. A second revision is raised to 145 MHz by timing ECO
+rounds on the frozen base database, and both are handed over.
+
+Data flow
+---------
+
+A request is taken on the fetch (``if_``) or load/store (``ls_``) port into that
+port's holding register. The arbiter grants one pipeline slot per cycle, and
+the winner reads its set from all four TLB ways at once. In the next cycle each
+way compares its tag, one way is selected, and the response stage checks the
+page and region permissions and loads the port's response register.
+
+A miss goes to the walker, which has one walk slot per port. The slot looks up
+the walk cache for the first-level pointer, reads the descriptors it still
+needs over the AXI port, checks each descriptor read and then the final page
+against the regions, and answers the request. If the whole page lies in one
+region, the walker also fills the TLB. The port's younger requests, squashed
+when the miss was found, are then replayed from its in-flight buffer.
+
+Machine-mode requests, and every request while ``ROOT.mode`` is 0, are
+identity-mapped (``paddr = {2'b00, vaddr}``). They take the same miss and fill
+path with no descriptor reads, so their region check is also cached. Their TLB
+entries are marked as identity entries.
+
+Configuration packets arrive on the load/store port and go to the
+configuration unit. It holds ``ROOT``, ``ASID`` and the fault record, drives
+``fault_irq`` and runs the sweeps that clear the TLB and the walk cache.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``mmu_port`` (two)
+     - Request holding register with registered ready. In-flight buffer of the
+       accepted requests that have not yet responded, which is the replay
+       source after a miss.
+   * - ``mmu_arbiter``
+     - One pipeline slot per cycle. A sweep or fill write goes first, then
+       replays, then the two ports in round-robin order.
+   * - ``mmu_tlb``
+     - Four ways of 256 sets, each way a tag and a data SRAM. DOUT capture
+       flops at the macro pins, tag compare, way select and the choice of
+       the way to fill.
+   * - ``mmu_respond``
+     - Page and region permission check, fault cause, physical address and
+       one response register per port.
+   * - ``mmu_walker``
+     - Two walk slots, one per port. Walk cache lookup and fill, descriptor
+       sequencing, PTE checks, page checks and the TLB fill request.
+   * - ``mmu_walk_cache``
+     - Two ways of 256 sets of first-level pointer entries, tagged by VPN[1]
+       and ASID.
+   * - ``mmu_region``
+     - ``NUM_REGIONS`` sets of base, limit and attributes in flops,
+       2 x ``NUM_REGIONS`` magnitude comparators and the lowest-numbered
+       match pick.
+   * - ``mmu_config``
+     - Configuration decode, ``ROOT`` and ``ASID`` registers, fault record,
+       ``fault_irq``, and the sweep sequencer for reset, region writes and
+       invalidates.
+   * - ``mmu_axi_bridge``
+     - Request and response asynchronous FIFOs with Gray-coded pointers, the
+       AXI manager side, and the reset handshake between the two domains.
+   * - Wrappers
+     - ``mmu_sram_256x32``, ``mmu_sram_256x48``, ``mmu_clock_gate``
+       (sg13g2_slgcp_1), ``mmu_sync`` (two flops) and ``mmu_reset_sync``.
+       No other module names a library cell.
+
+Every input port goes straight into a flop, and every output, the two
+``*_req_ready`` included, comes straight from a flop. The one exception is
+``m_axi_arready``. The AR register must reload or clear in the very cycle of
+the handshake, because a registered ``arready`` would leave ``arvalid`` high
+for one more cycle and issue the read twice.
+
+The TLB and the walk cache each take the way to fill from a round-robin
+pointer of their own that steps on every fill. No use history is kept.
+
+Region checks
+~~~~~~~~~~~~~
+
+The region unit is the hardest part to time, and it is written first. Base and
+limit hold physical address bits [33:2]. A checked address is registered, fans
+out to every comparator, and the match vector, the lowest-numbered pick, the
+attribute select and the permission for the request are all resolved in the
+following cycle into the result register. The walker's descriptor reads are
+checked as supervisor reads, in that one cycle.
+
+A final page takes two passes, its first address and then its last address on
+the next cycle. From the two comparator vectors, region *j* overlaps the page
+when ``base_j <= last`` and ``limit_j >= first``, and contains it when
+``base_j <= first`` and ``limit_j >= last``. The page can be filled when the
+lowest-numbered overlapping region contains it, or when no region overlaps it.
+Otherwise the access address itself takes a third pass and the walk answers
+from its own lowest-numbered match, without a fill. We need that third pass
+because two addresses of one split page can lie in different regions, and the
+first and last addresses alone would answer them alike.
+
+A TLB entry stores the region permission already resolved for its privilege
+class. When a request fails both a page check and a region check, the page
+fault is reported, because translation comes before the physical access.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - Handshake. The request is captured in the port's holding register.
+   * - 1
+     - Arbitration. The set index VA[19:12] and the enables go to all eight
+       TLB SRAMs.
+   * - 2
+     - SRAM read (5.1 to 5.3 ns at the slow corner). DOUT is captured in flops
+       beside the macro pins, and nothing else is done in this cycle.
+   * - 3
+     - Tag compare in each way, way select, permission and attribute check,
+       response register.
+   * - 4
+     - Response at the port.
+
+As an example, a supervisor load on the load/store port with the transfer in
+cycle 0 reads set VA[19:12] in cycle 2, matches in way 2 in cycle 3 and has
+``ls_rsp_valid`` high in cycle 4. A load/store request transferred in cycle 1
+follows it one cycle behind.
+
+An uncontended hit thus responds after 4 cycles. The registered ready lets a
+port accept only a request that will win arbitration within one cycle, so a
+hit responds within 5 cycles while the two ports together still take one
+lookup per cycle. The bound holds for every hit that is not behind an older
+miss of its own port, a configuration packet or a sweep. Fills never delay a
+hit, because the walker announces a fill two cycles ahead and the ready holds
+that pipeline slot back.
+
+A megapage is cached as the 4 KiB fragment that was used, so one set index
+serves both page sizes and the fragment bit only feeds ``rsp_attr``. A leaf
+with A clear, and a store to a leaf with D clear, give a page fault, since the
+AXI port is read-only and cannot update PTEs.
+
+Walks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Work
+   * - Walk cache lookup
+     - Both ways are read at VA[29:22] and compared with VA[31:30] and the
+       ASID. A hit supplies the second-level table and skips the next step.
+   * - First-level read
+     - Address ``ROOT.ppn << 12`` plus ``VPN[1] << 2``, region-checked and
+       then sent to the request FIFO. A valid pointer is written into the
+       walk cache.
+   * - Second-level read
+     - Address ``pointer.ppn << 12`` plus ``VPN[0] << 2``, region-checked and
+       sent.
+   * - PTE checks
+     - V, R/W/X encoding, megapage alignment, A and D, U against the
+       privilege, and the permission for the operation.
+   * - Page check
+     - First and last address of the 4 KiB page, two passes.
+   * - Access check
+     - Third pass with the access address, only for a page that cannot be
+       filled.
+   * - Fill
+     - Announced two cycles ahead, then tag and data of the chosen way
+       written together.
+   * - Answer
+     - The walk answers its own request through the response stage, whether
+       or not it filled.
+
+Identity requests start at the page check. The two walk slots share the
+region unit and the walk cache in the order they ask, the fetch slot first
+on a tie.
+
+Ordering and hazards
+--------------------
+
+The rules below are what makes the outcome at the ports unique. Each is also
+stated, as seen from outside, in Matelasse-MMU interface, section "Timing and
+ordering".
+
+* Responses on each port come back in request order. A miss stops its port.
+  The port's younger requests already in the pipeline are squashed and
+  replayed from the in-flight buffer once the walk has answered. So there is
+  at most one walk per port and two in flight.
+* A miss whose VPN and ASID match the other port's walk in flight waits for
+  that walk and then replays, so the TLB never holds two copies of a page.
+  Identity misses match on the page and the privilege class.
+* A fill write to a set turns into a replay every lookup of that set that read
+  the SRAM before the write and missed. A hit read before the write is still a
+  valid translation, because only a sweep removes entries and a sweep waits
+  for an empty pipeline.
+* A configuration packet takes effect once every request accepted before it,
+  on either port, has responded and no walk is in flight. A fetch request
+  accepted in the same cycle is ordered before the packet. Both readies fall
+  in the cycle after the packet is accepted, so at most one request per port
+  waits behind it, and rise again when it has taken effect. The packet's own
+  response comes when its effect, sweep included, is complete.
+* A region write or an invalidate sweeps all 256 sets of the TLB and the walk
+  cache, holding lookups for 256 cycles. An invalidate may clear more than it
+  names, never less.
+* After ``rst_n`` is released, an initial sweep clears both SRAM groups before
+  either ready rises.
+* A reset reaches the other clock domain only through a two-flop synchronizer,
+  asserted and released on the receiving clock. The FIFO pointers clear
+  synchronously from the local and the synchronized foreign reset, and the
+  FIFO storage has no reset. Asynchronous assertion is kept for each domain's
+  own logic only.
+* While the ``clk`` side sees the interconnect side in reset, the request FIFO
+  reads full, and every walk that waits on the AXI side or reaches the FIFO
+  ends with an access fault and fills nothing.
+* After ``rst_n`` alone, the AXI side issues no new read, takes and drops the
+  responses still owed, and only then lets the FIFOs run again. A late
+  response can therefore never meet a new walk with the same ID.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+These rules are model-checked before the RTL is written, by two small Murphi
+models that ``make model`` runs outside CI. The first models the messages
+between the walk slots, the two FIFOs and the AXI side, with a reset of either
+domain at any point, and treats any message that a state does not expect as
+an error. The second follows the lookup pipeline cycle by cycle with its
+tables and only the stalls and bypasses stated above, at 2 ports, 2 sets,
+2 ways, 2 walk slots and 1 region. Both check ownership of each TLB set, the
+data returned, per-port order and freedom from deadlock.
+
+The models leave out address arithmetic, PTE contents beyond fill or no fill,
+region values beyond one region that holds or refuses a page, and the sweep
+length, which they shorten to the two modelled sets. A synchronizer is a delay
+of any length.
+
+The models' findings, and the choices their writing forced, are recorded here
+once they have run (to be filled in from ``make model``). Each counterexample
+becomes a bench case.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 8 18 26
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Clock to DOUT, slow corner
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - TAG0 to TAG3, DATA0 to DATA3
+     - 8
+     - 416.64 x 118.78
+     - 5.13 to 5.30 ns, 5.23 ns in the budget
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - WC0, WC1
+     - 2
+     - 596.48 x 118.78
+     - 5.26 to 5.43 ns, 5.36 ns in the budget
+
+The ten macros cover 0.5376 mm². The read times span clock slews up to 0.11 ns
+and DOUT loads up to 64 fF. Every pin is on the bottom edge, with DOUT spread
+over the full width. The wrappers tie the BIST port inactive, A_DLY high and
+A_BM to all ones, since every write is a whole word. The SRAMs power up with random
+contents, which is why the initial sweep runs before the ports open. Inputs
+need 0.34 to 0.43 ns of hold at the fast corner (address and data), so about
+one delay cell per driven input is planned, some 460 in all.
+
+Tag word (TLB tag SRAMs):
+
+======= ============= ==========================================================
+Bits    Field         Notes
+======= ============= ==========================================================
+11:0    ``vpn_high``  VPN[19:8], that is VA[31:20]
+20:12   ``asid``      ASID. An identity entry holds its privilege class in bit 12
+                      (1 machine, 0 user or supervisor) and zero above it.
+21      ``valid``
+22      ``global``    PTE G. The ASID is not compared.
+23      ``identity``  Identity-mapped entry
+24      ``megapage``  4 KiB fragment of a megapage
+31:25   zero
+======= ============= ==========================================================
+
+Data word (TLB data SRAMs):
+
+======= ============= ==========================================================
+Bits    Field         Notes
+======= ============= ==========================================================
+21:0    ``ppn``       PPN[21:0]
+22      ``page_r``    PTE R. Set in an identity entry.
+23      ``page_w``    PTE W and D both set. Set in an identity entry.
+24      ``page_x``    PTE X. Set in an identity entry.
+25      ``page_u``    PTE U
+26      ``region_r``  Region read permission, resolved for the privilege class
+27      ``region_w``  Region write permission, resolved likewise
+28      ``region_x``  Region execute permission, resolved likewise
+30:29   ``mtype``     Region memory type, zero where no region holds the page
+31      zero
+======= ============= ==========================================================
+
+Walk cache word (256x48 SRAMs, indexed by VA[29:22]):
+
+======= ============= ==========================================================
+Bits    Field         Notes
+======= ============= ==========================================================
+21:0    ``ppn``       PPN of the second-level table
+23:22   ``vpn_high``  VPN[1][9:8], that is VA[31:30]
+32:24   ``asid``      ASID of the walk that filled it
+33      ``valid``
+47:34   zero
+======= ============= ==========================================================
+
+So the tag uses 25 of its 32 bits, the data 31 of 32 and the walk cache 34 of
+48. A sweep writes a zero word into every tag and walk cache set. The data
+SRAMs are not swept, since a data word is never read without a valid tag.
+
+Clocks, resets, scan and clock gating
+-------------------------------------
+
+=========== ================ ================ =========== ==================
+Clock       ``func`` 140 MHz ``func`` 145 MHz ``shift``   Setup uncertainty
+=========== ================ ================ =========== ==================
+``clk``     7.142 ns         6.896 ns         40.0 ns     0.2 ns
+``axi_clk`` 10.0 ns          10.0 ns          40.0 ns     0.3 ns
+=========== ================ ================ =========== ==================
+
+The two clocks are asynchronous in every mode, and each keeps its port name
+as its SDC name. Hold uncertainty is 50 ps on both, and timing uses
+5% OCV derates. In ``shift`` both clock ports run at 25 MHz with ``scan_en``
+and ``test_mode`` at 1.
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Both are active low, asserted asynchronously and released through a reset
+synchronizer in their own domain. Each is also synchronized into the other
+domain for the FIFO reset handshake. Because the other domain samples a reset
+through two flops on its own clock, a reset must be held low for at least
+40 ns (four ``axi_clk`` periods) with both clocks running, or the other side
+may miss it. ``test_mode`` bypasses the reset synchronizers, so that the tester
+controls every asynchronous reset directly.
+
+Every flop is a scan flop. The chains are stitched by location after the
+first global placement, and a chain never mixes clocks. There are 8 chains.
+Chains 0 to 6 hold ``clk`` flops, balanced in length, and chain 7 holds the
+``axi_clk`` flops. No chain ends on the first stage of a synchronizer.
+
+Clock gates (``mmu_clock_gate``, test enable from ``scan_en``) sit on each
+region's registers, the configuration registers, each walk slot, the FIFO
+storage, the in-flight buffers and the pipeline stage registers. With
+``scan_en`` high every gate is open, so every chain shifts.
+
+Timing budgets
+--------------
+
+SRAM reads
+~~~~~~~~~~
+
+The SRAM read is the tightest path in the block, because cycle 2 holds
+nothing else. From the period we take the setup uncertainty, the derated
+clock-to-DOUT time and the scan flop's setup (0.31 ns through its scan mux).
+What is left covers the DOUT wire and any clock skew between the macro and its
+capture flop.
+
+=============== ================================================ ========= =========
+Macro           Budget                                           140 MHz   145 MHz
+=============== ================================================ ========= =========
+256x32 (TLB)    period - 0.2 - 5.23 x 1.05 - 0.31                1.14 ns   0.89 ns
+256x48 (walk)   period - 0.2 - 5.36 x 1.05 - 0.31                1.00 ns   0.76 ns
+=============== ================================================ ========= =========
+
+The ECO cannot touch the clock tree, so the 145 MHz figures must already hold
+in the base tree. An SRAM's clock pin must therefore never be clocked later
+than its capture flops, and this is measured after the base clock tree is
+built. The capture flops sit beside the DOUT pins to keep the wire short.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The
+inside share is what remains for the flop's clock-to-output or setup, the
+port buffer and the wire.
+
+============================== ===================== =====================
+Path                           140 MHz               145 MHz
+============================== ===================== =====================
+Core input delay (40%)         2.857 ns              2.758 ns
+Core input, inside share       4.085 ns              3.938 ns
+Core output delay (45%)        3.214 ns              3.103 ns
+Core output, inside share      3.728 ns              3.593 ns
+AXI input delay                4.5 ns                4.5 ns
+AXI input, inside share        5.2 ns                5.2 ns
+AXI output delay               4.0 ns                4.0 ns
+AXI output, inside share       5.7 ns                5.7 ns
+============================== ===================== =====================
+
+The inside share is the period less the outside delay and the setup
+uncertainty. ``fault_irq`` is timed as a core output. ``m_axi_arready`` is the
+only input that feeds logic before a flop, the AR register's load enable, and
+that path fits easily in 5.2 ns.
+
+Crossings and the region check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between ``clk`` and ``axi_clk`` (Gray pointers, FIFO storage to
+the reading side, and the reset handshake) is bounded with
+``set_max_delay -ignore_clock_latency`` at 6.896 ns, one ``clk`` period at
+145 MHz, and released from hold with ``set_false_path -hold``. The bound is no
+longer than the shortest period in either revision, so a Gray pointer settles
+before the next sampling edge on both sides, and one figure serves both
+revisions. No clock groups are declared.
+
+The region check is estimated at about 4.5 ns with the region unit inside
+400 um, against 6.63 ns available at 140 MHz and 6.39 ns at 145 MHz (period
+less 0.2 ns uncertainty and 0.31 ns setup). Every address bit fans out to all
+2 x ``NUM_REGIONS`` comparators, so the check does not close if the unit is
+stretched along the block. The floorplan gives it a placement region of its
+own for that reason.
+
+The base build repairs setup with a margin of about 0.25 ns, the difference of
+the two periods, so that the 145 MHz rounds have few paths to mend.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with its long axis east-west, squeezed between
+the core to the north and the interconnect to the south. The core area is the
+synthesized standard-cell area, with every flop counted at its scan size, plus
+the macros, divided by the 53% utilization. It is fixed at RTL freeze from the
+measured netlist.
+
+For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a
+two-input gate 7.3 um², and roughly one placed cell in eight is a flop. The
+cells added in layout are small, so the synthesized area comes close to the
+placed area. The table shows the outline at the required size and at our own
+estimate (see Size), with ``NUM_REGIONS`` at 16 and at 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed cells
+     - Cell area
+     - Core area
+     - Outline
+     - North and south gap
+     - Middle band
+   * - 31,000 (required)
+     - 0.50 mm²
+     - 1.96 mm²
+     - 2,800 x 700 um
+     - 478 um
+     - 463 um
+   * - 18,300 (estimate, 16 regions)
+     - 0.30 mm²
+     - 1.57 mm²
+     - 2,510 x 627 um
+     - 186 um
+     - 390 um
+   * - 20,700 (estimate, 24 regions)
+     - 0.34 mm²
+     - 1.65 mm²
+     - 2,570 x 642 um
+     - 244 um
+     - 404 um
+
+Macro rows
+~~~~~~~~~~
+
+The SRAMs stand in two rows along the long edges with their pins facing the
+middle band.
+
+.. code-block:: text
+
+   west                                                                  east
+   +--------+--------+-----------+--------+--------+------------+
+   | TAG0   | TAG1   | north gap | TAG2   | TAG3   | WC0        |  R0
+   +--------+--------+           +--------+--------+------------+
+   | way 0  | way 1  | ports,    | region | way 3  | walk cache |
+   | slice  | slice  | arbiter,  | unit,  | slice  | datapath   |
+   |        |        | respond,  | way 2  |        |            |
+   |        |        | walker,   | slice  |        |            |
+   |        |        | FIFOs     |        |        |            |
+   +--------+--------+           +--------+--------+------------+
+   | DATA0  | DATA1  | south gap | DATA2  | DATA3  | WC1        |  MX
+   +--------+--------+-----------+--------+--------+------------+
+
+The north row (orientation R0) holds TAG0, TAG1, the north gap, TAG2, TAG3 and
+WC0. The south row (MX) holds DATA0, DATA1, the south gap, DATA2, DATA3 and
+WC1. Both rows sit flush with the core's east and west edges. Each way's tag
+sits directly above its data SRAM, so a way is a vertical slice with its
+capture flops, compare and select in the band between the two.
+
+A row is 4 x 416.64 + 596.48 = 2,263 um of macros. No signal crosses a macro
+row, so the macros in a row stand apart by 20 um channels only, three in a
+row, and all the spare width goes to the gap. The gap is W - 2,323 um, and the
+middle band is H - 2 x 118.78 um.
+
+Pins
+~~~~
+
+Signals use Metal1 to Metal5, and over the SRAMs only Metal5 is free, so every
+north and south pin must enter through a gap. Pins on those edges alternate
+between Metal2 and Metal4, two tracks (0.96 um) apart on each layer, which is
+0.48 um of edge a pin.
+
+===== ============================================= ====== ===========
+Edge  Ports                                          Pins   Edge used
+===== ============================================= ====== ===========
+North ``if_*``, ``ls_*`` (95 each)                   190    91 um
+South ``m_axi_*`` (75), ``fault_irq``                76     37 um
+West  clocks, resets, ``scan_en``, ``test_mode``,    22     on Metal3
+      ``scan_in[7:0]``, ``scan_out[7:0]``
+East  none                                           0
+===== ============================================= ====== ===========
+
+We keep the north gap at 200 um or more, about twice what its pins take, so
+that the port logic under it has room for their wires. At 16 um² a cell, that
+holds down to about 18,900 placed cells (an outline of 2,523 x 631 um). The
+floorplan stops with an error rather than build a narrower gap.
+
+Placement of the logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port buffers, arbiter and response stage sit under the north gap, next to
+the core pins. The walker, the ``clk`` side of the FIFOs and the AXI side sit
+above the south gap, next to the AXI pins. The walk cache datapath sits between
+WC0 and WC1 at the east end.
+
+The region unit would overfill the gap column, so it gets a placement region
+of its own in the way-2 slice beside the south gap. That slice otherwise holds
+only about 500 cells of TLB datapath. The region is sized for 65% density from
+the unit's synthesized area, as square as the band allows once the strips for
+the capture flops along both macro rows are kept clear, and it must fit within
+TAG2's width of 417 um. A region costs about 300 cells, 70 of them flops, or
+about 6,600 um².
+
+================ =============== =========== ================ ============
+Outline          ``NUM_REGIONS`` Region unit Height available Width needed
+================ =============== =========== ================ ============
+2,800 x 700 um   16              0.106 mm²   417 um           403 um
+2,510 x 627 um   16              0.106 mm²   344 um           472 um
+2,570 x 642 um   24              0.158 mm²   359 um           678 um
+================ =============== =========== ================ ============
+
+At the required size the region unit fits with about 14 um to spare, so a
+unit about 7% larger than estimated would not. At our own estimate it fits at
+neither setting of ``NUM_REGIONS``, and at 16 regions the gap is also under
+200 um.
+The plan therefore holds only near the required size. If the first synthesis
+lands near our estimate, the floorplan goes back to review before the outline
+is frozen, for example for a denser region box or one that reaches into the
+south gap column, each weighed against the region check's slack. The region
+check is not split or stretched to make room.
+
+Power
+-----
+
+============== ==========================================================
+Layer          Use
+============== ==========================================================
+Metal1         Standard-cell rails
+Metal5         Stripes across the rows, also crossing the SRAMs' Metal4
+               supply pins (VDD!, VDDARRAY!, VSS!)
+TopMetal1      Straps
+TopMetal2      Straps east-west, carrying the block's supply pins
+============== ==========================================================
+
+VDDARRAY! of each SRAM joins VDD. The static IR drop must stay within 3% on
+each rail, measured from the block's own TopMetal2 pins at the workload's
+power. In the chip the drop of the chip grid to those pins adds to the block's,
+so the chip's budget is divided between the two levels. Matelasse-MMU
+integration notes, section "Power", gives the share.
+
+Size
+----
+
+The requirement is about 31,000 cells as placed. Our own estimate is lower.
+
+=========================================================== ==========
+Part                                                        Cells
+=========================================================== ==========
+Region unit, 16 regions                                     4,800
+Port buffers                                                2,500
+Walker and walk cache                                       2,600
+TLB datapath                                                2,000
+Configuration                                               1,000
+FIFOs                                                       1,000
+Logic                                                       13,900
+Added in layout                                             4,400
+Placed                                                      18,300
+=========================================================== ==========
+
+The cells added in layout are the SRAM tie-offs, the clock tree, the SRAM hold
+delays, reset and scan-enable buffering, and timing repair. The scan mux is
+inside the scan flop and adds no cells. Each region costs
+about 300 cells, so ``NUM_REGIONS`` moves the count by -1,200 (12 regions) to
++2,400 (24 regions). It is set after the first synthesis to the value within
+12 to 24 that comes nearest 31,000 placed cells. If the design is still far
+from 31,000, the planned size is corrected to the measured one and the outline
+follows it. The design is never padded, and no function is cut. The cell
+ceiling in the specification's limits is 62,000.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+These come from the first synthesis and the first placement, and are still
+to be measured.
+
+===================================================== ==================
+Figure                                                Value
+===================================================== ==================
+Synthesized cells at 16 regions                       (to be measured)
+``NUM_REGIONS`` chosen                                (to be measured)
+Placed cells, and the corrected planned size          (to be measured)
+Outline and utilization at RTL freeze                 (to be measured)
+Scan flops in each chain                              (to be measured)
+===================================================== ==================
+
+The 145 MHz revision
+--------------------
+
+The 145 MHz speed grade waits on the core's own sign-off at that speed, so
+both revisions are delivered. The 145 MHz revision is timing ECO rounds on
+the frozen 140 MHz database under these rules:
+
+* Logic, macro placement, pins, power grid and clock tree stay as frozen, and
+  no flop is added.
+* A round may resize, buffer or move at most 4% of the frozen netlist's
+  instances. The instances touched in each round are counted and recorded.
+* Each round is proved equivalent to the frozen netlist and signed off again
+  at the same limits, in every mode and corner. At most three rounds are run.
+* The base RTL and scripts stay as they are, so that make rebuilds the frozen
+  database. The ECO is a script on that database, and any RTL or test change
+  is a patch in ``eco/`` that make applies to a copy.
+* ``signoff/mmu_145.toml`` includes the same locked limits as
+  ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
+
+Verification and sign-off
+-------------------------
+
+This specification and a SystemVerilog reference model come before the RTL.
+The self-checking testbench is written from this specification and
+Matelasse-MMU interface by an engineer other than the RTL's author. Its runs
+take under 40 s together.
+
+============================ ==================================================
+Bench run                    What it shows
+============================ ==================================================
+``workload``                 Both ports offering every cycle over an all-hit
+                             stretch of at least 4,000 cycles, with fills
+                             during hit streams. Prints
+                             ``FIGURE lookups_per_cycle`` (goal 1.0) and
+                             ``FIGURE hit_latency_cycles``, the largest
+                             request-to-response distance of any hit not
+                             behind an older miss, a packet or a sweep (goal
+                             at most 5). Its activity feeds the power check.
+``axi_ready``                AXI responders that hold ``arready`` high or
+                             toggle it at random. Exactly one AR handshake per
+                             descriptor read.
+``reset_core``               ``rst_n`` alone in mid-traffic at random phases,
+                             and a request offered in the first cycle after
+                             the reset ends.
+``reset_axi``                The same for ``axi_rst_n``. No fill follows an
+                             interconnect reset, and every AR address was
+                             requested by a walk after its region check.
+``axi_reset_hold``           ``axi_rst_n`` low for over 1,000 ``clk`` cycles
+                             with both ports missing. Every request is
+                             answered, and a walk after release succeeds.
+``config_privilege``         Every configuration register at every privilege
+                             and on the fetch port. Response and unchanged
+                             state checked.
+``split_page``               A 2 KiB read-write region inside a read-only one.
+                             Loads and stores on both sides of the split at
+                             every privilege.
+``config_stream``            Both ports streaming with root, ASID, region and
+                             invalidate packets interleaved. Order and latency
+                             as defined in the interface.
+============================ ==================================================
+
+The testbench has further runs for translation, region rules and the fault
+record. Sign-off is the ``signoff`` command, with ``signoff/mmu.toml`` for the
+140 MHz revision and ``signoff/mmu_145.toml`` for the 145 MHz one. It checks
+the testbench on RTL and netlists, coverage and mutants, equivalence,
+crossings, timing in both modes at the slow and fast corners with extracted
+parasitics and 5% OCV, port budgets, electrical limits, layout, power grid,
+IR drop, DRC and LVS, and the goals in the specification's limits.
+
+Our own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after reset,
+* a check of the floorplan and scan targets (outline, utilization, keep-outs,
+  pin edges, macro orientation, chains, routing layers), which CI runs on the
+  placed design,
+* a report of every SRAM clock-pin arrival against its capture flops after
+  the base clock tree,
+* the count of instances touched in each ECO round.
+
+The block is flat, so no flat-timing run across a hierarchy is needed.
+
+CI runs on every landing in about 20 minutes. It runs the bench, lock and
+design checks, with mutants from the first landing whose testbench passes and
+coverage from RTL freeze on. It runs the flow through global placement, fails
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply, proves that placed netlist equal to the RTL,
+and runs the early sign-off on it. ``make signoff`` rebuilds both revisions
+from a clean checkout to GDS and runs the whole sign-off and our scripts. The
+design is signed off when that run passes at both revisions and our scripts
+pass. Until then each miss stands in ``signoff/pending`` with its figure.
