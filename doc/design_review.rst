@@ -1,0 +1,149 @@
+Matelasse-MMU design review
+===========================
+
+The plan was reviewed against the requirements before any design work began.
+Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each fault below was
+shown with a failing case, and the plan in Matelasse-MMU specification has
+been fixed for it. Any later change to the architecture gets the same review.
+
+A row stays open until the bench run, sign-off check or run record that covers
+it exists and passes. Bench runs are named as in Matelasse-MMU specification,
+section "Verification and sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With ``m_axi_arready`` taken into a flop and held high, the AR register
+       cannot drop ``arvalid`` in the handshake cycle. Every descriptor read
+       goes out twice, and each later walk on that ID takes the previous
+       walk's data.
+     - high
+     - ``m_axi_arready`` is the one unregistered input. The AR register
+       reloads or clears in the handshake cycle.
+     - Bench run ``axi_ready``, with an assertion of exactly one AR handshake
+       per descriptor read.
+     - open
+   * - R2
+     - FIFO pointers cleared asynchronously by the other domain's reset while
+       the running side samples them. ``rst_n`` falling just before an
+       ``axi_clk`` edge can issue an AR with a mixed address that no region
+       check saw, and ``axi_rst_n`` can hand a walk a stale PTE that it fills.
+     - high
+     - A reset reaches the other domain only through a two-flop synchronizer.
+       Pointers clear synchronously from it, FIFO storage has no reset, and
+       asynchronous assertion stays within each domain's own logic.
+     - Bench runs ``reset_core`` and ``reset_axi``, asserting that every AR
+       address came from a region-checked walk and that no fill follows an
+       interconnect reset. Sign-off check ``crossings``.
+     - open
+   * - R3
+     - A walk that starts while the interconnect side is in reset pushes into
+       a FIFO with held pointers. The read is lost, the walk never ends, and
+       its port and every later configuration packet hang until ``rst_n``.
+     - medium
+     - While the interconnect side is in reset the request FIFO reads full,
+       and every walk waiting on it or reaching it ends with an access fault.
+     - Bench run ``axi_reset_hold``. Every request is answered, and a walk
+       after release succeeds.
+     - open
+   * - R4
+     - A fill write replayed every lookup of the filled set past its SRAM
+       read. A hit then answered after 7 cycles, behind a younger request of
+       its own port.
+     - high
+     - Only lookups of that set that missed are replayed. The walker
+       announces a fill two cycles ahead so that the ready holds the slot
+       back.
+     - Bench run ``workload`` with fills during hit streams, per-port order
+       checked on every response, and the goal
+       ``bench_hit_latency_cycles`` of at most 5.
+     - open
+   * - R5
+     - Configuration packets had no privilege rule. A user-mode packet could
+       set region 0 to the whole address space or flood the block with
+       invalidates.
+     - medium
+     - Region writes only at machine privilege, root, ASID and invalidate at
+       supervisor or machine. Any other packet, or one on the fetch port, gets
+       an immediate access fault with no effect, drain or sweep.
+     - Bench run ``config_privilege``, checking the response and that the
+       state is unchanged.
+     - open
+   * - R6
+     - The size adds up to about 13,900 logic and 18,300 placed cells at 16
+       regions, and ``NUM_REGIONS`` moves that by only -1,200 to +2,400. So
+       31,000 is out of its reach, and a core sized from 31,000 would not be
+       at 53%.
+     - high
+     - ``NUM_REGIONS`` is set within 12 to 24 nearest 31,000 after the first
+       synthesis. If still off, the planned size is corrected to the measured
+       one and the outline follows it at 53%. No padding, and no function is
+       cut.
+     - Run records of the first synthesis and first placement counts, with
+       the choice of ``NUM_REGIONS`` and the corrected size entered in the
+       specification. Sign-off check ``size``.
+     - open
+   * - R7
+     - The gap column held the ports, arbiter, response stage, walker, FIFOs
+       and the region unit, about 100% of its area after the clock tree and
+       repair. The region unit could not stay within 400 um there, so its
+       one-cycle check fails.
+     - medium
+     - Macros in a row stand apart by their halos only, and the spare width
+       goes to the gaps. The region unit gets its own placement region in the
+       way-2 slice beside the south gap.
+     - Run record of the first placement at the chosen ``NUM_REGIONS``, with
+       its density picture and the region check's slack at the slow corner.
+     - open
+   * - R8
+     - The SRAM read budget assumed 0.15 ns setup and 5.3 ns clock to DOUT.
+       The scan flop needs 0.31 ns and the 256x48 walk cache gives 5.36 ns,
+       which leaves 0.76 ns at 145 MHz for wire and skew, and the ECO cannot
+       win it back with a frozen tree.
+     - medium
+     - Budget per macro type. An SRAM's clock pin is never later than its
+       capture flops, measured after the base clock tree.
+     - Report of every SRAM clock-pin arrival against its capture flops after
+       the base tree, and the SRAM read paths' slack at 140 and 145 MHz, in a
+       run record. Sign-off check ``slack`` at both revisions.
+     - open
+   * - R9
+     - A page split by a small region. Two stores on either side of the split
+       give the same comparator vectors, so the walk answers both alike and
+       either writes read-only memory or faults the legal store every time.
+     - high
+     - When the page cannot be filled, a third comparator pass with the
+       access address decides from its own lowest-numbered match.
+     - Bench run ``split_page``, a 2 KiB read-write region inside a read-only
+       one, loads and stores on both sides at every privilege.
+     - open
+   * - R10
+     - A request accepted in the cycle after a configuration packet was held
+       until the packet took effect, 7 cycles or more for a hit, and a fetch
+       request in the packet's own cycle had no defined order.
+     - medium
+     - A fetch request in the packet's cycle is ordered before it. Both readies
+       fall in the cycle after a packet. The latency bound covers hits that
+       are not behind an older miss, a packet or a sweep.
+     - Bench run ``config_stream``, with order and latency asserted as the
+       interface defines them.
+     - open
+
+The same cases found these parts of the plan sound: the initial sweep before
+the readies rise, the drain before new walks after ``rst_n``, freedom from
+deadlock between configuration, walks and the other port, one walk per port
+with the wait on the same page, the scan structure, the port budgets, the
+region check when the unit is compact, the crossing bound, SRAM input hold
+with one delay cell per input, the three SRAM word layouts, the pins per gap,
+IR drop with supply pins on TopMetal2, and the ECO budget of 4% of instances a
+round.
