@@ -1,0 +1,255 @@
+// Slot arbiter: gives the one TLB access of each cycle to the sweep, a fill
+// write, a replay or one of the two holding registers. Fills and replays
+// claim their slot two cycles ahead, and the registered readies are set so
+// that every request taken is issued in the next slot or the one after it.
+// A ready on the load/store port is always followed by a cycle with both
+// readies low, because the request taken may be a configuration packet.
+module mmu_arbiter
+  import mmu_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // ports, index 0 fetch and 1 load/store
+  output logic [1:0]      ready,
+  input  logic [1:0]      offered,
+  input  logic [1:0]      hold_valid,
+  input  request_t [1:0]  hold_request,
+  output logic [1:0]      hold_push,
+  output logic [1:0]      hold_deferred,
+  input  logic [1:0][2:0] occupancy,
+  input  logic [1:0]      held,
+  input  logic [1:0]      resume,
+  input  logic [1:0]      replay_pending,
+  input  logic [1:0][2:0] replay_index,
+  output logic [1:0]      replay_claim,
+  output logic [1:0][2:0] read_index,
+  input  request_t [1:0]  read_request,
+
+  // configuration
+  input  logic            packet_waiting,
+  input  logic            config_busy,
+  input  logic            sweep_active,
+  input  logic [7:0]      sweep_index,
+  input  logic            root_mode,
+
+  // walker fills
+  input  logic [1:0]      fill_request,
+  output logic [1:0]      fill_grant,
+  input  tlb_tag_t [1:0]  fill_tag,
+  input  tlb_data_t [1:0] fill_data,
+  input  logic [1:0][1:0] fill_way,
+  input  logic [1:0][7:0] fill_set,
+  output logic [3:0]      recent_fill_valid,
+  output logic [3:0][7:0] recent_fill_set,
+
+  // TLB access of this slot
+  output logic            access_read,
+  output logic            access_fill,
+  output logic            access_sweep,
+  output logic [7:0]      access_index,
+  output logic [1:0]      access_way,
+  output tlb_tag_t        access_tag,
+  output tlb_data_t       access_data,
+
+  // lookup entering the pipeline
+  output logic            lookup_valid,
+  output logic            lookup_port,
+  output request_t        lookup_request,
+  output logic            lookup_identity,
+  output logic            lookup_machine,
+  output logic            lookup_immediate,
+
+  output logic            claims_busy
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic       fill;
+    logic       owner;
+    logic [2:0] index;
+    logic [7:0] set;
+  } claim_t;
+
+  claim_t     claim_next;
+  claim_t     claim_ahead;
+  claim_t     claim_now;
+  logic [1:0] fill_history_valid;
+  logic [1:0][7:0] fill_history_set;
+  logic       favour_load_store;
+
+  logic [1:0] stalled;
+  logic [1:0] issuable;
+  logic [1:0] space;
+  logic [1:0] eligible;
+  logic [1:0] ready_next;
+  logic [1:0] pick;
+  logic       replay_slot;
+  logic       replay_live;
+  logic       fill_slot;
+  logic       pair_second;
+  logic       ready_allowed;
+  request_t   issue_request;
+  logic       issue_port;
+
+  // port state
+  for (genvar port = 0; port < 2; port++) begin : port_state
+    logic replay_in_flight;
+    logic [3:0] demand;
+
+    assign replay_in_flight = (claim_ahead.valid && !claim_ahead.fill && claim_ahead.owner == port)
+                           || (claim_now.valid && !claim_now.fill && claim_now.owner == port);
+    assign stalled[port] = held[port] || replay_pending[port] || replay_in_flight;
+
+    // request held back by an accepted configuration packet
+    if (port == 1) begin : packet_guard
+      assign issuable[port] = hold_valid[port] && !packet_waiting && !stalled[port];
+      assign hold_deferred[port] = hold_valid[port] && !packet_waiting && stalled[port];
+    end else begin : no_packet_guard
+      assign issuable[port] = hold_valid[port] && !stalled[port];
+      assign hold_deferred[port] = hold_valid[port] && stalled[port];
+    end
+
+    // worst case: the buffer, the holding register, a transfer now and the next one
+    assign demand = 4'(occupancy[port]) + 4'(hold_valid[port]) + 4'(ready[port]) + 4'd1;
+    assign space[port] = demand <= 4'(BUFFER_DEPTH);
+    assign eligible[port] = !stalled[port] && space[port];
+  end
+
+  // owner of this slot
+  assign fill_slot = claim_now.valid && claim_now.fill;
+  assign replay_slot = claim_now.valid && !claim_now.fill;
+  assign replay_live = replay_slot && !held[claim_now.owner];
+
+  always_comb begin
+    pick = 2'b00;
+    if (!sweep_active && !claim_now.valid) begin
+      if (issuable[0] && issuable[1]) begin
+        pick = favour_load_store ? 2'b10 : 2'b01;
+      end else begin
+        pick = issuable;
+      end
+    end
+  end
+
+  assign hold_push = pick | hold_deferred;
+
+  always_comb begin
+    read_index[0] = claim_now.index;
+    read_index[1] = claim_now.index;
+  end
+
+  always_comb begin
+    if (replay_slot) begin
+      issue_port = claim_now.owner;
+      issue_request = read_request[claim_now.owner];
+    end else begin
+      issue_port = pick[1];
+      issue_request = hold_request[pick[1]];
+    end
+  end
+
+  // lookup
+  assign lookup_valid = replay_live || (pick != 2'b00);
+  assign lookup_port = issue_port;
+  assign lookup_request = issue_request;
+  assign lookup_machine = issue_request.privilege == PRIVILEGE_MACHINE;
+  assign lookup_identity = lookup_machine || !root_mode;
+  assign lookup_immediate = issue_request.operation == OPERATION_CONFIG
+                         || issue_request.privilege == PRIVILEGE_RESERVED;
+
+  // TLB access
+  assign access_sweep = sweep_active;
+  assign access_fill = fill_slot;
+  assign access_read = lookup_valid && !lookup_immediate;
+  assign access_way = fill_way[claim_now.owner];
+  assign access_tag = fill_tag[claim_now.owner];
+  assign access_data = fill_data[claim_now.owner];
+
+  always_comb begin
+    if (sweep_active) begin
+      access_index = sweep_index;
+    end else if (fill_slot) begin
+      access_index = claim_now.set;
+    end else begin
+      access_index = issue_request.vaddr[19:12];
+    end
+  end
+
+  // claim for the slot after next: fills first, then replays
+  assign pair_second = ready[0] && ready[1];
+
+  always_comb begin
+    claim_next = '0;
+    fill_grant = 2'b00;
+    replay_claim = 2'b00;
+    if (!pair_second && !sweep_active) begin
+      if (fill_request[0]) begin
+        fill_grant[0] = 1'b1;
+      end else if (fill_request[1]) begin
+        fill_grant[1] = 1'b1;
+      end else if (replay_pending[0]) begin
+        replay_claim[0] = 1'b1;
+      end else if (replay_pending[1]) begin
+        replay_claim[1] = 1'b1;
+      end
+    end
+    claim_next.valid = (fill_grant != 2'b00) || (replay_claim != 2'b00);
+    claim_next.fill = fill_grant != 2'b00;
+    claim_next.owner = fill_grant[1] || replay_claim[1];
+    claim_next.index = replay_index[replay_claim[1]];
+    claim_next.set = fill_set[fill_grant[1]];
+  end
+
+  // replay claims of a port that resumes are stale
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_ahead <= '0;
+      claim_now <= '0;
+      fill_history_valid <= 2'b00;
+      fill_history_set <= '0;
+    end else begin
+      claim_ahead <= claim_next;
+      claim_now <= claim_ahead;
+      if (claim_ahead.valid && !claim_ahead.fill && resume[claim_ahead.owner]) begin
+        claim_now.valid <= 1'b0;
+      end
+      fill_history_valid <= {fill_history_valid[0], fill_slot};
+      fill_history_set <= {fill_history_set[0], claim_now.set};
+    end
+  end
+
+  // fills that a lookup missing now may not have seen
+  assign recent_fill_valid = {fill_history_valid, fill_slot, claim_ahead.valid && claim_ahead.fill};
+  assign recent_fill_set = {fill_history_set, claim_now.set, claim_ahead.set};
+
+  assign claims_busy = claim_ahead.valid || claim_now.valid;
+
+  // round robin between the holding registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      favour_load_store <= 1'b0;
+    end else if (issuable[0] && issuable[1] && pick != 2'b00) begin
+      favour_load_store <= !favour_load_store;
+    end
+  end
+
+  // registered readies
+  assign ready_allowed = !ready[1] && !claim_next.valid && !config_busy && !packet_waiting && !sweep_active;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      ready_next[port] = ready_allowed && eligible[port]
+                      && (offered[port] || !(eligible[1 - port] && offered[1 - port]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 2'b00;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,157 @@
+// Response stage: checks a hit against the page and region permissions,
+// and loads the response register of its port. The walker's answers and the
+// configuration answer load the same registers; a port is held while its
+// walk runs, so they never meet a lookup's response of the same port. A
+// miss holds its port and is handed to the walker one cycle later.
+module mmu_respond
+  import mmu_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [1:0]      held,
+
+  // compare stage
+  input  logic            stage_valid,
+  input  logic            stage_port,
+  input  request_t        stage_request,
+  input  logic            stage_identity,
+  input  logic            stage_immediate,
+  input  logic            hit,
+  input  tlb_tag_t        hit_tag,
+  input  tlb_data_t       hit_data,
+  input  logic [1:0]      victim_way,
+
+  // other answers
+  input  logic [1:0]      answer_valid,
+  input  response_t [1:0] answer,
+  input  logic [1:0][31:0] answer_vaddr,
+  input  logic            config_answer_valid,
+  input  response_t       config_answer,
+
+  // response registers
+  output logic [1:0]      response_valid,
+  output response_t [1:0] response,
+
+  // buffer and walker
+  output logic [1:0]      pop,
+  output logic [1:0]      miss,
+  output logic            miss_event,
+  output logic            miss_port,
+  output logic [1:0]      miss_way,
+
+  // fault record
+  output logic [1:0]      fault_event,
+  output logic [1:0][3:0] fault_cause,
+  output logic [1:0][31:0] fault_vaddr
+);
+
+  logic      live;
+  logic      page_ok;
+  logic      region_ok;
+  logic      lookup_fault;
+  logic      lookup_respond;
+  logic      refused_packet;
+  response_t lookup_response;
+  logic [2:0] page_permission;
+  logic [2:0] region_permission;
+
+  assign live = stage_valid && !held[stage_port];
+
+  // permission check of the hit
+  assign page_permission = {hit_data.page_execute, hit_data.page_write, hit_data.page_read};
+  assign region_permission = {hit_data.region_execute, hit_data.region_write, hit_data.region_read};
+  assign page_ok = stage_identity || page_allowed(page_permission, hit_data.page_user, stage_request);
+  assign region_ok = operation_allowed(region_permission, stage_request.operation);
+
+  always_comb begin
+    lookup_response = '0;
+    if (stage_immediate) begin
+      lookup_response.fault = 1'b1;
+      lookup_response.cause = access_cause(stage_request.operation);
+      if (stage_port == PORT_FETCH && stage_request.operation == OPERATION_CONFIG) begin
+        lookup_response.cause = CAUSE_FETCH_ACCESS;
+      end
+    end else if (!page_ok) begin
+      lookup_response.fault = 1'b1;
+      lookup_response.cause = page_cause(stage_request.operation);
+    end else if (!region_ok) begin
+      lookup_response.fault = 1'b1;
+      lookup_response.cause = access_cause(stage_request.operation);
+    end else begin
+      lookup_response.paddr = {hit_data.ppn, stage_request.vaddr[11:0]};
+      lookup_response.attr[ATTR_READ] = hit_data.page_read && hit_data.region_read;
+      lookup_response.attr[ATTR_WRITE] = hit_data.page_write && hit_data.region_write;
+      lookup_response.attr[ATTR_EXECUTE] = hit_data.page_execute && hit_data.region_execute;
+      lookup_response.attr[ATTR_MEMORY_TYPE +: 2] = hit_data.memory_type;
+      lookup_response.attr[ATTR_GLOBAL] = hit_tag.global_page;
+      lookup_response.attr[ATTR_MEGAPAGE] = hit_tag.megapage;
+      lookup_response.attr[ATTR_IDENTITY] = hit_tag.identity;
+    end
+  end
+
+  assign lookup_respond = live && (stage_immediate || hit);
+  assign lookup_fault = lookup_response.fault;
+  assign refused_packet = stage_immediate && stage_request.operation == OPERATION_CONFIG;
+
+  // response registers, zero outside a response
+  for (genvar port = 0; port < 2; port++) begin : response_register
+    logic      from_lookup;
+    logic      from_config;
+    logic      next_valid;
+    response_t next_response;
+
+    assign from_lookup = lookup_respond && stage_port == port;
+    if (port == 1) begin : config_source
+      assign from_config = config_answer_valid;
+    end else begin : no_config_source
+      assign from_config = 1'b0;
+    end
+
+    assign next_valid = from_lookup || answer_valid[port] || from_config;
+
+    always_comb begin
+      if (from_lookup) begin
+        next_response = lookup_response;
+      end else if (answer_valid[port]) begin
+        next_response = answer[port];
+      end else if (from_config) begin
+        next_response = config_answer;
+      end else begin
+        next_response = '0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        response_valid[port] <= 1'b0;
+        response[port] <= '0;
+      end else begin
+        response_valid[port] <= next_valid;
+        response[port] <= next_response;
+      end
+    end
+
+    assign pop[port] = from_lookup || answer_valid[port];
+    assign miss[port] = live && !stage_immediate && !hit && stage_port == port;
+
+    // faults for the record, refused packets aside
+    assign fault_event[port] = (from_lookup && lookup_fault && !refused_packet)
+                            || (answer_valid[port] && answer[port].fault);
+    assign fault_cause[port] = from_lookup ? lookup_response.cause : answer[port].cause;
+    assign fault_vaddr[port] = from_lookup ? stage_request.vaddr : answer_vaddr[port];
+  end
+
+  // miss handed to the walker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_event <= 1'b0;
+      miss_port <= 1'b0;
+      miss_way <= 2'd0;
+    end else begin
+      miss_event <= miss != 2'b00;
+      miss_port <= miss[1];
+      miss_way <= victim_way;
+    end
+  end
+
+endmodule
