@@ -84,7 +84,6 @@ module mmu
   logic [1:0]      hold_push;
   logic [1:0]      hold_deferred;
   logic [1:0]      hold_drop;
-  request_t [1:0]  head_request;
   logic [1:0][2:0] occupancy;
   logic [1:0]      pop;
   logic [1:0]      miss;
@@ -117,7 +116,6 @@ module mmu
       .hold_push     (hold_push[port]),
       .hold_deferred (hold_deferred[port]),
       .hold_drop     (hold_drop[port]),
-      .head_request  (head_request[port]),
       .occupancy     (occupancy[port]),
       .pop           (pop[port]),
       .miss          (miss[port]),
@@ -259,6 +257,7 @@ module mmu
   logic      stage_port;
   request_t  stage_request;
   logic      stage_identity;
+  logic      stage_machine;
   logic      stage_immediate;
   logic      hit;
   tlb_tag_t  hit_tag;
@@ -287,6 +286,7 @@ module mmu
     .stage_port      (stage_port),
     .stage_request   (stage_request),
     .stage_identity  (stage_identity),
+    .stage_machine   (stage_machine),
     .stage_immediate (stage_immediate),
     .hit             (hit),
     .hit_tag         (hit_tag),
@@ -304,15 +304,20 @@ module mmu
   logic             miss_event;
   logic             miss_port;
   logic [1:0]       miss_way;
+  request_t         miss_request;
+  logic             miss_identity;
+  logic             miss_machine;
 
   mmu_respond respond (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .held               (held),
     .stage_valid        (stage_valid),
     .stage_port         (stage_port),
     .stage_request      (stage_request),
     .stage_identity     (stage_identity),
+    .stage_machine      (stage_machine),
     .stage_immediate    (stage_immediate),
     .hit                (hit),
     .hit_tag            (hit_tag),
@@ -330,6 +335,9 @@ module mmu
     .miss_event         (miss_event),
     .miss_port          (miss_port),
     .miss_way           (miss_way),
+    .miss_request       (miss_request),
+    .miss_identity      (miss_identity),
+    .miss_machine       (miss_machine),
     .fault_event        (fault_event),
     .fault_cause        (fault_cause),
     .fault_vaddr        (fault_vaddr)
@@ -387,13 +395,14 @@ module mmu
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_enable          (scan_en),
-    .root_mode            (root_mode),
     .root_ppn             (root_ppn),
     .current_asid         (current_asid),
     .miss_event           (miss_event),
     .miss_port            (miss_port),
     .miss_way             (miss_way),
-    .head_request         (head_request),
+    .miss_request         (miss_request),
+    .miss_identity        (miss_identity),
+    .miss_machine         (miss_machine),
     .recent_fill_valid    (recent_fill_valid),
     .recent_fill_set      (recent_fill_set),
     .answer_valid         (answer_valid),

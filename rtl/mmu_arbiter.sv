@@ -1,5 +1,5 @@
 // Slot arbiter: gives the one TLB access of each cycle to the sweep, a fill
-// write, a replay or one of the two holding registers. Fills and replays
+// write, a replay or one of the two holding registers, fetch first. Fills and replays
 // claim their slot two cycles ahead, and the registered readies are set so
 // that every request taken is issued in the next slot or the one after it.
 // A ready on the load/store port is always followed by a cycle with both
@@ -76,7 +76,6 @@ module mmu_arbiter
   claim_t     claim_now;
   logic [1:0] fill_history_valid;
   logic [1:0][7:0] fill_history_set;
-  logic       favour_load_store;
 
   logic [1:0] stalled;
   logic [1:0] issuable;
@@ -87,6 +86,9 @@ module mmu_arbiter
   logic       replay_slot;
   logic       replay_live;
   logic       fill_slot;
+  logic       slot_free;
+  logic       fetch_first;
+  logic       issue_candidate;
   logic       pair_second;
   logic       ready_allowed;
   request_t   issue_request;
@@ -120,18 +122,13 @@ module mmu_arbiter
   assign fill_slot = claim_now.valid && claim_now.fill;
   assign replay_slot = claim_now.valid && !claim_now.fill;
   assign replay_live = replay_slot && !held[claim_now.owner];
+  assign slot_free = !sweep_active && !claim_now.valid;
 
-  always_comb begin
-    pick = 2'b00;
-    if (!sweep_active && !claim_now.valid) begin
-      if (issuable[0] && issuable[1]) begin
-        pick = favour_load_store ? 2'b10 : 2'b01;
-      end else begin
-        pick = issuable;
-      end
-    end
-  end
-
+  // The fetch holding register goes first, so that the SRAM address depends on
+  // flops alone and not on the packet decode; an accepted packet reads nothing.
+  assign fetch_first = hold_valid[0] && !stalled[0];
+  assign pick[0] = slot_free && issuable[0];
+  assign pick[1] = slot_free && issuable[1] && !fetch_first;
   assign hold_push = pick | hold_deferred;
 
   always_comb begin
@@ -144,10 +141,12 @@ module mmu_arbiter
       issue_port = claim_now.owner;
       issue_request = read_request[claim_now.owner];
     end else begin
-      issue_port = pick[1];
-      issue_request = hold_request[pick[1]];
+      issue_port = !fetch_first;
+      issue_request = fetch_first ? hold_request[0] : hold_request[1];
     end
   end
+
+  assign issue_candidate = replay_live || (slot_free && (fetch_first || (hold_valid[1] && !stalled[1])));
 
   // lookup
   assign lookup_valid = replay_live || (pick != 2'b00);
@@ -161,7 +160,7 @@ module mmu_arbiter
   // TLB access
   assign access_sweep = sweep_active;
   assign access_fill = fill_slot;
-  assign access_read = lookup_valid && !lookup_immediate;
+  assign access_read = issue_candidate && !lookup_immediate;
   assign access_way = fill_way[claim_now.owner];
   assign access_tag = fill_tag[claim_now.owner];
   assign access_data = fill_data[claim_now.owner];
@@ -224,15 +223,6 @@ module mmu_arbiter
   assign recent_fill_set = {fill_history_set, claim_now.set, claim_ahead.set};
 
   assign claims_busy = claim_ahead.valid || claim_now.valid;
-
-  // round robin between the holding registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      favour_load_store <= 1'b0;
-    end else if (issuable[0] && issuable[1] && pick != 2'b00) begin
-      favour_load_store <= !favour_load_store;
-    end
-  end
 
   // registered readies
   assign ready_allowed = !ready[1] && !claim_next.valid && !config_busy && !packet_waiting && !sweep_active;

@@ -25,7 +25,6 @@ module mmu_port
   input  logic       hold_drop,
 
   // in-flight buffer
-  output request_t   head_request,
   output logic [2:0] occupancy,
   input  logic       pop,
 
@@ -98,14 +97,10 @@ module mmu_port
     assign entries[entry] = stored;
   end
 
-  // buffer reads, index values past the ring read zero
+  // replay read, index values past the ring read zero
   always_comb begin
-    head_request = '0;
     read_request = '0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (head == 3'(entry)) begin
-        head_request = entries[entry];
-      end
       if (read_index == 3'(entry)) begin
         read_request = entries[entry];
       end

@@ -8,6 +8,7 @@ module mmu_respond
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [1:0]      held,
 
   // compare stage
@@ -15,6 +16,7 @@ module mmu_respond
   input  logic            stage_port,
   input  request_t        stage_request,
   input  logic            stage_identity,
+  input  logic            stage_machine,
   input  logic            stage_immediate,
   input  logic            hit,
   input  tlb_tag_t        hit_tag,
@@ -38,6 +40,9 @@ module mmu_respond
   output logic            miss_event,
   output logic            miss_port,
   output logic [1:0]      miss_way,
+  output request_t        miss_request,
+  output logic            miss_identity,
+  output logic            miss_machine,
 
   // fault record
   output logic [1:0]      fault_event,
@@ -54,6 +59,7 @@ module mmu_respond
   response_t lookup_response;
   logic [2:0] page_permission;
   logic [2:0] region_permission;
+  logic      miss_clock;
 
   assign live = stage_valid && !held[stage_port];
 
@@ -152,6 +158,20 @@ module mmu_respond
       miss_port <= miss[1];
       miss_way <= victim_way;
     end
+  end
+
+  // the request of the compare stage, kept for the walker whenever one is there
+  mmu_clock_gate miss_gate (
+    .clk        (clk),
+    .enable     (stage_valid),
+    .test_enable(test_enable),
+    .gated_clk  (miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    miss_request <= stage_request;
+    miss_identity <= stage_identity;
+    miss_machine <= stage_machine;
   end
 
 endmodule

@@ -33,6 +33,7 @@ module mmu_tlb
   output logic      stage_port,
   output request_t  stage_request,
   output logic      stage_identity,
+  output logic      stage_machine,
   output logic      stage_immediate,
   output logic      hit,
   output tlb_tag_t  hit_tag,
@@ -191,6 +192,7 @@ module mmu_tlb
   assign stage_port = compare_stage.port;
   assign stage_request = compare_stage.request;
   assign stage_identity = compare_stage.identity;
+  assign stage_machine = compare_stage.machine;
   assign stage_immediate = compare_stage.immediate;
 
   assign pipeline_busy = capture_valid || compare_valid;

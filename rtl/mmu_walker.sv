@@ -16,7 +16,6 @@ module mmu_walker
   input  logic             test_enable,
 
   // configuration
-  input  logic             root_mode,
   input  logic [21:0]      root_ppn,
   input  logic [8:0]       current_asid,
 
@@ -24,7 +23,9 @@ module mmu_walker
   input  logic             miss_event,
   input  logic             miss_port,
   input  logic [1:0]       miss_way,
-  input  request_t [1:0]   head_request,
+  input  request_t         miss_request,
+  input  logic             miss_identity,
+  input  logic             miss_machine,
   input  logic [3:0]       recent_fill_valid,
   input  logic [3:0][7:0]  recent_fill_set,
 
@@ -165,24 +166,21 @@ module mmu_walker
   check_kind_t       check_result_kind;
 
   // miss decision
-  request_t   miss_request;
-  logic       miss_identity;
-  logic       miss_machine;
   logic       same_page;
   logic       recent_fill;
   logic       wait_other;
-  slot_t      other_slot;
+  logic [1:0] slot_same_page;
 
-  assign miss_request = head_request[miss_port];
-  assign miss_machine = miss_request.privilege == PRIVILEGE_MACHINE;
-  assign miss_identity = miss_machine || !root_mode;
-  assign other_slot = slot[!miss_port];
+  // both slots compared at once, the missing port picks the other one
+  for (genvar index = 0; index < 2; index++) begin : page_compare
+    assign slot_same_page[index] = state[index] != WALK_IDLE
+                                && slot[index].request.vaddr[31:12] == miss_request.vaddr[31:12]
+                                && slot[index].identity == miss_identity
+                                && (miss_identity ? slot[index].machine == miss_machine
+                                                  : slot[index].request.asid == miss_request.asid);
+  end
 
-  assign same_page = state[!miss_port] != WALK_IDLE
-                  && other_slot.request.vaddr[31:12] == miss_request.vaddr[31:12]
-                  && other_slot.identity == miss_identity
-                  && (miss_identity ? other_slot.machine == miss_machine
-                                    : other_slot.request.asid == miss_request.asid);
+  assign same_page = miss_port ? slot_same_page[0] : slot_same_page[1];
 
   always_comb begin
     recent_fill = 1'b0;
@@ -495,7 +493,7 @@ module mmu_walker
 
         WALK_FILL: begin
           if (fill_grant[index]) begin
-            state_next = WALK_IDLE;
+            state_next = WALK_ANSWER;
           end
         end
 
@@ -514,7 +512,7 @@ module mmu_walker
     end
 
     // slot registers clock only during a walk; they stay put after it,
-    // because the fill write reads them two cycles after the answer
+    // because the fill write reads them in the cycle after the answer
     mmu_clock_gate slot_gate (
       .clk        (clk),
       .enable     (start[index] || state[index] != WALK_IDLE),
@@ -551,8 +549,7 @@ module mmu_walker
     assign page_write = slot[index].identity || (slot[index].pte[PTE_WRITE] && slot[index].pte[PTE_DIRTY]);
     assign page_execute = slot[index].identity || slot[index].pte[PTE_EXECUTE];
 
-    assign answer_valid[index] = state[index] == WALK_ANSWER
-                              || (state[index] == WALK_FILL && fill_grant[index]);
+    assign answer_valid[index] = state[index] == WALK_ANSWER;
     assign answer_vaddr[index] = request.vaddr;
 
     always_comb begin
