@@ -76,6 +76,14 @@ write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
-report_checks -path_count 50 -digits 3 > $out_dir/paths.txt
-report_checks -path_count 500 -format end -digits 3 > $out_dir/endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.txt
+
+# Timing of this netlist at both speed grades
+foreach period {7.142 6.896} {
+  set ::env(CLK_PERIOD) $period
+  read_sdc -read_dir /opt/signoff constraints/mmu_func.sdc
+  report_wns -digits 3 > $out_dir/wns_$period.txt
+  report_tns -digits 3 >> $out_dir/wns_$period.txt
+  report_checks -path_count 50 -digits 3 > $out_dir/paths_$period.txt
+  report_checks -path_count 1000 -format end -digits 3 > $out_dir/endpoints_$period.txt
+}

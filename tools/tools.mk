@@ -15,9 +15,11 @@ SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/verilog/$(n
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Synthesis
-# CLK_PERIOD, when set, reaches the functional constraints
+# The netlist is frozen before the 145 MHz timing ECO, which may only resize and buffer,
+# so synthesis aims at the 145 MHz period (CLK_PERIOD reaches the functional constraints)
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mmu_synth.v
+SYNTH_PERIOD  ?= 6.896
 
 .PHONY: synth equiv equiv-layout scan-sim scan-sim-broken
 
@@ -25,12 +27,12 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/mmu_func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CLK_PERIOD=$(SYNTH_PERIOD) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # Equivalence with the RTL
-EQUIV_ENV = EQUIV="$(EQUIV)" THREADS=$(THREADS) LIBERTY="$(CELL_LIB)"
+EQUIV_ENV = EQUIV="$(EQUIV)" THREADS=$(THREADS) LIBERTY="$(CELL_LIB) $(SRAM_LIBS)"
 
 equiv: $(SYNTH_NETLIST)
 	$(EQUIV_ENV) tools/equiv.sh $(SYNTH_DIR)/equiv $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/stages
