@@ -55,6 +55,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_signal_layers
 
 # SRAM roles
 set tags [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *tag*]
@@ -67,7 +68,11 @@ if {[llength $tags] != 4 || [llength $datas] != 4 || [llength $walk_caches] != 2
 # Macro rows along the long edges, pins facing the middle band.
 # Within a row the macros stand apart by the channel only, and the rest of the width goes to the port gap.
 set channel 20.0
-set min_gap 200.0
+set pin_inset 10.0
+
+# The core ports need two tracks of 0.48 um each, shared between the two vertical pin layers
+set core_port_count [llength [get_ports {if_* ls_*}]]
+set min_gap [expr {$core_port_count * 2 * 0.48 / 2 + 2 * $pin_inset}]
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ly [um [$core yMin]]
@@ -95,7 +100,7 @@ set gap_ux $west_x(2)
 set gap [expr {$gap_ux - $gap_lx}]
 puts [format "port gap: %.1f um from x %.1f to %.1f" $gap $gap_lx $gap_ux]
 if {$gap < $min_gap} {
-  error [format "port gap of %.1f um is under %.0f um: the outline is too narrow for the macro rows" $gap $min_gap]
+  error [format "port gap of %.1f um is under the %.0f um that the core ports need: the outline is too narrow for the macro rows" $gap $min_gap]
 }
 
 set north_y [expr {$core_uy - [macro_height [lindex $tags 0]]}]
@@ -131,7 +136,6 @@ set sided [expr {[llength $north_ports] + [llength $south_ports] + [llength $wes
 if {$sided != [llength [get_ports *]]} {
   error "[expr {[llength [get_ports *]] - $sided}] ports belong to no edge"
 }
-set pin_inset 10.0
 set gap_region [format "%.2f-%.2f" [expr {$gap_lx + $pin_inset}] [expr {$gap_ux - $pin_inset}]]
 set band_region [format "%.2f-%.2f" [expr {$south_top + $pin_inset}] [expr {$north_bottom - $pin_inset}]]
 set_io_pin_constraint -pin_names $north_ports -region top:$gap_region
@@ -140,22 +144,59 @@ set_io_pin_constraint -pin_names $west_ports -region left:$band_region
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 \
   -write_pin_placement $build_dir/pins.txt
 
-# Placement region of the region unit, in the way-2 slice beside the south gap, clear of the capture flops
+# Scan flops go in before the grid, because replacing cells under a built grid fails.
+# They are also made anew, so the region group below must come after them
+if {$::env(SCAN)} {
+  source $flow_dir/scan_insert.tcl
+}
+
+# Placement region of the region unit, in the way-2 slice beside the south gap, clear of the capture flops.
+# Synthesis keeps hierarchical names on registers and clock gates only, so the unit is those cells
+# and every other cell whose loads all lie in the unit (its comparators, match vector and pick).
 set region_pattern $::env(REGION_PATTERN)
 set region_density 0.65
 set capture_strip 15.0
-set region_area 0.0
-set region_insts {}
+set in_region {}
 foreach inst [$block getInsts] {
   if {[string match $region_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    lappend region_insts $inst
-    set region_area [expr {$region_area + [scan_twin_area [$inst getMaster]]}]
+    dict set in_region $inst 1
   }
 }
-if {[llength $region_insts] == 0} {
+set named [dict size $in_region]
+while {$named} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $in_region $inst] || [[$inst getMaster] isBlock]} continue
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      incr outside [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        incr loads
+        if {![dict exists $in_region [$load getInst]]} {
+          incr outside
+        }
+      }
+    }
+    if {$loads && !$outside} {
+      dict set in_region $inst 1
+      incr joined
+    }
+  }
+  if {!$joined} break
+}
+set region_area 0.0
+dict for {inst flag} $in_region {
+  set region_area [expr {$region_area + [scan_twin_area [$inst getMaster]]}]
+}
+if {!$named} {
   puts "no instance matches $region_pattern: the netlist keeps no region unit hierarchy, so no placement region is made"
 } else {
-  set slice_width [macro_width [lindex $datas 2]]
+  # The box is square where the band is tall enough, else as tall as the band. Past the width of
+  # the way-2 slice it runs on into the way-3 slice, never further.
   set box_area [expr {$region_area / $region_density}]
   set box_ly [expr {$south_top + $pin_halo + $capture_strip}]
   set box_room [expr {$north_bottom - $pin_halo - $capture_strip - $box_ly}]
@@ -163,23 +204,23 @@ if {[llength $region_insts] == 0} {
   set box_height [expr {$box_area / $box_width}]
   set box_lx $west_x(2)
   set box_uy [expr {$box_ly + $box_height}]
-  if {$box_width > $slice_width} {
-    error [format "region unit needs %.0f um2, more than the way-2 slice holds" $box_area]
+  set slice_ux [expr {$west_x(2) + [macro_width [lindex $datas 2]]}]
+  set slices_ux [expr {$west_x(3) + [macro_width [lindex $datas 3]]}]
+  if {$box_lx + $box_width > $slices_ux} {
+    error [format "region unit needs %.0f um2, more than the way-2 and way-3 slices hold" $box_area]
+  }
+  if {$box_lx + $box_width > $slice_ux} {
+    puts [format "region unit: the box runs %.0f um past the way-2 slice" [expr {$box_lx + $box_width - $slice_ux}]]
   }
   set region [odb::dbRegion_create $block region_unit]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $box_lx] [dbu $box_ly] [dbu [expr {$box_lx + $box_width}]] [dbu $box_uy]
   set group [odb::dbGroup_create $region region_unit]
-  foreach inst $region_insts {
+  dict for {inst flag} $in_region {
     $group addInst $inst
   }
-  puts [format "region unit: %d cells, %.0f um2, box %.1f x %.1f um at (%.1f, %.1f)" \
-    [llength $region_insts] $region_area $box_width $box_height $box_lx $box_ly]
-}
-
-# Scan flops go in before the grid, because replacing cells under a built grid fails
-if {$::env(SCAN)} {
-  source $flow_dir/scan_insert.tcl
+  puts [format "region unit: %d cells (%d by name), %.0f um2, box %.1f x %.1f um at (%.1f, %.1f)" \
+    [dict size $in_region] $named $region_area $box_width $box_height $box_lx $box_ly]
 }
 
 save_stage 2_floorplan
