@@ -7,12 +7,13 @@ SHELL := /bin/bash
 # Layout inputs
 export DESIGN         := mmu
 export BUILD_DIR      ?= build/mmu
-export NETLIST        ?= build/synth/mmu.v
+export NETLIST        ?= build/synth/mmu_synth.v
 export SDC_FILE       ?= constraints/mmu_func.sdc
 export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export REGION_PATTERN ?= u_region.*
+export REGION_PATTERN ?= region_unit.*
 export SCAN           ?= 1
+export REPORTS_DIR     = $(BUILD_DIR)/reports
 export THREADS
 
 LIB_TCL := flow/lib.tcl

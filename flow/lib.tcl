@@ -33,14 +33,36 @@ proc read_corner_libraries {corners} {
 # Timing set-up of a stage: libraries, database, constraints and wire values.
 # The SDC reads ::clock_tree_built to choose ideal or propagated clock arrivals.
 proc load_stage {odb {tree_built 0} {corners {slow fast}}} {
-  global platform sdc_file dont_use_cells
+  global platform sdc_file dont_use_cells build_dir
+  file mkdir $build_dir/reports
   set_thread_count $::env(THREADS)
   read_corner_libraries $corners
   read_db $odb
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
+  free_test_controls
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_signal_layers
+  }
+}
+
+proc set_signal_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# The functional constraints hold scan_en and test_mode low. The flow leaves them free, so that
+# the shift paths through the scan data pins get hold repair too, and one repair serves both modes.
+# Both then get a full clk cycle to reach their pins, and no hold check, which neither mode has.
+proc free_test_controls {} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  set_input_delay -clock clk 0.0 $controls
+  set_false_path -hold -from $controls
 }
 
 proc save_stage {name} {
@@ -78,3 +100,115 @@ proc srams_of {master pattern} {
 
 proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock edge reaches [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# Clock pins of the flops that capture an SRAM's read data
+proc sram_capture_clocks {sram} {
+  set clock_pins {}
+  foreach pin [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      if {[lsearch -exact $clock_pins $clock_pin] < 0} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "no capture flop found behind $sram"
+  }
+  return $clock_pins
+}
+
+proc mid_arrival {pin} {
+  lassign [clock_arrival $pin slow] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# SRAM clock arrival less the earliest of its capture flops, at the slow corner
+proc sram_clock_margin {sram} {
+  set captures [lmap pin [sram_capture_clocks $sram] { mid_arrival $pin }]
+  return [expr {[tcl::mathfunc::min {*}$captures] - [mid_arrival [get_pins $sram/A_CLK]]}]
+}
+
+proc sram_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# A read path has about 1 ns for wire and skew, so an SRAM clocked after its capture flops eats into it
+proc report_sram_clocks {file} {
+  set late_srams 0
+  set channel [open $file w]
+  puts $channel [format "%-40s %8s %8s %8s %8s" sram clock first_capture last_capture margin]
+  foreach sram [sram_names] {
+    set captures [lmap pin [sram_capture_clocks $sram] { mid_arrival $pin }]
+    set arrival [mid_arrival [get_pins $sram/A_CLK]]
+    set first [tcl::mathfunc::min {*}$captures]
+    set margin [expr {$first - $arrival}]
+    if {$margin < 0} {
+      incr late_srams
+    }
+    puts $channel [format "%-40s %8.3f %8.3f %8.3f %8.3f" $sram $arrival $first \
+      [tcl::mathfunc::max {*}$captures] $margin]
+  }
+  close $channel
+  puts "SRAM clocks: $late_srams SRAMs are clocked after their first capture flop, see $file"
+  return $late_srams
+}
+
+# Steps add buffers, clock buffers and rebuilt logic outside every group, and legalizing would then
+# push them out of the region unit's box, taking its nets with them. A new cell joins the region when
+# at least three quarters of the cells on its nets are members, which pulls in buffer chains and the
+# tree's leaves. Run before each detailed placement.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup region_unit]
+  if {$group eq "NULL"} {
+    return
+  }
+  set added 0
+  while {1} {
+    set joined {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set members 0
+      set others 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        incr others [llength [$net getBTerms]]
+        foreach neighbor [$net getITerms] {
+          set other [$neighbor getInst]
+          if {$other eq $inst} continue
+          if {[$other getGroup] eq $group} {
+            incr members
+          } else {
+            incr others
+          }
+        }
+      }
+      if {$members > 0 && $members >= 3 * $others} {
+        lappend joined $inst
+      }
+    }
+    if {![llength $joined]} break
+    foreach inst $joined {
+      $group addInst $inst
+    }
+    incr added [llength $joined]
+  }
+  puts "region unit: $added new cells joined the region"
+}

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] lib.tcl]
+load_stage $build_dir/4_place.odb
+
+# Tree: the kit's fanout limit of 8 binds clock nets too
+set cluster_size 8
+set buffer_distance 400
+set max_skew 0.15
+clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+  -max_skew $max_skew -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+adopt_region_cells
+detailed_placement
+
+# Port delays count from the mean arrival at the registers, which the tree has only now set
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_test_controls
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins against their capture flops.
+# The tree balances an SRAM clock pin like any register, so some come out tens of ps late. Their
+# capture flops then get one more buffer on their leaf nets, which also widens the read path.
+set capture_delay_cell sg13g2_buf_2
+estimate_parasitics -placement
+set delayed 0
+foreach sram [sram_names] {
+  if {[sram_clock_margin $sram] >= 0} continue
+  set pins_of_net {}
+  foreach pin [sram_capture_clocks $sram] {
+    dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $pins_of_net {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set inst_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + [um [$inst_box xMin]]}]
+      set y [expr {$y + [um [$inst_box yMin]]}]
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell $capture_delay_cell -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name capture_delay -net_name capture_clock]
+    set_dont_touch $buffer
+    incr delayed
+  }
+}
+puts "SRAM clocks: $delayed capture buffers inserted"
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks $build_dir/reports/sram_clocks_tree.rpt
+
+# Setup with the same margin as at placement, then hold with a margin for the SRAM inputs
+set setup_margin 0.25
+set hold_margin 0.10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_region_cells
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_sram_clocks $build_dir/reports/sram_clocks.rpt
+report_cts -out_file $build_dir/reports/cts.rpt
+report_clock_skew
+report_clock_latency
+stage_report 5_cts
+save_stage 5_cts
