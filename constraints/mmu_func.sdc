@@ -12,7 +12,8 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Interconnect clock
-create_clock -name axi_clk -period 10.0 [get_ports axi_clk]
+set axi_period 10.0
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
@@ -58,16 +59,16 @@ set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # Scan ports
 # Chains 0 to 6 hold clk flops and chain 7 axi_clk flops. In this mode the chains only
-# load their ports, so they get the core budgets of their clock.
+# load their ports, so they get the core port shares of their own clock.
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max [expr {0.40 * $clk_period}] $scan_clk_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_clk_inputs
 set_output_delay {*}$core_clock -max [expr {0.45 * $clk_period}] $scan_clk_outputs
 set_output_delay {*}$core_clock -min 0.0 $scan_clk_outputs
-set_input_delay {*}$axi_clock -max 4.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_clock -max [expr {0.40 * $axi_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_clock -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_clock -max 4.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_clock -max [expr {0.45 * $axi_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Clock domain crossings
