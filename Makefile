@@ -7,16 +7,19 @@ SHELL := /bin/bash
 # Layout inputs
 export DESIGN         := mmu
 export BUILD_DIR      ?= build/mmu
-export NETLIST        ?= build/synth/mmu_synth.v
+export NETLIST        ?= $(SYNTH_NETLIST)
 export SDC_FILE       ?= constraints/mmu_func.sdc
 export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export REGION_PATTERN ?= region_unit.*
 export SCAN           ?= 1
 export REPORTS_DIR     = $(BUILD_DIR)/reports
-export THREADS
+
+# The layout runs on a fixed thread count, so that its results repeat exactly
+export LAYOUT_THREADS ?= 8
 
 LIB_TCL := flow/lib.tcl
+MODEL_CORNERS := slow typ fast
 LOGS    := $(BUILD_DIR)/logs
 STAGES  := setup floorplan pdn place cts grt drt antenna fill final
 
@@ -35,7 +38,7 @@ grt: $(BUILD_DIR)/6_grt.odb
 drt: $(BUILD_DIR)/7_drt.odb
 antenna: $(BUILD_DIR)/8_antenna.odb
 fill: $(BUILD_DIR)/9_fill.odb
-final: $(BUILD_DIR)/mmu.gds
+final: $(BUILD_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/mmu_$(corner).lib)
 
 $(BUILD_DIR)/1_setup.odb: flow/setup.tcl $(LIB_TCL) $(NETLIST) $(SDC_FILE)
 	$(call run_stage,flow/setup.tcl,1_setup)
@@ -63,6 +66,33 @@ $(BUILD_DIR)/8_antenna.odb: flow/antenna.tcl $(BUILD_DIR)/7_drt.odb
 
 $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 	$(call run_stage,flow/fill.tcl,9_fill)
+
+# Hand-off views: database, DEF, netlists, SPEF, abstract and pin order, then timing models
+
+$(BUILD_DIR)/mmu.odb: flow/final.tcl $(BUILD_DIR)/9_fill.odb
+	$(call run_stage,flow/final.tcl,final)
+
+$(BUILD_DIR)/mmu_%.lib: flow/model.tcl $(BUILD_DIR)/mmu.odb
+	mkdir -p $(LOGS) && MODEL_CORNER=$* $(PNR) flow/model.tcl 2>&1 | tee $(LOGS)/model_$*.log
+
+# GDS: the DEF merged with the cells' and SRAMs' layouts. The technology file gets absolute
+# LEF and map paths, because relative ones count from the DEF's folder. The SRAMs' layouts hold
+# empty bit-cell placeholders, which are allowed.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+GDS_MERGE ?= $(FLOW_HOME)/util/def2stream.py
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	    -e 's#<map-file>.*</map-file>#<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>#' $< > $@
+
+$(BUILD_DIR)/mmu.gds: $(BUILD_DIR)/mmu.odb $(BUILD_DIR)/klayout.lyt
+	klayout -zz -rd design_name=mmu -rd in_def=$(BUILD_DIR)/mmu.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(GDS_MERGE) 2>&1 | tee $(LOGS)/gds.log
 
 # Layout picture of one stage
 PICTURE_STAGE ?= 9_fill

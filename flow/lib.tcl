@@ -35,7 +35,7 @@ proc read_corner_libraries {corners} {
 proc load_stage {odb {tree_built 0} {corners {slow fast}}} {
   global platform sdc_file dont_use_cells build_dir
   file mkdir $build_dir/reports
-  set_thread_count $::env(THREADS)
+  set_thread_count $::env(LAYOUT_THREADS)
   read_corner_libraries $corners
   read_db $odb
   set ::clock_tree_built $tree_built

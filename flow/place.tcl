@@ -31,3 +31,4 @@ check_placement
 estimate_parasitics -placement
 stage_report 4_place
 save_stage 4_place
+write_verilog $build_dir/4_place.v

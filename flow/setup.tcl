@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] lib.tcl]
 file mkdir $build_dir
-set_thread_count $::env(THREADS)
+set_thread_count $::env(LAYOUT_THREADS)
 
 # Physical views
 read_lef $platform/lef/sg13g2_tech.lef
