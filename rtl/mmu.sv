@@ -137,6 +137,7 @@ module mmu
   logic            root_mode;
   logic [21:0]     root_ppn;
   logic [8:0]      current_asid;
+  logic            walk_cache_enable;
   logic            region_write;
   logic [4:0]      region_number;
   logic [1:0]      region_field;
@@ -171,6 +172,7 @@ module mmu
     .root_mode       (root_mode),
     .root_ppn        (root_ppn),
     .current_asid    (current_asid),
+    .walk_cache_enable(walk_cache_enable),
     .region_write    (region_write),
     .region_number   (region_number),
     .region_field    (region_field),
@@ -188,7 +190,7 @@ module mmu
   logic [1:0]      fill_grant;
   tlb_tag_t [1:0]  fill_tag;
   tlb_data_t [1:0] fill_data;
-  logic [1:0][1:0] fill_way;
+  logic [1:0][3:0] fill_empty;
   logic [1:0][7:0] fill_set;
   logic [3:0]      recent_fill_valid;
   logic [3:0][7:0] recent_fill_set;
@@ -196,7 +198,7 @@ module mmu
   logic            access_fill;
   logic            access_sweep;
   logic [7:0]      access_index;
-  logic [1:0]      access_way;
+  logic [3:0]      access_empty;
   tlb_tag_t        access_tag;
   tlb_data_t       access_data;
   logic            lookup_valid;
@@ -232,7 +234,7 @@ module mmu
     .fill_grant       (fill_grant),
     .fill_tag         (fill_tag),
     .fill_data        (fill_data),
-    .fill_way         (fill_way),
+    .fill_empty       (fill_empty),
     .fill_set         (fill_set),
     .recent_fill_valid(recent_fill_valid),
     .recent_fill_set  (recent_fill_set),
@@ -240,7 +242,7 @@ module mmu
     .access_fill      (access_fill),
     .access_sweep     (access_sweep),
     .access_index     (access_index),
-    .access_way       (access_way),
+    .access_empty     (access_empty),
     .access_tag       (access_tag),
     .access_data      (access_data),
     .lookup_valid     (lookup_valid),
@@ -262,7 +264,8 @@ module mmu
   logic      hit;
   tlb_tag_t  hit_tag;
   tlb_data_t hit_data;
-  logic [1:0] victim_way;
+  logic [3:0] empty_ways;
+  logic [1:0] tlb_fill_way;
 
   mmu_tlb tlb (
     .clk             (clk),
@@ -273,7 +276,7 @@ module mmu
     .access_fill     (access_fill),
     .access_sweep    (access_sweep),
     .access_index    (access_index),
-    .access_way      (access_way),
+    .access_empty    (access_empty),
     .access_tag      (access_tag),
     .access_data     (access_data),
     .lookup_valid    (lookup_valid),
@@ -291,7 +294,8 @@ module mmu
     .hit             (hit),
     .hit_tag         (hit_tag),
     .hit_data        (hit_data),
-    .victim_way      (victim_way),
+    .empty_ways      (empty_ways),
+    .fill_way        (tlb_fill_way),
     .pipeline_busy   (pipeline_busy)
   );
 
@@ -303,7 +307,7 @@ module mmu
   response_t [1:0]  response;
   logic             miss_event;
   logic             miss_port;
-  logic [1:0]       miss_way;
+  logic [3:0]       miss_empty;
   request_t         miss_request;
   logic             miss_identity;
   logic             miss_machine;
@@ -322,7 +326,7 @@ module mmu
     .hit                (hit),
     .hit_tag            (hit_tag),
     .hit_data           (hit_data),
-    .victim_way         (victim_way),
+    .empty_ways         (empty_ways),
     .answer_valid       (answer_valid),
     .answer             (answer),
     .answer_vaddr       (answer_vaddr),
@@ -334,7 +338,7 @@ module mmu
     .miss               (miss),
     .miss_event         (miss_event),
     .miss_port          (miss_port),
-    .miss_way           (miss_way),
+    .miss_empty         (miss_empty),
     .miss_request       (miss_request),
     .miss_identity      (miss_identity),
     .miss_machine       (miss_machine),
@@ -397,9 +401,10 @@ module mmu
     .test_enable          (scan_en),
     .root_ppn             (root_ppn),
     .current_asid         (current_asid),
+    .walk_cache_enable    (walk_cache_enable),
     .miss_event           (miss_event),
     .miss_port            (miss_port),
-    .miss_way             (miss_way),
+    .miss_empty           (miss_empty),
     .miss_request         (miss_request),
     .miss_identity        (miss_identity),
     .miss_machine         (miss_machine),
@@ -413,7 +418,8 @@ module mmu
     .fill_grant           (fill_grant),
     .fill_tag             (fill_tag),
     .fill_data            (fill_data),
-    .fill_way             (fill_way),
+    .fill_empty           (fill_empty),
+    .tlb_fill_way         (tlb_fill_way),
     .fill_set             (fill_set),
     .cache_lookup_valid   (cache_lookup_valid),
     .cache_lookup_owner   (cache_lookup_owner),

@@ -38,7 +38,7 @@ module mmu_arbiter
   output logic [1:0]      fill_grant,
   input  tlb_tag_t [1:0]  fill_tag,
   input  tlb_data_t [1:0] fill_data,
-  input  logic [1:0][1:0] fill_way,
+  input  logic [1:0][3:0] fill_empty,
   input  logic [1:0][7:0] fill_set,
   output logic [3:0]      recent_fill_valid,
   output logic [3:0][7:0] recent_fill_set,
@@ -48,7 +48,7 @@ module mmu_arbiter
   output logic            access_fill,
   output logic            access_sweep,
   output logic [7:0]      access_index,
-  output logic [1:0]      access_way,
+  output logic [3:0]      access_empty,
   output tlb_tag_t        access_tag,
   output tlb_data_t       access_data,
 
@@ -161,7 +161,7 @@ module mmu_arbiter
   assign access_sweep = sweep_active;
   assign access_fill = fill_slot;
   assign access_read = issue_candidate && !lookup_immediate;
-  assign access_way = fill_way[claim_now.owner];
+  assign access_empty = fill_empty[claim_now.owner];
   assign access_tag = fill_tag[claim_now.owner];
   assign access_data = fill_data[claim_now.owner];
 
@@ -218,7 +218,7 @@ module mmu_arbiter
     end
   end
 
-  // fills that a lookup missing now may not have seen
+  // fills that a lookup missing now may not have seen, entry 1 is this slot's
   assign recent_fill_valid = {fill_history_valid, fill_slot, claim_ahead.valid && claim_ahead.fill};
   assign recent_fill_set = {fill_history_set, claim_now.set, claim_ahead.set};
 

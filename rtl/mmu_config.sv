@@ -34,6 +34,7 @@ module mmu_config
   output logic             root_mode,
   output logic [21:0]      root_ppn,
   output logic [8:0]       current_asid,
+  output logic             walk_cache_enable,
 
   // region writes
   output logic             region_write,
@@ -189,6 +190,18 @@ module mmu_config
       current_asid <= 9'd0;
     end else begin
       current_asid <= hold_request.vaddr[8:0];
+    end
+  end
+
+  // Pointers cached under the old root must not serve walks after a root
+  // write, so the walk cache rests until the next sweep has cleared it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_cache_enable <= 1'b1;
+    end else if (execute && index == INDEX_ROOT) begin
+      walk_cache_enable <= 1'b0;
+    end else if (sweep_active) begin
+      walk_cache_enable <= 1'b1;
     end
   end
 

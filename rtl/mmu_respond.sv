@@ -21,7 +21,7 @@ module mmu_respond
   input  logic            hit,
   input  tlb_tag_t        hit_tag,
   input  tlb_data_t       hit_data,
-  input  logic [1:0]      victim_way,
+  input  logic [3:0]      empty_ways,
 
   // other answers
   input  logic [1:0]      answer_valid,
@@ -39,7 +39,7 @@ module mmu_respond
   output logic [1:0]      miss,
   output logic            miss_event,
   output logic            miss_port,
-  output logic [1:0]      miss_way,
+  output logic [3:0]      miss_empty,
   output request_t        miss_request,
   output logic            miss_identity,
   output logic            miss_machine,
@@ -152,11 +152,11 @@ module mmu_respond
     if (!rst_n) begin
       miss_event <= 1'b0;
       miss_port <= 1'b0;
-      miss_way <= 2'd0;
+      miss_empty <= 4'd0;
     end else begin
       miss_event <= miss != 2'b00;
       miss_port <= miss[1];
-      miss_way <= victim_way;
+      miss_empty <= empty_ways;
     end
   end
 

@@ -16,7 +16,7 @@ module mmu_tlb
   input  logic      access_fill,
   input  logic      access_sweep,
   input  logic [7:0] access_index,
-  input  logic [1:0] access_way,
+  input  logic [3:0] access_empty,
   input  tlb_tag_t  access_tag,
   input  tlb_data_t access_data,
 
@@ -38,7 +38,8 @@ module mmu_tlb
   output logic      hit,
   output tlb_tag_t  hit_tag,
   output tlb_data_t hit_data,
-  output logic [1:0] victim_way,
+  output logic [3:0] empty_ways,
+  output logic [1:0] fill_way,
 
   output logic      pipeline_busy
 );
@@ -61,7 +62,6 @@ module mmu_tlb
   logic       dout_clock;
   logic [1:0] replace_way;
   logic [3:0] way_hit;
-  logic [3:0] way_empty;
   tlb_tag_t [3:0]  way_tag;
   tlb_data_t [3:0] way_data;
 
@@ -118,7 +118,7 @@ module mmu_tlb
     logic [31:0] tag_read;
     logic [31:0] data_read;
 
-    assign way_fill = access_fill && access_way == 2'(way);
+    assign way_fill = access_fill && fill_way == 2'(way);
 
     mmu_sram_256x32 tag_ram (
       .clk       (clk),
@@ -155,7 +155,7 @@ module mmu_tlb
                       : asid_match;
     assign way_hit[way] = way_tag[way].valid && vpn_match
                        && way_tag[way].identity == compare_stage.identity && kind_match;
-    assign way_empty[way] = !way_tag[way].valid;
+    assign empty_ways[way] = !way_tag[way].valid;
   end
 
   // way select
@@ -170,12 +170,12 @@ module mmu_tlb
 
   assign hit = way_hit != 4'b0000;
 
-  // fill way: an empty way of the set, else round robin
+  // fill way: the first way that the walk has seen empty, else round robin
   always_comb begin
-    victim_way = replace_way;
+    fill_way = replace_way;
     for (int way = 3; way >= 0; way--) begin
-      if (way_empty[way]) begin
-        victim_way = 2'(way);
+      if (access_empty[way]) begin
+        fill_way = 2'(way);
       end
     end
   end

@@ -18,11 +18,12 @@ module mmu_walker
   // configuration
   input  logic [21:0]      root_ppn,
   input  logic [8:0]       current_asid,
+  input  logic             walk_cache_enable,
 
   // misses
   input  logic             miss_event,
   input  logic             miss_port,
-  input  logic [1:0]       miss_way,
+  input  logic [3:0]       miss_empty,
   input  request_t         miss_request,
   input  logic             miss_identity,
   input  logic             miss_machine,
@@ -40,8 +41,9 @@ module mmu_walker
   input  logic [1:0]       fill_grant,
   output tlb_tag_t [1:0]   fill_tag,
   output tlb_data_t [1:0]  fill_data,
-  output logic [1:0][1:0]  fill_way,
+  output logic [1:0][3:0]  fill_empty,
   output logic [1:0][7:0]  fill_set,
+  input  logic [1:0]       tlb_fill_way,
 
   // walk cache
   output logic             cache_lookup_valid,
@@ -126,7 +128,7 @@ module mmu_walker
     request_t         request;
     logic             identity;
     logic             machine;
-    logic [1:0]       victim;
+    logic [3:0]       empty_ways;
     logic             cache_victim;
     logic             second_level;
     logic             megapage;
@@ -338,6 +340,11 @@ module mmu_walker
       state_next = state[index];
       slot_next = slot[index];
 
+      // a fill of the other walk takes one of the ways this one saw empty
+      if (recent_fill_valid[1] && recent_fill_set[1] == request.vaddr[19:12]) begin
+        slot_next.empty_ways[tlb_fill_way] = 1'b0;
+      end
+
       // first byte result may arrive while the last is still waiting for its grant
       if (check_here && check_result_kind == CHECK_FIRST) begin
         slot_next.first_above = result_above_base;
@@ -354,7 +361,7 @@ module mmu_walker
             slot_next.request = miss_request;
             slot_next.identity = miss_identity;
             slot_next.machine = miss_machine;
-            slot_next.victim = miss_way;
+            slot_next.empty_ways = miss_empty;
             slot_next.page_number = {2'b00, miss_request.vaddr[31:12]};
             if (miss_identity) begin
               state_next = WALK_PAGE_FIRST;
@@ -362,8 +369,11 @@ module mmu_walker
               slot_next.fault = 1'b1;
               slot_next.fault_cause = page_cause(miss_request.operation);
               state_next = WALK_ANSWER;
-            end else begin
+            end else if (walk_cache_enable) begin
               state_next = WALK_CACHE_READ;
+            end else begin
+              slot_next.page_number = root_ppn;
+              state_next = WALK_FETCH_CHECK;
             end
           end
         end
@@ -435,7 +445,7 @@ module mmu_walker
               state_next = WALK_ANSWER;
             end else begin
               slot_next.second_level = 1'b1;
-              state_next = WALK_CACHE_FILL;
+              state_next = walk_cache_enable ? WALK_CACHE_FILL : WALK_FETCH_CHECK;
             end
           end else if ((!slot[index].second_level && slot[index].page_number[9:0] != 10'd0)
                        || !slot[index].pte[PTE_ACCESSED]) begin
@@ -577,7 +587,7 @@ module mmu_walker
 
     // TLB fill
     assign fill_request[index] = state[index] == WALK_FILL;
-    assign fill_way[index] = slot[index].victim;
+    assign fill_empty[index] = slot[index].empty_ways;
     assign fill_set[index] = request.vaddr[19:12];
 
     always_comb begin
