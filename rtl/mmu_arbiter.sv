@@ -1,7 +1,7 @@
 // Slot arbiter: gives the one TLB access of each cycle to the sweep, a fill
-// write, a replay or one of the two holding registers, fetch first. Fills and replays
-// claim their slot two cycles ahead, and the registered readies are set so
-// that every request taken is issued in the next slot or the one after it.
+// write, a replay or a holding register, fetch before load/store. Fills and
+// replays claim their slot two cycles ahead, and the registered readies are
+// set so that every request taken is issued in the next slot or the one after.
 // A ready on the load/store port is always followed by a cycle with both
 // readies low, because the request taken may be a configuration packet.
 module mmu_arbiter
@@ -112,7 +112,7 @@ module mmu_arbiter
       assign hold_deferred[port] = hold_valid[port] && stalled[port];
     end
 
-    // worst case: the buffer, the holding register, a transfer now and the next one
+    // room for the buffer, the holding register, a transfer now and the next one
     assign demand = 4'(occupancy[port]) + 4'(hold_valid[port]) + 4'(ready[port]) + 4'd1;
     assign space[port] = demand <= 4'(BUFFER_DEPTH);
     assign eligible[port] = !stalled[port] && space[port];
@@ -125,7 +125,8 @@ module mmu_arbiter
   assign slot_free = !sweep_active && !claim_now.valid;
 
   // The fetch holding register goes first, so that the SRAM address depends on
-  // flops alone and not on the packet decode; an accepted packet reads nothing.
+  // flops alone and not on the packet decode. An accepted packet reads nothing,
+  // because its operation is the configuration one.
   assign fetch_first = hold_valid[0] && !stalled[0];
   assign pick[0] = slot_free && issuable[0];
   assign pick[1] = slot_free && issuable[1] && !fetch_first;
@@ -175,7 +176,7 @@ module mmu_arbiter
     end
   end
 
-  // claim for the slot after next: fills first, then replays
+  // claim of the slot after next, fills before replays
   assign pair_second = ready[0] && ready[1];
 
   always_comb begin

@@ -205,7 +205,7 @@ module mmu_config
     end
   end
 
-  // fault record: a fault in the cycle of the clear is kept
+  // fault record, a fault in the cycle of the clear is kept
   assign record_clear = execute && index == INDEX_FAULT;
   assign record_load = fault_event != 2'b00 && (!record_valid || record_clear);
 

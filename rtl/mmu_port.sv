@@ -1,7 +1,7 @@
 // Request port: holding register and in-flight buffer.
 // A request is captured in the holding register when the registered ready
 // is high, and enters the in-flight buffer when it is issued. The buffer is
-// a ring of accepted requests that have not responded; responses pop its
+// a ring of accepted requests that have not responded, and responses pop its
 // head in order. After a miss the port is held, and once the head has been
 // answered or released the entries behind it are replayed in order.
 module mmu_port
@@ -56,7 +56,8 @@ module mmu_port
     end
   end
 
-  // holding register
+  // Holding register. The ready rule issues a request at latest in the cycle
+  // before the next one can land, so loading on ready never loses one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;

@@ -1,8 +1,8 @@
-// Response stage: checks a hit against the page and region permissions,
-// and loads the response register of its port. The walker's answers and the
-// configuration answer load the same registers; a port is held while its
-// walk runs, so they never meet a lookup's response of the same port. A
-// miss holds its port and is handed to the walker one cycle later.
+// Response stage: checks a hit against the page and region permissions and
+// loads the response register of its port, which the walker's and the
+// configuration answers also load. A port is held from its miss until its walk
+// answers, so no two of them meet on one port. The miss itself is handed to the
+// walker one cycle later.
 module mmu_respond
   import mmu_pkg::*;
 (
@@ -61,6 +61,7 @@ module mmu_respond
   logic [2:0] region_permission;
   logic      miss_clock;
 
+  // lookups behind a miss of their own port are dropped and replayed later
   assign live = stage_valid && !held[stage_port];
 
   // permission check of the hit

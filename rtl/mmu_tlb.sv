@@ -2,7 +2,7 @@
 // The slot cycle drives the SRAM inputs, the next cycle only captures the
 // read data into flops, and the cycle after compares the tags and selects
 // the hit way. The lookup's request travels alongside in two stage
-// registers; a lookup of a held port is dropped on its way to the compare.
+// registers, and a lookup of a held port is dropped on its way to the compare.
 module mmu_tlb
   import mmu_pkg::*;
 (
@@ -170,7 +170,7 @@ module mmu_tlb
 
   assign hit = way_hit != 4'b0000;
 
-  // fill way: the first way that the walk has seen empty, else round robin
+  // fill way, one that the walk has seen empty, else round robin
   always_comb begin
     fill_way = replace_way;
     for (int way = 3; way >= 0; way--) begin

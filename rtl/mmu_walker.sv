@@ -1,11 +1,10 @@
-// Page-table walker with one walk slot per port.
-// A miss either waits for the other slot's walk of the same page, replays at
-// once when a fill may have landed after its SRAM read, or starts a walk.
-// A translated walk looks up the walk cache, then fetches descriptors through
-// the AXI bridge, each checked by the region unit first; the final page goes
-// through the region comparators with its first and last byte, and with the
-// access address when no single region decides for the whole page. The walk
-// fills the TLB when it can and always answers its own request.
+// Page-table walker with one walk slot per port. A miss waits for the other
+// slot's walk of the same page, replays at once when a fill may have landed
+// after its SRAM read, or starts a walk. The walk reads the walk cache and then
+// region-checked descriptors through the AXI bridge, and checks the final page
+// with its first and last byte, plus the access address when no single region
+// decides for all of it. It fills the TLB when it can and always answers its
+// own request.
 module mmu_walker
   import mmu_pkg::*;
 #(
@@ -521,8 +520,8 @@ module mmu_walker
       end
     end
 
-    // slot registers clock only during a walk; they stay put after it,
-    // because the fill write reads them in the cycle after the answer
+    // Slot registers clock only during a walk and stay put after it, because
+    // the fill write reads them in the cycle after the answer.
     mmu_clock_gate slot_gate (
       .clk        (clk),
       .enable     (start[index] || state[index] != WALK_IDLE),
