@@ -211,6 +211,7 @@ module mmu
   mmu_arbiter arbiter (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .ready            (ready),
     .offered          (offered),
     .hold_valid       (hold_valid),

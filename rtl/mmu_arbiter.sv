@@ -9,6 +9,7 @@ module mmu_arbiter
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
 
   // ports, index 0 fetch and 1 load/store
   output logic [1:0]      ready,
@@ -71,9 +72,17 @@ module mmu_arbiter
     logic [7:0] set;
   } claim_t;
 
+  // the claim of this slot, whose replay has been read already
+  typedef struct packed {
+    logic       valid;
+    logic       fill;
+    logic       owner;
+    logic [7:0] set;
+  } slot_claim_t;
+
   claim_t     claim_next;
   claim_t     claim_ahead;
-  claim_t     claim_now;
+  slot_claim_t claim_now;
   logic [1:0] fill_history_valid;
   logic [1:0][7:0] fill_history_set;
 
@@ -93,6 +102,8 @@ module mmu_arbiter
   logic       ready_allowed;
   request_t   issue_request;
   logic       issue_port;
+  request_t   replay_request;
+  logic       replay_clock;
 
   // port state
   for (genvar port = 0; port < 2; port++) begin : port_state
@@ -132,15 +143,28 @@ module mmu_arbiter
   assign pick[1] = slot_free && issuable[1] && !fetch_first;
   assign hold_push = pick | hold_deferred;
 
+  // The replayed request is read from the buffer one cycle ahead of its slot,
+  // which keeps the buffer's read multiplexer off the SRAM address path.
   always_comb begin
-    read_index[0] = claim_now.index;
-    read_index[1] = claim_now.index;
+    read_index[0] = claim_ahead.index;
+    read_index[1] = claim_ahead.index;
+  end
+
+  mmu_clock_gate replay_gate (
+    .clk        (clk),
+    .enable     (claim_ahead.valid && !claim_ahead.fill),
+    .test_enable(test_enable),
+    .gated_clk  (replay_clock)
+  );
+
+  always_ff @(posedge replay_clock) begin
+    replay_request <= read_request[claim_ahead.owner];
   end
 
   always_comb begin
     if (replay_slot) begin
       issue_port = claim_now.owner;
-      issue_request = read_request[claim_now.owner];
+      issue_request = replay_request;
     end else begin
       issue_port = !fetch_first;
       issue_request = fetch_first ? hold_request[0] : hold_request[1];
@@ -210,7 +234,10 @@ module mmu_arbiter
       fill_history_set <= '0;
     end else begin
       claim_ahead <= claim_next;
-      claim_now <= claim_ahead;
+      claim_now.valid <= claim_ahead.valid;
+      claim_now.fill <= claim_ahead.fill;
+      claim_now.owner <= claim_ahead.owner;
+      claim_now.set <= claim_ahead.set;
       if (claim_ahead.valid && !claim_ahead.fill && resume[claim_ahead.owner]) begin
         claim_now.valid <= 1'b0;
       end

@@ -144,8 +144,9 @@ module mmu_respond
     // faults for the record, refused packets aside
     assign fault_event[port] = (from_lookup && lookup_fault && !refused_packet)
                             || (answer_valid[port] && answer[port].fault);
-    assign fault_cause[port] = from_lookup ? lookup_response.cause : answer[port].cause;
-    assign fault_vaddr[port] = from_lookup ? stage_request.vaddr : answer_vaddr[port];
+    // selected by the early walker answer rather than the late hit
+    assign fault_cause[port] = answer_valid[port] ? answer[port].cause : lookup_response.cause;
+    assign fault_vaddr[port] = answer_valid[port] ? answer_vaddr[port] : stage_request.vaddr;
   end
 
   // miss handed to the walker
