@@ -32,63 +32,49 @@ dict for {name inst} $scan_flops {
 }
 
 # Synchronizer first stages
-# A flop whose data comes from an input port, a tie cell or a flop of the other clock is a
-# first stage. A chain must not end there, because the scan output would become a second
-# reader of a node that can go metastable.
-set repeaters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-      lappend repeaters [$master getName]
-    }
-  }
-}
+# A flop whose data cone reaches an input port or a flop of the other clock, or holds
+# no flop and no port at all (a reset synchronizer's tied input), counts as a first stage.
+# A chain must not end there, because the scan output would become a second reader of a
+# node that can go metastable. Synchronizers have shallow cones, so a cone that grows past
+# the limit belongs to ordinary logic.
+set cone_limit 1000
 
-proc data_source {net repeaters} {
-  while {$net ne "NULL"} {
+proc first_stage {inst clock clock_of cone_limit} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  set sources 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[dict size $seen] > $cone_limit} {
+      return 0
+    }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return port
+        return 1
       }
     }
-    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm SCD] ne "NULL"} {
+        if {[dict get $clock_of [$driver getName]] ne $clock} {
+          return 1
+        }
+        incr sources
+      } elseif {[[$driver getMaster] isBlock]} {
+        incr sources
+      } else {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      return none
-    }
-    if {[$driver findITerm SCD] ne "NULL"} {
-      return [$driver getName]
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {![llength $inputs]} {
-      return tie
-    }
-    if {[llength $inputs] > 1 || [[$driver getMaster] getName] ni $repeaters} {
-      return logic
-    }
-    set net [[lindex $inputs 0] getNet]
   }
-  return none
-}
-
-proc first_stage {inst clock clock_of repeaters} {
-  set source [data_source [[$inst findITerm D] getNet] $repeaters]
-  if {$source in {port tie none}} {
-    return 1
-  }
-  if {$source eq "logic"} {
-    return 0
-  }
-  return [expr {[dict get $clock_of $source] ne $clock}]
+  return [expr {$sources == 0}]
 }
 
 # Ports
@@ -140,12 +126,12 @@ foreach {clock chain_list} $chains_of_clock {
 
     # A first stage at the end changes places with the nearest flop before it that is none
     set end [expr {[llength $order] - 1}]
-    if {[first_stage [lindex $order $end] $clock $clock_of $repeaters]} {
+    if {[first_stage [lindex $order $end] $clock $clock_of $cone_limit]} {
       set swap $end
-      while {$swap > 0 && [first_stage [lindex $order $swap] $clock $clock_of $repeaters]} {
+      while {$swap > 0 && [first_stage [lindex $order $swap] $clock $clock_of $cone_limit]} {
         incr swap -1
       }
-      if {$swap == 0 && [first_stage [lindex $order 0] $clock $clock_of $repeaters]} {
+      if {$swap == 0 && [first_stage [lindex $order 0] $clock $clock_of $cone_limit]} {
         error "scan stitch: chain $chain holds only synchronizer first stages"
       }
       set moved [lindex $order $swap]
