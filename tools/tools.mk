@@ -60,7 +60,10 @@ scan_sim = $(SIM) sim -D FUNCTIONAL $(SCAN_SIM_DIR)/cells.v tests/scan/clock_gat
 	tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(SCAN_CHAINS) +flops=$$(grep -c "^ *sg13g2_sdf" $(1))
 
 scan-sim: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST) $(SCAN_CHAINS)
-	$(call scan_sim,$(LAYOUT_NETLIST)) | tee $(SCAN_SIM_DIR)/scan_sim.log
+	$(call scan_sim,$(LAYOUT_NETLIST)) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1 \
+	  || { cat $(SCAN_SIM_DIR)/scan_sim.log; exit 1; }
+	cat $(SCAN_SIM_DIR)/scan_sim.log
+	grep -q "^8 passed, 0 failed" $(SCAN_SIM_DIR)/scan_sim.log
 
 # The same simulation on a copy with one scan data pin tied low must fail
 scan-sim-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST) $(SCAN_CHAINS)
