@@ -21,18 +21,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 6.896},
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
     {"port": "axi_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mmu_tb",
-    "files": ["tb/mmu_tb.sv"],
-    "inc": [],
+    "files": ["tb/mmu_ref_model.sv", "tb/mmu_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=translate +seed=2",
+      "+test=regions +seed=3",
+      "+test=config +seed=4",
+      "+test=interleave +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_axi +seed=7",
+      "+test=axi +seed=8 +arready_high",
+      "+test=axi +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mmu_ref_model.sv",

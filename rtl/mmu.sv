@@ -2,7 +2,7 @@
 module mmu
   import mmu_pkg::*;
 #(
-  parameter int NUM_REGIONS = 16
+  parameter int NUM_REGIONS = 24
 ) (
   // clocks, resets and scan
   input  logic        clk,
