@@ -1,0 +1,811 @@
+// Test sequences of the MMU testbench, included in the body of mmu_tb
+
+  // workload pages, one TLB set each
+  localparam bit [31:0] CODE_PAGES    = 32'h0040_0000;
+  localparam bit [31:0] DATA_PAGES    = 32'h1002_0000;
+  localparam bit [31:0] KERNEL_PAGES  = 32'hC004_0000;
+  localparam bit [31:0] MEGAPAGE      = 32'h8000_0000;
+  localparam bit [31:0] MEGA_PAGES    = 32'h8005_0000;
+  localparam bit [31:0] MACHINE_PAGES = 32'h0006_0000;
+  localparam bit [31:0] LOCKED_PAGES  = 32'h0107_0000;
+  localparam bit [31:0] FILL_PAGES    = 32'h2000_0000;
+
+  localparam int MODE_HITS  = 0;
+  localparam int MODE_MIXED = 1;
+
+  int        workload_mode = MODE_HITS;
+  bit [31:0] fill_pages [$];
+  bit [31:0] pool [$];
+  bit [31:0] fresh_pool [$];
+  int        fresh_next = 0;
+  bit [9:0]  fresh_vpn1 [2] = '{10'h010, 10'h011};
+  bit [31:0] walked [$];
+  bit [31:0] reset_pages [$];
+
+  // Machine-mode accesses over the whole space: after reset no region may hold any of them.
+  task automatic probe_reset_state(int count);
+    for (int i = 0; i < count; i++)
+      any_port(32'(i) * (32'hFFFF_FFFF / 32'(count)) + (random32() & 32'hFFFF), random32(), PRIV_MACHINE, any_op());
+    settle();
+  endtask
+
+  function automatic void standard_world(int count);
+    standard_regions(count);
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
+  endfunction
+
+  // One region over the whole physical space, for the tests that need only walks.
+  function automatic void single_region_world();
+    set_region(0, 34'h0_0000_0000, 34'h3_FFFF_FFFF, region_attr(1, 1, 1, 0, 1));
+    packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+  endfunction
+
+  function automatic void any_port(bit [31:0] vaddr, bit [8:0] asid, bit [1:0] privilege, bit [1:0] op);
+    request(below(2), vaddr, asid, privilege, op, below(4));
+  endfunction
+
+  function automatic stimulus item_of(bit [31:0] vaddr, bit [8:0] asid, bit [1:0] privilege, bit [1:0] op, int gap = 0);
+    stimulus item = new;
+    item.vaddr = vaddr;
+    item.asid = asid;
+    item.kind = {privilege, op};
+    item.gap = gap;
+    item.exact = 1'b0;
+    item.expect_walk = 1'b0;
+    return item;
+  endfunction
+
+  function automatic bit [1:0] any_op();
+    return below(3);
+  endfunction
+
+  // generators of streamed requests
+  function automatic stimulus workload_item(int port);
+    int pick = below(100);
+    bit [31:0] offset = random_offset();
+    if (workload_mode == MODE_MIXED && fill_pages.size() != 0 && chance(4)) begin
+      bit [31:0] page = fill_pages.pop_front();
+      return item_of(page | offset, WORK_ASID, PRIV_USER, port == PORT_FETCH ? OP_READ : any_op() == OP_WRITE ? OP_WRITE : OP_READ);
+    end
+    if (port == PORT_FETCH) begin
+      if (pick < 55)
+        return item_of(CODE_PAGES + (below(32) << 12) + offset, WORK_ASID, PRIV_USER, OP_EXECUTE);
+      if (pick < 68)
+        return item_of(LOCKED_PAGES + (below(8) << 12) + offset, WORK_ASID, PRIV_MACHINE, chance(70) ? OP_EXECUTE : OP_READ);
+      if (pick < 80)
+        return item_of(KERNEL_PAGES + (below(16) << 12) + offset, WORK_ASID, PRIV_SUPERVISOR, OP_EXECUTE);
+      if (pick < 98)
+        return item_of(MEGA_PAGES + (below(8) << 12) + offset, WORK_ASID, PRIV_USER, chance(50) ? OP_EXECUTE : OP_READ);
+      return item_of(DATA_PAGES + (below(32) << 12) + offset, WORK_ASID, PRIV_USER, OP_EXECUTE);
+    end
+    if (pick < 35)
+      return item_of(DATA_PAGES + (below(32) << 12) + offset, WORK_ASID, PRIV_USER, OP_READ);
+    if (pick < 65)
+      return item_of(DATA_PAGES + (below(32) << 12) + offset, WORK_ASID, PRIV_USER, OP_WRITE);
+    if (pick < 75)
+      return item_of(KERNEL_PAGES + (below(16) << 12) + offset, WORK_ASID, PRIV_SUPERVISOR, chance(50) ? OP_WRITE : OP_READ);
+    if (pick < 85)
+      return item_of(MACHINE_PAGES + (below(16) << 12) + offset, WORK_ASID, PRIV_MACHINE, chance(50) ? OP_WRITE : OP_READ);
+    if (pick < 98)
+      return item_of(MEGA_PAGES + (below(8) << 12) + offset, WORK_ASID, PRIV_USER, chance(50) ? OP_WRITE : OP_READ);
+    return item_of(CODE_PAGES + (below(32) << 12) + offset, WORK_ASID, PRIV_USER, OP_WRITE);
+  endfunction
+
+  function automatic stimulus interleave_item(int port);
+    bit [8:0] asid = chance(85) ? model.asid : (model.asid == WORK_ASID ? OTHER_ASID : WORK_ASID);
+    int pick = below(100);
+    bit [31:0] offset = random_offset();
+    if (pick < 10 && fresh_next < fresh_pool.size())
+      return item_of(fresh_pool[fresh_next++] | offset, asid, PRIV_USER, any_op(), below(3));
+    if (pick < 60)
+      return item_of(pool[below(32)] | offset, asid, PRIV_USER, any_op(), below(3));
+    if (pick < 85)
+      return item_of(pool[32 + below(16)] | offset, asid, PRIV_SUPERVISOR, any_op(), below(3));
+    return item_of(pool[below(48)] | offset, asid, PRIV_MACHINE, any_op(), below(3));
+  endfunction
+
+  // Pages of the pool, mostly those not yet walked, so that both ports keep missing.
+  function automatic stimulus missing_item(int port);
+    bit [31:0] page = pool[below(pool.size())];
+    for (int tries = 0; tries < 4; tries++) begin
+      if (!model.entries.exists(model.entry_key(2'd0, WORK_ASID, page[31:12])))
+        break;
+      page = pool[below(pool.size())];
+    end
+    if (chance(15))
+      page = pool[below(16)];
+    return item_of(page | random_offset(), WORK_ASID, chance(50) ? PRIV_USER : PRIV_SUPERVISOR,
+                   chance(50) ? OP_READ : OP_WRITE);
+  endfunction
+
+  // A walk from empty caches, on a first-level entry that no earlier request used.
+  function automatic stimulus axi_item(int port);
+    bit [9:0] vpn1 = fresh_vpn1[port];
+    bit [31:0] vaddr = {vpn1, 10'(below(1024)), 12'(random_offset())};
+    bit [1:0] privilege = chance(50) ? PRIV_USER : PRIV_SUPERVISOR;
+    bit [9:0] flags = '0;
+    bit [33:0] table_address = '0;
+    int pick = below(100);
+    stimulus item = null;
+    if (pick >= 80 && walked.size() != 0) begin
+      bit [31:0] page = walked[below(walked.size())];
+      bit [31:0] pointer = model.read_word(TABLES + {22'h0, page[31:22], 2'b00});
+      bit [31:0] leaf = model.read_word({pointer[31:10], 12'h000} + {22'h0, page[21:12], 2'b00});
+      if (model.surely_held(model.entry_key(2'd0, WORK_ASID, page[31:12]), cycle))
+        item = item_of(page | random_offset(), WORK_ASID, leaf[PTE_U] ? PRIV_USER : PRIV_SUPERVISOR, leaf[PTE_X] ? OP_EXECUTE : OP_READ, below(3));
+    end
+    if (item == null) begin
+      fresh_vpn1[port] += 10'd2;
+      flags = FLAG_V | FLAG_R | (chance(50) ? FLAG_W : 10'h0) | (chance(50) ? FLAG_X : 10'h0) |
+              (privilege == PRIV_USER ? FLAG_U : 10'h0) | (chance(92) ? FLAG_A : 10'h0) | (chance(80) ? FLAG_D : 10'h0);
+      if (pick < 40) begin
+        map_page(vaddr, random_page(chance(70) ? MEMORY_RWX : MEMORY_RX), flags);
+        if (flags[PTE_A])
+          walked.push_back({vaddr[31:12], 12'h000});
+      end else if (pick < 50)
+        map_megapage(vaddr, MEMORY_RWX + (34'(below(4)) << 22), flags);
+      else if (pick < 54)
+        map_megapage(vaddr, MEMORY_RWX + (34'(below(4)) << 22) + (34'(below(1023) + 1) << 12), flags);
+      else if (pick < 62)
+        set_first_level(vpn1, random32() & ~32'h1);
+      else if (pick < 70)
+        map_page(vaddr, random_page(MEMORY_RWX), flags & ~FLAG_V);
+      else if (pick < 78) begin
+        table_address = MEMORY_X + {vpn1, 12'h000};
+        set_first_level(vpn1, {table_address[33:12], 10'h001});
+        model.write_word(table_address + {22'h0, vaddr[21:12], 2'b00}, {MEMORY_RWX[33:12], flags});
+      end else begin
+        vaddr = 32'h0060_0000 | random_offset();
+        privilege = PRIV_MACHINE;
+      end
+      item = item_of(vaddr, WORK_ASID, privilege, any_op(), below(3));
+    end
+    item.exact = 1'b1;
+    return item;
+  endfunction
+
+  function automatic stimulus generate_item(int port);
+    case (test_name)
+      "workload":   return workload_item(port);
+      "interleave": return interleave_item(port);
+      "axi":        return axi_item(port);
+      default:      return missing_item(port);
+    endcase
+  endfunction
+
+  function automatic void stop_generating();
+    generating[PORT_FETCH] = 1'b0;
+    generating[PORT_LOAD_STORE] = 1'b0;
+  endfunction
+
+  function automatic void start_generating();
+    generating[PORT_FETCH] = 1'b1;
+    generating[PORT_LOAD_STORE] = 1'b1;
+  endfunction
+
+  // Sustained workload: a warm working set, an all-hit stretch that measures throughput,
+  // fills into the sets of the hits on both ports, and packets between the streams.
+  task automatic test_workload();
+    bit [7:0] sets [$];
+    real lookups_per_cycle;
+    standard_world(6);
+    for (int i = 0; i < 32; i++) begin
+      map_page(CODE_PAGES + (i << 12), random_page(MEMORY_RX), LEAF_RX | FLAG_U);
+      map_page(DATA_PAGES + (i << 12), random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    end
+    for (int i = 0; i < 16; i++)
+      map_page(KERNEL_PAGES + (i << 12), random_page(MEMORY_RWX), LEAF_RWX | FLAG_G);
+    map_megapage(MEGAPAGE, MEMORY_RWX + 34'h40_0000, LEAF_RWX | FLAG_U);
+    settle();
+
+    // warm-up
+    for (int i = 0; i < 32; i++) begin
+      request(PORT_FETCH, CODE_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_EXECUTE);
+      request(PORT_LOAD_STORE, DATA_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_READ);
+      sets.push_back(8'(32 + i));
+      sets.push_back(8'(i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      request(i % 2, KERNEL_PAGES + (i << 12), WORK_ASID, PRIV_SUPERVISOR, OP_READ);
+      request(PORT_LOAD_STORE, MACHINE_PAGES + (i << 12), WORK_ASID, PRIV_MACHINE, OP_READ);
+      sets.push_back(8'(8'h40 + i));
+      sets.push_back(8'(8'h60 + i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      request(PORT_FETCH, MEGA_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_READ);
+      request(PORT_FETCH, LOCKED_PAGES + (i << 12), WORK_ASID, PRIV_MACHINE, OP_EXECUTE);
+      sets.push_back(8'(8'h50 + i));
+      sets.push_back(8'(8'h70 + i));
+    end
+    quiesce();
+
+    // all-hit stretch, both ports offering every cycle
+    workload_mode = MODE_HITS;
+    start_generating();
+    wait_cycles(3);
+    in_stretch = 1'b1;
+    wait_cycles(4096);
+    in_stretch = 1'b0;
+    lookups_per_cycle = real'(stretch_transfers) / real'(stretch_cycles);
+    if (stretch_transfers < stretch_cycles)
+      fail($sformatf("%0d transfers in an all-hit stretch of %0d cycles with both ports offering every cycle",
+                     stretch_transfers, stretch_cycles));
+
+    // fills into the sets of the hits, on both ports
+    foreach (sets[i]) begin
+      fill_pages.push_back(FILL_PAGES + {12'h0, sets[i], 12'h000});
+      fill_pages.push_back(FILL_PAGES + 32'h0040_0000 + {12'h0, sets[i], 12'h000});
+    end
+    foreach (fill_pages[i])
+      map_page(fill_pages[i], random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    fill_pages.shuffle();
+    workload_mode = MODE_MIXED;
+    wait_cycles(3000);
+    stop_generating();
+    settle();
+
+    // packets, then the streams again from an empty TLB
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
+    packet(REG_ROOT, root_value(TABLES_HIGH), PRIV_MACHINE);
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    start_generating();
+    wait_cycles(2000);
+    stop_generating();
+    settle();
+    packet(REG_FAULT, 32'h0, PRIV_MACHINE);
+    settle();
+
+    $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+  endtask
+
+  // Every kind of leaf and pointer, megapages, refused and failing descriptor reads,
+  // address spaces, identity mapping and the reserved privilege.
+  task automatic test_translate();
+    bit [33:0] areas [6] = '{MEMORY_RWX, MEMORY_RX, MEMORY_R, MEMORY_RW, MEMORY_X, UNMAPPED};
+    bit [31:0] leaf_pages [$];
+    bit [31:0] vaddr;
+    bit [33:0] table_address;
+    bit [9:0] flags;
+    int n = 0;
+    standard_world(9);
+    settle();
+
+    // second-level entries: all valid leaves, samples of the others
+    for (int f = 0; f < 256; f++) begin
+      bit take = 1'b0;
+      flags = {2'(random32()), 8'(f)};
+      if (!flags[PTE_V])
+        take = f % 32 == 0 || f == 254;
+      else if (flags[PTE_W] && !flags[PTE_R])
+        take = (f >> 4) % 4 == 0;
+      else if (!flags[PTE_R] && !flags[PTE_X])
+        take = (f >> 4) % 4 == 1;
+      else
+        take = 1'b1;
+      if (!take)
+        continue;
+      vaddr = 32'h4000_0000 + (n << 12);
+      map_page(vaddr, random_page(areas[n % 6]), flags);
+      leaf_pages.push_back(vaddr);
+      n++;
+    end
+    foreach (leaf_pages[i]) begin
+      for (int privilege = 0; privilege < 2; privilege++)
+        for (int op = 0; op < 3; op++)
+          any_port(leaf_pages[i] | random_offset(), WORK_ASID, 2'(privilege), 2'(op));
+      if (i % 4 == 0)
+        any_port(leaf_pages[i] | random_offset(), WORK_ASID, PRIV_MACHINE, any_op());
+    end
+    settle();
+
+    // megapages, aligned and not, and first-level entries that fault
+    for (int i = 0; i < 24; i++) begin
+      bit [9:0] vpn1 = 10'h101 + 10'(i);
+      bit [2:0] permission [5] = '{3'b001, 3'b011, 3'b101, 3'b111, 3'b100};
+      bit [2:0] rwx = permission[below(5)];
+      flags = FLAG_V | (rwx[0] ? FLAG_R : 10'h0) | (rwx[1] ? FLAG_W : 10'h0) | (rwx[2] ? FLAG_X : 10'h0);
+      flags[9:8] = 2'(random32());
+      flags[PTE_G] = chance(30);
+      flags[PTE_U] = chance(50);
+      flags[PTE_A] = chance(85);
+      flags[PTE_D] = chance(70);
+      if (i < 18)
+        map_megapage({vpn1, 22'h0}, (i % 3 == 0 ? MEMORY_RX : i % 3 == 1 ? MEMORY_RWX : MEMORY_RW) + (34'(below(4)) << 22), flags);
+      else if (i < 21)
+        map_megapage({vpn1, 22'h0}, MEMORY_RWX + (34'(below(1023) + 1) << 12), flags);
+      else if (i < 23)
+        set_first_level(vpn1, random32() & ~32'h1);
+      else
+        set_first_level(vpn1, (random32() & ~32'h0000_000B) | 32'h5);
+      for (int k = 0; k < 2; k++)
+        for (int privilege = 0; privilege < 2; privilege++)
+          for (int op = 0; op < 3; op++)
+            any_port({vpn1, 22'(random32())}, WORK_ASID, 2'(privilege), 2'(op));
+    end
+    settle();
+
+    // descriptor reads that the regions refuse, on other second-level tables, and bus errors
+    for (int i = 0; i < 6; i++) begin
+      bit [9:0] vpn1 = 10'h150 + 10'(i);
+      bit [33:0] tables [4] = '{MEMORY_X + 34'h1000, UNMAPPED + 34'h2000, MEMORY_R + 34'h3000, TABLES_HIGH + 34'h8_0000};
+      vaddr = {vpn1, 10'h005, 12'h000};
+      if (i < 4) begin
+        table_address = tables[i];
+        set_first_level(vpn1, {table_address[33:12], 10'h001});
+        model.write_word(table_address + 34'h14, {MEMORY_RW[33:12], LEAF_RWX | FLAG_U});
+        model.write_word(table_address + 34'h18, {MEMORY_RW[33:12] + 22'h1, LEAF_RWX});
+      end else begin
+        map_page(vaddr, random_page(MEMORY_RW), LEAF_RWX | FLAG_U);
+        map_page(vaddr + 32'h1000, random_page(MEMORY_RW), LEAF_RWX);
+        if (i == 4)
+          model.error_word[(TABLES + {22'h0, vpn1, 2'b00}) >> 2] = 1'b1;
+        else
+          model.error_word[(second_level(vpn1) + 34'h14) >> 2] = 1'b1;
+      end
+      for (int op = 0; op < 3; op++) begin
+        any_port(vaddr | random_offset(), WORK_ASID, PRIV_USER, 2'(op));
+        any_port((vaddr + 32'h1000) | random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+        any_port(vaddr | random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+      end
+    end
+    settle();
+
+    // address spaces
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    for (int i = 0; i < 8; i++)
+      map_page(32'h5000_0000 + (i << 12), random_page(MEMORY_RW), LEAF_RW | FLAG_U | (i == 5 ? FLAG_G : 10'h0));
+    settle();
+    for (int i = 0; i < 6; i++)
+      any_port(32'h5000_0000 + (i << 12), WORK_ASID, PRIV_USER, OP_READ);
+    quiesce();
+    any_port(32'h5000_0000, OTHER_ASID, PRIV_USER, OP_READ);
+    any_port(32'h5000_5000, OTHER_ASID, PRIV_USER, OP_READ);
+    any_port(32'h5000_6000, OTHER_ASID, PRIV_USER, OP_WRITE);
+    quiesce();
+    packet(REG_ASID, {23'h0, OTHER_ASID}, PRIV_SUPERVISOR);
+    settle();
+    for (int i = 0; i < 5; i++) begin
+      any_port(32'h5000_0000 + (i << 12) + random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      any_port(32'h5000_0000 + (i << 12) + random_offset(), WORK_ASID, PRIV_USER, OP_WRITE);
+      any_port(32'h5000_0000 + (i << 12) + random_offset(), WORK_ASID, PRIV_SUPERVISOR, OP_READ);
+    end
+    any_port(32'h5000_7000, WORK_ASID, PRIV_USER, OP_READ);
+    any_port(32'h5000_0000, OTHER_ASID, PRIV_USER, OP_READ);
+    quiesce();
+    packet(REG_INVALIDATE, random32(), PRIV_MACHINE);
+    settle();
+    any_port(32'h5000_0000, WORK_ASID, PRIV_USER, OP_READ);
+    any_port(32'h5000_1000, OTHER_ASID, PRIV_USER, OP_READ);
+    quiesce();
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+    settle();
+
+    // identity mapping with translation off
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    begin
+      bit [31:0] places [8] = '{32'h0000_0100, 32'h0100_2000, 32'h2000_5000, 32'h3000_6004, 32'h4000_7008,
+                                32'h8000_8000, 32'h5000_0000, 32'hFFFF_FFFC};
+      for (int k = 0; k < 2; k++)
+        foreach (places[i])
+          for (int privilege = 0; privilege < 4; privilege++)
+            if (privilege != PRIV_RESERVED)
+              for (int op = 0; op < 3; op++)
+                any_port(places[i], WORK_ASID, 2'(privilege), 2'(op));
+    end
+    settle();
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+
+    // reserved privilege
+    for (int port = 0; port < 2; port++)
+      for (int op = 0; op < 4; op++)
+        request(port, leaf_pages[below(leaf_pages.size())], WORK_ASID, PRIV_RESERVED, 2'(op), 1);
+    settle();
+
+    // walks from the copy of the first-level table above 4 GiB
+    packet(REG_ROOT, root_value(TABLES_HIGH), PRIV_MACHINE);
+    packet(REG_INVALIDATE, random32(), PRIV_MACHINE);
+    settle();
+    for (int i = 0; i < 40; i++)
+      any_port(leaf_pages[below(leaf_pages.size())] | random_offset(), WORK_ASID, 2'(below(2)), any_op());
+    for (int i = 0; i < 6; i++)
+      any_port({10'h150 + 10'(i), 10'h005, 12'h010}, WORK_ASID, PRIV_USER, OP_READ);
+    settle();
+  endtask
+
+  // Priority, lock bit, machine default, empty regions, word boundaries, a page split by a small
+  // region at every privilege, walker reads that the regions refuse, and regions rewritten.
+  task automatic test_regions();
+    bit [31:0] places [$] = '{32'h0010_0000, 32'h0010_7FFC, 32'h0010_8000, 32'h0010_FFFF, 32'h0011_0000, 32'h0011_FFFC,
+                              32'h0012_0000, 32'h0020_0010, 32'h0030_0010, 32'h0040_0800, 32'h0040_1000, 32'h0050_0020,
+                              32'h0060_0000, 32'h0060_03FC, 32'h0060_03FF, 32'h0060_0400, 32'h0060_07FC, 32'h0060_0BFC,
+                              32'h0060_0BFF, 32'h0060_0C00, 32'h0060_0FFC, 32'h0060_1000, 32'h0070_0FFC, 32'h0070_0FFF,
+                              32'h0070_1000, 32'h0090_0000};
+    bit [31:0] split_offsets [8] = '{32'h000, 32'h3FC, 32'h400, 32'h5A0, 32'h7FC, 32'hBFC, 32'hC00, 32'hFFC};
+    bit [33:0] table_address;
+
+    // identity-mapped, with translation off
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+    set_region(0, 34'h0010_0000, 34'h0010_FFFF, region_attr(1, 0, 0, 0, 1));
+    set_region(1, 34'h0010_8000, 34'h0011_FFFF, region_attr(1, 1, 1, 1, 2));
+    set_region(2, 34'h0020_0000, 34'h0020_FFFF, region_attr(1, 0, 0, 1, 3));
+    set_region(3, 34'h0030_0000, 34'h0030_0FFF, 8'h00);
+    set_region(4, 34'h0040_1000, 34'h0040_0000, region_attr(1, 1, 1, 0, 1));
+    set_region(5, 34'h0050_0000, 34'h0050_0FFF, 8'hC4);
+    set_region(6, 34'h0060_0400, 34'h0060_0BFF, region_attr(1, 1, 0, 0, 1));
+    set_region(7, 34'h0060_0000, 34'h0060_FFFF, region_attr(1, 0, 0, 0, 2));
+    set_region(8, 34'h0070_0000, 34'h0070_0FFF, region_attr(1, 1, 1, 1, 3));
+    settle();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (places[i])
+        for (int privilege = 0; privilege < 4; privilege++)
+          if (privilege != PRIV_RESERVED)
+            for (int op = 0; op < 3; op++)
+              any_port(places[i], WORK_ASID, 2'(privilege), 2'(op));
+      quiesce();
+    end
+
+    // translated, with the page tables in regions 10 and 11
+    set_region(10, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    set_region(11, 34'h0_9000_0000, 34'h0_90FF_FFFF, region_attr(0, 1, 1, 1, 1));
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, 32'h0, PRIV_SUPERVISOR);
+    map_page(32'h6060_0000, 34'h0060_0000, LEAF_RWX | FLAG_U);
+    map_page(32'h6160_0000, 34'h0060_0000, LEAF_RWX);
+    map_page(32'h6010_8000, 34'h0010_8000, LEAF_RWX | FLAG_U);
+    map_page(32'h6050_0000, 34'h0050_0000, LEAF_RWX | FLAG_U);
+    map_page(32'h6020_0000, 34'h0020_0000, LEAF_RWX);
+    map_page(32'h6070_0000, 34'h0070_0000, LEAF_RWX | FLAG_U);
+    for (int i = 0; i < 3; i++) begin
+      bit [9:0] vpn1 = 10'h1A0 + 10'(i);
+      bit [33:0] tables [3] = '{34'h0_9000_0000, 34'h0_A000_0000, 34'h0_0020_4000};
+      table_address = tables[i];
+      set_first_level(vpn1, {table_address[33:12], 10'h001});
+      model.write_word(table_address + 34'h4, {22'h00_0600, LEAF_RWX | FLAG_U});
+    end
+    settle();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (split_offsets[i])
+        for (int op = 0; op < 3; op++) begin
+          any_port(32'h6060_0000 + split_offsets[i], WORK_ASID, PRIV_USER, 2'(op));
+          any_port(32'h6160_0000 + split_offsets[i], WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+          any_port(32'h0060_0000 + split_offsets[i], WORK_ASID, PRIV_MACHINE, 2'(op));
+        end
+      for (int op = 0; op < 3; op++) begin
+        any_port(32'h6010_8004, WORK_ASID, PRIV_USER, 2'(op));
+        any_port(32'h6050_0010, WORK_ASID, PRIV_USER, 2'(op));
+        any_port(32'h6020_0010, WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+        any_port(32'h6070_0FFC, WORK_ASID, PRIV_USER, 2'(op));
+        for (int i = 0; i < 3; i++)
+          any_port({10'h1A0 + 10'(i), 10'h001, 12'h040}, WORK_ASID, PRIV_USER, 2'(op));
+      end
+      quiesce();
+    end
+
+    // a root table that the regions refuse to the walker
+    packet(REG_ROOT, root_value(34'h0_9000_1000), PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, 32'h0, PRIV_SUPERVISOR);
+    settle();
+    for (int op = 0; op < 3; op++) begin
+      any_port(32'h6060_0000, WORK_ASID, PRIV_USER, 2'(op));
+      any_port(32'h6160_0800, WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+      any_port(32'h0060_0800, WORK_ASID, PRIV_MACHINE, 2'(op));
+    end
+    settle();
+    packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
+    packet(REG_INVALIDATE, 32'h0, PRIV_MACHINE);
+    settle();
+
+    // regions rewritten: the split widened, then removed, and region 0 locked
+    packet(REG_REGION + 9'(4 * 7 + 2), {24'h0, region_attr(1, 1, 0, 0, 3)});
+    settle();
+    for (int i = 0; i < 8; i++)
+      any_port(32'h6060_0000 + split_offsets[i], WORK_ASID, PRIV_USER, OP_WRITE);
+    settle();
+    packet(REG_REGION + 9'(4 * 6), 32'(34'h0060_0C00 >> 2));
+    settle();
+    for (int i = 0; i < 8; i++) begin
+      any_port(32'h6060_0000 + split_offsets[i], WORK_ASID, PRIV_USER, OP_WRITE);
+      any_port(32'h6160_0000 + split_offsets[i], WORK_ASID, PRIV_SUPERVISOR, OP_READ);
+    end
+    settle();
+    packet(REG_REGION + 9'(4 * 0 + 2), {24'h0, region_attr(1, 0, 0, 1, 1)});
+    settle();
+    for (int op = 0; op < 3; op++) begin
+      any_port(32'h0010_0000, WORK_ASID, PRIV_MACHINE, 2'(op));
+      any_port(32'h0010_8000, WORK_ASID, PRIV_MACHINE, 2'(op));
+    end
+    settle();
+  endtask
+
+  // Finds NUM_REGIONS from which region writes are taken: 12 to 24 are allowed.
+  task automatic find_region_count();
+    int found = 0;
+    for (int r = 12; r <= 24; r++) begin
+      packet(REG_REGION + 9'(4 * r), 32'hFFFF_FFFF);
+      settle();
+      if (!last_response[PORT_LOAD_STORE].fault) begin
+        model.forget_entries();
+        if (found != 0)
+          fail($sformatf("a write to region %0d was taken after region %0d was refused", r, found));
+      end else if (found == 0)
+        found = r;
+    end
+    if (found == 0)
+      fail("writes to regions 12 to 24 were all taken, so NUM_REGIONS is above 24");
+    else begin
+      model.region_count = found;
+      $display("NUM_REGIONS is %0d", found);
+    end
+  endtask
+
+  function automatic void restore_world();
+    packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+    set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    packet(REG_INVALIDATE, 32'h0, PRIV_MACHINE);
+  endfunction
+
+  // Every configuration register at every privilege and on the fetch port, the fault record and fault_irq.
+  task automatic test_config();
+    bit [8:0] indices [$];
+    int last_region;
+    longint reads_before;
+    standard_world(6);
+    for (int i = 0; i < 8; i++)
+      map_page(32'h7000_0000 + (i << 12), random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+    for (int i = 0; i < 200; i++)
+      map_page(32'h7010_0000 + (i << 12), random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    settle();
+    find_region_count();
+    last_region = model.region_count == 0 ? 11 : model.region_count - 1;
+
+    indices = '{REG_ROOT, REG_ASID, REG_INVALIDATE, REG_FAULT, REG_REGION, REG_REGION + 9'd1, REG_REGION + 9'd2,
+                REG_REGION + 9'd3, REG_REGION + 9'h0B, REG_REGION + 9'(4 * last_region + 2),
+                REG_REGION + 9'(4 * (last_region + 1)), REG_REGION + 9'(4 * (last_region + 1) + 2), 9'h1FE, 9'h1FF,
+                9'h004, 9'h0FF, 9'h080};
+    for (int privilege = 0; privilege < 4; privilege++)
+      foreach (indices[i])
+        for (int port = 0; port < 2; port++) begin
+          bit [31:0] data = '0;
+          int decision = model.packet_decision(port, indices[i], 2'(privilege));
+          case (indices[i])
+            REG_ROOT:             data = root_value(UNMAPPED + 34'h1000);
+            REG_ASID:             data = {23'h0, OTHER_ASID};
+            REG_REGION:           data = 32'hFFFF_FFFF;
+            REG_REGION + 9'd1:    data = 32'h0;
+            REG_REGION + 9'd2:    data = 32'h0;
+            default:              data = random32();
+          endcase
+
+          // warm pages, then the packet with hits behind it on both ports
+          for (int k = 0; k < 2; k++)
+            request(k, 32'h7000_0000 + (k << 12), WORK_ASID, PRIV_USER, OP_READ);
+          quiesce();
+          reads_before = ar_count;
+          request(port, data, indices[i], 2'(privilege), OP_CONFIG);
+          for (int k = 0; k < 2; k++)
+            request(k, 32'h7000_0000 + (k << 12) + random_offset(), WORK_ASID, PRIV_USER, OP_READ, 0);
+          settle();
+          if (decision == PACKET_REFUSED && ar_count != reads_before)
+            fail($sformatf("the refused packet %h at privilege %0d on the %s port changed the TLB: %0d descriptor reads followed",
+                           indices[i], privilege, port_name(port), ar_count - reads_before));
+
+          // a walk, which the refused packet must not have changed; after an accepted one the
+          // walk cache may still hold pointers of the old root until the restore's invalidate
+          if (decision == PACKET_REFUSED) begin
+            any_port(32'h7010_0000 + (fresh_next++ << 12), WORK_ASID, PRIV_USER, OP_READ);
+            settle();
+          end else begin
+            restore_world();
+            settle();
+          end
+        end
+
+    // a refused packet does not wait for an older miss on the other port
+    request(PORT_FETCH, 32'h7010_0000 + (fresh_next++ << 12), WORK_ASID, PRIV_USER, OP_READ);
+    packet(REG_ROOT, root_value(UNMAPPED), PRIV_USER);
+    request(PORT_LOAD_STORE, 32'h7000_0000, WORK_ASID, PRIV_USER, OP_READ);
+    settle();
+
+    // fault record: none, the first of several, kept over a refused read, and cleared
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    settle();
+    any_port(32'h7000_0000, WORK_ASID, PRIV_SUPERVISOR, OP_READ);
+    settle();
+    request(PORT_LOAD_STORE, 32'h7000_1000, WORK_ASID, PRIV_USER, OP_EXECUTE);
+    request(PORT_FETCH, 32'h7020_0000, WORK_ASID, PRIV_USER, OP_READ);
+    settle();
+    packet(REG_FAULT, 32'h0, PRIV_USER);
+    wait_cycles(20);
+    packet(REG_FAULT, 32'h0, PRIV_MACHINE);
+    packet(REG_FAULT, 32'h0, PRIV_MACHINE);
+    settle();
+
+    // faults on both ports in one cycle
+    for (int k = 0; k < 6; k++) begin
+      quiesce();
+      request(PORT_FETCH, 32'h7000_0000, WORK_ASID, PRIV_SUPERVISOR, OP_READ);
+      request(PORT_LOAD_STORE, 32'h7000_1000, WORK_ASID, PRIV_SUPERVISOR, OP_WRITE);
+      settle();
+      packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+      settle();
+    end
+
+    // refused packets and the reserved privilege
+    packet(REG_ROOT, root_value(UNMAPPED), PRIV_USER);
+    packet(REG_ROOT, root_value(UNMAPPED), PRIV_MACHINE, PORT_FETCH);
+    packet(REG_REGION, 32'h0, PRIV_SUPERVISOR);
+    wait_cycles(20);
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    request(PORT_FETCH, 32'h7000_0000, WORK_ASID, PRIV_RESERVED, OP_EXECUTE);
+    settle();
+    wait_cycles(3);
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    settle();
+
+    // a fault and the answer to FAULT close together
+    for (int k = 0; k < 8; k++) begin
+      request(PORT_FETCH, 32'h7000_0000, WORK_ASID, PRIV_SUPERVISOR, OP_EXECUTE, k);
+      packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+      request(PORT_FETCH, 32'h7000_1000, WORK_ASID, PRIV_USER, OP_WRITE, 0);
+      settle();
+    end
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    settle();
+  endtask
+
+  // Both ports streaming while root, ASID, region, invalidate and fault packets come between their requests.
+  task automatic test_interleave();
+    standard_world(6);
+    for (int i = 0; i < 48; i++) begin
+      pool.push_back(32'h3000_0000 + ((128 + i) << 12));
+      map_page(pool[i], random_page(MEMORY_RWX), (i < 32 ? LEAF_RWX | FLAG_U : LEAF_RWX) | (i % 8 == 0 ? FLAG_G : 10'h0));
+    end
+    for (int i = 0; i < 200; i++) begin
+      fresh_pool.push_back(32'h3040_0000 + (i << 12));
+      map_page(fresh_pool[i], random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    end
+    settle();
+    foreach (pool[i])
+      any_port(pool[i], WORK_ASID, i < 32 ? PRIV_USER : PRIV_SUPERVISOR, OP_READ);
+    quiesce();
+    idle_percent = '{10, 10};
+    decoy_percent = 20;
+    start_generating();
+    for (int k = 0; k < 32; k++) begin
+      wait_cycles(100 + below(300));
+      case (below(10))
+        0, 1: packet(REG_ROOT, root_value(model.root[21:0] == TABLES[33:12] ? TABLES_HIGH : TABLES), chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
+        2, 3: packet(REG_ASID, {23'h0, model.asid == WORK_ASID ? OTHER_ASID : WORK_ASID}, chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
+        4: packet(REG_REGION + 9'd6, {24'h0, region_attr(1, model.region_attr[1][REGION_W] ? 1'b0 : 1'b1, 1, 0, 1)});
+        5: packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+        6: packet(REG_FAULT, random32(), chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
+        7: packet(REG_REGION + 9'(4 * 5 + 2), {24'h0, region_attr(1, 0, 0, 1, 1)});
+        8: packet(REG_ROOT, root_value(UNMAPPED), PRIV_USER);
+        default: begin
+          packet(REG_INVALIDATE, random32(), PRIV_MACHINE, PORT_FETCH);
+          packet(REG_REGION + 9'd4, random32(), PRIV_SUPERVISOR);
+        end
+      endcase
+    end
+    stop_generating();
+    settle();
+    packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+    settle();
+  endtask
+
+  // rst_n alone in mid-traffic at random phases, with reads owed on the interconnect side.
+  task automatic test_reset_core();
+    single_region_world();
+    for (int i = 0; i < 512; i++) begin
+      pool.push_back(32'h7000_0000 + (i << 12));
+      map_page(pool[i], random_page(chance(50) ? MEMORY_RWX : MEMORY_RW), i % 5 == 0 ? LEAF_RWX : LEAF_RWX | FLAG_U);
+    end
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      owed_hold = k % 2 == 0 ? 1600 + below(800) : 20 + below(300);
+      start_generating();
+      wait_cycles(100 + below(300));
+      if (k % 2 == 0)
+        for (int wait_limit = 0; wait_limit < 2000 && axi_reads.size() == 0; wait_limit++)
+          wait_cycles(1);
+      if (k == 3) begin
+        stop_generating();
+        packet(REG_INVALIDATE, 32'h0, PRIV_SUPERVISOR);
+        wait_cycles(60 + below(150));
+        start_generating();
+      end
+      core_reset(3 + below(40));
+      wait_ready();
+      wait_cycles(100);
+      stop_generating();
+      settle();
+      probe_reset_state(16);
+      single_region_world();
+      settle();
+      start_generating();
+      wait_cycles(300 + below(300));
+      stop_generating();
+      settle();
+    end
+    if (walks_behind_owed_reads == 0)
+      fail("bench: no walk was requested while reads owed from before a reset were outstanding");
+  endtask
+
+  // axi_rst_n alone for over 1,000 cycles while both ports keep missing.
+  task automatic test_reset_axi();
+    single_region_world();
+    for (int i = 0; i < 1024; i++) begin
+      pool.push_back(32'h7000_0000 + (i << 12));
+      map_page(pool[i], random_page(MEMORY_RWX), i % 3 == 0 ? LEAF_RWX : LEAF_RWX | FLAG_U);
+    end
+    settle();
+    for (int k = 0; k < 2; k++) begin
+      reset_faulted_vaddr.delete();
+      reset_faulted_kind.delete();
+      reset_faulted_port.delete();
+      start_generating();
+      wait_cycles(150 + below(250));
+      #(real'(below(10000)) / 1000.0);
+      axi_rst_n = 1'b0;
+      on_interconnect_reset();
+      wait_cycles(1000);
+      for (int port = 0; port < 2; port++)
+        foreach (outstanding[port][i])
+          if (cycle - outstanding[port][i].taken > 300)
+            fail($sformatf("%s is unanswered 1000 cycles into the interconnect reset", describe(outstanding[port][i])));
+      wait_cycles(100 + below(300));
+      #(real'(below(10000)) / 1000.0);
+      axi_rst_n = 1'b1;
+      axi_window_end.push_back(cycle + 12);
+      wait_cycles(400);
+      stop_generating();
+      settle();
+
+      // the walks that the reset ended filled nothing
+      foreach (reset_faulted_vaddr[i]) begin
+        stimulus item = null;
+        if (i >= 16)
+          break;
+        if (model.entries.exists(model.entry_key(2'd0, WORK_ASID, reset_faulted_vaddr[i][31:12])))
+          continue;
+        item = item_of(reset_faulted_vaddr[i], WORK_ASID, reset_faulted_kind[i][3:2], reset_faulted_kind[i][1:0]);
+        item.expect_walk = 1'b1;
+        feed[reset_faulted_port[i]].push_back(item);
+        settle();
+      end
+      if (k == 0 && reset_faulted_vaddr.size() == 0)
+        fail("bench: no walk ended in the interconnect reset");
+    end
+  endtask
+
+  // Exactly one read per descriptor, with each request walking from empty caches in turn on both ports.
+  task automatic test_axi();
+    set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    set_region(1, MEMORY_RWX, MEMORY_RWX + AREA_SIZE - 1, region_attr(1, 1, 1, 0, 1));
+    set_region(2, MEMORY_RX, MEMORY_RX + AREA_SIZE - 1, region_attr(1, 0, 1, 0, 2));
+    set_region(3, MEMORY_X, MEMORY_X + AREA_SIZE - 1, region_attr(0, 0, 1, 0, 3));
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
+    settle();
+    model.error_one_in = 6;
+    model.error_salt = random32();
+    read_delay_max = 14;
+    one_at_a_time = '{1'b1, 1'b1};
+    start_generating();
+    while (requests_taken < 700)
+      wait_cycles(100);
+    stop_generating();
+    settle();
+  endtask
