@@ -197,7 +197,8 @@ Fault causes
      - the same for a write request
 
 A request with the reserved privilege 2 gets the access fault of its
-operation (cause 1, 5 or 7; cause 7 for operation 3).
+operation (cause 1, 5 or 7; cause 7 for operation 3 on the load/store port).
+Operation 3 on the fetch port always gets cause 1.
 
 Translation
 -----------
@@ -266,7 +267,7 @@ lowest-numbered region that holds an address decides for it.
      - memory type, reported in ``rsp_attr``
    * - 7:6
      -
-     - stored, no effect
+     - reserved, ignored
 
 The check, for a request of privilege ``p`` and operation ``op``:
 
@@ -336,8 +337,9 @@ Any other packet is refused at once with cause 7 and has no effect: a user
 packet, a region packet below machine privilege, an index that is not in the
 table (``0x103 + 4r``, a region ``r`` at or above ``NUM_REGIONS``, any other
 index) and a privilege of 2. A configuration packet on the fetch port is
-refused with cause 1. A refused packet is answered like a hit, without
-waiting for older requests, and does not hold either port.
+refused with cause 1. A refused packet does not wait for the other port or
+for walks to finish, and does not hold either port. It is answered in order
+behind the older requests of its own port, like a lookup.
 
 An accepted packet takes effect after every request accepted before it, on
 either port, has responded and no walk is in flight. A fetch request accepted
@@ -346,6 +348,8 @@ outputs are low from the cycle after the packet is taken until its effect is
 complete, so at most the one request per port that is already held waits
 behind it. A write to ``INVALIDATE`` or to any region register sweeps all
 256 sets of the TLB and the walk cache, which holds lookups for 256 cycles.
+After a write to ``ROOT`` the walk cache is neither read nor filled until the
+next sweep, so a walk never follows a pointer cached under an earlier root.
 The response (``rsp_fault`` = 0, ``rsp_paddr`` and ``rsp_attr`` zero) comes
 when the effect, sweep included, is complete.
 
@@ -354,13 +358,15 @@ Fault record and interrupt
 
 The first faulted response on either port, other than that of a refused
 configuration packet, is recorded: its virtual address, cause and port.
-``fault_irq`` rises in the cycle after that response and stays high until a
-``FAULT`` packet is answered. While a record is held, later faults are not
+``fault_irq`` rises in the cycle after that response and falls in the cycle
+after a ``FAULT`` packet is answered. While a record is held, later faults are not
 recorded. A ``FAULT`` packet is answered with ``rsp_paddr[31:0]`` = the
 recorded address, ``rsp_attr[0]`` = 1 if a record was held, ``rsp_attr[1]`` =
 the port (0 fetch, 1 load/store) and ``rsp_attr[7:4]`` = the recorded cause,
-and clears the record. If a fault and the ``FAULT`` response fall in the same
-cycle, the new fault is recorded after the clear.
+and clears the record. With no record held, ``rsp_paddr`` and ``rsp_attr``
+are zero. If a fault and the ``FAULT`` response fall in the same cycle, the new
+fault is recorded after the clear. If both ports fault in the same cycle, the
+fetch port's fault is recorded.
 
 Timing and ordering
 -------------------
@@ -444,7 +450,8 @@ while the interconnect side is in reset.
   regions, ``ROOT``, ``ASID`` and the fault record return to their reset
   values, and the initial sweep runs again. The interconnect side stops
   issuing reads, keeps ``m_axi_rready`` high to take and drop the responses
-  still owed, and only then lets new walks through.
+  still owed, and only then lets new walks through. Walks that start on the
+  ``clk`` side while this drain runs wait for it and then run normally.
 * ``axi_rst_n`` alone: the interconnect side forgets its outstanding reads.
   While the ``clk`` side sees the interconnect side in reset, every walk that
   waits for a descriptor, or reaches the point of sending one, ends with an
@@ -452,4 +459,10 @@ while the interconnect side is in reset.
   released, and seen released on the ``clk`` side, run normally. An AXI
   responder must drop its own outstanding reads on ``axi_rst_n``.
 
-``fault_irq`` is low during ``rst_n``.
+* Both resets together clear the link between the domains as well. A reset
+  of one domain alone clears the link by a handshake: the other domain sees
+  it through a two-flop synchronizer, both sides clear their FIFO pointers,
+  and each side runs again only when it sees the other side cleared.
+
+Each reset must be held low for at least 40 ns (four cycles of the slower
+clock) while both clocks run. ``fault_irq`` is low during ``rst_n``.
