@@ -19,33 +19,11 @@ set_propagated_clock [all_clocks]
 
 # SRAM clock pins against their capture flops.
 # The tree balances an SRAM clock pin like any register, so some come out tens of ps late. Their
-# capture flops then get one more buffer on their leaf nets, which also widens the read path.
-set capture_delay_cell sg13g2_buf_2
+# capture flops then get one more buffer on their leaf nets, which also widens the read path. The
+# lead of 50 ps covers what later repairs move.
 estimate_parasitics -placement
-set delayed 0
-foreach sram [sram_names] {
-  if {[sram_clock_margin $sram] >= 0} continue
-  set pins_of_net {}
-  foreach pin [sram_capture_clocks $sram] {
-    dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net pins} $pins_of_net {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set inst_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set x [expr {$x + [um [$inst_box xMin]]}]
-      set y [expr {$y + [um [$inst_box yMin]]}]
-    }
-    set count [llength $pins]
-    set buffer [insert_buffer -buffer_cell $capture_delay_cell -load_pins $pins \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name capture_delay -net_name capture_clock]
-    set_dont_touch $buffer
-    incr delayed
-  }
-}
-puts "SRAM clocks: $delayed capture buffers inserted"
+delay_late_captures 0.05 -placement
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $build_dir/reports/sram_clocks_tree.rpt

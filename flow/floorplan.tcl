@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage $build_dir/1_setup.odb
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Cell area as it will be after scan replacement
 proc scan_twin_area {master} {
@@ -34,9 +33,11 @@ set margin_x 7.68
 set margin_y 7.56
 set row_height 3.78
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2.0 * $aspect * $margin_y + 2.0 * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+
+# Die height h from (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = core_target, then whole rows
+set linear [expr {2.0 * $aspect * $margin_y + 2.0 * $margin_x}]
+set constant [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
 set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
@@ -68,11 +69,6 @@ if {[llength $tags] != 4 || [llength $datas] != 4 || [llength $walk_caches] != 2
 # Macro rows along the long edges, pins facing the middle band.
 # Within a row the macros stand apart by the channel only, and the rest of the width goes to the port gap.
 set channel 20.0
-set pin_inset 10.0
-
-# The core ports need two tracks of 0.48 um each, shared between the two vertical pin layers
-set core_port_count [llength [get_ports {if_* ls_*}]]
-set min_gap [expr {$core_port_count * 2 * 0.48 / 2 + 2 * $pin_inset}]
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ly [um [$core yMin]]
@@ -98,6 +94,11 @@ foreach way {3 2} {
 }
 set gap_ux $west_x(2)
 set gap [expr {$gap_ux - $gap_lx}]
+
+# The core ports need two tracks of 0.48 um each, shared between the two vertical pin layers
+set pin_inset 10.0
+set core_port_count [llength [get_ports {if_* ls_*}]]
+set min_gap [expr {$core_port_count * 2 * 0.48 / 2 + 2 * $pin_inset}]
 puts [format "port gap: %.1f um from x %.1f to %.1f" $gap $gap_lx $gap_ux]
 if {$gap < $min_gap} {
   error [format "port gap of %.1f um is under the %.0f um that the core ports need: the outline is too narrow for the macro rows" $gap $min_gap]
@@ -154,8 +155,8 @@ if {$::env(SCAN)} {
 # Synthesis keeps hierarchical names on registers and clock gates only, so the unit is those cells
 # and every other cell whose loads all lie in the unit (its comparators, match vector and pick).
 set region_pattern $::env(REGION_PATTERN)
-set region_density 0.65
-set capture_strip 15.0
+set region_density 0.72
+set capture_strip 30.24
 set in_region {}
 foreach inst [$block getInsts] {
   if {[string match $region_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {

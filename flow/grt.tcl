@@ -14,6 +14,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.10
+delay_late_captures 0.0 -global_routing
 adopt_region_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -31,8 +31,9 @@ proc read_corner_libraries {corners} {
 }
 
 # Timing set-up of a stage: libraries, database, constraints and wire values.
-# The SDC reads ::clock_tree_built to choose ideal or propagated clock arrivals.
-proc load_stage {odb {tree_built 0} {corners {slow fast}}} {
+# The SDC reads ::clock_tree_built to choose ideal or propagated clock arrivals. The hand-off
+# views take the functional constraints as written, the steps take them with free test controls.
+proc load_stage {odb {tree_built 0} {corners {slow fast}} {constraints steps}} {
   global platform sdc_file dont_use_cells build_dir
   file mkdir $build_dir/reports
   set_thread_count $::env(LAYOUT_THREADS)
@@ -40,7 +41,9 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}}} {
   read_db $odb
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
-  free_test_controls
+  if {$constraints eq "steps"} {
+    free_test_controls
+  }
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -52,7 +55,7 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}}} {
 }
 
 proc set_signal_layers {} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 }
 
 # The functional constraints hold scan_en and test_mode low. The flow leaves them free, so that
@@ -146,6 +149,40 @@ proc sram_names {} {
     }
   }
   return [lsort -dictionary $names]
+}
+
+# A buffer on the leaf nets of the capture flops of every SRAM that leads them by less than lead,
+# in up to three rounds, with wires estimated as parasitics says (-placement or -global_routing)
+proc delay_late_captures {lead parasitics} {
+  set delayed 0
+  for {set round 0} {$round < 3} {incr round} {
+    set late [lmap sram [sram_names] { expr {[sram_clock_margin $sram] < $lead ? $sram : [continue]} }]
+    if {![llength $late]} break
+    foreach sram $late {
+      set pins_of_net {}
+      foreach pin [sram_capture_clocks $sram] {
+        dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      dict for {net pins} $pins_of_net {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+          set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+          set x [expr {$x + [um [$box xMin]]}]
+          set y [expr {$y + [um [$box yMin]]}]
+        }
+        set count [llength $pins]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+          -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+          -buffer_name capture_delay -net_name capture_clock]
+        set_dont_touch $buffer
+        incr delayed
+      }
+    }
+    estimate_parasitics $parasitics
+  }
+  puts "SRAM clocks: $delayed capture buffers inserted"
+  return $delayed
 }
 
 # A read path has about 1 ns for wire and skew, so an SRAM clocked after its capture flops eats into it
