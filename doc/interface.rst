@@ -333,6 +333,8 @@ A request with operation 3 on the load/store port is a configuration packet.
      - M
      - bits 7:0
 
+``ROOT`` and ``ASID`` reset to zero, so translation is off after reset.
+
 Any other packet is refused at once with cause 7 and has no effect: a user
 packet, a region packet below machine privilege, an index that is not in the
 table (``0x103 + 4r``, a region ``r`` at or above ``NUM_REGIONS``, any other
