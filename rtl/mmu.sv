@@ -497,7 +497,6 @@ module mmu
     .result_valid      (result_valid),
     .result_above_base (result_above_base),
     .result_below_limit(result_below_limit),
-    .result_hit        (),
     .result_permission (result_permission),
     .result_mtype      (result_mtype),
     .result_allow      (result_allow)

@@ -6,7 +6,8 @@
 // owner at a point of its handshake where the other side ignores them.
 module mmu_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int ADDRESS_WIDTH = 1
+  parameter int ADDRESS_WIDTH = 1,
+  parameter bit WRITE_COUNT = 1'b1
 ) (
   input  logic                   write_clk,
   input  logic                   write_rst_n,
@@ -45,7 +46,6 @@ module mmu_async_fifo #(
   logic [ADDRESS_WIDTH:0] write_gray;
   logic [ADDRESS_WIDTH:0] read_gray;
   logic [ADDRESS_WIDTH:0] write_gray_synced;
-  logic [ADDRESS_WIDTH:0] read_gray_synced;
 
   // Write side
   logic                   publish;
@@ -73,17 +73,25 @@ module mmu_async_fifo #(
     end
   end
 
-  mmu_sync #(
-    .WIDTH (ADDRESS_WIDTH + 1)
-  ) u_read_pointer_sync (
-    .clk      (write_clk),
-    .rst_n    (write_link_rst_n),
-    .data_in  (read_gray),
-    .data_out (read_gray_synced)
-  );
+  // A writer that never checks for room needs no read pointer in its domain.
+  if (WRITE_COUNT) begin : g_read_pointer_sync
+    logic [ADDRESS_WIDTH:0] read_gray_synced;
 
-  assign write_count = write_slot - to_binary(read_gray_synced);
-  assign write_peer_zero = read_gray_synced == '0;
+    mmu_sync #(
+      .WIDTH (ADDRESS_WIDTH + 1)
+    ) u_read_pointer_sync (
+      .clk      (write_clk),
+      .rst_n    (write_link_rst_n),
+      .data_in  (read_gray),
+      .data_out (read_gray_synced)
+    );
+
+    assign write_count = write_slot - to_binary(read_gray_synced);
+    assign write_peer_zero = read_gray_synced == '0;
+  end else begin : g_no_read_pointer_sync
+    assign write_count = '0;
+    assign write_peer_zero = 1'b0;
+  end
 
   // Storage
   logic [WIDTH-1:0] storage [DEPTH];

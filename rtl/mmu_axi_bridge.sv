@@ -75,9 +75,9 @@ module mmu_axi_bridge (
   logic [34:0] request_read_data;
   logic [1:0]  request_read_count;
   logic        response_push;
-  logic [33:0] response_write_data;
+  logic [31:0] response_write_data;
   logic        response_pop;
-  logic [33:0] response_read_data;
+  logic [31:0] response_read_data;
   logic [1:0]  response_read_count;
   logic        response_read_peer_zero;
 
@@ -165,17 +165,22 @@ module mmu_axi_bridge (
     end
   end
 
+  // The walker reads no descriptor bits 9:8 (RSW), so they are not carried.
+  logic [29:0] response_word;
+
   always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_id <= 1'b0;
       response_error <= 1'b0;
-      response_data <= '0;
+      response_word <= '0;
     end else begin
-      response_id <= response_read_data[33];
-      response_error <= response_read_data[32];
-      response_data <= response_read_data[31:0];
+      response_id <= response_read_data[31];
+      response_error <= response_read_data[30];
+      response_word <= response_read_data[29:0];
     end
   end
+
+  assign response_data = {response_word[29:8], 2'b00, response_word[7:0]};
 
   // FIFOs
   mmu_async_fifo #(
@@ -200,9 +205,11 @@ module mmu_axi_bridge (
     .read_peer_zero   ()
   );
 
+  // One read per ID in flight always finds room, so the writer needs no count.
   mmu_async_fifo #(
-    .WIDTH         (34),
-    .ADDRESS_WIDTH (1)
+    .WIDTH         (32),
+    .ADDRESS_WIDTH (1),
+    .WRITE_COUNT   (1'b0)
   ) u_response_fifo (
     .write_clk        (axi_clk),
     .write_rst_n      (axi_rst_n),
@@ -293,10 +300,11 @@ module mmu_axi_bridge (
   end
 
   // Read data
-  // rlast is not read, because every read is a single beat.
+  // rlast and the RSW bits of rdata are not read, because every read is a single
+  // beat and the walker has no use for the RSW bits.
   logic        read_valid_in;
   logic        read_ready_last;
-  logic [31:0] read_data_in;
+  logic [29:0] read_data_in;
   logic        read_id_in;
   logic [1:0]  read_resp_in;
   logic        read_beat;
@@ -314,7 +322,7 @@ module mmu_axi_bridge (
   end
 
   always_ff @(posedge axi_clk) begin
-    read_data_in <= m_axi_rdata;
+    read_data_in <= {m_axi_rdata[31:10], m_axi_rdata[7:0]};
     read_id_in <= m_axi_rid;
     read_resp_in <= m_axi_rresp;
   end

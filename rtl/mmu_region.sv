@@ -22,7 +22,6 @@ module mmu_region #(
   output logic                   result_valid,
   output logic [NUM_REGIONS-1:0] result_above_base,
   output logic [NUM_REGIONS-1:0] result_below_limit,
-  output logic                   result_hit,
   output logic [2:0]             result_permission,
   output logic [1:0]             result_mtype,
   output logic                   result_allow
@@ -197,14 +196,12 @@ module mmu_region #(
     if (!rst_n) begin
       result_above_base <= '0;
       result_below_limit <= '0;
-      result_hit <= 1'b0;
       result_permission <= '0;
       result_mtype <= '0;
       result_allow <= 1'b0;
     end else begin
       result_above_base <= above_base;
       result_below_limit <= below_limit;
-      result_hit <= hit;
       result_permission <= selected_permission | {3{~hit & machine}};
       result_mtype <= selected_mtype;
       result_allow <= selected_allow | (~hit & machine & |operation_mask);
