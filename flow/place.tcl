@@ -4,6 +4,10 @@ load_stage $build_dir/3_pdn.odb
 set density 0.60
 set setup_margin 0.25
 
+# Sign-off extracts the slow corner with maximum RC, about a tenth above the flow's wire values
+set slew_margin 20
+set cap_margin 10
+
 # First placement, for the chain order
 global_placement -density $density
 if {$::env(SCAN)} {
@@ -16,7 +20,7 @@ global_placement -skip_initial_place -timing_driven -virtual_cts -routability_dr
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 adopt_region_cells
 detailed_placement
 improve_placement
