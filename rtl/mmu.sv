@@ -162,7 +162,6 @@ module mmu
     .packet_waiting  (packet_waiting),
     .hold_drop       (hold_drop[1]),
     .occupancy       (occupancy),
-    .fetch_hold_valid(hold_valid[0]),
     .walker_busy     (walker_busy),
     .claims_busy     (claims_busy),
     .pipeline_busy   (pipeline_busy),

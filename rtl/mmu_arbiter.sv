@@ -2,8 +2,9 @@
 // write, a replay or a holding register, fetch before load/store. Fills and
 // replays claim their slot two cycles ahead, and the registered readies are
 // set so that every request taken is issued in the next slot or the one after.
-// A ready on the load/store port is always followed by a cycle with both
-// readies low, because the request taken may be a configuration packet.
+// A cycle with both readies high is followed by one with both low. A packet
+// is seen only once it sits in the holding register, so the readies fall a
+// cycle later, and the requests taken in between wait until it has finished.
 module mmu_arbiter
   import mmu_pkg::*;
 (
@@ -87,6 +88,7 @@ module mmu_arbiter
   logic [1:0][7:0] fill_history_set;
 
   logic [1:0] stalled;
+  logic [1:0] waiting;
   logic [1:0] issuable;
   logic [1:0] space;
   logic [1:0] eligible;
@@ -114,14 +116,14 @@ module mmu_arbiter
                            || (claim_now.valid && !claim_now.fill && claim_now.owner == port);
     assign stalled[port] = held[port] || replay_pending[port] || replay_in_flight;
 
-    // request held back by an accepted configuration packet
+    // requests behind an accepted configuration packet wait in the holding register
     if (port == 1) begin : packet_guard
-      assign issuable[port] = hold_valid[port] && !packet_waiting && !stalled[port];
-      assign hold_deferred[port] = hold_valid[port] && !packet_waiting && stalled[port];
+      assign waiting[port] = config_busy || packet_waiting;
     end else begin : no_packet_guard
-      assign issuable[port] = hold_valid[port] && !stalled[port];
-      assign hold_deferred[port] = hold_valid[port] && stalled[port];
+      assign waiting[port] = config_busy;
     end
+    assign issuable[port] = hold_valid[port] && !waiting[port] && !stalled[port];
+    assign hold_deferred[port] = hold_valid[port] && !waiting[port] && stalled[port];
 
     // room for the buffer, the holding register, a transfer now and the next one
     assign demand = 4'(occupancy[port]) + 4'(hold_valid[port]) + 4'(ready[port]) + 4'd1;
@@ -253,7 +255,7 @@ module mmu_arbiter
   assign claims_busy = claim_ahead.valid || claim_now.valid;
 
   // registered readies
-  assign ready_allowed = !ready[1] && !claim_next.valid && !config_busy && !packet_waiting && !sweep_active;
+  assign ready_allowed = !pair_second && !claim_next.valid && !config_busy && !packet_waiting && !sweep_active;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin

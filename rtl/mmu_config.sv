@@ -1,8 +1,9 @@
-// Configuration: decodes the packet in the load/store holding register, waits
-// until every older request has responded and no walk runs, then writes the
-// register and answers. Region writes and invalidates answer only after a
-// sweep has cleared all 256 sets of the TLB and the walk cache, and the same
-// sweep runs once after reset. The fault record and its interrupt live here.
+// Configuration: moves an accepted packet from the load/store holding register
+// into its own, waits until every older request has responded and no walk
+// runs, then writes the register and answers. Region writes and invalidates
+// answer only after a sweep has cleared all 256 sets of the TLB and the walk
+// cache, and the same sweep runs once after reset. The fault record and its
+// interrupt live here.
 module mmu_config
   import mmu_pkg::*;
 #(
@@ -20,7 +21,6 @@ module mmu_config
 
   // pipeline state
   input  logic [1:0][2:0]  occupancy,
-  input  logic             fetch_hold_valid,
   input  logic             walker_busy,
   input  logic             claims_busy,
   input  logic             pipeline_busy,
@@ -56,6 +56,7 @@ module mmu_config
   typedef enum logic [1:0] {
     CONFIG_SWEEP,
     CONFIG_IDLE,
+    CONFIG_WAIT,
     CONFIG_EXECUTE
   } config_state_t;
 
@@ -70,6 +71,15 @@ module mmu_config
   logic [8:0]    index;
   logic          global_register;
   logic          region_register;
+  logic          packet_clock;
+  logic          packet_region;
+  logic [4:0]    packet_number;
+  logic [1:0]    packet_field;
+  logic [31:0]   packet_data;
+  logic          write_root;
+  logic          write_asid;
+  logic          write_invalidate;
+  logic          read_fault;
   logic          drained;
   logic          execute;
   logic          sweep_last;
@@ -100,7 +110,31 @@ module mmu_config
     end
   end
 
-  assign drained = occupancy[0] == 3'd0 && occupancy[1] == 3'd0 && !fetch_hold_valid
+  // Take the packet, so that the holding register is free for the request
+  // behind it. A fetch request taken with the packet has issued by now or
+  // waits in the in-flight buffer, and either way counts as older.
+  assign hold_drop = packet_waiting && state == CONFIG_IDLE;
+
+  mmu_clock_gate packet_gate (
+    .clk        (clk),
+    .enable     (hold_drop),
+    .test_enable(test_enable),
+    .gated_clk  (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet_region <= region_register;
+    packet_number <= index[6:2];
+    packet_field <= index[1:0];
+    packet_data <= hold_request.vaddr;
+  end
+
+  assign write_root = execute && !packet_region && packet_field == INDEX_ROOT[1:0];
+  assign write_asid = execute && !packet_region && packet_field == INDEX_ASID[1:0];
+  assign write_invalidate = !packet_region && packet_field == INDEX_INVALIDATE[1:0];
+  assign read_fault = execute && !packet_region && packet_field == INDEX_FAULT[1:0];
+
+  assign drained = occupancy[0] == 3'd0 && occupancy[1] == 3'd0
                 && !walker_busy && !claims_busy && !pipeline_busy;
 
   // sequence
@@ -116,12 +150,17 @@ module mmu_config
     end else begin
       case (state)
         CONFIG_IDLE: begin
-          if (packet_waiting && drained) begin
+          if (hold_drop) begin
+            state <= CONFIG_WAIT;
+          end
+        end
+        CONFIG_WAIT: begin
+          if (drained) begin
             state <= CONFIG_EXECUTE;
           end
         end
         CONFIG_EXECUTE: begin
-          if (region_register || index == INDEX_INVALIDATE) begin
+          if (packet_region || write_invalidate) begin
             state <= CONFIG_SWEEP;
             sweep_answer <= 1'b1;
           end else begin
@@ -142,28 +181,27 @@ module mmu_config
   assign config_busy = state != CONFIG_IDLE;
 
   // answer
-  assign answer_valid = (execute && !region_register && index != INDEX_INVALIDATE)
+  assign answer_valid = (execute && !packet_region && !write_invalidate)
                      || (sweep_active && sweep_last && sweep_answer);
-  assign hold_drop = answer_valid;
 
   always_comb begin
     answer = '0;
-    if (execute && index == INDEX_FAULT && record_valid) begin
+    if (read_fault && record_valid) begin
       answer.paddr = {2'b00, record_vaddr};
       answer.attr = {record_cause, 2'b00, record_port, 1'b1};
     end
   end
 
   // region writes
-  assign region_write = execute && region_register;
-  assign region_number = index[6:2];
-  assign region_field = index[1:0];
-  assign region_data = hold_request.vaddr;
+  assign region_write = execute && packet_region;
+  assign region_number = packet_number;
+  assign region_field = packet_field;
+  assign region_data = packet_data;
 
   // root and ASID
   mmu_clock_gate root_gate (
     .clk        (clk),
-    .enable     (execute && index == INDEX_ROOT),
+    .enable     (write_root),
     .test_enable(test_enable),
     .gated_clk  (root_clock)
   );
@@ -173,14 +211,14 @@ module mmu_config
       root_mode <= 1'b0;
       root_ppn <= 22'd0;
     end else begin
-      root_mode <= hold_request.vaddr[31];
-      root_ppn <= hold_request.vaddr[21:0];
+      root_mode <= packet_data[31];
+      root_ppn <= packet_data[21:0];
     end
   end
 
   mmu_clock_gate asid_gate (
     .clk        (clk),
-    .enable     (execute && index == INDEX_ASID),
+    .enable     (write_asid),
     .test_enable(test_enable),
     .gated_clk  (asid_clock)
   );
@@ -189,7 +227,7 @@ module mmu_config
     if (!rst_n) begin
       current_asid <= 9'd0;
     end else begin
-      current_asid <= hold_request.vaddr[8:0];
+      current_asid <= packet_data[8:0];
     end
   end
 
@@ -198,7 +236,7 @@ module mmu_config
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_cache_enable <= 1'b1;
-    end else if (execute && index == INDEX_ROOT) begin
+    end else if (write_root) begin
       walk_cache_enable <= 1'b0;
     end else if (sweep_active) begin
       walk_cache_enable <= 1'b1;
@@ -206,7 +244,7 @@ module mmu_config
   end
 
   // fault record, a fault in the cycle of the clear is kept
-  assign record_clear = execute && index == INDEX_FAULT;
+  assign record_clear = read_fault;
   assign record_load = fault_event != 2'b00 && (!record_valid || record_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
