@@ -345,10 +345,12 @@ behind the older requests of its own port, like a lookup.
 
 An accepted packet takes effect after every request accepted before it, on
 either port, has responded and no walk is in flight. A fetch request accepted
-in the same cycle as the packet is ordered before it. Both ``req_ready``
-outputs are low from the cycle after the packet is taken until its effect is
-complete, so at most the one request per port that is already held waits
-behind it. A write to ``INVALIDATE`` or to any region register sweeps all
+in the same cycle as the packet is ordered before it. Because every input
+goes straight into a flop, the ready outputs of the cycle after the packet
+are set before the packet is decoded, so one request per port can still be
+taken in that cycle. Both ``req_ready`` outputs are low from the second
+cycle after the packet until its effect is complete. The requests taken in
+the cycle after the packet wait behind it and see its effect. A write to ``INVALIDATE`` or to any region register sweeps all
 256 sets of the TLB and the walk cache, which holds lookups for 256 cycles.
 After a write to ``ROOT`` the walk cache is neither read nor filled until the
 next sweep, so a walk never follows a pointer cached under an earlier root.

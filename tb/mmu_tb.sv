@@ -184,7 +184,6 @@ module mmu_tb;
   request_record  outstanding [2][$];
   request_record  open_packet = null;
   bit             irq_expected = 1'b0;
-  int             reset_edges = 0;
   longint         since_release = 0;
   bit             ready_seen = 1'b1;
   longint         request_timeout = 20000;
@@ -206,7 +205,6 @@ module mmu_tb;
   // interconnect side
   axi_read        axi_reads [$];
   axi_read        axi_presenting = null;
-  int             axi_reset_edges = 0;
   bit             ar_waiting = 1'b0;
   longint         ar_rise = 0;
   bit [33:0]      ar_address_seen = '0;
@@ -318,7 +316,7 @@ module mmu_tb;
     record.expect_walk = item.expect_walk;
     record.in_stretch = in_stretch;
     requests_taken++;
-    if (open_packet != null)
+    if (open_packet != null && cycle > open_packet.taken + 1)
       fail($sformatf("the %s port took a request in cycle %0d, while the configuration packet of cycle %0d was open",
                      port_name(port), cycle, open_packet.taken));
     foreach (outstanding[port][i])
@@ -363,6 +361,8 @@ module mmu_tb;
       return null;
     end
     record = outstanding[port].pop_front();
+    if (open_packet != null && record.taken > open_packet.taken)
+      fail($sformatf("%s answered before the older open packet %s", describe(record), describe(open_packet)));
     latency = int'(cycle - record.taken);
     last_response[port] = seen;
 
@@ -505,26 +505,23 @@ module mmu_tb;
     fault_note notes [$];
     fault_note note = null;
     bit fault_answered = 1'b0;
+    longint transfers_before = 0;
     notes.delete();
     cycle++;
 
     if (!rst_n) begin
-      reset_edges++;
       since_release = 0;
       ready_seen = 1'b0;
-      if (reset_edges > 1) begin
-        if (if_req_ready || ls_req_ready)
-          fail("a request port is ready while rst_n is low");
-        if (if_rsp_valid || ls_rsp_valid)
-          fail("a response while rst_n is low");
-        if (fault_irq)
-          fail("fault_irq is high while rst_n is low");
-      end
+      if (if_req_ready || ls_req_ready)
+        fail("a request port is ready while rst_n is low");
+      if (if_rsp_valid || ls_rsp_valid)
+        fail("a response while rst_n is low");
+      if (fault_irq)
+        fail("fault_irq is high while rst_n is low");
       drive_port(PORT_FETCH);
       drive_port(PORT_LOAD_STORE);
       return;
     end
-    reset_edges = 0;
     since_release++;
 
     // initial sweep
@@ -558,7 +555,7 @@ module mmu_tb;
     irq_expected = model.record_held;
 
     // ports held behind an accepted configuration packet
-    if (open_packet != null && cycle > open_packet.taken && (if_req_ready || ls_req_ready))
+    if (open_packet != null && cycle > open_packet.taken + 1 && (if_req_ready || ls_req_ready))
       fail($sformatf("a request port is ready in cycle %0d, while %s is open", cycle, describe(open_packet)));
 
     // watchdog on every request
@@ -568,12 +565,15 @@ module mmu_tb;
         finish_bench();
       end
 
+    transfers_before = requests_taken;
     drive_port(PORT_FETCH);
     drive_port(PORT_LOAD_STORE);
     if (in_stretch) begin
       stretch_cycles++;
       if (!req_valid[PORT_FETCH] || !req_valid[PORT_LOAD_STORE])
         fail("bench: a port stopped offering during the all-hit stretch");
+      if (requests_taken == transfers_before)
+        fail("no request was taken in a cycle of the all-hit stretch, with both ports offering");
     end
     if (errors >= error_limit)
       finish_bench();
@@ -646,16 +646,14 @@ module mmu_tb;
     axi_cycle++;
 
     if (!axi_rst_n) begin
-      axi_reset_edges++;
-      if (axi_reset_edges > 1 && m_axi_arvalid)
+      if (m_axi_arvalid)
         fail("m_axi_arvalid is high while axi_rst_n is low");
-      if (axi_reset_edges > 1 && m_axi_rready)
+      if (m_axi_rready)
         fail("m_axi_rready is high while axi_rst_n is low");
       m_axi_rvalid = 1'b0;
       m_axi_arready = 1'b0;
       return;
     end
-    axi_reset_edges = 0;
 
     // read data
     if (axi_presenting == null) begin
