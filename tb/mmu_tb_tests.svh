@@ -12,9 +12,11 @@
 
   localparam int MODE_HITS  = 0;
   localparam int MODE_MIXED = 1;
+  localparam int MODE_FULL  = 2;
 
   int        workload_mode = MODE_HITS;
   bit [31:0] fill_pages [$];
+  stimulus   full_sets [$];
   bit [31:0] pool [$];
   bit [31:0] fresh_pool [$];
   int        fresh_next = 0;
@@ -65,6 +67,10 @@
   function automatic stimulus workload_item(int port);
     int pick = below(100);
     bit [31:0] offset = random_offset();
+    if (workload_mode == MODE_FULL) begin
+      stimulus model_item = full_sets[below(full_sets.size())];
+      return item_of(model_item.vaddr | offset, model_item.asid, model_item.kind[3:2], model_item.kind[1:0]);
+    end
     if (workload_mode == MODE_MIXED && fill_pages.size() != 0 && chance(4)) begin
       bit [31:0] page = fill_pages.pop_front();
       return item_of(page | offset, WORK_ASID, PRIV_USER, port == PORT_FETCH ? OP_READ : any_op() == OP_WRITE ? OP_WRITE : OP_READ);
@@ -234,17 +240,42 @@
                      stretch_transfers, stretch_cycles));
 
     // fills into the sets of the hits, on both ports
-    foreach (sets[i]) begin
-      fill_pages.push_back(FILL_PAGES + {12'h0, sets[i], 12'h000});
-      fill_pages.push_back(FILL_PAGES + 32'h0040_0000 + {12'h0, sets[i], 12'h000});
-    end
-    foreach (fill_pages[i])
-      map_page(fill_pages[i], random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    foreach (sets[i])
+      for (int k = 0; k < 3; k++) begin
+        fill_pages.push_back(FILL_PAGES + (k << 22) + {12'h0, sets[i], 12'h000});
+        map_page(fill_pages[$], random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      end
     fill_pages.shuffle();
     workload_mode = MODE_MIXED;
     wait_cycles(3000);
     stop_generating();
     settle();
+
+    // code and data sets filled to all four ways, then hits on every entry of them
+    for (int i = 0; i < 32; i++) begin
+      full_sets.push_back(item_of(CODE_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_EXECUTE));
+      full_sets.push_back(item_of(DATA_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_WRITE));
+      for (int k = 0; k < 3; k++) begin
+        full_sets.push_back(item_of(FILL_PAGES + (k << 22) + (i << 12), WORK_ASID, PRIV_USER, OP_READ));
+        full_sets.push_back(item_of(FILL_PAGES + (k << 22) + ((32 + i) << 12), WORK_ASID, PRIV_USER, OP_WRITE));
+      end
+    end
+    foreach (full_sets[i])
+      request(i % 2, full_sets[i].vaddr, WORK_ASID, full_sets[i].kind[3:2], full_sets[i].kind[1:0]);
+    quiesce();
+    workload_mode = MODE_FULL;
+    start_generating();
+    wait_cycles(1500);
+
+    // one port alone at full rate, then the other
+    generating[PORT_LOAD_STORE] = 1'b0;
+    wait_cycles(500);
+    generating[PORT_LOAD_STORE] = 1'b1;
+    generating[PORT_FETCH] = 1'b0;
+    wait_cycles(500);
+    stop_generating();
+    settle();
+    workload_mode = MODE_MIXED;
 
     // packets, then the streams again from an empty TLB
     packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
@@ -492,6 +523,16 @@
       quiesce();
     end
 
+    // a page that cannot be held walks again on every access
+    packet(REG_REGION + 9'(4 * 6 + 2), {24'h0, region_attr(1, 1, 0, 0, 1)});
+    settle();
+    foreach (split_offsets[i]) begin
+      stimulus item = item_of(32'h6060_0000 + split_offsets[i], WORK_ASID, PRIV_USER, any_op());
+      item.expect_walk = 1'b1;
+      feed[below(2)].push_back(item);
+      settle();
+    end
+
     // a root table that the regions refuse to the walker
     packet(REG_ROOT, root_value(34'h0_9000_1000), PRIV_SUPERVISOR);
     packet(REG_INVALIDATE, 32'h0, PRIV_SUPERVISOR);
@@ -526,6 +567,70 @@
       any_port(32'h0010_8000, WORK_ASID, PRIV_MACHINE, 2'(op));
     end
     settle();
+
+    test_random_regions();
+  endtask
+
+  // Random regions over every region number, then machine, supervisor and user accesses at
+  // their first and last words and just outside them, identity-mapped.
+  function automatic void random_region(int r, ref bit [31:0] bases [$], ref bit [31:0] limits [$]);
+    bit [31:0] base = random32() & 32'h3FFF_FFFF;
+    bit [31:0] limit = base;
+    case (below(10))
+      0, 1, 2, 3: limit = base + (random32() & 32'h7FF);
+      4, 5, 6: limit = base + (random32() & 32'hFF_FFFF);
+      7: limit = base - 1 - (random32() & 32'hFF);
+      8: begin
+        base = 32'h4000_0000 | random32();
+        limit = base + (random32() & 32'hFFFF);
+      end
+      default: limit = 32'h4000_0000 | random32();
+    endcase
+    packet(REG_REGION + 9'(4 * r + 1), limit);
+    packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+    packet(REG_REGION + 9'(4 * r), base);
+    bases[r] = base;
+    limits[r] = limit;
+  endfunction
+
+  task automatic probe_regions(bit [31:0] bases [$], bit [31:0] limits [$]);
+    bit [31:0] words [$];
+    foreach (bases[r]) begin
+      words.delete();
+      words.push_back(bases[r] - 1);
+      words.push_back(bases[r]);
+      words.push_back(limits[r]);
+      words.push_back(limits[r] + 1);
+      if (limits[r] > bases[r])
+        words.push_back(bases[r] + random32() % (limits[r] - bases[r]));
+      foreach (words[i])
+        if (words[i] < 32'h4000_0000)
+          any_port({words[i][29:0], 2'(random32())}, WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
+    end
+    for (int i = 0; i < 64; i++)
+      any_port(random32(), WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
+    settle();
+  endtask
+
+  task automatic test_random_regions();
+    bit [31:0] bases [$];
+    bit [31:0] limits [$];
+    int count;
+    find_region_count();
+    count = model.region_count == 0 ? 12 : model.region_count;
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
+    for (int r = 0; r < count; r++) begin
+      bases.push_back('1);
+      limits.push_back('0);
+    end
+    for (int r = 0; r < count; r++)
+      random_region(r, bases, limits);
+    settle();
+    probe_regions(bases, limits);
+    for (int k = 0; k < 8; k++)
+      random_region(below(count), bases, limits);
+    settle();
+    probe_regions(bases, limits);
   endtask
 
   // Finds NUM_REGIONS from which region writes are taken: 12 to 24 are allowed.
@@ -750,6 +855,8 @@
       pool.push_back(32'h7000_0000 + (i << 12));
       map_page(pool[i], random_page(MEMORY_RWX), i % 3 == 0 ? LEAF_RWX : LEAF_RWX | FLAG_U);
     end
+    map_page(32'h7400_0000, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    map_page(32'h7400_1000, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
     settle();
     for (int k = 0; k < 2; k++) begin
       reset_faulted_vaddr.delete();
@@ -787,6 +894,12 @@
       end
       if (k == 0 && reset_faulted_vaddr.size() == 0)
         fail("bench: no walk ended in the interconnect reset");
+
+      // a walk of a page never used before succeeds
+      request(PORT_LOAD_STORE, 32'h7400_0000 + (k << 12), WORK_ASID, PRIV_USER, OP_WRITE);
+      settle();
+      if (last_response[PORT_LOAD_STORE].fault)
+        fail("a walk after the interconnect reset did not succeed");
     end
   endtask
 
