@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] lib.tcl]
 load_stage $build_dir/4_place.odb
 
-# Tree: the kit's fanout limit of 8 binds clock nets too
+# Clock tree within the kit's fanout limit of 8, which binds clock nets too.
+# Buffers stand up to 400 um apart: at 160 um the tree needed 23 levels to cross the block.
 set cluster_size 8
 set buffer_distance 400
 set max_skew 0.15
@@ -13,7 +14,7 @@ detailed_placement
 # Port delays count from the mean arrival at the registers, which the tree has only now set
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $sdc_file
 free_test_controls
 set_propagated_clock [all_clocks]
 

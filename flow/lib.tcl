@@ -40,7 +40,7 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}} {constraints steps}} {
   read_corner_libraries $corners
   read_db $odb
   set ::clock_tree_built $tree_built
-  read_sdc $sdc_file
+  read_constraints $sdc_file
   if {$constraints eq "steps"} {
     free_test_controls
   }
@@ -51,6 +51,16 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}} {constraints steps}} {
   set_dont_use $dont_use_cells
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_signal_layers
+  }
+}
+
+# The constraints, read so that one that matches nothing stops the run
+proc read_constraints {file} {
+  with_output_to_variable messages { read_sdc $file }
+  puts -nonewline $messages
+  set unmatched [regexp -all -line {not found|does nothing} $messages]
+  if {$unmatched} {
+    error "$file: $unmatched warnings of constraints that match nothing"
   }
 }
 

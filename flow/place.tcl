@@ -30,7 +30,40 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 adopt_region_cells
 detailed_placement
+
+# Faults that stop the flow here: illegal cells or macros, supplies left open, unconstrained ends
 check_placement
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [[$inst getBBox] getBox]
+  if {![$core contains $box] || [$box xMin] % 5 || [$box yMin] % 5 || ![$inst isFixed]} {
+    error "macro [$inst getName] is off the core, off the 5 nm grid or not fixed"
+  }
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [[$other getMaster] isBlock] && [$box overlaps [[$other getBBox] getBox]]} {
+      error "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+  error "$count endpoints are unconstrained"
+}
 
 estimate_parasitics -placement
 stage_report 4_place

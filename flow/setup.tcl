@@ -16,7 +16,7 @@ link_design $design
 
 # Constraints and wire values
 set ::clock_tree_built 0
-read_sdc $sdc_file
+read_constraints $sdc_file
 free_test_controls
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
