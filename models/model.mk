@@ -3,7 +3,7 @@
 MODEL_DIR ?= build/model
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
-MODELS := mmu_link
+MODELS := mmu_link mmu_pipeline
 
 RUMUR ?= rumur
 MODEL_CC ?= gcc
