@@ -4,9 +4,9 @@
 -- L1 Pointers cleared straight from the local reset, as first planned: after
 --    one push and one pop, rst_n takes req_wptr from 1 to 0, the AXI side
 --    samples the pointer before the reset, counts three entries and issues a
---    read from stale storage. Decision: a reset never moves a pointer. Both
---    sides clear their pointers inside a clear handshake, each while the other
---    side is known to ignore them.
+--    read from stale storage. Decision: a reset of one domain alone never
+--    moves a pointer. Both sides clear their pointers inside a clear
+--    handshake, each while the other side is known to ignore them.
 -- L2 The clk side saw the AXI reset come and go before the walker reacted,
 --    and the walk waited for a read that the reset had dropped. Decision:
 --    every walk waiting on the bridge ends with an access fault in the cycle
@@ -331,6 +331,8 @@ begin
   clk_step(before);
 end;
 
+-- The RTL keeps clear high three cycles after the zeroing, so that the
+-- crossing skew cannot show the fall of clear before the zero pointers.
 rule "clk drops clear"
   !link_rst() & clk_state = C_CLR
 ==>
