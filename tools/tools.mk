@@ -74,3 +74,27 @@ scan-sim-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST) $(SCAN_CHAINS)
 
 # Leave the default goal to the Makefile that includes this file
 .DEFAULT_GOAL :=
+
+# Four-state reset test: no control output is unknown once each reset has acted
+RESET_X_DIR ?= build/reset-x
+reset_x = $(SIM) sim -D FUNCTIONAL $(2) tests/scan/clock_gate_model.v $(SRAM_MODELS) $(1) \
+	tests/reset_x/reset_x_tb.sv --top reset_x_tb
+
+.PHONY: reset-x reset-x-broken
+
+reset-x: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST)
+	mkdir -p $(RESET_X_DIR)
+	$(call reset_x,$(RTL_FILES)) > $(RESET_X_DIR)/rtl.log 2>&1 || { cat $(RESET_X_DIR)/rtl.log; exit 1; }
+	$(call reset_x,$(LAYOUT_NETLIST),$(SCAN_SIM_DIR)/cells.v) > $(RESET_X_DIR)/netlist.log 2>&1 \
+	  || { cat $(RESET_X_DIR)/netlist.log; exit 1; }
+	tail -n 1 $(RESET_X_DIR)/rtl.log $(RESET_X_DIR)/netlist.log
+	grep -q "^RESET X PASS" $(RESET_X_DIR)/rtl.log
+	grep -q "^RESET X PASS" $(RESET_X_DIR)/netlist.log
+
+# The same test on a copy whose ready flop lost its reset must fail
+reset-x-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST)
+	mkdir -p $(RESET_X_DIR)
+	python3 tests/reset_x/break_reset.py $(LAYOUT_NETLIST) if_req_ready $(RESET_X_DIR)/broken.v
+	$(call reset_x,$(RESET_X_DIR)/broken.v,$(SCAN_SIM_DIR)/cells.v) > $(RESET_X_DIR)/broken.log 2>&1 || true
+	tail -n 1 $(RESET_X_DIR)/broken.log
+	grep -q "^RESET X FAIL" $(RESET_X_DIR)/broken.log
