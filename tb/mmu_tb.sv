@@ -48,7 +48,8 @@ module mmu_tb;
     forever #(clk_half_ns) clk = ~clk;
   end
 
-  // The interconnect clock starts at a phase that no clock edge shares.
+  // The interconnect clock starts at 2.346 ns, so that its rising edges never meet those of clk
+  // at either speed grade.
   initial begin
     #2.346;
     forever #5.0 axi_clk = ~axi_clk;

@@ -13,10 +13,14 @@
   localparam int MODE_HITS  = 0;
   localparam int MODE_MIXED = 1;
   localparam int MODE_FULL  = 2;
+  localparam int MODE_FOCUS = 3;
 
   int        workload_mode = MODE_HITS;
   bit [31:0] fill_pages [$];
   stimulus   full_sets [$];
+  stimulus   focus_hits [$];
+  bit [31:0] focus_fills [$];
+  bit [31:0] focus_echo [2][$];
   bit [31:0] pool [$];
   bit [31:0] fresh_pool [$];
   int        fresh_next = 0;
@@ -69,6 +73,20 @@
     bit [31:0] offset = random_offset();
     if (workload_mode == MODE_FULL) begin
       stimulus model_item = full_sets[below(full_sets.size())];
+      return item_of(model_item.vaddr | offset, model_item.asid, model_item.kind[3:2], model_item.kind[1:0]);
+    end
+    if (workload_mode == MODE_FOCUS) begin
+      stimulus model_item = null;
+      if (focus_echo[port].size() != 0)
+        return item_of(focus_echo[port].pop_front() | offset, WORK_ASID, PRIV_USER, OP_READ);
+      if (focus_fills.size() != 0 && chance(15)) begin
+        bit [31:0] page = focus_fills.pop_front();
+        if (chance(40))
+          focus_echo[1 - port].push_back(page);
+        focus_hits.push_back(item_of(page, WORK_ASID, PRIV_USER, OP_READ));
+        return item_of(page | offset, WORK_ASID, PRIV_USER, port == PORT_FETCH ? OP_READ : any_op() == OP_WRITE ? OP_WRITE : OP_READ);
+      end
+      model_item = focus_hits[below(focus_hits.size())];
       return item_of(model_item.vaddr | offset, model_item.asid, model_item.kind[3:2], model_item.kind[1:0]);
     end
     if (workload_mode == MODE_MIXED && fill_pages.size() != 0 && chance(4)) begin
@@ -273,6 +291,26 @@
     generating[PORT_LOAD_STORE] = 1'b1;
     generating[PORT_FETCH] = 1'b0;
     wait_cycles(500);
+    stop_generating();
+    settle();
+    workload_mode = MODE_MIXED;
+
+    // hits and fills crowded into eight sets on both ports, with both ports sometimes missing on one page
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    for (int i = 0; i < 8; i++) begin
+      focus_hits.push_back(item_of(CODE_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_EXECUTE));
+      request(PORT_FETCH, CODE_PAGES + (i << 12), WORK_ASID, PRIV_USER, OP_EXECUTE);
+      for (int k = 0; k < 3; k++) begin
+        focus_fills.push_back(32'h2400_0000 + (k << 22) + (i << 12));
+        map_page(focus_fills[$], random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      end
+    end
+    focus_fills.shuffle();
+    quiesce();
+    workload_mode = MODE_FOCUS;
+    start_generating();
+    wait_cycles(2000);
     stop_generating();
     settle();
     workload_mode = MODE_MIXED;
@@ -569,31 +607,38 @@
     settle();
 
     test_random_regions();
+    test_comparators();
+    test_high_regions();
   endtask
 
   // Random regions over every region number, then machine, supervisor and user accesses at
-  // their first and last words and just outside them, identity-mapped.
-  function automatic void random_region(int r, ref bit [31:0] bases [$], ref bit [31:0] limits [$]);
-    bit [31:0] base = random32() & 32'h3FFF_FFFF;
-    bit [31:0] limit = base;
-    case (below(10))
-      0, 1, 2, 3: limit = base + (random32() & 32'h7FF);
-      4, 5, 6: limit = base + (random32() & 32'hFF_FFFF);
-      7: limit = base - 1 - (random32() & 32'hFF);
-      8: begin
-        base = 32'h4000_0000 | random32();
-        limit = base + (random32() & 32'hFFFF);
-      end
-      default: limit = 32'h4000_0000 | random32();
-    endcase
+  // their first and last words, just outside them and at distances of every size from the edges,
+  // identity-mapped. Most regions get a slot of their own below 4 GiB, so that few of their edges
+  // lie under a lower-numbered region. The last three are large and may reach above 4 GiB.
+  function automatic void random_region(int r, int slot, int slots, ref bit [31:0] bases [$], ref bit [31:0] limits [$]);
+    bit [31:0] slot_words = 32'h4000_0000 / 32'(slots);
+    bit [31:0] base = 32'(slot) * slot_words + random32() % (slot_words / 2);
+    bit [31:0] limit = base + 32'h3 + random32() % (slot_words / 2);
+    if (slot >= slots - 3) begin
+      base = random32() & (chance(25) ? 32'h7FFF_FFFF : 32'h3FFF_FFFF);
+      limit = base + (random32() & 32'h1FFF_FFFF);
+    end else
+      case (below(12))
+        0: limit = base + (random32() & 32'h3);
+        1: limit = base - 1 - (random32() & 32'hFF);
+        2: limit = limit + slot_words;
+        default: ;
+      endcase
     packet(REG_REGION + 9'(4 * r + 1), limit);
     packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
     packet(REG_REGION + 9'(4 * r), base);
     bases[r] = base;
     limits[r] = limit;
+    if (verbose)
+      $display("region %0d: base %h limit %h", r, base, limit);
   endfunction
 
-  task automatic probe_regions(bit [31:0] bases [$], bit [31:0] limits [$]);
+  task automatic probe_regions(bit [31:0] bases [$], bit [31:0] limits [$], bit every_distance);
     bit [31:0] words [$];
     foreach (bases[r]) begin
       words.delete();
@@ -601,8 +646,18 @@
       words.push_back(bases[r]);
       words.push_back(limits[r]);
       words.push_back(limits[r] + 1);
-      if (limits[r] > bases[r])
-        words.push_back(bases[r] + random32() % (limits[r] - bases[r]));
+      for (int k = 0; k < 30; k++) begin
+        bit [31:0] step = 32'h1 << (every_distance ? k : below(30));
+        if (limits[r] > bases[r] && step <= limits[r] - bases[r]) begin
+          words.push_back(bases[r] + step);
+          words.push_back(limits[r] - step);
+        end
+        if (every_distance) begin
+          words.push_back(bases[r] - step);
+          words.push_back(limits[r] + step);
+        end else if (k == 2)
+          break;
+      end
       foreach (words[i])
         if (words[i] < 32'h4000_0000)
           any_port({words[i][29:0], 2'(random32())}, WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
@@ -615,6 +670,7 @@
   task automatic test_random_regions();
     bit [31:0] bases [$];
     bit [31:0] limits [$];
+    int slots [$];
     int count;
     find_region_count();
     count = model.region_count == 0 ? 12 : model.region_count;
@@ -622,15 +678,92 @@
     for (int r = 0; r < count; r++) begin
       bases.push_back('1);
       limits.push_back('0);
+      slots.push_back(r);
     end
+    for (int round = 0; round < 2; round++) begin
+      for (int r = 0; r < count - 3; r++) begin
+        int other = below(count - 3);
+        int kept = slots[r];
+        slots[r] = slots[other];
+        slots[other] = kept;
+      end
+      for (int r = 0; r < count; r++)
+        random_region(r, slots[r], count, bases, limits);
+      settle();
+      probe_regions(bases, limits, round == 0);
+    end
+
+    // every region above 4 GiB, where no identity-mapped access may meet one
     for (int r = 0; r < count; r++)
-      random_region(r, bases, limits);
+      packet(REG_REGION + 9'(4 * r + 1), 32'hFFFF_FFFF);
+    for (int high = 1; high < 3; high++) begin
+      for (int r = 0; r < count; r++)
+        packet(REG_REGION + 9'(4 * r), {2'(high), 30'(random32())});
+      for (int i = 0; i < 64; i++)
+        any_port(random32(), WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
+      settle();
+    end
+  endtask
+
+  // Each region alone over nearly all of the space below 4 GiB, met at every power-of-two distance
+  // from its first and last words, so that every stage of its two comparators decides once.
+  task automatic test_comparators();
+    int count = model.region_count == 0 ? 12 : model.region_count;
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
+    for (int r = 0; r < count; r++)
+      packet(REG_REGION + 9'(4 * r), 32'hFFFF_FFFF);
+    for (int r = 0; r < count; r++) begin
+      if (r > 0)
+        packet(REG_REGION + 9'(4 * (r - 1)), 32'hFFFF_FFFF);
+      packet(REG_REGION + 9'(4 * r + 1), 32'h3FFF_FFFE);
+      packet(REG_REGION + 9'(4 * r + 2), {24'h0, region_attr(1, 1, 1, 0, 2'(r))});
+      packet(REG_REGION + 9'(4 * r), 32'h0000_0001);
+      settle();
+      for (int k = 1; k < 30; k++) begin
+        any_port({32'h1 << k} << 2 | random32() & 32'h3, WORK_ASID, 2'(below(2)), any_op());
+        any_port({32'h3FFF_FFFE - (32'h1 << k)} << 2 | random32() & 32'h3, WORK_ASID, 2'(below(2)), any_op());
+      end
+      any_port(random32() & 32'h3, WORK_ASID, PRIV_USER, OP_READ);
+      any_port(32'hFFFF_FFFC | random32() & 32'h3, WORK_ASID, PRIV_USER, OP_READ);
+      settle();
+    end
+  endtask
+
+  // Regions across the 4 GiB boundaries of the physical space, met by translated accesses whose
+  // pages lie at their edges, so that the comparators' upper bits decide.
+  task automatic test_high_regions();
+    bit [31:0] bases [$];
+    bit [31:0] limits [$];
+    bit [31:0] vaddr = 32'h9000_0000;
+    packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
+    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+    set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    for (int r = 1; r < 9; r++) begin
+      bit [1:0] high = 2'(below(3));
+      bit [31:0] base = {high, 30'(random32())};
+      bit [31:0] limit = {high + 2'(1 + below(3 - high)), 30'(random32())};
+      if (chance(25))
+        limit = base + (random32() & 32'h3FFF);
+      packet(REG_REGION + 9'(4 * r + 1), limit);
+      packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+      packet(REG_REGION + 9'(4 * r), base);
+      bases.push_back(base);
+      limits.push_back(limit);
+    end
+    packet(REG_INVALIDATE, 32'h0, PRIV_MACHINE);
     settle();
-    probe_regions(bases, limits);
-    for (int k = 0; k < 8; k++)
-      random_region(below(count), bases, limits);
+    foreach (bases[r]) begin
+      bit [31:0] words [$];
+      words = '{bases[r] - 1, bases[r], limits[r], limits[r] + 1, {bases[r][31:30] + 2'd1, 30'h0}, {limits[r][31:30], 30'h0} - 1};
+      foreach (words[i]) begin
+        bit [33:0] pa = {words[i], 2'(random32())};
+        bit [1:0] privilege = 2'(below(2));
+        map_page(vaddr, pa, LEAF_RWX | (privilege == PRIV_USER ? FLAG_U : 10'h0));
+        any_port(vaddr | {20'h0, pa[11:0]}, WORK_ASID, privilege, any_op());
+        vaddr += 32'h1000;
+      end
+    end
     settle();
-    probe_regions(bases, limits);
   endtask
 
   // Finds NUM_REGIONS from which region writes are taken: 12 to 24 are allowed.
