@@ -3,10 +3,14 @@ include = "signoff/mmu.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/mmu"
+
 [files]
-synth = "build/synth/mmu_synth.v"
-def = "build/mmu/6_final.def"
-gds = "build/mmu/6_final.gds"
+synth = "$synth_dir/mmu_synth.v"
+def = "$layout_dir/mmu.def"
+gds = "$layout_dir/mmu.gds"
 
 [[mode]]
 name = "func"
