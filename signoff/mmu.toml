@@ -46,3 +46,48 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 45.0]
+
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rdata[8]", "m_axi_rdata[9]"]
+reason = "every read is a single beat, so rlast carries nothing; descriptor bits 9:8 are the RSW field, which Sv32 leaves to software"
+
+# Clock-domain crossings of the descriptor bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_bridge.acknowledge", "axi_bridge.clear_request", "axi_bridge.reset_request", "axi_bridge.u_request_fifo.read_gray", "axi_bridge.u_request_fifo.write_gray", "axi_bridge.u_response_fifo.write_gray"]
+reason = "the link-clear handshake flags and the Gray FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["axi_bridge.u_request_fifo.g_entry[*].word"]
+to = ["axi_bridge.m_axi_araddr", "axi_bridge.m_axi_arid"]
+reason = "request FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["axi_bridge.u_response_fifo.g_entry[*].word"]
+to = ["axi_bridge.response_error", "axi_bridge.response_id", "axi_bridge.response_word"]
+reason = "response FIFO words are read only after the synchronized write pointer shows them written"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["core_reset.first_stage", "core_reset.second_stage"]
+reason = "asserted asynchronously, released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_rst_n"]
+to = ["axi_reset.first_stage", "axi_reset.second_stage"]
+reason = "asserted asynchronously, released through the axi_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_reset.second_stage", "core_reset.second_stage"]
+reason = "the link between the domains is reset only while both domain resets are asserted, released through a reset synchronizer on each clock"
