@@ -134,6 +134,7 @@ module mmu_tb;
     bit [3:0]  kind;
     int        gap;
     bit        exact;
+    bit        first_read_optional;
     bit        expect_walk;
   endclass
 
@@ -147,6 +148,7 @@ module mmu_tb;
     prediction expected;
     bit        qualified;
     bit        exact;
+    bit        first_read_optional;
     bit        expect_walk;
     bit        in_stretch;
   endclass
@@ -314,6 +316,7 @@ module mmu_tb;
     record.kind = item.kind;
     record.taken = cycle;
     record.exact = item.exact;
+    record.first_read_optional = item.first_read_optional;
     record.expect_walk = item.expect_walk;
     record.in_stretch = in_stretch;
     requests_taken++;
@@ -409,6 +412,9 @@ module mmu_tb;
       reads.delete();
       if (!record.expected.hit)
         reads = record.expected.reads;
+      // The walk cache may hold the first-level pointer of a page whose neighbour was walked.
+      if (record.first_read_optional && reads.size() == 2 && ar_log[port].size() == 1)
+        void'(reads.pop_front());
       if (ar_log[port] != reads) begin
         string wanted = "";
         string issued = "";
@@ -806,6 +812,7 @@ module mmu_tb;
     item.kind = {privilege, op};
     item.gap = gap;
     item.exact = 1'b0;
+    item.first_read_optional = 1'b0;
     item.expect_walk = 1'b0;
     feed[port].push_back(item);
   endfunction

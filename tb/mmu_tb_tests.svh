@@ -25,6 +25,8 @@
   bit [31:0] fresh_pool [$];
   int        fresh_next = 0;
   bit [9:0]  fresh_vpn1 [2] = '{10'h010, 10'h011};
+  bit [9:0]  table_vpn1 [2] = '{10'h000, 10'h000};
+  bit [9:0]  table_vpn0 [2] = '{10'h000, 10'h000};
   bit [31:0] walked [$];
   bit [31:0] reset_pages [$];
 
@@ -59,6 +61,7 @@
     item.kind = {privilege, op};
     item.gap = gap;
     item.exact = 1'b0;
+    item.first_read_optional = 1'b0;
     item.expect_walk = 1'b0;
     return item;
   endfunction
@@ -153,7 +156,14 @@
     bit [33:0] table_address = '0;
     int pick = below(100);
     stimulus item = null;
-    if (pick >= 80 && walked.size() != 0) begin
+    if (pick < 12 && table_vpn1[port] != 10'h000) begin
+      // a neighbour of the last page walked on this port, whose pointer the walk cache may hold
+      table_vpn0[port] += 10'd1;
+      vaddr = {table_vpn1[port], table_vpn0[port], 12'(random_offset())};
+      map_page(vaddr, random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+      item = item_of(vaddr, WORK_ASID, PRIV_USER, any_op(), below(3));
+      item.first_read_optional = 1'b1;
+    end else if (pick >= 80 && walked.size() != 0) begin
       bit [31:0] page = walked[below(walked.size())];
       bit [31:0] pointer = model.read_word(TABLES + {22'h0, page[31:22], 2'b00});
       bit [31:0] leaf = model.read_word({pointer[31:10], 12'h000} + {22'h0, page[21:12], 2'b00});
@@ -168,6 +178,8 @@
         map_page(vaddr, random_page(chance(70) ? MEMORY_RWX : MEMORY_RX), flags);
         if (flags[PTE_A])
           walked.push_back({vaddr[31:12], 12'h000});
+        table_vpn1[port] = vpn1;
+        table_vpn0[port] = vaddr[21:12];
       end else if (pick < 50)
         map_megapage(vaddr, MEMORY_RWX + (34'(below(4)) << 22), flags);
       else if (pick < 54)
@@ -629,9 +641,24 @@
         2: limit = limit + slot_words;
         default: ;
       endcase
-    packet(REG_REGION + 9'(4 * r + 1), limit);
-    packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
-    packet(REG_REGION + 9'(4 * r), base);
+    // The three registers in a random order, so that each one keeps its value over writes to the others.
+    case (below(3))
+      0: begin
+        packet(REG_REGION + 9'(4 * r + 1), limit);
+        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+        packet(REG_REGION + 9'(4 * r), base);
+      end
+      1: begin
+        packet(REG_REGION + 9'(4 * r), base);
+        packet(REG_REGION + 9'(4 * r + 1), limit);
+        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+      end
+      default: begin
+        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+        packet(REG_REGION + 9'(4 * r), base);
+        packet(REG_REGION + 9'(4 * r + 1), limit);
+      end
+    endcase
     bases[r] = base;
     limits[r] = limit;
     if (verbose)
@@ -694,11 +721,11 @@
     end
 
     // every region above 4 GiB, where no identity-mapped access may meet one
-    for (int r = 0; r < count; r++)
-      packet(REG_REGION + 9'(4 * r + 1), 32'hFFFF_FFFF);
     for (int high = 1; high < 3; high++) begin
-      for (int r = 0; r < count; r++)
+      for (int r = 0; r < count; r++) begin
         packet(REG_REGION + 9'(4 * r), {2'(high), 30'(random32())});
+        packet(REG_REGION + 9'(4 * r + 1), 32'hFFFF_FFFF);
+      end
       for (int i = 0; i < 64; i++)
         any_port(random32(), WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
       settle();
@@ -715,9 +742,9 @@
     for (int r = 0; r < count; r++) begin
       if (r > 0)
         packet(REG_REGION + 9'(4 * (r - 1)), 32'hFFFF_FFFF);
+      packet(REG_REGION + 9'(4 * r), 32'h0000_0001);
       packet(REG_REGION + 9'(4 * r + 1), 32'h3FFF_FFFE);
       packet(REG_REGION + 9'(4 * r + 2), {24'h0, region_attr(1, 1, 1, 0, 2'(r))});
-      packet(REG_REGION + 9'(4 * r), 32'h0000_0001);
       settle();
       for (int k = 1; k < 30; k++) begin
         any_port({32'h1 << k} << 2 | random32() & 32'h3, WORK_ASID, 2'(below(2)), any_op());
@@ -1050,8 +1077,31 @@
     read_delay_max = 14;
     one_at_a_time = '{1'b1, 1'b1};
     start_generating();
-    while (requests_taken < 700)
+    while (requests_taken < 700) begin
       wait_cycles(100);
+
+      // after a sweep, the next page under a first-level pointer that was walked reads it again
+      if (chance(30)) begin
+        stop_generating();
+        settle();
+        if (chance(50))
+          packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+        else
+          packet(REG_REGION + 9'd6, {24'h0, region_attr(1, 1, 1, 0, 1)});
+        settle();
+        for (int port = 0; port < 2; port++)
+          if (table_vpn1[port] != 10'h000) begin
+            stimulus item = null;
+            table_vpn0[port] += 10'd1;
+            map_page({table_vpn1[port], table_vpn0[port], 12'h000}, random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+            item = item_of({table_vpn1[port], table_vpn0[port], 12'(random_offset())}, WORK_ASID, PRIV_USER, OP_READ);
+            item.exact = 1'b1;
+            feed[port].push_back(item);
+          end
+        settle();
+        start_generating();
+      end
+    end
     stop_generating();
     settle();
   endtask
