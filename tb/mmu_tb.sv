@@ -759,11 +759,25 @@ module mmu_tb;
     axi_window_start.push_back(cycle);
   endfunction
 
+  // Both resets are asserted asynchronously, so the ports close at once, before any clock edge.
+  task automatic check_core_reset_outputs();
+    #0.1;
+    if (if_req_ready || ls_req_ready || if_rsp_valid || ls_rsp_valid || fault_irq)
+      fail("a request port is ready, a response is given or fault_irq is high 0.1 ns after rst_n fell");
+  endtask
+
+  task automatic check_interconnect_reset_outputs();
+    #0.1;
+    if (m_axi_arvalid || m_axi_rready)
+      fail("m_axi_arvalid or m_axi_rready is high 0.1 ns after axi_rst_n fell");
+  endtask
+
   // Asserts rst_n at a random phase of both clocks and releases it at another.
   task automatic core_reset(int low_cycles);
     #(real'(below(10000)) / 1000.0);
     rst_n = 1'b0;
     on_core_reset();
+    check_core_reset_outputs();
     if (verbose)
       $display("%0d: rst_n asserted, reads owed for %0d interconnect cycles", cycle, owed_hold);
     #(real'(low_cycles) * 2.0 * clk_half_ns + real'(below(10000)) / 1000.0);
@@ -774,6 +788,7 @@ module mmu_tb;
     #(real'(below(10000)) / 1000.0);
     axi_rst_n = 1'b0;
     on_interconnect_reset();
+    check_interconnect_reset_outputs();
     #(real'(low_cycles) * 2.0 * clk_half_ns + real'(below(10000)) / 1000.0);
     axi_rst_n = 1'b1;
     axi_window_end.push_back(cycle + 12);
@@ -786,6 +801,10 @@ module mmu_tb;
     axi_rst_n = 1'b0;
     on_core_reset();
     on_interconnect_reset();
+    fork
+      check_core_reset_outputs();
+      check_interconnect_reset_outputs();
+    join
     #(30.0 * 2.0 * clk_half_ns + real'(below(10000)) / 1000.0);
     axi_rst_n = 1'b1;
     axi_window_end.push_back(cycle + 12);

@@ -1027,6 +1027,7 @@
       #(real'(below(10000)) / 1000.0);
       axi_rst_n = 1'b0;
       on_interconnect_reset();
+      check_interconnect_reset_outputs();
       wait_cycles(1000);
       for (int port = 0; port < 2; port++)
         foreach (outstanding[port][i])
@@ -1060,6 +1061,16 @@
       settle();
       if (last_response[PORT_LOAD_STORE].fault)
         fail("a walk after the interconnect reset did not succeed");
+    end
+
+    // short resets at random phases
+    for (int k = 0; k < 4; k++) begin
+      start_generating();
+      wait_cycles(50 + below(200));
+      interconnect_reset(2 + below(60));
+      wait_cycles(100);
+      stop_generating();
+      settle();
     end
   endtask
 
