@@ -104,3 +104,55 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).png
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=1600 \
 	  $(VIEWER) -exit flow/picture.tcl
+
+# ECO: the 145 MHz revision
+# Timing ECO rounds on the routed base database, which stays as it is. Round N starts from the
+# database of round N - 1, round 1 from the base's. Up to three rounds are allowed, and
+# ECO_ROUNDS is the count that closed timing.
+ECO_PERIOD   := 6.896
+ECO_BASE_DIR ?= $(BUILD_DIR)
+ECO_DIR      ?= build/mmu_145
+ECO_ROUNDS   ?= 1
+ECO_LAST     := $(ECO_DIR)/round$(ECO_ROUNDS)
+ECO_LOGS     := $(ECO_DIR)/logs
+ECO_EQUIV    := $(foreach round,$(shell seq $(ECO_ROUNDS)),$(ECO_DIR)/round$(round)/equiv/report.json)
+
+.PHONY: eco views-145
+
+eco: $(ECO_EQUIV)
+
+$(ECO_DIR)/round1/mmu.odb: $(ECO_BASE_DIR)/mmu.odb
+$(ECO_DIR)/round2/mmu.odb: $(ECO_DIR)/round1/mmu.odb
+$(ECO_DIR)/round3/mmu.odb: $(ECO_DIR)/round2/mmu.odb
+
+$(ECO_DIR)/round%/mmu.odb: flow/eco.tcl $(LIB_TCL) $(SDC_FILE)
+	mkdir -p $(@D) && BUILD_DIR=$(@D) ECO_START=$(filter %.odb,$^) CLK_PERIOD=$(ECO_PERIOD) \
+	  $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# Each round's netlist against the base's, register by register
+$(ECO_DIR)/round%/equiv/report.json: $(ECO_DIR)/round%/mmu.odb $(ECO_BASE_DIR)/mmu.odb
+	$(EQUIV_ENV) tools/equiv_eco.sh $(@D) $(ECO_BASE_DIR)/mmu.v $(<D)/mmu.v
+
+# Hand-off views at 145 MHz. The last round stands in for the fill stage, so that the base's
+# own final and model scripts write them.
+views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib)
+
+$(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
+	cp $< $@
+
+$(ECO_DIR)/mmu.odb: flow/final.tcl $(ECO_DIR)/9_fill.odb
+	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) \
+	  $(PNR) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log
+
+$(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb
+	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
+	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
+
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	    -e 's#<map-file>.*</map-file>#<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>#' $< > $@
+
+$(ECO_DIR)/mmu.gds: $(ECO_DIR)/mmu.odb $(ECO_DIR)/klayout.lyt
+	klayout -zz -rd design_name=mmu -rd in_def=$(ECO_DIR)/mmu.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(GDS_MERGE) 2>&1 | tee $(ECO_LOGS)/gds.log
