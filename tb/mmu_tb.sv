@@ -323,7 +323,7 @@ module mmu_tb;
     if (open_packet != null && cycle > open_packet.taken + 1)
       fail($sformatf("the %s port took a request in cycle %0d, while the configuration packet of cycle %0d was open",
                      port_name(port), cycle, open_packet.taken));
-    foreach (outstanding[port][i])
+    for (int i = 0; i < outstanding[port].size(); i++)
       if (!outstanding[port][i].qualified)
         older_qualified = 1'b0;
     if (item.kind[1:0] == OP_CONFIG) begin
@@ -420,7 +420,7 @@ module mmu_tb;
         string issued = "";
         foreach (reads[i])
           wanted = {wanted, $sformatf(" %h", reads[i])};
-        foreach (ar_log[port][i])
+        for (int i = 0; i < ar_log[port].size(); i++)
           issued = {issued, $sformatf(" %h", ar_log[port][i])};
         fail($sformatf("%s: descriptor reads on ID %0d were [%s ], expected [%s ]", describe(record), port, issued, wanted));
       end
@@ -429,7 +429,7 @@ module mmu_tb;
       fail($sformatf("%s hit the TLB, so the walk that the interconnect reset ended had filled it", describe(record)));
 
     if (record.expected.packet && record.expected.decision == PACKET_ACCEPTED) begin
-      foreach (outstanding[PORT_FETCH][i])
+      for (int i = 0; i < outstanding[PORT_FETCH].size(); i++)
         if (outstanding[PORT_FETCH][i].taken <= record.taken)
           fail($sformatf("%s answered before the older %s", describe(record), describe(outstanding[PORT_FETCH][i])));
       if (record.expected.sweeps && latency < SWEEP_CYCLES)
@@ -443,7 +443,7 @@ module mmu_tb;
       filled = model.note_answer(record.expected, seen, matched < record.expected.specified, cycle);
       if (filled != null && !filled.identity)
         for (int other = 0; other < 2; other++)
-          foreach (outstanding[other][i])
+          for (int i = 0; i < outstanding[other].size(); i++)
             if (outstanding[other][i].expected.other_space && outstanding[other][i].vaddr[31:12] == filled.vpn &&
                 (outstanding[other][i].asid == filled.asid || filled.global_page))
               model.add_leaf(outstanding[other][i].expected, filled.leaf, filled.megapage, outstanding[other][i].vaddr,
@@ -592,12 +592,12 @@ module mmu_tb;
 
   // interconnect side: a responder with random delays, out-of-order IDs and error responses
   function automatic bit descriptor_legal(bit id, bit [33:0] address, bit before_reset);
-    foreach (outstanding[id][i])
-      foreach (outstanding[id][i].expected.reads[j])
+    for (int i = 0; i < outstanding[id].size(); i++)
+      for (int j = 0; j < outstanding[id][i].expected.reads.size(); j++)
         if (outstanding[id][i].expected.reads[j] == address)
           return 1'b1;
     if (before_reset)
-      foreach (grace_reads[id][j])
+      for (int j = 0; j < grace_reads[id].size(); j++)
         if (grace_reads[id][j] == address)
           return 1'b1;
     return 1'b0;
@@ -735,8 +735,8 @@ module mmu_tb;
   function automatic void on_core_reset();
     for (int port = 0; port < 2; port++) begin
       grace_reads[port].delete();
-      foreach (outstanding[port][i])
-        foreach (outstanding[port][i].expected.reads[j])
+      for (int i = 0; i < outstanding[port].size(); i++)
+        for (int j = 0; j < outstanding[port][i].expected.reads.size(); j++)
           grace_reads[port].push_back(outstanding[port][i].expected.reads[j]);
       outstanding[port].delete();
     end
@@ -947,7 +947,7 @@ module mmu_tb;
   `include "mmu_tb_tests.svh"
 
   initial begin : watchdog
-    longint limit_ns = 4000000;
+    static longint limit_ns = 4000000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(real'(limit_ns));
     fail($sformatf("watchdog: the test did not end within %0d ns", limit_ns));

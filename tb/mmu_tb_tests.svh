@@ -1030,7 +1030,7 @@
       check_interconnect_reset_outputs();
       wait_cycles(1000);
       for (int port = 0; port < 2; port++)
-        foreach (outstanding[port][i])
+        for (int i = 0; i < outstanding[port].size(); i++)
           if (cycle - outstanding[port][i].taken > 300)
             fail($sformatf("%s is unanswered 1000 cycles into the interconnect reset", describe(outstanding[port][i])));
       wait_cycles(100 + below(300));
