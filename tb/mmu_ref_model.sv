@@ -180,6 +180,7 @@ package mmu_ref_pkg;
     bit [31:0] key;
     bit        reached_leaf;
     bit        fillable;
+    bit        surely_fillable;
     bit        identity;
     bit [31:0] leaf;
     bit        megapage;
@@ -204,6 +205,7 @@ package mmu_ref_pkg;
       key = '0;
       reached_leaf = 0;
       fillable = 0;
+      surely_fillable = 0;
       identity = 0;
       leaf = '0;
       megapage = 0;
@@ -339,12 +341,14 @@ package mmu_ref_pkg;
       return region_allows(pa, PRIV_SUPERVISOR, OP_READ);
     endfunction
 
-    // The lowest-numbered region overlapping the page must hold all of it.
-    function bit page_fillable(bit [33:0] pa);
+    // The lowest-numbered region overlapping the page must hold all of it. A page may only be held
+    // then, so the bench counts on it being held only when no empty region (BASE above LIMIT) has
+    // its BASE and LIMIT on either side of the page as well.
+    function bit page_fillable(bit [33:0] pa, bit surely = 1'b0);
       bit [31:0] first = {pa[33:12], 10'h000};
       bit [31:0] last = {pa[33:12], 10'h3FF};
       for (int r = 0; r < 64; r++) begin
-        if (region_base[r] <= region_limit[r] && region_base[r] <= last && region_limit[r] >= first)
+        if ((surely || region_base[r] <= region_limit[r]) && region_base[r] <= last && region_limit[r] >= first)
           return region_base[r] <= first && region_limit[r] >= last;
       end
       return 1'b1;
@@ -509,11 +513,12 @@ package mmu_ref_pkg;
         p.keyed = 1'b1;
         p.key = entry_key(privilege == PRIV_MACHINE ? 2'd2 : 2'd1, request_asid, vaddr[31:12]);
         p.fillable = page_fillable(pa);
+        p.surely_fillable = page_fillable(pa, 1'b1);
         p.reached_leaf = 1'b1;
         p.hit = surely_held(p.key, now);
         add_final(p, pa, privilege, op, 3'b111, 1'b0, 1'b0, 1'b1);
         p.close();
-        p.what = {p.what, ", identity"};
+        p.what = $sformatf("%s, identity, region %0d%s", p.what, region_of(pa), p.fillable ? "" : ", page split by a region edge");
         return p;
       end
 
@@ -554,6 +559,7 @@ package mmu_ref_pkg;
         p.leaf = entry.leaf;
         p.megapage = entry.megapage;
         p.fillable = 1'b1;
+        p.surely_fillable = entry.sure;
         add_leaf(p, entry.leaf, entry.megapage, vaddr, privilege, op);
         p.what = $sformatf("%s, cached leaf %h%s", p.what, entry.leaf, entry.sure ? "" : " (perhaps)");
         if (entry.sure) begin
@@ -576,6 +582,7 @@ package mmu_ref_pkg;
           p.leaf = result.leaf;
           p.megapage = result.megapage;
           p.fillable = page_fillable(leaf_address(result.leaf, result.megapage, vaddr));
+          p.surely_fillable = page_fillable(leaf_address(result.leaf, result.megapage, vaddr), 1'b1);
           add_leaf(p, result.leaf, result.megapage, vaddr, privilege, op);
           p.what = $sformatf("%s, leaf %h%s", p.what, result.leaf, result.megapage ? " (megapage)" : "");
         end
@@ -593,15 +600,22 @@ package mmu_ref_pkg;
       int in_set = 0;
       if (!p.keyed || !specified || !p.reached_leaf || !p.fillable || p.sweeps_seen != sweep_count)
         return null;
+
+      // An entry of the same page for another address space or privilege class may give way to
+      // this one, whether it was filled now or earlier.
+      foreach (entries[key])
+        if (key != p.key && entries[key].vpn == p.vpn)
+          entries[key].sure = 1'b0;
+
       if (entries.exists(p.key)) begin
-        if (!seen.fault && !entries[p.key].sure && !crowded[p.vpn[7:0]]) begin
+        if (!seen.fault && !entries[p.key].sure && !crowded[p.vpn[7:0]] && p.surely_fillable) begin
           entries[p.key].sure = 1'b1;
           entries[p.key].filled = now;
         end
         return entries[p.key];
       end
       entry = new;
-      entry.sure = !seen.fault && !crowded[p.vpn[7:0]];
+      entry.sure = !seen.fault && !crowded[p.vpn[7:0]] && p.surely_fillable;
       entry.identity = p.identity;
       entry.global_page = !p.identity && p.leaf[PTE_G];
       entry.leaf = p.leaf;

@@ -337,6 +337,13 @@ module mmu_tb;
     end else begin
       record.expected = model.predict(item.vaddr, item.asid, item.kind, cycle);
       record.qualified = record.expected.hit && older_qualified && open_packet == null;
+      // A fill still in flight into the same set may take the entry's way, so such a hit is not timed.
+      for (int other = 0; other < 2; other++)
+        for (int i = 0; i < outstanding[other].size(); i++)
+          if (!outstanding[other][i].expected.hit && outstanding[other][i].expected.keyed &&
+              outstanding[other][i].expected.key != record.expected.key &&
+              outstanding[other][i].expected.vpn[7:0] == record.expected.vpn[7:0])
+            record.qualified = 1'b0;
       if (record.expected.walks && !record.expected.hit && reads_owed())
         walks_behind_owed_reads++;
     end
