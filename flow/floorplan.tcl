@@ -129,19 +129,43 @@ foreach way {0 2 3} {
   create_blockage -region [list $channel_lx $core_ly $channel_ux $south_top]
 }
 
-# Pins by edge: core ports in the north gap, AXI and interrupt in the south gap, clocks, resets and scan on the west
-set north_ports [get_ports {if_* ls_*}]
-set south_ports [get_ports {m_axi_* fault_irq}]
-set west_ports [get_ports {clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}]
-set sided [expr {[llength $north_ports] + [llength $south_ports] + [llength $west_ports]}]
+# Pins by edge: core ports in the north gap, AXI and interrupt in the south gap, clocks, resets and scan on the west.
+# Each edge takes its ports in a fixed order, west to east or south to north: a port's request fields, its
+# ready, then its response fields, each bus from bit 0 up, so that the core's own pin order can face it.
+proc bus_bits {pattern} {
+  set bits {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : 0}]
+    lappend bits [list $index $name]
+  }
+  return [lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }]
+}
+proc port_order {names} {
+  set ordered {}
+  foreach name $names {
+    lappend ordered {*}[bus_bits $name]
+  }
+  return $ordered
+}
+set core_fields {req_valid req_type* req_asid* req_vaddr* req_ready rsp_valid rsp_fault rsp_cause* rsp_attr* rsp_paddr*}
+set north_order [port_order [concat [lmap field $core_fields { string cat if_ $field }] \
+  [lmap field $core_fields { string cat ls_ $field }]]]
+set south_order [port_order {m_axi_arvalid m_axi_arready m_axi_arid* m_axi_araddr* m_axi_rvalid m_axi_rready m_axi_rid*
+  m_axi_rresp* m_axi_rlast m_axi_rdata* fault_irq}]
+set west_order [port_order {axi_clk axi_rst_n scan_in* scan_out* scan_en test_mode rst_n clk}]
+set sided [expr {[llength $north_order] + [llength $south_order] + [llength $west_order]}]
 if {$sided != [llength [get_ports *]]} {
   error "[expr {[llength [get_ports *]] - $sided}] ports belong to no edge"
 }
 set gap_region [format "%.2f-%.2f" [expr {$gap_lx + $pin_inset}] [expr {$gap_ux - $pin_inset}]]
 set band_region [format "%.2f-%.2f" [expr {$south_top + $pin_inset}] [expr {$north_bottom - $pin_inset}]]
-set_io_pin_constraint -pin_names $north_ports -region top:$gap_region
-set_io_pin_constraint -pin_names $south_ports -region bottom:$gap_region
-set_io_pin_constraint -pin_names $west_ports -region left:$band_region
+set_io_pin_constraint -pin_names $north_order -region top:$gap_region
+set_io_pin_constraint -pin_names $north_order -group -order
+set_io_pin_constraint -pin_names $south_order -region bottom:$gap_region
+set_io_pin_constraint -pin_names $south_order -group -order
+set_io_pin_constraint -pin_names $west_order -region left:$band_region
+set_io_pin_constraint -pin_names $west_order -group -order
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 \
   -write_pin_placement $build_dir/pins.txt
 
