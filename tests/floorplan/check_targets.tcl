@@ -168,6 +168,39 @@ if {!$misplaced} {
   pass "every signal port on its edge"
 }
 
+# Pin order: every bus from bit 0 up along its edge, the fetch port west of the load/store port
+proc pin_position {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box yMin]) / 2}]
+}
+set buses {}
+set port_x {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus [list $bit [pin_position $bterm]]
+  }
+  if {[regexp {^(if|ls)_} $name -> prefix]} {
+    dict lappend port_x $prefix [pin_position $bterm]
+  }
+}
+set disordered 0
+dict for {bus bits} $buses {
+  set positions [lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }]
+  if {$positions ne [lsort -integer $positions]} {
+    fail "bus $bus is not in bit order along its edge"
+    incr disordered
+  }
+}
+if {[tcl::mathfunc::max {*}[dict get $port_x if]] >= [tcl::mathfunc::min {*}[dict get $port_x ls]]} {
+  fail "fetch and load/store port pins interleave"
+  incr disordered
+}
+if {!$disordered} {
+  pass "pin order: [dict size $buses] buses in bit order, fetch port west of load/store"
+}
+
 # Routing layers
 set top_layer [[[$block getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
 if {$top_layer eq "Metal5"} {
