@@ -180,7 +180,7 @@ module mmu_tb;
   int             gap_left [2] = '{0, 0};
   bit             one_at_a_time [2] = '{1'b0, 1'b0};
   int             idle_percent [2] = '{0, 0};
-  int             decoy_percent = 0;
+  int             decoy_percent = 10;
   bit             generating [2] = '{1'b0, 1'b0};
   response_t      last_response [2] = '{'0, '0};
 

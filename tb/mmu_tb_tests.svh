@@ -226,6 +226,7 @@
   task automatic test_workload();
     bit [7:0] sets [$];
     real lookups_per_cycle;
+    decoy_percent = 0;
     standard_world(6);
     for (int i = 0; i < 32; i++) begin
       map_page(CODE_PAGES + (i << 12), random_page(MEMORY_RX), LEAF_RX | FLAG_U);
