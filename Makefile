@@ -1,5 +1,5 @@
 include tools/tools.mk
-include tests/tests.mk
+include models/model.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -156,3 +156,33 @@ $(ECO_DIR)/mmu.gds: $(ECO_DIR)/mmu.odb $(ECO_DIR)/klayout.lyt
 	klayout -zz -rd design_name=mmu -rd in_def=$(ECO_DIR)/mmu.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(GDS_MERGE) 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Continuous integration: function checks, the flow through placement, equivalence of the placed
+# netlist with the RTL, the early constraint check and the project's own checks
+CI_DIR ?= build/ci
+
+.PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145
+
+ci: ci-function ci-layout ci-early own-checks
+
+ci-function:
+	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-layout: place equiv-layout
+
+ci-early: place
+	signoff run signoff/mmu.toml --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early
+
+own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken
+
+# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks
+signoff: signoff-base signoff-145 own-checks
+
+signoff-base: layout
+	signoff run signoff/mmu.toml --out build/signoff/mmu
+
+signoff-145: views-145
+	signoff run signoff/mmu_145.toml --out build/signoff/mmu_145
+
+# Own checks of the placed design
+include tests/tests.mk
