@@ -28,7 +28,6 @@
   bit [9:0]  table_vpn1 [2] = '{10'h000, 10'h000};
   bit [9:0]  table_vpn0 [2] = '{10'h000, 10'h000};
   bit [31:0] walked [$];
-  bit [31:0] reset_pages [$];
 
   // Machine-mode accesses over the whole space: after reset no region may hold any of them.
   task automatic probe_reset_state(int count);
@@ -221,8 +220,9 @@
     generating[PORT_LOAD_STORE] = 1'b1;
   endfunction
 
-  // Sustained workload: a warm working set, an all-hit stretch that measures throughput,
-  // fills into the sets of the hits on both ports, and packets between the streams.
+  // Sustained workload: a warm working set, an all-hit stretch that measures throughput, fills
+  // into the sets of the hits on both ports, full sets, one port alone, hits and fills crowded into
+  // a few sets, and packets between the streams.
   task automatic test_workload();
     bit [7:0] sets [$];
     real lookups_per_cycle;
