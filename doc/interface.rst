@@ -231,8 +231,11 @@ Virtual-Memory System", with these choices:
   because the walker only holds the root of the current address space.
   Hits on entries of other address spaces are still answered.
 
-A translation is cached in the TLB and answered from there until it is
-swept. Software must send an invalidate after it changes a PTE or the root,
+A page fault takes precedence over a region refusal of the final page,
+because the page tables are checked first. A TLB entry made from a PTE with
+G set matches every ASID. A translation is cached in the TLB and answered
+from there until it is swept. Which entry of a full set is replaced is free,
+so a page that was used earlier can be walked again at any time. Software must send an invalidate after it changes a PTE or the root,
 as it would execute SFENCE.VMA.
 
 Region protection
@@ -276,6 +279,10 @@ The check, for a request of privilege ``p`` and operation ``op``:
 * If it does not bind it (machine mode, L = 0), the request is allowed.
 * If no region holds the address, machine-mode requests are allowed and all
   others are refused.
+
+Where a region does not bind a machine-mode request, or no region holds its
+address, the response reports R, W and X all set, with ``mtype`` zero when no
+region holds the address.
 
 A descriptor read is checked as a supervisor read of the descriptor's
 physical address.
@@ -367,8 +374,8 @@ after a ``FAULT`` packet is answered. While a record is held, later faults are n
 recorded. A ``FAULT`` packet is answered with ``rsp_paddr[31:0]`` = the
 recorded address, ``rsp_attr[0]`` = 1 if a record was held, ``rsp_attr[1]`` =
 the port (0 fetch, 1 load/store) and ``rsp_attr[7:4]`` = the recorded cause,
-and clears the record. With no record held, ``rsp_paddr`` and ``rsp_attr``
-are zero. If a fault and the ``FAULT`` response fall in the same cycle, the new
+and clears the record. Bits of ``rsp_paddr`` and ``rsp_attr`` that this
+list does not name are zero, and with no record held both are zero. If a fault and the ``FAULT`` response fall in the same cycle, the new
 fault is recorded after the clear. If both ports fault in the same cycle, the
 fetch port's fault is recorded.
 
@@ -380,7 +387,10 @@ A lookup that hits the TLB is answered 4 cycles after its transfer cycle
 way. Every hit that is not behind an older miss of its own port, a
 configuration packet or a sweep is answered within 5 cycles. The two ports
 together take one lookup per cycle: with both ports offering every cycle and
-every lookup hitting, the two ports together transfer one request per cycle.
+every lookup hitting, the two ports together transfer one request per cycle
+on average. The rate is also one per cycle when only one port offers. When
+both ports offer, both are taken in one cycle and neither in the next; which
+cycles carry transfers is free.
 
 * Responses on each port come back in the order of that port's requests.
   There is no order between the two ports.

@@ -91,3 +91,8 @@ scheme = "reset"
 modes = ["func"]
 from = ["axi_reset.second_stage", "core_reset.second_stage"]
 reason = "the link between the domains is reset only while both domain resets are asserted, released through a reset synchronizer on each clock"
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/registered_arready.patch"
+fails = "bench"
