@@ -331,8 +331,9 @@ begin
   clk_step(before);
 end;
 
--- The RTL keeps clear high three cycles after the zeroing, so that the
--- crossing skew cannot show the fall of clear before the zero pointers.
+-- The RTL drops clear no earlier than the cycle after the zeroing, and only
+-- once it sees the AXI side's pointers at zero. Each crossing is bounded to
+-- one clk period, so the fall of clear never arrives before the zero pointers.
 rule "clk drops clear"
   !link_rst() & clk_state = C_CLR
 ==>

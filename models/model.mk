@@ -6,6 +6,8 @@ MODEL_TIMEOUT ?= 300
 MODELS := mmu_link mmu_pipeline
 
 RUMUR ?= rumur
+# Unpacked states take more memory and run about a tenth faster.
+RUMUR_FLAGS ?= --pack-state off
 MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_LIBS ?= -lpthread
@@ -23,7 +25,7 @@ $(MODEL_DIR):
 	mkdir -p $@
 
 $(MODEL_DIR)/%.c: models/%.m | model-tools $(MODEL_DIR)
-	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_DIR)/%.checker: $(MODEL_DIR)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< $(MODEL_LIBS)
