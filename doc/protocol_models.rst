@@ -35,9 +35,10 @@ cycle is never seen after a change made in a later cycle by the same side.
 Lines changed in the same cycle may arrive in either order, so a pointer that
 jumps from 2 to 0 can be sampled as 1 or 3 on the way. The one place where the
 protocol depends on that order is the fall of ``clear`` after the ``clk`` side
-has zeroed its pointers. With crossings bounded to one ``clk`` period, the RTL
-keeps ``clear`` high for at least three ``clk`` cycles after the zeroing, so
-that the AXI side always sees the zero pointers first.
+has zeroed its pointers. The RTL drops ``clear`` no earlier than the cycle
+after the zeroing, and only once it sees the AXI side's pointers at zero.
+Every crossing is bounded to one ``clk`` period, so the AXI side always sees
+the zero pointers first.
 
 The model treats every message that its receiver does not expect as an error.
 It checks that each FIFO read takes an entry that was written and not yet read
@@ -58,8 +59,9 @@ The protocol that passes is a clear handshake between the two sides:
      - RUN, then CLEAR REQUEST on the first cycle of ``rst_n`` or when it sees
        ``reset_request``. Every walk waiting on the bridge ends in that cycle
        (with an access fault, unless ``rst_n`` dropped it). On seeing ``ack``
-       it zeroes its two pointers, three cycles later drops ``clear``, and it
-       returns to RUN when ``ack`` has fallen and ``rst_n`` is released.
+       it zeroes its two pointers. From the next cycle on it drops ``clear``
+       once it sees the AXI side's pointers at zero, and it returns to RUN
+       when ``ack`` has fallen and ``rst_n`` is released.
    * - AXI side
      - RUN, then RESET REQUEST on the first cycle of ``axi_rst_n``. On seeing
        ``clear`` (from RUN or RESET REQUEST) it zeroes its two pointers and
@@ -83,33 +85,53 @@ Lookup pipeline
 specification, section "Lookup pipeline", one clock cycle per step, at two
 ports, two sets, two ways, two walk slots and one region. Three pages are
 used, two of them in set 0, so that a fill can evict. Each port has a holding
-register with a registered ready and an in-flight buffer of three entries.
-Each cycle's slot goes to the sweep, then a fill write, then a replay, then
-the holding registers with the fetch port first. Lookups read the set in the
-arbitration cycle, carry the result through the SRAM cycle and compare in the
-third. Fills and replays claim their slot two cycles ahead, fills first. A
-miss starts its port's walk or, when the other port is walking the same page,
-waits for that walk and replays. A fill turns the lookups of its set that read
-before it and missed into replays. A sweeping packet on the load/store port
-waits until everything taken before it has answered and no walk is in flight,
-sweeps both sets and then answers. The initial sweep runs before the readies
-first rise. Each cycle the environment chooses what each ready port receives
-and when each running walk answers, with or without a fill, and a full set
-evicts its ways in turn.
+register with a registered ready and an in-flight buffer, three entries
+together. Each cycle's slot goes to the sweep, then a fill write, then a
+replay, then the holding registers with the fetch port first. Lookups read
+the set in the arbitration cycle, carry the result through the SRAM cycle and
+compare in the third. Fills and replays claim their slot two cycles ahead,
+fills first. A miss starts its port's walk or, when the other port is walking
+the same page, waits for that walk and replays. A fill turns the lookups of
+its set that read before it and missed into replays.
+
+The readies are set as in the RTL. A cycle raises a port's ready for the
+next cycle only when the port is not stopped and has room for the request in
+flight and one more, and never when the cycle claims a slot, has both readies
+high, has a packet in the load/store holding register or finds the
+configuration unit busy. No slot is claimed in a cycle with both readies
+high. When both ports qualify, the ports that offered in the previous cycle
+get the ready, and both do if neither offered. The environment chooses each
+cycle which ports offered, so the load/store port alone can take a request
+every cycle.
+
+A packet moves from the load/store holding register into the packet register
+in the cycle after its transfer. The configuration unit then waits until both
+in-flight buffers are empty, no walk runs, no slot is claimed and the
+pipeline is empty. The packet then takes effect, and the environment chooses
+whether it sweeps both sets and answers in the last sweep cycle or writes a
+register and answers at once. Until the answer neither holding register
+issues or hands its request to the in-flight buffer, and a second packet
+waits in the holding register. The initial sweep runs before the readies
+first rise. Each cycle the environment also chooses what each ready port
+receives and when each running walk answers, with or without a fill, and a
+full set evicts its ways in turn.
 
 The model checks per-port response order, exactly one response per request
-(a response always pops the head of its buffer, one per port and cycle, and
-every request is answered from every reachable state), no second TLB copy of
-a page, no lookup passing a packet, and the latency bound. Every hit that is
-not behind an older miss of its own port, a packet or a sweep must have
-``rsp_valid`` within 5 cycles of its transfer. The bound is tight, since a
-load/store request taken in the same cycle as a fetch request answers in
-exactly 5.
+(a response always pops the head of its port's requests, one per port and
+cycle, and every request is answered from every reachable state), no second
+TLB copy of a page and no holding register overwritten. While a packet is
+open, no lookup taken after it may read the TLB and no fetch request taken
+after it may be answered. The packet may take effect only once every request
+taken before it on either port has answered, with no walk in flight and both
+readies low. Every hit that is not behind an older miss of its own port, a
+packet or a sweep must have ``rsp_valid`` within 5 cycles of its transfer.
+The bound is tight, since a load/store request taken in the same cycle as a
+fetch request answers in exactly 5.
 
 Results
 -------
 
-Both models pass in the run of ``make model`` on commit 097db8a (rumur
+Both models pass in the run of ``make model`` on commit c1b622f (rumur
 2025.02.02, gcc 12.4, two threads).
 
 .. list-table::
@@ -124,15 +146,18 @@ Both models pass in the run of ``make model`` on commit 097db8a (rumur
    * - ``mmu_link``
      - 609,294
      - 3,983,479
-     - 34 s
+     - 32 s
      - no error, liveness proved
    * - ``mmu_pipeline``
-     - 411,153
-     - 1,267,256
-     - 67 s
+     - 605,874
+     - 2,233,352
+     - 156 s
      - no error, liveness proved
 
-The whole target, compilation included, takes 1 min 50 s.
+The whole target, compilation included, takes 3 min 19 s. Most of the
+pipeline model's time goes to the liveness proof, which runs on one thread,
+and the model took between 138 s and 156 s over our runs, depending on the
+load of the machine.
 
 Findings
 --------
@@ -189,9 +214,15 @@ is a testbench case.
        request taken together with a fetch request still sat in the holding
        register when the next one arrived. A packet can also not be decoded
        in time to drop a registered ready in the next cycle.
-     - Every cycle with the load/store ready high is followed by a cycle with
-       both readies low. No request then waits behind a packet, and a fetch
-       request taken in the packet's cycle is ahead of it.
+     - At first every cycle with the load/store ready high was followed by a
+       cycle with both readies low. The design now lets the load/store port
+       take a request every cycle. A cycle with both readies high claims no
+       slot and is followed by one with both low. An accepted packet moves
+       into a packet register of its own, both readies are low from the
+       second cycle after it until it has answered, and the one request per
+       port taken in between waits in its holding register and issues after
+       the answer, fetch first. A fetch request taken in the packet's cycle
+       is ahead of it.
    * - P4
      - A request taken in the cycle its port stopped found the holding
        register still occupied.
@@ -235,10 +266,29 @@ one rule at a time and ran the model again. Each removal below fails.
      - second TLB copy of a page
    * - fill write in its claimed slot
      - deadlock
+   * - no ready in the cycle after one with both readies high
+     - holding register overwritten
+   * - no ready while a packet sits in the holding register
+     - holding register overwritten
+   * - no ready in a cycle that claims a slot
+     - holding register overwritten
+   * - no ready while the configuration unit is busy
+     - ready while a packet takes effect
+   * - fetch holding register waits while the configuration unit is busy
+     - lookup passed a configuration packet
+   * - load/store holding register waits while the configuration unit is
+       busy
+     - lookup passed a configuration packet
+   * - fetch holding register issues while the packet is still in the
+       load/store one
+     - packet took effect before an older fetch request answered
+   * - packet waits for walks to finish
+     - packet took effect during a walk
 
-The pipeline also needs no claim block while both readies are high, because a
-port that claims a slot is held and so never ready. The RTL may keep such a
-block without changing the outcome.
+The pipeline needs no claim block in a cycle with both readies high. A port
+that claims a slot then is stopped, so its own request joins the replays and
+the other port's request takes the next slot, which no claim can hold. The
+RTL keeps the block, and the model passes with it and without it.
 
 What the models leave out
 -------------------------
@@ -248,10 +298,16 @@ Neither model carries data. Addresses, PTE contents, region values and
 without a fill, and an AXI error is an ordinary response. The link model has
 no region check, no walk cache and no clock ratio, and bounds resets to
 three. The pipeline model has one address space, one region, no identity or
-megapage entries, no refused or non-sweeping packets (a refused packet answers
-like a hit, and a root or ASID packet drains like a sweeping one without the
-sweep) and no reset after the start. Its sweep covers the two modelled sets in
-two cycles instead of 256, its buffers hold three entries where the RTL holds
-five, and a full set evicts its ways in turn rather than by the RTL's choice.
-The walk's own timing, the shared region unit and the walk cache are a walk
-of any length. Scan and ``test_mode`` are outside both models.
+megapage entries, no refused packets (a refused packet answers like a hit)
+and no reset after the start. Its sweep covers the two modelled sets in two
+cycles instead of 256, a port's holding register and in-flight buffer hold
+three entries together where the RTL holds five, and a full set evicts its
+ways in turn rather than by the RTL's choice. The walk's own timing, the
+shared region unit and the walk cache are a walk of any length. A modelled
+walk answers before it claims its fill slot and holds its port until the
+fill is written. The RTL walk claims the slot first, answers in the next
+cycle and releases its port with the answer, a cycle before the write. The
+port's first replay or new request still reads the TLB only after the write,
+but the model does not check the RTL's own window of recent fills against
+the lookups that missed before them. Scan and ``test_mode`` are outside both
+models.

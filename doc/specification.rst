@@ -62,7 +62,8 @@ Units
        source after a miss.
    * - ``mmu_arbiter``
      - One pipeline slot per cycle. A sweep or fill write goes first, then
-       replays, then the two ports in round-robin order.
+       a replay, then the fetch holding register and then the load/store
+       one. Registered readies.
    * - ``mmu_tlb``
      - Four ways of 256 sets, each way a tag and a data SRAM. DOUT capture
        flops at the macro pins, tag compare, way select and the choice of
@@ -81,9 +82,9 @@ Units
        2 x ``NUM_REGIONS`` magnitude comparators and the lowest-numbered
        match pick.
    * - ``mmu_config``
-     - Configuration decode, ``ROOT`` and ``ASID`` registers, fault record,
-       ``fault_irq``, and the sweep sequencer for reset, region writes and
-       invalidates.
+     - Configuration decode, packet register, ``ROOT`` and ``ASID``
+       registers, fault record, ``fault_irq``, and the sweep sequencer for
+       reset, region writes and invalidates.
    * - ``mmu_axi_bridge``
      - Request and response asynchronous FIFOs with Gray-coded pointers, the
        AXI manager side, and the reset handshake between the two domains.
@@ -215,29 +216,49 @@ ordering".
   The port's younger requests already in the pipeline are squashed and
   replayed from the in-flight buffer once the walk has answered. So there is
   at most one walk per port and two in flight.
+* A port stays stopped until its walk has written its fill, or has answered
+  without one, so that none of its lookups reads the set before the fill.
+  The walk claims the fill slot two cycles ahead and answers in the cycle
+  between. The port's held flag clears with that answer, but none of its
+  replays or new requests can reach the TLB before the write.
 * A miss whose VPN and ASID match the other port's walk in flight waits for
   that walk and then replays, so the TLB never holds two copies of a page.
   Identity misses match on the page and the privilege class.
 * A fill write to a set turns into a replay every lookup of that set that read
-  the SRAM before the write and missed. A hit read before the write is still a
-  valid translation, because only a sweep removes entries and a sweep waits
-  for an empty pipeline.
+  the SRAM before the write and missed. Such a replay stops its port like a
+  miss. The port's younger lookups in the pipeline are squashed and replay
+  after it, so that none of them answers first. A hit read before the write
+  is still a valid translation, because only a sweep removes entries and a
+  sweep waits for an empty pipeline.
+* A cycle with both readies high claims no slot and is followed by a cycle
+  with both readies low, so that the load/store request taken with a fetch
+  request finds its slot. A port that offers alone can take a request every
+  cycle.
 * A configuration packet takes effect once every request accepted before it,
   on either port, has responded and no walk is in flight. A fetch request
-  accepted in the same cycle is ordered before the packet. Both readies fall
-  in the cycle after the packet is accepted, so at most one request per port
-  waits behind it, and rise again when it has taken effect. The packet's own
-  response comes when its effect, sweep included, is complete.
+  accepted in the same cycle is ordered before the packet. The readies of the
+  cycle after the packet are set before it is decoded, so each port can take
+  one more request then. The packet moves from the load/store holding
+  register into the packet register, and both readies are low from the
+  second cycle after it until its answer. The requests taken in the cycle
+  after it wait in their holding registers, which neither issue nor hand
+  their request to the in-flight buffer while the configuration unit is
+  busy. They issue after the packet's answer, fetch first, and so see its
+  effect. The packet's own response comes when its effect, sweep included,
+  is complete.
 * A region write or an invalidate sweeps all 256 sets of the TLB and the walk
   cache, holding lookups for 256 cycles. An invalidate may clear more than it
   names, never less.
 * After ``rst_n`` is released, an initial sweep clears both SRAM groups before
   either ready rises.
-* A reset reaches the other clock domain only through a two-flop synchronizer,
-  asserted and released on the receiving clock. The FIFO pointers clear
-  synchronously from the local and the synchronized foreign reset, and the
-  FIFO storage has no reset. Asynchronous assertion is kept for each domain's
-  own logic only.
+* A reset of one domain alone never moves a FIFO pointer. It makes its side
+  ask for a clear, in which the interconnect side stops, zeroes its pointers
+  and acknowledges. The ``clk`` side then zeroes its own, waits until it sees
+  the interconnect side's pointers at zero and releases the clear. The
+  handshake state, the pointers and their synchronizers are reset only while
+  both resets are asserted, so neither side loses its place in a clear that
+  the other has already left. The FIFO storage has no reset, and
+  asynchronous assertion is kept for each domain's own logic only.
 * While the ``clk`` side sees the interconnect side in reset, the request FIFO
   reads full, and every walk that waits on the AXI side or reaches the FIFO
   ends with an access fault and fills nothing.
@@ -248,23 +269,29 @@ ordering".
 Protocol models
 ~~~~~~~~~~~~~~~
 
-These rules are model-checked before the RTL is written, by two small Murphi
-models that ``make model`` runs outside CI. The first models the messages
-between the walk slots, the two FIFOs and the AXI side, with a reset of either
-domain at any point, and treats any message that a state does not expect as
-an error. The second follows the lookup pipeline cycle by cycle with its
-tables and only the stalls and bypasses stated above, at 2 ports, 2 sets,
-2 ways, 2 walk slots and 1 region. Both check ownership of each TLB set, the
-data returned, per-port order and freedom from deadlock.
+These rules are checked by two small Murphi models that ``make model`` runs
+outside CI. The first models the messages between the walk slots, the two
+FIFOs and the AXI side, with a reset of either domain at any point, and
+treats any message that a state does not expect as an error. The second
+follows the lookup pipeline cycle by cycle with its tables and only the
+stalls and bypasses stated above, at 2 ports, 2 sets, 2 ways, 2 walk slots
+and 1 region. It checks per-port order, one response per request, the hit
+latency bound, the order around configuration packets and that the TLB
+never holds two copies of a page. Both check that every walk or request
+ends from every reachable state.
 
 The models leave out address arithmetic, PTE contents beyond fill or no fill,
 region values beyond one region that holds or refuses a page, and the sweep
 length, which they shorten to the two modelled sets. A synchronizer is a delay
 of any length.
 
-The models' findings, and the choices their writing forced, are recorded here
-once they have run (to be filled in from ``make model``). Each counterexample
-becomes a bench case.
+Both models pass. Their counterexamples led to the FIFO clear handshake, the
+end of every waiting walk when the ``clk`` side leaves its run state, the
+squash after a fill-induced replay, the port held until the fill, the
+holding register that hands its request to the replays, the slot claims two
+cycles ahead and the packet and ready rules above. Matelasse-MMU protocol
+models lists each finding with its trace and decision, and each is a bench
+case.
 
 Memories
 --------
@@ -362,12 +389,13 @@ and ``test_mode`` at 1.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Both are active low, asserted asynchronously and released through a reset
-synchronizer in their own domain. Each is also synchronized into the other
-domain for the FIFO reset handshake. Because the other domain samples a reset
-through two flops on its own clock, a reset must be held low for at least
-40 ns (four ``axi_clk`` periods) with both clocks running, or the other side
-may miss it. ``test_mode`` bypasses the reset synchronizers, so that the tester
-controls every asynchronous reset directly.
+synchronizer in their own domain. The FIFO clear handshake samples each reset
+through two flops on its own side's clock, and the two together reset the
+handshake through a reset synchronizer in each domain. A reset must
+therefore be held low for at least 40 ns (four ``axi_clk`` periods) with both
+clocks running, or the handshake may miss it. ``test_mode`` bypasses the
+reset synchronizers, so that the tester controls every asynchronous reset
+directly.
 
 Every flop is a scan flop. The chains are stitched by location after the
 first global placement, and a chain never mixes clocks. There are 8 chains.
