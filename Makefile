@@ -175,8 +175,11 @@ ci-early: place
 
 own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken
 
-# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks
-signoff: signoff-base signoff-145 own-checks
+# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks,
+# with the scan and reset simulations on each revision's routed netlist
+signoff: signoff-base signoff-145
+	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
+	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
 
 signoff-base: layout
 	signoff run signoff/mmu.toml --out build/signoff/mmu

@@ -9,8 +9,8 @@ shown with a failing case, and the plan in Matelasse-MMU specification has
 been fixed for it. Any later change to the architecture gets the same review.
 
 A row stays open until the bench run, sign-off check or run record that covers
-it exists and passes. Bench runs are named as in Matelasse-MMU specification,
-section "Verification and sign-off".
+it exists and passes. Bench runs are named by their ``+test`` argument, as in
+``design.json``. The status column gives the run that closed each row.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,10 @@ section "Verification and sign-off".
      - high
      - ``m_axi_arready`` is the one unregistered input. The AR register
        reloads or clears in the handshake cycle.
-     - Bench run ``axi_ready``, with an assertion of exactly one AR handshake
-       per descriptor read.
-     - open
+     - Bench runs ``axi`` (seed 8 holds arready high, seed 9 drives it at
+       random), which fail any read issued twice or not expected. The sign-off
+       fault ``registered_arready`` plants the hazard and the bench fails it.
+     - closed, final sign-off of the base
    * - R2
      - FIFO pointers cleared asynchronously by the other domain's reset while
        the running side samples them. ``rst_n`` falling just before an
@@ -43,9 +44,11 @@ section "Verification and sign-off".
        Pointers clear synchronously from it, FIFO storage has no reset, and
        asynchronous assertion stays within each domain's own logic.
      - Bench runs ``reset_core`` and ``reset_axi``, asserting that every AR
-       address came from a region-checked walk and that no fill follows an
-       interconnect reset. Sign-off check ``crossings``.
-     - open
+       address came from a region-checked walk of an outstanding request and
+       that no fill follows an interconnect reset. Sign-off check
+       ``crossings``. The handshake that replaced the plain synchronous clear
+       was model-checked (Matelasse-MMU protocol models, findings L1 to L3).
+     - closed, final sign-off of the base
    * - R3
      - A walk that starts while the interconnect side is in reset pushes into
        a FIFO with held pointers. The read is lost, the walk never ends, and
@@ -53,9 +56,10 @@ section "Verification and sign-off".
      - medium
      - While the interconnect side is in reset the request FIFO reads full,
        and every walk waiting on it or reaching it ends with an access fault.
-     - Bench run ``axi_reset_hold``. Every request is answered, and a walk
-       after release succeeds.
-     - open
+     - Bench run ``reset_axi``, holding ``axi_rst_n`` low for over 1,100
+       cycles twice with both ports missing. Every request is answered, and a
+       walk after release succeeds.
+     - closed, final sign-off of the base
    * - R4
      - A fill write replayed every lookup of the filled set past its SRAM
        read. A hit then answered after 7 cycles, behind a younger request of
@@ -66,8 +70,8 @@ section "Verification and sign-off".
        back.
      - Bench run ``workload`` with fills during hit streams, per-port order
        checked on every response, and the goal
-       ``bench_hit_latency_cycles`` of at most 5.
-     - open
+       ``bench_hit_latency_cycles`` of at most 5 (measured 5).
+     - closed, final sign-off of the base
    * - R5
      - Configuration packets had no privilege rule. A user-mode packet could
        set region 0 to the whole address space or flood the block with
@@ -76,9 +80,9 @@ section "Verification and sign-off".
      - Region writes only at machine privilege, root, ASID and invalidate at
        supervisor or machine. Any other packet, or one on the fetch port, gets
        an immediate access fault with no effect, drain or sweep.
-     - Bench run ``config_privilege``, checking the response and that the
-       state is unchanged.
-     - open
+     - Bench run ``config``, every register index at every privilege on both
+       ports, checking the response and that the state is unchanged.
+     - closed, final sign-off of the base
    * - R6
      - The size adds up to about 13,900 logic and 18,300 placed cells at 16
        regions, and ``NUM_REGIONS`` moves that by only -1,200 to +2,400. So
@@ -91,8 +95,11 @@ section "Verification and sign-off".
        cut.
      - Run records of the first synthesis and first placement counts, with
        the choice of ``NUM_REGIONS`` and the corrected size entered in the
-       specification. Sign-off check ``size``.
-     - open
+       specification. Sign-off check ``size``. At the allowed maximum of 24
+       regions the design places 24,098 cells (run record "Region count
+       trial" and the final sign-off), and the planned size was corrected to
+       that.
+     - closed, with the size below 31,000 as explained
    * - R7
      - The gap column held the ports, arbiter, response stage, walker, FIFOs
        and the region unit, about 100% of its area after the clock tree and
@@ -104,7 +111,10 @@ section "Verification and sign-off".
        way-2 slice beside the south gap.
      - Run record of the first placement at the chosen ``NUM_REGIONS``, with
        its density picture and the region check's slack at the slow corner.
-     - open
+       At 24 regions the unit's placement region starts in the way-2 slice
+       and runs into the way-3 slice, and the check meets both speed grades
+       after routing.
+     - closed, run record "Region count trial" and final sign-off
    * - R8
      - The SRAM read budget assumed 0.15 ns setup and 5.3 ns clock to DOUT.
        The scan flop needs 0.31 ns and the 256x48 walk cache gives 5.36 ns,
@@ -115,8 +125,9 @@ section "Verification and sign-off".
        capture flops, measured after the base clock tree.
      - Report of every SRAM clock-pin arrival against its capture flops after
        the base tree, and the SRAM read paths' slack at 140 and 145 MHz, in a
-       run record. Sign-off check ``slack`` at both revisions.
-     - open
+       run record. Sign-off check ``slack`` at both revisions. After the base
+       tree every SRAM is clocked 80 to 223 ps before its first capture flop.
+     - closed, final sign-off of both revisions
    * - R9
      - A page split by a small region. Two stores on either side of the split
        give the same comparator vectors, so the walk answers both alike and
@@ -124,20 +135,22 @@ section "Verification and sign-off".
      - high
      - When the page cannot be filled, a third comparator pass with the
        access address decides from its own lowest-numbered match.
-     - Bench run ``split_page``, a 2 KiB read-write region inside a read-only
+     - Bench run ``regions``, a 2 KiB read-write region inside a read-only
        one, loads and stores on both sides at every privilege.
-     - open
+     - closed, final sign-off of the base
    * - R10
      - A request accepted in the cycle after a configuration packet was held
        until the packet took effect, 7 cycles or more for a hit, and a fetch
        request in the packet's own cycle had no defined order.
      - medium
      - A fetch request in the packet's cycle is ordered before it. Both readies
-       fall in the cycle after a packet. The latency bound covers hits that
-       are not behind an older miss, a packet or a sweep.
-     - Bench run ``config_stream``, with order and latency asserted as the
+       fall in the second cycle after a packet, the first in which it can be
+       decoded from a registered input, and the one request per port taken in
+       between waits behind it. The latency bound covers hits that are not
+       behind an older miss, a packet or a sweep.
+     - Bench run ``interleave``, with order and latency asserted as the
        interface defines them.
-     - open
+     - closed, final sign-off of the base
 
 The same cases found these parts of the plan sound: the initial sweep before
 the readies rise, the drain before new walks after ``rst_n``, freedom from
