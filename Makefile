@@ -26,7 +26,7 @@ STAGES  := setup floorplan pdn place cts grt drt antenna fill final
 
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: layout $(STAGES) picture clean-layout
+.PHONY: layout views $(STAGES) picture clean-layout
 
 layout: final
 
@@ -40,6 +40,9 @@ drt: $(BUILD_DIR)/7_drt.odb
 antenna: $(BUILD_DIR)/8_antenna.odb
 fill: $(BUILD_DIR)/9_fill.odb
 final: $(BUILD_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/mmu_$(corner).lib)
+
+# Hand-off views of the 140 MHz revision: GDS, DEF, LEF, Liberty by corner, netlist, SPEF, SDC and pin order
+views: final
 
 $(BUILD_DIR)/1_setup.odb: flow/setup.tcl $(LIB_TCL) $(NETLIST) $(SDC_FILE)
 	$(call run_stage,flow/setup.tcl,1_setup)

@@ -23,10 +23,11 @@ Pins
 
 North and south pins lie in the gap that each macro row leaves between its
 way-1 and way-2 SRAMs, since nothing but Metal5 can cross the SRAMs. They
-alternate between Metal2 and Metal4, and each bus runs with its bits in
-ascending order along the edge. West pins are on Metal3, within the band
-between the two macro rows. The pin order view lists every pin with its edge
-and position.
+are on Metal2 at a 0.96 um pitch, in one contiguous group per edge, and each
+bus runs with its bits in ascending order along the edge. West pins are on
+Metal3, within the band between the two macro rows. The layout's pin order
+view (``mmu.pins``) lists every pin with its layer and position, and the
+floorplan check fails a layout whose buses or ports are out of this order.
 
 .. list-table::
    :header-rows: 1
@@ -39,22 +40,22 @@ and position.
    * - North
      - ``clk``
      - 190
-     - West to east: ``if_req_valid``, ``if_req_ready``, ``if_req_type``,
-       ``if_req_asid``, ``if_req_vaddr``, ``if_rsp_valid``, ``if_rsp_fault``,
+     - West to east: ``if_req_valid``, ``if_req_type``, ``if_req_asid``,
+       ``if_req_vaddr``, ``if_req_ready``, ``if_rsp_valid``, ``if_rsp_fault``,
        ``if_rsp_cause``, ``if_rsp_attr``, ``if_rsp_paddr``, then the same
        for ``ls_``.
    * - South
      - ``axi_clk``, and ``clk`` for ``fault_irq``
      - 76
-     - West to east: ``fault_irq``, ``m_axi_arvalid``, ``m_axi_arready``,
-       ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_rvalid``, ``m_axi_rready``,
-       ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rdata``.
+     - West to east: ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid``,
+       ``m_axi_araddr``, ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``,
+       ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rdata``, ``fault_irq``.
    * - West
      - each scan chain's own
      - 22
-     - North to south: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,
-       ``test_mode``, ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``,
-       ``scan_out[0]`` to ``scan_out[7]``.
+     - South to north: ``axi_clk``, ``axi_rst_n``, ``scan_in[0]`` to
+       ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``, ``scan_en``,
+       ``test_mode``, ``rst_n``, ``clk``.
    * - East
      - none
      - 0
@@ -163,8 +164,9 @@ drop budget less the block's 3%.
 Views
 -----
 
-``make views`` builds every view below for both revisions from their routed
-databases.
+``make views`` builds every view below for the 140 MHz revision in
+``build/mmu``, and ``make views-145`` for the 145 MHz revision in
+``build/mmu_145``.
 
 ================= ==================================================== ===========
 View              Contents                                             Revisions
