@@ -151,6 +151,19 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - Bench run ``interleave``, with order and latency asserted as the
        interface defines them.
      - closed, final sign-off of the base
+   * - R11
+     - Later change, reviewed the same way. At 24 regions the region unit is
+       0.200 mm², and its placement region no longer fits in the way-2 slice
+       (417 um wide) at any density that legalizes. Squeezed into it, the
+       unit would spill into the gap column and stretch the region check.
+     - medium
+     - The placement region is sized at 72% density and runs from the way-2
+       slice into the way-3 slice, which holds only TLB datapath, with 30 um
+       strips kept clear for the capture flops by both macro rows.
+     - Final sign-off slack of both revisions, and the region check's path
+       after routing (4.1 ns from the address flop, +2.4 ns at 140 MHz by the
+       flow's extraction).
+     - closed, final sign-off of both revisions
 
 The same cases found these parts of the plan sound: the initial sweep before
 the readies rise, the drain before new walks after ``rst_n``, freedom from

@@ -585,7 +585,7 @@ WC0 and WC1 at the east end.
 
 The region unit would overfill the gap column, so it gets a placement region
 of its own in the way-2 slice beside the south gap. That slice otherwise holds
-only about 500 cells of TLB datapath. The region is sized for 65% density from
+only about 500 cells of TLB datapath. The plan sized the region for 65% density from
 the unit's synthesized area, as square as the band allows once the strips for
 the capture flops along both macro rows are kept clear, and it must fit within
 TAG2's width of 417 um. A region costs about 300 cells, 70 of them flops, or
@@ -603,11 +603,17 @@ At the required size the region unit fits with about 14 um to spare, so a
 unit about 7% larger than estimated would not. At our own estimate it fits at
 neither setting of ``NUM_REGIONS``, and at 16 regions the gap is also under
 200 um.
-The plan therefore holds only near the required size. If the first synthesis
-lands near our estimate, the floorplan goes back to review before the outline
-is frozen, for example for a denser region box or one that reaches into the
-south gap column, each weighed against the region check's slack. The region
-check is not split or stretched to make room.
+
+The measured design took the second case. At 24 regions the unit is 11,979
+cells and 0.200 mm², twice the estimate, since the comparators are built as
+balanced trees for speed. Its placement region is therefore sized at 72%
+density to 832.7 x 333.2 um. It starts at the west edge of the way-2 slice and
+runs 416 um into the way-3 slice, keeping 30 um strips clear by each macro
+row for the capture flops. The north gap came out at 306.7 um. This change
+was reviewed like the plan (Matelasse-MMU design review, R11). After routing
+the region check's worst path takes 4.1 ns from the address flop, with 2.4 ns
+of slack at 140 MHz by the flow's own extraction, and the check is neither
+split nor stretched.
 
 Power
 -----
@@ -660,18 +666,29 @@ ceiling in the specification's limits is 62,000.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-These come from the first synthesis and the first placement, and are still
-to be measured.
+The first synthesis and a trial placement (run record "Region count trial")
+showed about 540 synthesized cells a region, not 300, and about 22,300
+placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
+nearest 31,000 placed cells, and the planned size is corrected to the
+measured one. The figures below are from the final sign-off of the base
+(out folder ``build/signoff/mmu``, layout of commit d453120).
 
-===================================================== ==================
+===================================================== =======================
 Figure                                                Value
-===================================================== ==================
-Synthesized cells at 16 regions                       (to be measured)
-``NUM_REGIONS`` chosen                                (to be measured)
-Placed cells, and the corrected planned size          (to be measured)
-Outline and utilization at RTL freeze                 (to be measured)
-Scan flops in each chain                              (to be measured)
-===================================================== ==================
+===================================================== =======================
+Synthesized cells at 16 regions (trial)               13,797
+``NUM_REGIONS`` chosen                                24
+Synthesized cells at 24 regions, buffers and ties     18,224 (17,398)
+aside in brackets
+Flops                                                 3,731
+Placed cells, fill aside, and the corrected planned   23,835, planned 24,000
+size
+Die and core                                          2,646.0 x 661.5 um,
+                                                      2,630.6 x 646.4 um
+Utilization at RTL freeze, and after routing          53.0%, 56.2%
+Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159
+(``axi_clk``)
+===================================================== =======================
 
 The 145 MHz revision
 --------------------
