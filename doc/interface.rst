@@ -231,6 +231,14 @@ Virtual-Memory System", with these choices:
   because the walker only holds the root of the current address space.
   Hits on entries of other address spaces are still answered.
 
+The walker keeps the first-level pointers it has read in a walk cache of two
+ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the rest of VPN[1]
+and the ASID. After a walk has read the pointer for a VPN[1] and ASID, the
+next walk under the same VPN[1] and ASID reads only its second-level
+descriptor, as long as no sweep, ``ROOT`` write or other walk came between.
+Later walks may read the first level again once other pointers have taken
+the set.
+
 A page fault takes precedence over a region refusal of the final page,
 because the page tables are checked first. A TLB entry made from a PTE with
 G set matches every ASID. A translation is cached in the TLB and answered
