@@ -192,3 +192,8 @@ signoff-145: views-145
 
 # Own checks of the placed design
 include tests/tests.mk
+
+# The README's picture of the routed base, committed with this rule as its generator
+readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
+	  $(VIEWER) -exit flow/picture.tcl

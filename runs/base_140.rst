@@ -73,3 +73,48 @@ Diagnosis and fixes
 The IR drop is that of a block fed over its own TopMetal2 pin shapes. The
 chip's own drop to those pins comes on top of it, which the integration notes
 give as the chip's share of the budget.
+
+Final run
+---------
+
+After these fixes the pins of each edge were put in a written order (commit
+a4c894d), and the layout was rebuilt with ``make layout`` and signed off with
+``signoff run signoff/mmu.toml --record --out build/signoff/mmu`` on commit
+d453120. Every check passed::
+
+   PASS  crossings    8 of 8 items passed, 48 s
+   PASS  mutants      2 of 2 items passed, 322 s
+   SIGNOFF PASS mmu: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Final run
+   * - Setup slack, func, slow corner (ns)
+     - +0.574
+     - +0.793
+   * - Hold slack, fast corner (ns)
+     - +0.056
+     - +0.047
+   * - Placed cells, fill aside
+     - 24,098
+     - 23,835
+   * - Cell area (um2)
+     - 423,664
+     - 418,192
+   * - Wire length (m)
+     - 1.66
+     - 1.63
+   * - Power (mW), IR drop (%)
+     - 15.3, 0.08
+     - 15.1, 0.07
+   * - Mutants caught, all and control
+     - 23 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+The ordered pins gather each port's bits in one group, which shortened the
+port wiring and left setup 0.22 ns better. Not run in this record: a DRC of
+the kit's density rules, since the block carries no metal or Active fill,
+which is left to the chip.

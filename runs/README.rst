@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run that decided something, with its record. Slacks are at the slow
+corner for setup and the fast corner for hold, from sign-off where the stage
+reached it and from the flow's own timing otherwise. Overflow is that of
+global routing. DRC counts the kit's deck markers in the GDS. ``runs/signoff.csv``
+holds the figures of the last recorded sign-off of each revision, written by
+the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, 16 regions, aim 6.896 ns
+     - cb97f23
+     - synthesis
+     - -0.011 at 6.896 ns, ideal clocks
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 247,089 um² cells
+     - synthesis
+   * - Region count trial, 24 regions
+     - 7afa347
+     - placement
+     - +0.644 at 7.142 ns, flow
+     - 0
+     - +0.028, flow
+     - not run
+     - not run
+     - 926,728 um² cells and macros
+     - region_count
+   * - First whole sign-off of the base
+     - e889d83
+     - sign-off, FAIL on structure, crossings, mutants, record
+     - +0.574
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 423,664 um² cells
+     - base_140
+   * - ECO round 1 at 6.896 ns, on the run above
+     - 6a0f041
+     - sign-off, FAIL on record only
+     - +0.328
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - unchanged, 0 cells touched
+     - eco_145
+   * - Base with the written pin order, sign-off recorded
+     - d453120
+     - sign-off, PASS
+     - +0.793
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 418,192 um² cells
+     - base_140
+   * - 145 MHz revision of the run above, sign-off recorded
+     - d453120
+     - sign-off, PASS
+     - +0.547
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - unchanged, 0 cells touched
+     - eco_145
