@@ -168,3 +168,37 @@ The hold figures at the typical corner and in shift come from sign-off alone,
 because a round times only the slow and fast corners of the functional
 constraints. Density was not checked by DRC, and the SRAMs are black boxes to
 DRC and LVS.
+
+Recorded run
+------------
+
+After the pins were put in their written order, the base was rebuilt and
+``make eco views-145`` ran again on it (commit d453120). Round 1 again found
+nothing to repair and touched no cell. ``signoff run signoff/mmu_145.toml
+--record --out build/signoff/mmu_145`` then ended::
+
+   SIGNOFF PASS mmu_145: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Recorded run
+   * - Setup WNS, func, slow (ns)
+     - +0.328
+     - +0.547
+   * - Hold WNS, func, fast (ns)
+     - +0.056
+     - +0.047
+   * - Setup WNS, shift, slow (ns)
+     - +1.366
+     - +2.595
+   * - Power at 145 MHz (mW)
+     - not recorded
+     - 15.9
+   * - ECO cells touched
+     - 0
+     - 0
+
+The record row for ``mmu_145`` in ``runs/signoff.csv`` comes from this run.
