@@ -126,7 +126,7 @@ var
   -- one response register per port, cleared after every cycle
   answered: array [port_t] of boolean;
 
--- Helpers
+-- Functions
 function set_of(p: page_t): set_t;
 begin
   return p % 2;

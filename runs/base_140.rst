@@ -2,9 +2,10 @@ First whole sign-off of the 140 MHz base
 ========================================
 
 We built the base from a clean folder with ``make synth`` and ``make layout``
-(RTL and scripts of commit e889d83, 24 regions, 8 layout threads) into
-``build/lead-synth`` and ``build/lead-base``, and ran every sign-off check on
-it with ``signoff run signoff/mmu.toml --out build/lead-signoff``. The layout
+(RTL and scripts of commit e889d83, 24 regions, 8 layout threads) into two
+scratch folders under ``build/``, and ran every sign-off check on it with
+``signoff run signoff/mmu.toml``, pointing its ``synth_dir`` and
+``layout_dir`` variables at them. The layout
 reached the GDS in under four minutes, and the sign-off run took 24 minutes,
 of which DRC was 1,417 s.
 
