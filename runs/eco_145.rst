@@ -202,3 +202,6 @@ nothing to repair and touched no cell. ``signoff run signoff/mmu_145.toml
      - 0
 
 The record row for ``mmu_145`` in ``runs/signoff.csv`` comes from this run.
+The rebuilt base holds 23,845 instances, fill aside, so a round may touch at
+most 953 of them (``build/mmu_145/round1/touched.txt``), and the goal on
+touched cells in ``signoff/mmu_145.toml`` was tightened from 964 to that.
