@@ -135,6 +135,7 @@ module mmu_tb;
     int        gap;
     bit        exact;
     bit        first_read_optional;
+    bit        pointer_held;
     bit        expect_walk;
   endclass
 
@@ -149,6 +150,7 @@ module mmu_tb;
     bit        qualified;
     bit        exact;
     bit        first_read_optional;
+    bit        pointer_held;
     bit        expect_walk;
     bit        in_stretch;
   endclass
@@ -317,6 +319,7 @@ module mmu_tb;
     record.taken = cycle;
     record.exact = item.exact;
     record.first_read_optional = item.first_read_optional;
+    record.pointer_held = item.pointer_held;
     record.expect_walk = item.expect_walk;
     record.in_stretch = in_stretch;
     requests_taken++;
@@ -421,6 +424,9 @@ module mmu_tb;
         reads = record.expected.reads;
       // The walk cache may hold the first-level pointer of a page whose neighbour was walked.
       if (record.first_read_optional && reads.size() == 2 && ar_log[port].size() == 1)
+        void'(reads.pop_front());
+      // The previous walk read this first-level pointer, so the walk cache must still hold it.
+      if (record.pointer_held && reads.size() == 2)
         void'(reads.pop_front());
       if (ar_log[port] != reads) begin
         string wanted = "";
@@ -839,6 +845,7 @@ module mmu_tb;
     item.gap = gap;
     item.exact = 1'b0;
     item.first_read_optional = 1'b0;
+    item.pointer_held = 1'b0;
     item.expect_walk = 1'b0;
     feed[port].push_back(item);
   endfunction

@@ -61,6 +61,7 @@
     item.gap = gap;
     item.exact = 1'b0;
     item.first_read_optional = 1'b0;
+    item.pointer_held = 1'b0;
     item.expect_walk = 1'b0;
     return item;
   endfunction
@@ -1075,6 +1076,31 @@
     end
   endtask
 
+  // Pairs of walks under one first-level pointer, one port at a time and four pointers to each walk
+  // cache set, so that both ways take fills. The second walk of a pair reads only the second level.
+  task automatic walk_cache_pairs();
+    model.error_one_in = 0;
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    for (int pair = 0; pair < 16; pair++) begin
+      int port = pair % 2;
+      bit [9:0] vpn1 = {2'(pair % 4), 8'hE0 + 8'(pair / 4)};
+      bit [9:0] vpn0 = 10'(below(512));
+      bit [33:0] table_address = new_table();
+      set_first_level(vpn1, {table_address[33:12], 10'h001});
+      for (int step = 0; step < 2; step++) begin
+        bit [31:0] vaddr = {vpn1, vpn0 + 10'(512 * step), 12'(random_offset())};
+        stimulus item = null;
+        map_page(vaddr, random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+        item = item_of(vaddr, WORK_ASID, PRIV_USER, any_op(), below(3));
+        item.exact = 1'b1;
+        item.pointer_held = step == 1;
+        feed[port].push_back(item);
+        settle();
+      end
+    end
+  endtask
+
   // Exactly one read per descriptor, with each request walking from empty caches in turn on both ports.
   task automatic test_axi();
     set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
@@ -1116,4 +1142,5 @@
     end
     stop_generating();
     settle();
+    walk_cache_pairs();
   endtask
