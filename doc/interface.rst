@@ -235,7 +235,8 @@ The walker keeps the first-level pointers it has read in a walk cache of two
 ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the rest of VPN[1]
 and the ASID. After a walk has read the pointer for a VPN[1] and ASID, the
 next walk under the same VPN[1] and ASID reads only its second-level
-descriptor, as long as no sweep, ``ROOT`` write or other walk came between.
+descriptor, as long as no sweep, ``ROOT`` write or other walk came between
+and a sweep has come since the last ``ROOT`` write.
 Later walks may read the first level again once other pointers have taken
 the set.
 
