@@ -709,7 +709,7 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-In the event the frozen base already met 6.896 ns at sign-off, with +0.547 ns
+As built, the frozen base already met 6.896 ns at sign-off, with +0.547 ns
 of setup slack, because the base flow repaired setup with the 0.25 ns margin
 above. The one round found nothing to mend and touched no instance, and no
 RTL or test change was needed, so ``eco/`` holds no patch. The run record
