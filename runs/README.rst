@@ -81,3 +81,13 @@ the sign-off command.
      - 0
      - unchanged, 0 cells touched
      - eco_145
+   * - ``make signoff`` from a clean checkout, both revisions
+     - c185f5b
+     - sign-off, PASS at both
+     - +0.793 and +0.547
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 418,192 um² cells
+     - release
