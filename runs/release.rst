@@ -4,7 +4,7 @@ Sign-off from a clean checkout
 ``make signoff`` ran on a fresh clone of commit c185f5b with an empty build
 folder: synthesis, the base layout, the ECO round and the 145 MHz views, the
 whole sign-off of both revisions, then the own checks with the scan and
-reset simulations on each revision's routed netlist. It took 52 minutes on
+reset simulations on each revision's routed netlist. It took 47 minutes on
 15 cores, most of it in the two DRC runs (1,254 s and 1,358 s), and ended
 with exit status 0.
 
