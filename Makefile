@@ -89,14 +89,15 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
              $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 GDS_MERGE ?= $(FLOW_HOME)/util/def2stream.py
 
-$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+# Both revisions' folders use the same two rules
+%/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
 	    -e 's#<map-file>.*</map-file>#<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>#' $< > $@
 
-$(BUILD_DIR)/mmu.gds: $(BUILD_DIR)/mmu.odb $(BUILD_DIR)/klayout.lyt
-	klayout -zz -rd design_name=mmu -rd in_def=$(BUILD_DIR)/mmu.def -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(GDS_MERGE) 2>&1 | tee $(LOGS)/gds.log
+%/mmu.gds: %/mmu.odb %/klayout.lyt
+	mkdir -p $*/logs && klayout -zz -rd design_name=mmu -rd in_def=$*/mmu.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map="" \
+	  -r $(GDS_MERGE) 2>&1 | tee $*/logs/gds.log
 
 # Layout picture of one stage
 PICTURE_STAGE ?= 9_fill
@@ -150,15 +151,6 @@ $(ECO_DIR)/mmu.odb: flow/final.tcl $(ECO_DIR)/9_fill.odb
 $(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
 	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
-
-$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
-	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
-	    -e 's#<map-file>.*</map-file>#<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>#' $< > $@
-
-$(ECO_DIR)/mmu.gds: $(ECO_DIR)/mmu.odb $(ECO_DIR)/klayout.lyt
-	klayout -zz -rd design_name=mmu -rd in_def=$(ECO_DIR)/mmu.def -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(GDS_MERGE) 2>&1 | tee $(ECO_LOGS)/gds.log
 
 # Continuous integration: function checks, the flow through placement, equivalence of the placed
 # netlist with the RTL, the early constraint check and the project's own checks
