@@ -587,8 +587,8 @@ The region unit would overfill the gap column, so it gets a placement region
 of its own in the way-2 slice beside the south gap. That slice otherwise holds
 only about 500 cells of TLB datapath. The plan sized the region for 65% density from
 the unit's synthesized area, as square as the band allows once the strips for
-the capture flops along both macro rows are kept clear, and it must fit within
-TAG2's width of 417 um. A region costs about 300 cells, 70 of them flops, or
+the capture flops along both macro rows are kept clear, and the plan had it fit
+within TAG2's width of 417 um (see below for what the measured unit needed). A region costs about 300 cells, 70 of them flops, or
 about 6,600 um².
 
 ================ =============== =========== ================ ============

@@ -91,3 +91,13 @@ the sign-off command.
      - 0
      - 418,192 um² cells
      - release
+   * - Testbench rounds against surviving mutants
+     - e889d83 to c185f5b
+     - function checks
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - not applicable
+     - bench_mutants
