@@ -227,9 +227,10 @@ Virtual-Memory System", with these choices:
 * The RSW bits are ignored.
 * A descriptor read that the regions refuse (see below), or that returns an
   AXI error (``rresp`` not zero), ends the walk with an access fault.
-* A miss whose ``req_asid`` is not the ``ASID`` register gives a page fault,
-  because the walker only holds the root of the current address space.
-  Hits on entries of other address spaces are still answered.
+* A miss whose ``req_asid`` is not ``ROOT.asid`` gives a page fault and
+  fills nothing, because the walker only holds the root of the current
+  address space. Hits on entries of other address spaces are still
+  answered.
 
 The walker keeps the first-level pointers it has read in a walk cache of two
 ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the rest of VPN[1]
@@ -244,8 +245,18 @@ A page fault takes precedence over a region refusal of the final page,
 because the page tables are checked first. A TLB entry made from a PTE with
 G set matches every ASID. A translation is cached in the TLB and answered
 from there until it is swept. Which entry of a full set is replaced is free,
-so a page that was used earlier can be walked again at any time. Software must send an invalidate after it changes a PTE or the root,
-as it would execute SFENCE.VMA.
+so a page that was used earlier can be walked again at any time. Software must send an invalidate after it changes a PTE, as it
+would execute SFENCE.VMA, and before it gives an ASID that has been used to
+another root.
+
+The root and the ASID are written together by one ``ROOT`` packet, so no
+request can walk one address space's tables under another's ASID. For
+example, the OS switches from process A (ASID 5, root A) to process B by one
+packet with ASID 6 and root B. A prefetch that still carries ASID 5 and is
+taken in the cycle after the packet waits behind it. If it hits an entry of
+ASID 5 it is answered with A's translation. If it misses it gets a page
+fault, because ASID 5 is no longer current, and nothing is filled. Returning
+to A later with ASID 5 and root A finds only A's entries.
 
 Region protection
 -----------------
@@ -296,6 +307,16 @@ region holds the address.
 A descriptor read is checked as a supervisor read of the descriptor's
 physical address.
 
+A TLB entry made for an identity-mapped request is kept for one privilege
+class, machine or supervisor and user, and only requests of that class hit
+it. A translated entry serves supervisor and user requests only. So a region
+with L = 0 and R, W and X clear lets the machine-mode kernel use its own
+memory, while supervisor and user requests to it, translated or not, and
+descriptor reads from it are refused. For example, after ``rst_n`` no
+region holds any address: the first machine-mode fetch is allowed and filled,
+and a supervisor fetch of the same page with translation off then misses that
+entry and gets an access fault.
+
 A page (4 KiB, or the 4 KiB fragment of a megapage that was used) can be
 held in the TLB only if the region that decides for its first byte decides
 for every byte of it, or no region holds any byte of it. When it cannot be
@@ -323,11 +344,7 @@ A request with operation 3 on the load/store port is a configuration packet.
    * - 0x000
      - ``ROOT``
      - S, M
-     - bit 31 mode (1 = translate), bits 21:0 root PPN
-   * - 0x001
-     - ``ASID``
-     - S, M
-     - bits 8:0 current ASID
+     - bit 31 mode (1 = translate), bits 30:22 ASID, bits 21:0 root PPN
    * - 0x002
      - ``INVALIDATE``
      - S, M
@@ -349,11 +366,12 @@ A request with operation 3 on the load/store port is a configuration packet.
      - M
      - bits 7:0
 
-``ROOT`` and ``ASID`` reset to zero, so translation is off after reset.
+``ROOT`` resets to zero, so translation is off and the ASID is 0 after
+reset. There is no register at index 0x001.
 
 Any other packet is refused at once with cause 7 and has no effect: a user
 packet, a region packet below machine privilege, an index that is not in the
-table (``0x103 + 4r``, a region ``r`` at or above ``NUM_REGIONS``, any other
+table (0x001, ``0x103 + 4r``, a region ``r`` at or above ``NUM_REGIONS``, any other
 index) and a privilege of 2. A configuration packet on the fetch port is
 refused with cause 1. A refused packet does not wait for the other port or
 for walks to finish, and does not hold either port. It is answered in order
@@ -470,8 +488,7 @@ synchronizer releases), and ``m_axi_rready`` and ``m_axi_arvalid`` are low
 while the interconnect side is in reset.
 
 * ``rst_n`` alone: every request in flight is dropped without a response, the
-  regions, ``ROOT``, ``ASID`` and the fault record return to their reset
-  values, and the initial sweep runs again. The interconnect side stops
+  regions, ``ROOT`` and the fault record return to their reset values, and the initial sweep runs again. The interconnect side stops
   issuing reads, keeps ``m_axi_rready`` high to take and drop the responses
   still owed, and only then lets new walks through. Walks that start on the
   ``clk`` side while this drain runs wait for it and then run normally.

@@ -44,7 +44,8 @@ path with no descriptor reads, so their region check is also cached. Their TLB
 entries are marked as identity entries.
 
 Configuration packets arrive on the load/store port and go to the
-configuration unit. It holds ``ROOT``, ``ASID`` and the fault record, drives
+configuration unit. It holds ``ROOT`` (mode, ASID and root PPN, written by
+one packet) and the fault record, drives
 ``fault_irq`` and runs the sweeps that clear the TLB and the walk cache.
 
 Units
@@ -63,7 +64,9 @@ Units
    * - ``mmu_arbiter``
      - One pipeline slot per cycle. A sweep or fill write goes first, then
        a replay, then the fetch holding register and then the load/store
-       one. Registered readies.
+       one. Fills and replays claim their slot two cycles ahead, and both
+       readies are low in the cycle after a claim, so a request already
+       taken never waits for a replay of the other port.
    * - ``mmu_tlb``
      - Four ways of 256 sets, each way a tag and a data SRAM. DOUT capture
        flops at the macro pins, tag compare, way select and the choice of
@@ -82,8 +85,8 @@ Units
        2 x ``NUM_REGIONS`` magnitude comparators and the lowest-numbered
        match pick.
    * - ``mmu_config``
-     - Configuration decode, packet register, ``ROOT`` and ``ASID``
-       registers, fault record, ``fault_irq``, and the sweep sequencer for
+     - Configuration decode, packet register, the ``ROOT`` register with
+       the current ASID, fault record, ``fault_irq``, and the sweep sequencer for
        reset, region writes and invalidates.
    * - ``mmu_axi_bridge``
      - Request and response asynchronous FIFOs with Gray-coded pointers, the

@@ -62,7 +62,6 @@ module mmu_config
 
   // register indices
   localparam logic [8:0] INDEX_ROOT = 9'h000;
-  localparam logic [8:0] INDEX_ASID = 9'h001;
   localparam logic [8:0] INDEX_INVALIDATE = 9'h002;
   localparam logic [8:0] INDEX_FAULT = 9'h003;
 
@@ -77,7 +76,6 @@ module mmu_config
   logic [1:0]    packet_field;
   logic [31:0]   packet_data;
   logic          write_root;
-  logic          write_asid;
   logic          write_invalidate;
   logic          read_fault;
   logic          drained;
@@ -91,11 +89,10 @@ module mmu_config
   logic          record_clear;
   logic          record_clock;
   logic          root_clock;
-  logic          asid_clock;
 
   // packet decode
   assign index = hold_request.asid;
-  assign global_register = index[8:2] == 7'd0;
+  assign global_register = index[8:2] == 7'd0 && index[1:0] != 2'b01;
   assign region_register = index[8] && index[7:2] < 6'(NUM_REGIONS) && index[1:0] != 2'b11;
 
   always_comb begin
@@ -130,7 +127,6 @@ module mmu_config
   end
 
   assign write_root = execute && !packet_region && packet_field == INDEX_ROOT[1:0];
-  assign write_asid = execute && !packet_region && packet_field == INDEX_ASID[1:0];
   assign write_invalidate = !packet_region && packet_field == INDEX_INVALIDATE[1:0];
   assign read_fault = execute && !packet_region && packet_field == INDEX_FAULT[1:0];
 
@@ -198,7 +194,8 @@ module mmu_config
   assign region_field = packet_field;
   assign region_data = packet_data;
 
-  // root and ASID
+  // Root, mode and ASID change in one write, so that no walk ever pairs
+  // one address space's ASID with another's root.
   mmu_clock_gate root_gate (
     .clk        (clk),
     .enable     (write_root),
@@ -209,25 +206,12 @@ module mmu_config
   always_ff @(posedge root_clock or negedge rst_n) begin
     if (!rst_n) begin
       root_mode <= 1'b0;
+      current_asid <= 9'd0;
       root_ppn <= 22'd0;
     end else begin
       root_mode <= packet_data[31];
+      current_asid <= packet_data[30:22];
       root_ppn <= packet_data[21:0];
-    end
-  end
-
-  mmu_clock_gate asid_gate (
-    .clk        (clk),
-    .enable     (write_asid),
-    .test_enable(test_enable),
-    .gated_clk  (asid_clock)
-  );
-
-  always_ff @(posedge asid_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      current_asid <= 9'd0;
-    end else begin
-      current_asid <= packet_data[8:0];
     end
   end
 
