@@ -16,7 +16,6 @@ package mmu_ref_pkg;
 
   // configuration registers
   localparam bit [8:0] REG_ROOT       = 9'h000;
-  localparam bit [8:0] REG_ASID       = 9'h001;
   localparam bit [8:0] REG_INVALIDATE = 9'h002;
   localparam bit [8:0] REG_FAULT      = 9'h003;
   localparam bit [8:0] REG_REGION     = 9'h100;
@@ -242,8 +241,6 @@ package mmu_ref_pkg;
     bit [7:0]    region_attr[64];
     bit [31:0]   root;
     bit [8:0]    asid;
-    bit          root_known;
-    bit          asid_known;
 
     bit [31:0]   memory[bit [31:0]];
     bit          error_word[bit [31:0]];
@@ -277,8 +274,6 @@ package mmu_ref_pkg;
       end
       root = '0;
       asid = '0;
-      root_known = 1'b0;
-      asid_known = 1'b0;
       forget_entries();
       record_held = 0;
       record.delete();
@@ -428,13 +423,11 @@ package mmu_ref_pkg;
     endfunction
 
     // Region check of the final address, and the attributes of an allowed access.
-    // A machine-mode access that no region binds is allowed. Its R, W and X bits may show that
-    // permission or the region's own bits, so both answers are taken.
+    // A machine-mode access that no region binds reports R, W and X all set, whatever the region's own bits.
     function void add_final(prediction p, bit [33:0] pa, bit [1:0] privilege, bit [1:0] op,
                             bit [2:0] page_permission, bit global_page, bit megapage, bit identity);
       int r = region_of(pa);
       bit [7:0] attr;
-      bit [2:0] region_bits;
       if (!region_allows(pa, privilege, op)) begin
         p.add(fault_outcome(access_cause(op)));
         return;
@@ -444,16 +437,11 @@ package mmu_ref_pkg;
       attr[ATTR_GLOBAL] = global_page;
       attr[ATTR_MEGAPAGE] = megapage;
       attr[ATTR_IDENTITY] = identity;
-      region_bits = r >= 0 ? region_attr[r][2:0] : 3'b000;
-      if (r >= 0 && (privilege != PRIV_MACHINE || region_attr[r][REGION_L])) begin
-        attr[2:0] = page_permission & region_bits;
-        p.add(success_outcome(pa, attr));
-      end else begin
+      if (r >= 0 && (privilege != PRIV_MACHINE || region_attr[r][REGION_L]))
+        attr[2:0] = page_permission & region_attr[r][2:0];
+      else
         attr[2:0] = page_permission;
-        p.add(success_outcome(pa, attr));
-        attr[2:0] = page_permission & region_bits;
-        p.add(success_outcome(pa, attr));
-      end
+      p.add(success_outcome(pa, attr));
     endfunction
 
     function void add_leaf(prediction p, bit [31:0] leaf, bit megapage, bit [31:0] vaddr, bit [1:0] privilege, bit [1:0] op);
@@ -492,18 +480,6 @@ package mmu_ref_pkg;
         p.add(fault_outcome(access_cause(op)));
         p.close();
         p.what = {p.what, ", reserved privilege"};
-        return p;
-      end
-
-      // ROOT and ASID have no known value until written after a reset, so a request below machine
-      // privilege may be identity-mapped or walk from an unknown root.
-      if (privilege != PRIV_MACHINE && !root_known) begin
-        pa = {2'b00, vaddr};
-        add_final(p, pa, privilege, op, 3'b111, 1'b0, 1'b0, 1'b1);
-        p.add(fault_outcome(access_cause(op)));
-        p.add(fault_outcome(page_cause(op)));
-        p.close();
-        p.what = {p.what, ", ROOT not yet written"};
         return p;
       end
 
@@ -546,8 +522,6 @@ package mmu_ref_pkg;
         return p;
       end
 
-      if (!asid_known)
-        p.add(fault_outcome(page_cause(op)));
       p.walks = 1'b1;
       p.hit = surely_held(p.key, now);
       result = walk(vaddr);
@@ -642,7 +616,7 @@ package mmu_ref_pkg;
       int r;
       if (port == PORT_FETCH || privilege == PRIV_RESERVED || privilege == PRIV_USER)
         return PACKET_REFUSED;
-      if (index <= REG_FAULT)
+      if (index == REG_ROOT || index == REG_INVALIDATE || index == REG_FAULT)
         return PACKET_ACCEPTED;
       if (index < REG_REGION || index[1:0] == 2'd3 || privilege != PRIV_MACHINE)
         return PACKET_REFUSED;
@@ -683,11 +657,7 @@ package mmu_ref_pkg;
       case (index)
         REG_ROOT: begin
           root = data;
-          root_known = 1'b1;
-        end
-        REG_ASID: begin
-          asid = data[8:0];
-          asid_known = 1'b1;
+          asid = data[30:22];
         end
         REG_INVALIDATE: forget_entries();
         REG_FAULT:      ;

@@ -902,8 +902,8 @@ module mmu_tb;
       endcase
   endfunction
 
-  function automatic bit [31:0] root_value(bit [33:0] table_address, bit translate = 1'b1);
-    return {translate, 9'h000, table_address[33:12]};
+  function automatic bit [31:0] root_value(bit [33:0] table_address, bit translate = 1'b1, bit [8:0] asid = WORK_ASID);
+    return {translate, asid, table_address[33:12]};
   endfunction
 
   // page tables

@@ -39,14 +39,12 @@
   function automatic void standard_world(int count);
     standard_regions(count);
     packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
   endfunction
 
   // One region over the whole physical space, for the tests that need only walks.
   function automatic void single_region_world();
     set_region(0, 34'h0_0000_0000, 34'h3_FFFF_FFFF, region_attr(1, 1, 1, 0, 1));
     packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
   endfunction
 
   function automatic void any_port(bit [31:0] vaddr, bit [8:0] asid, bit [1:0] privilege, bit [1:0] op);
@@ -330,7 +328,6 @@
     workload_mode = MODE_MIXED;
 
     // packets, then the streams again from an empty TLB
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
     packet(REG_ROOT, root_value(TABLES_HIGH), PRIV_MACHINE);
     packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
     packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
@@ -450,7 +447,7 @@
     any_port(32'h5000_5000, OTHER_ASID, PRIV_USER, OP_READ);
     any_port(32'h5000_6000, OTHER_ASID, PRIV_USER, OP_WRITE);
     quiesce();
-    packet(REG_ASID, {23'h0, OTHER_ASID}, PRIV_SUPERVISOR);
+    packet(REG_ROOT, root_value(TABLES, 1'b1, OTHER_ASID), PRIV_SUPERVISOR);
     settle();
     for (int i = 0; i < 5; i++) begin
       any_port(32'h5000_0000 + (i << 12) + random_offset(), WORK_ASID, PRIV_USER, OP_READ);
@@ -465,7 +462,7 @@
     any_port(32'h5000_0000, WORK_ASID, PRIV_USER, OP_READ);
     any_port(32'h5000_1000, OTHER_ASID, PRIV_USER, OP_READ);
     quiesce();
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
+    packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
     settle();
 
     // identity mapping with translation off
@@ -517,7 +514,6 @@
 
     // identity-mapped, with translation off
     packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
     set_region(0, 34'h0010_0000, 34'h0010_FFFF, region_attr(1, 0, 0, 0, 1));
     set_region(1, 34'h0010_8000, 34'h0011_FFFF, region_attr(1, 1, 1, 1, 2));
     set_region(2, 34'h0020_0000, 34'h0020_FFFF, region_attr(1, 0, 0, 1, 3));
@@ -541,7 +537,6 @@
     set_region(10, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
     set_region(11, 34'h0_9000_0000, 34'h0_90FF_FFFF, region_attr(0, 1, 1, 1, 1));
     packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
     packet(REG_INVALIDATE, 32'h0, PRIV_SUPERVISOR);
     map_page(32'h6060_0000, 34'h0060_0000, LEAF_RWX | FLAG_U);
     map_page(32'h6160_0000, 34'h0060_0000, LEAF_RWX);
@@ -765,7 +760,6 @@
     bit [31:0] limits [$];
     bit [31:0] vaddr = 32'h9000_0000;
     packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
     set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
     for (int r = 1; r < 9; r++) begin
       bit [1:0] high = 2'(below(3));
@@ -818,7 +812,6 @@
 
   function automatic void restore_world();
     packet(REG_ROOT, root_value(TABLES), PRIV_MACHINE);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_MACHINE);
     set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
     packet(REG_INVALIDATE, 32'h0, PRIV_MACHINE);
   endfunction
@@ -837,7 +830,7 @@
     find_region_count();
     last_region = model.region_count == 0 ? 11 : model.region_count - 1;
 
-    indices = '{REG_ROOT, REG_ASID, REG_INVALIDATE, REG_FAULT, REG_REGION, REG_REGION + 9'd1, REG_REGION + 9'd2,
+    indices = '{REG_ROOT, 9'h001, REG_INVALIDATE, REG_FAULT, REG_REGION, REG_REGION + 9'd1, REG_REGION + 9'd2,
                 REG_REGION + 9'd3, REG_REGION + 9'h0B, REG_REGION + 9'(4 * last_region + 2),
                 REG_REGION + 9'(4 * (last_region + 1)), REG_REGION + 9'(4 * (last_region + 1) + 2), 9'h1FE, 9'h1FF,
                 9'h004, 9'h0FF, 9'h080};
@@ -847,8 +840,8 @@
           bit [31:0] data = '0;
           int decision = model.packet_decision(port, indices[i], 2'(privilege));
           case (indices[i])
-            REG_ROOT:             data = root_value(UNMAPPED + 34'h1000);
-            REG_ASID:             data = {23'h0, OTHER_ASID};
+            REG_ROOT:             data = root_value(UNMAPPED + 34'h1000, 1'b1, OTHER_ASID);
+            9'h001:               data = {23'h0, OTHER_ASID};
             REG_REGION:           data = 32'hFFFF_FFFF;
             REG_REGION + 9'd1:    data = 32'h0;
             REG_REGION + 9'd2:    data = 32'h0;
@@ -953,8 +946,10 @@
     for (int k = 0; k < 32; k++) begin
       wait_cycles(100 + below(300));
       case (below(10))
-        0, 1: packet(REG_ROOT, root_value(model.root[21:0] == TABLES[33:12] ? TABLES_HIGH : TABLES), chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
-        2, 3: packet(REG_ASID, {23'h0, model.asid == WORK_ASID ? OTHER_ASID : WORK_ASID}, chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
+        0, 1: packet(REG_ROOT, root_value(model.root[21:0] == TABLES[33:12] ? TABLES_HIGH : TABLES, 1'b1, model.asid),
+                     chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
+        2, 3: packet(REG_ROOT, {1'b1, model.asid == WORK_ASID ? OTHER_ASID : WORK_ASID, model.root[21:0]},
+                     chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
         4: packet(REG_REGION + 9'd6, {24'h0, region_attr(1, model.region_attr[1][REGION_W] ? 1'b0 : 1'b1, 1, 0, 1)});
         5: packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
         6: packet(REG_FAULT, random32(), chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
@@ -1108,7 +1103,6 @@
     set_region(2, MEMORY_RX, MEMORY_RX + AREA_SIZE - 1, region_attr(1, 0, 1, 0, 2));
     set_region(3, MEMORY_X, MEMORY_X + AREA_SIZE - 1, region_attr(0, 0, 1, 0, 3));
     packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
-    packet(REG_ASID, {23'h0, WORK_ASID}, PRIV_SUPERVISOR);
     settle();
     model.error_one_in = 6;
     model.error_salt = random32();
