@@ -137,6 +137,10 @@ module mmu_tb;
     bit        first_read_optional;
     bit        pointer_held;
     bit        expect_walk;
+    bit        after_packet;       // waits for an accepted packet, counted if taken in the cycle after it
+    longint    packets_before;     // accepted packets taken when it was queued
+    bit        leads_packet;       // the load/store request right before that packet
+    string     situation;          // counted when answered
   endclass
 
   class request_record;
@@ -153,6 +157,8 @@ module mmu_tb;
     bit        pointer_held;
     bit        expect_walk;
     bit        in_stretch;
+    bit        reset_ended;        // must end with an access fault, since axi_rst_n dropped its descriptor read
+    string     situation;
   endclass
 
   class axi_read;
@@ -162,6 +168,7 @@ module mmu_tb;
     bit [31:0] data;
     bit [1:0]  resp;
     bit        owed;
+    bit        held;
   endclass
 
   // bench state
@@ -203,6 +210,10 @@ module mmu_tb;
   longint         faults_seen = 0;
   longint         packets_with_fetch = 0;
   longint         walks_behind_owed_reads = 0;
+  longint         last_packet_taken = -1;
+  longint         accepted_packets = 0;
+  longint         lead_taken = -1;
+  longint         situation_count [string];
   bit [31:0]      reset_faulted_vaddr [$];
   bit [3:0]       reset_faulted_kind [$];
   int             reset_faulted_port [$];
@@ -225,6 +236,11 @@ module mmu_tb;
   longint         ar_count = 0;
   longint         r_count = 0;
   longint         dropped_reads = 0;
+  bit             hold_armed = 1'b0;
+  bit [33:0]      hold_address = '0;
+  axi_read        held_read = null;
+  longint         reads_since_clear = 0;
+  bit [1:0]       last_read_ids = '0;        // IDs of the last two responses, the latest in bit 0
   longint         axi_window_start [$];
   longint         axi_window_end [$];
 
@@ -322,6 +338,11 @@ module mmu_tb;
     record.pointer_held = item.pointer_held;
     record.expect_walk = item.expect_walk;
     record.in_stretch = in_stretch;
+    record.situation = item.situation;
+    if (item.after_packet && cycle != last_packet_taken + 1)
+      record.situation = "";
+    if (item.leads_packet)
+      lead_taken = cycle;
     requests_taken++;
     if (open_packet != null && cycle > open_packet.taken + 1)
       fail($sformatf("the %s port took a request in cycle %0d, while the configuration packet of cycle %0d was open",
@@ -334,6 +355,8 @@ module mmu_tb;
       record.qualified = record.expected.decision == PACKET_REFUSED && older_qualified && open_packet == null;
       if (record.expected.decision == PACKET_ACCEPTED) begin
         open_packet = record;
+        last_packet_taken = cycle;
+        accepted_packets++;
         if (outstanding[PORT_FETCH].size() != 0 && outstanding[PORT_FETCH][$].taken == cycle)
           packets_with_fetch++;
       end
@@ -357,7 +380,27 @@ module mmu_tb;
     end
     if (record.exact || record.expect_walk)
       ar_log[port].delete();
+    watch_replay_race(port, record, 1'b0);
     outstanding[port].push_back(record);
+  endfunction
+
+  function automatic void count_situation(string name);
+    if (!situation_count.exists(name))
+      situation_count[name] = 0;
+    situation_count[name]++;
+  endfunction
+
+  // One line of counts for a directed case. A situation that was never reached fails, since its
+  // check did not run.
+  function automatic void report_situations(string title, string names [$]);
+    string line = title;
+    foreach (names[i]) begin
+      longint count = situation_count.exists(names[i]) ? situation_count[names[i]] : 0;
+      line = {line, $sformatf("%s %0d %s", i == 0 ? ":" : ",", count, names[i])};
+      if (count == 0)
+        fail($sformatf("bench: no %s was reached", names[i]));
+    end
+    $display("%s", line);
   endfunction
 
   // Checks one response and returns what the fault record must note of it.
@@ -375,6 +418,7 @@ module mmu_tb;
       return null;
     end
     record = outstanding[port].pop_front();
+    watch_replay_race(port, record, 1'b1);
     if (open_packet != null && record.taken > open_packet.taken)
       fail($sformatf("%s answered before the older open packet %s", describe(record), describe(open_packet)));
     latency = int'(cycle - record.taken);
@@ -439,7 +483,11 @@ module mmu_tb;
       end
     end
     if (record.expect_walk && ar_log[port].size() == 0)
-      fail($sformatf("%s hit the TLB, so the walk that the interconnect reset ended had filled it", describe(record)));
+      fail($sformatf("%s hit the TLB, though no earlier walk of its page may have filled it", describe(record)));
+    if (record.reset_ended && !(seen.fault && seen.cause == access_cause(record.kind[1:0])))
+      fail($sformatf("%s answered %s, not the access fault of a walk that axi_rst_n ended", describe(record), show_response(seen)));
+    if (record.situation != "")
+      count_situation(record.situation);
 
     if (record.expected.packet && record.expected.decision == PACKET_ACCEPTED) begin
       for (int i = 0; i < outstanding[PORT_FETCH].size(); i++)
@@ -511,6 +559,12 @@ module mmu_tb;
       drive_idle(port, ready);
       return;
     end
+
+    if (current[port].after_packet && accepted_packets == current[port].packets_before) begin
+      req_valid[port] = 1'b0;
+      return;
+    end
+
     req_valid[port] = 1'b1;
     req_vaddr[port] = current[port].vaddr;
     req_asid[port] = current[port].asid;
@@ -519,6 +573,21 @@ module mmu_tb;
       take_request(port, current[port]);
       current[port] = null;
     end
+  endfunction
+
+  // A fetch request meant for the cycle after a packet is offered once while its port is not ready,
+  // in the cycle in which the load/store request before the packet is taken. The readies follow the
+  // offers of the cycle before, so the fetch ready then rises in the cycle after the packet.
+  function automatic void offer_after_packet();
+    stimulus item = current[PORT_FETCH];
+    if (item == null)
+      return;
+    if (!item.after_packet || gap_left[PORT_FETCH] > 0 || port_ready(PORT_FETCH) || lead_taken != cycle)
+      return;
+    req_valid[PORT_FETCH] = 1'b1;
+    req_vaddr[PORT_FETCH] = item.vaddr;
+    req_asid[PORT_FETCH] = item.asid;
+    req_type[PORT_FETCH] = item.kind;
   endfunction
 
   function automatic void cycle_step();
@@ -586,6 +655,7 @@ module mmu_tb;
 
     drive_port(PORT_FETCH);
     drive_port(PORT_LOAD_STORE);
+    offer_after_packet();
     if (in_stretch) begin
       stretch_cycles++;
       if (!req_valid[PORT_FETCH] || !req_valid[PORT_LOAD_STORE])
@@ -623,6 +693,21 @@ module mmu_tb;
     return 1'b0;
   endfunction
 
+  // The next read of this address waits until it is released.
+  function automatic void hold_read(bit [33:0] address);
+    hold_armed = 1'b1;
+    hold_address = address;
+    held_read = null;
+  endfunction
+
+  function automatic void release_held_read(int delay);
+    if (held_read == null)
+      return;
+    held_read.held = 1'b0;
+    held_read.due = axi_cycle + delay;
+    held_read = null;
+  endfunction
+
   function automatic void accept_read();
     axi_read read = new;
     bit before_reset = ar_rise <= grace_until;
@@ -642,6 +727,11 @@ module mmu_tb;
     read.address = ar_address_seen;
     read.owed = before_reset;
     read.due = axi_cycle + (before_reset ? owed_hold : below(read_delay_max + 1));
+    if (hold_armed && ar_address_seen == hold_address) begin
+      read.held = 1'b1;
+      held_read = read;
+      hold_armed = 1'b0;
+    end
     if (model.bus_error_at(ar_address_seen)) begin
       read.data = random32();
       read.resp = chance(50) ? 2'b10 : 2'b11;
@@ -674,7 +764,7 @@ module mmu_tb;
     // read data
     if (axi_presenting == null) begin
       foreach (axi_reads[i])
-        if (axi_reads[i].due <= axi_cycle)
+        if (!axi_reads[i].held && axi_reads[i].due <= axi_cycle)
           due.push_back(i);
       if (due.size() != 0)
         axi_presenting = axi_reads[due[below(due.size())]];
@@ -686,6 +776,10 @@ module mmu_tb;
       m_axi_rresp = axi_presenting.resp;
       if (m_axi_rready) begin
         r_count++;
+        if (!axi_presenting.owed) begin
+          reads_since_clear++;
+          last_read_ids = {last_read_ids[0], axi_presenting.id};
+        end
         if (verbose)
           $display("%0d: axi cycle %0d: R ID %0d for %h, resp %0d%s", cycle, axi_cycle, axi_presenting.id, axi_presenting.address,
                    axi_presenting.resp, axi_presenting.owed ? ", owed from before the reset" : "");
@@ -754,8 +848,12 @@ module mmu_tb;
       outstanding[port].delete();
     end
     grace_until = axi_cycle + 8;
+    reads_since_clear = 0;
+    held_read = null;
+    hold_armed = 1'b0;
     foreach (axi_reads[i]) begin
       axi_reads[i].owed = 1'b1;
+      axi_reads[i].held = 1'b0;
       if (axi_reads[i] != axi_presenting)
         axi_reads[i].due = axi_cycle + owed_hold;
     end
@@ -768,6 +866,9 @@ module mmu_tb;
     dropped_reads += axi_reads.size();
     axi_reads.delete();
     axi_presenting = null;
+    held_read = null;
+    hold_armed = 1'b0;
+    reads_since_clear = 0;
     ar_waiting = 1'b0;
     axi_window_start.push_back(cycle);
   endfunction

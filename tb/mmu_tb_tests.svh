@@ -64,6 +64,14 @@
     return item;
   endfunction
 
+  function automatic stimulus situated(int port, bit [31:0] vaddr, bit [8:0] asid, bit [1:0] privilege, bit [1:0] op,
+                                       string situation, int gap = 0);
+    stimulus item = item_of(vaddr, asid, privilege, op, gap);
+    item.situation = situation;
+    feed[port].push_back(item);
+    return item;
+  endfunction
+
   function automatic bit [1:0] any_op();
     return below(3);
   endfunction
@@ -339,8 +347,80 @@
     packet(REG_FAULT, 32'h0, PRIV_MACHINE);
     settle();
 
+    replays_against_hits();
+
     $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+  endtask
+
+  // A fetch walk fills a set in which two or more load/store lookups have just missed, so that
+  // their replays meet the fetch hits taken right after the walk's answer. Every such hit must
+  // still answer in 4 or 5 cycles.
+  localparam string SET_LOOKUP = "load/store lookup of the set being filled";
+  localparam string RACE_FILL  = "fetch fills met by two or more load/store lookups of their set";
+  localparam string RACE_HIT   = "timed fetch hits taken within 8 cycles after such a fill";
+
+  bit [19:0] race_vpn = '0;
+  bit        race_watch = 1'b0;
+  longint    race_fill_cycle = -100;
+
+  function automatic void watch_replay_race(int port, request_record record, bit answered);
+    int lookups = 0;
+    if (!race_watch || port != PORT_FETCH)
+      return;
+    if (!answered) begin
+      if (record.qualified && cycle > race_fill_cycle && cycle <= race_fill_cycle + 8)
+        count_situation(RACE_HIT);
+      return;
+    end
+    if (record.vaddr[31:12] != race_vpn)
+      return;
+    for (int i = 0; i < outstanding[PORT_LOAD_STORE].size(); i++)
+      if (outstanding[PORT_LOAD_STORE][i].situation == SET_LOOKUP && outstanding[PORT_LOAD_STORE][i].taken >= cycle - 10)
+        lookups++;
+    if (lookups >= 2) begin
+      count_situation(RACE_FILL);
+      race_fill_cycle = cycle;
+    end
+  endfunction
+
+  task automatic replays_against_hits();
+    bit [31:0] hits [$];
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    for (int i = 0; i < 16; i++) begin
+      hits.push_back(CODE_PAGES + (i << 12));
+      request(PORT_FETCH, hits[i], WORK_ASID, PRIV_USER, OP_EXECUTE);
+    end
+    quiesce();
+    race_watch = 1'b1;
+
+    for (int k = 0; k < 96; k++) begin
+      bit [31:0] page = 32'h6400_0000 | {12'h0, 8'h80 + 8'(k), 12'h000};
+      int wait_limit = 0;
+      for (int j = 0; j < 4; j++)
+        map_page(page + (j << 22), random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      hold_read(second_level(page[31:22]) + {22'h0, page[21:12], 2'b00});
+      race_vpn = page[31:12];
+      void'(situated(PORT_FETCH, page | random_offset(), WORK_ASID, PRIV_USER, OP_READ, ""));
+      for (int h = 0; h < 12; h++)
+        request(PORT_FETCH, hits[below(16)] | random_offset(), WORK_ASID, PRIV_USER, OP_EXECUTE);
+      while (held_read == null && wait_limit < 2000) begin
+        wait_cycles(1);
+        wait_limit++;
+      end
+      if (held_read == null)
+        fail($sformatf("bench: the leaf read of %h never came", page));
+
+      // The fill follows the leaf by some 10 to 15 cycles, and the lookups start somewhere around it.
+      release_held_read(below(3));
+      for (int j = 1; j < 4; j++)
+        void'(situated(PORT_LOAD_STORE, (page + (j << 22)) | random_offset(), WORK_ASID, PRIV_USER, chance(50) ? OP_READ : OP_WRITE,
+                       SET_LOOKUP, j == 1 ? below(20) : below(2)));
+      settle();
+    end
+    race_watch = 1'b0;
+    report_situations("load/store replays against fetch hits", '{RACE_FILL, RACE_HIT});
   endtask
 
   // Every kind of leaf and pointer, megapages, refused and failing descriptor reads,
@@ -499,6 +579,102 @@
     for (int i = 0; i < 6; i++)
       any_port({10'h150 + 10'(i), 10'h005, 12'h010}, WORK_ASID, PRIV_USER, OP_READ);
     settle();
+
+    address_space_switch();
+  endtask
+
+  // Process A (ASID 5, root A) and process B (ASID 6, root B) map the same pages to different
+  // frames. Each switch is one ROOT packet, with a fetch and a load of the old ASID taken in the
+  // cycle after it: a hit on an entry of A gets A's translation, a miss gets a page fault and fills
+  // nothing. After the switch back to A every access gets A's translation.
+  localparam string SWITCH_HIT     = "old-ASID fetch hits taken in the cycle after the ROOT packet";
+  localparam string SWITCH_MISS    = "old-ASID fetch misses taken in the cycle after the ROOT packet";
+  localparam string SWITCH_LOAD    = "old-ASID loads taken in the cycle after the ROOT packet";
+  localparam string SWITCH_BETWEEN = "old-ASID requests between packets";
+  localparam string SWITCH_BACK    = "accesses after the switch back to A";
+
+  // Two loads stream ahead of the packet on the load/store port alone, so that the packet is taken
+  // with only the load/store ready high and the fetch request can follow in the next cycle.
+  function automatic void switch_space(bit [31:0] root, bit [31:0] lead_vaddr, bit [8:0] lead_asid,
+                                       stimulus fetch_behind, stimulus load_behind);
+    stimulus lead = null;
+    feed[PORT_LOAD_STORE].push_back(item_of(lead_vaddr | random_offset(), lead_asid, PRIV_USER, OP_READ));
+    lead = item_of(lead_vaddr | random_offset(), lead_asid, PRIV_USER, OP_READ);
+    lead.leads_packet = 1'b1;
+    feed[PORT_LOAD_STORE].push_back(lead);
+    feed[PORT_LOAD_STORE].push_back(item_of(root, REG_ROOT, PRIV_SUPERVISOR, OP_CONFIG));
+    fetch_behind.after_packet = 1'b1;
+    fetch_behind.packets_before = accepted_packets;
+    load_behind.after_packet = 1'b1;
+    load_behind.packets_before = accepted_packets;
+    feed[PORT_FETCH].push_back(fetch_behind);
+    feed[PORT_LOAD_STORE].push_back(load_behind);
+  endfunction
+
+  task automatic address_space_switch();
+    bit [8:0] asid_a = 9'h005;
+    bit [8:0] asid_b = 9'h006;
+    bit [31:0] pages [8];
+    bit [33:0] root_b = new_table();
+    bit [33:0] table_b = new_table();
+    bit [31:0] root_a_value = root_value(TABLES, 1'b1, asid_a);
+    bit [31:0] root_b_value = root_value(root_b, 1'b1, asid_b);
+    for (int i = 0; i < 8; i++) begin
+      bit [33:0] frame_b = random_page(MEMORY_RW);
+      pages[i] = 32'h58A4_0000 + (i << 12);
+      map_page(pages[i], random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+      write_pte(table_b + {22'h0, pages[i][21:12], 2'b00}, {frame_b[33:12], LEAF_RWX | FLAG_U});
+    end
+    write_pte(root_b + {22'h0, pages[0][31:22], 2'b00}, {table_b[33:12], 10'h001});
+
+    // A's entries of pages 0 to 3. Pages 4 to 7 stay cold for A until each is used once behind a
+    // switch to B, and A's requests that miss on them between packets must fill nothing.
+    packet(REG_ROOT, root_a_value, PRIV_SUPERVISOR);
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    for (int i = 0; i < 4; i++)
+      any_port(pages[i] | random_offset(), asid_a, PRIV_USER, OP_READ);
+    quiesce();
+
+    for (int round = 0; round < 8; round++) begin
+      bit [31:0] cold = pages[4 + round / 2];
+      bit [31:0] behind = round % 2 == 0 ? pages[below(4)] : cold;
+      stimulus item = null;
+
+      // to B, with A's requests behind the packet
+      switch_space(root_b_value, pages[below(4)], asid_a,
+                   item_of(behind | random_offset(), asid_a, PRIV_USER, chance(50) ? OP_EXECUTE : OP_READ),
+                   item_of(pages[below(4)] | random_offset(), asid_a, PRIV_USER, OP_READ));
+      feed[PORT_FETCH][$].situation = round % 2 == 0 ? SWITCH_HIT : SWITCH_MISS;
+      feed[PORT_LOAD_STORE][$].situation = SWITCH_LOAD;
+      settle();
+
+      // B walks its own tables, while A's ASID still hits A's entries and walks nothing. B keeps
+      // off pages 0 to 3, so that A's entries of them stay sure.
+      for (int i = 0; i < 6; i++) begin
+        bit [31:0] page = pages[4 + below(4)];
+        if (chance(50))
+          void'(situated(below(2), page | random_offset(), asid_b, PRIV_USER, any_op(), ""));
+        else
+          void'(situated(below(2), pages[below(8)] | random_offset(), asid_a, PRIV_USER, chance(70) ? OP_READ : any_op(), SWITCH_BETWEEN));
+      end
+      quiesce();
+
+      // back to A, with a request of B behind the packet
+      switch_space(root_a_value, pages[below(4)], asid_a,
+                   item_of(pages[4 + below(4)] | random_offset(), asid_b, PRIV_USER, OP_READ),
+                   item_of(pages[below(4)] | random_offset(), asid_a, PRIV_USER, OP_READ));
+      settle();
+      if (round % 2 == 1) begin
+        item = situated(below(2), cold | random_offset(), asid_a, PRIV_USER, any_op(), SWITCH_BACK);
+        item.expect_walk = 1'b1;
+        settle();
+      end
+      for (int i = 0; i < 4 + (round + 1) / 2; i++)
+        void'(situated(below(2), pages[i] | random_offset(), asid_a, PRIV_USER, any_op(), SWITCH_BACK));
+      quiesce();
+    end
+    report_situations("address space switch", '{SWITCH_HIT, SWITCH_MISS, SWITCH_LOAD, SWITCH_BETWEEN, SWITCH_BACK});
   endtask
 
   // Priority, lock bit, machine default, empty regions, word boundaries, a page split by a small
@@ -511,6 +687,10 @@
                               32'h0070_1000, 32'h0090_0000};
     bit [31:0] split_offsets [8] = '{32'h000, 32'h3FC, 32'h400, 32'h5A0, 32'h7FC, 32'hBFC, 32'hC00, 32'hFFC};
     bit [33:0] table_address;
+
+    boot_without_regions();
+    report_boot_without_regions();
+    kernel_region();
 
     // identity-mapped, with translation off
     packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
@@ -618,6 +798,102 @@
     test_random_regions();
     test_comparators();
     test_high_regions();
+  endtask
+
+  // The machine-mode kernel in region 0 with L = 0 and R, W and X clear. Machine mode uses its memory
+  // freely, while supervisor and user requests to it, translated or not, and walks through it are
+  // refused. Machine and other requests meet on one page in both orders, each with the other's
+  // entry already in the TLB.
+  localparam bit [33:0] KERNEL = 34'h0_0C00_0000;
+  localparam string KERNEL_MACHINE      = "machine accesses to kernel memory";
+  localparam string KERNEL_AFTER_MACHINE = "supervisor or user accesses to kernel memory refused after a machine entry of the page";
+  localparam string KERNEL_AFTER_OTHER  = "machine accesses to kernel memory allowed after a supervisor or user entry of the page";
+  localparam string KERNEL_TRANSLATED   = "translated supervisor or user accesses to kernel memory";
+  localparam string KERNEL_WALK         = "walks through kernel memory";
+
+  // Machine, then supervisor and user, then machine again on one page, and the reverse on another.
+  // The machine requests use the physical address, the others vaddr, which is either the same
+  // address or a page that maps onto it.
+  task automatic kernel_pair(bit [33:0] machine_first, bit [31:0] machine_first_vaddr,
+                             bit [33:0] other_first, bit [31:0] other_first_vaddr, bit [1:0] privilege);
+    if (model.region_of(machine_first) != 0 || model.region_of(other_first) != 0)
+      fail($sformatf("bench: %h or %h is not in the kernel region", machine_first, other_first));
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), machine_first[31:0] | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), KERNEL_MACHINE));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), machine_first_vaddr | random_offset(), WORK_ASID, privilege, 2'(op), KERNEL_AFTER_MACHINE));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), machine_first[31:0] | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), KERNEL_AFTER_OTHER));
+    settle();
+
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), other_first_vaddr | random_offset(), WORK_ASID, privilege, 2'(op), ""));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), other_first[31:0] | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), KERNEL_AFTER_OTHER));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), other_first_vaddr | random_offset(), WORK_ASID, privilege, 2'(op), KERNEL_AFTER_MACHINE));
+    settle();
+  endtask
+
+  function automatic bit [33:0] kernel_page(int index);
+    return KERNEL + {22'h0, 8'(index), 12'h000} + {10'h0, 4'(index), 20'h0_0000};
+  endfunction
+
+  task automatic kernel_region();
+    bit [31:0] supervisor_vaddr = 32'h7C00_0000;
+    bit [31:0] user_vaddr = 32'h7C00_1000;
+    bit [9:0] vpn1 = 10'h1F3;
+    bit [33:0] kernel_table = KERNEL + 34'h8_0000;
+    set_region(0, KERNEL, KERNEL + AREA_SIZE - 1, region_attr(0, 0, 0, 0, 2));
+    set_region(1, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    set_region(2, MEMORY_RWX, MEMORY_RWX + AREA_SIZE - 1, region_attr(1, 1, 1, 0, 1));
+
+    // translation off
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
+    settle();
+    kernel_pair(kernel_page(1), kernel_page(1), kernel_page(2), kernel_page(2), PRIV_SUPERVISOR);
+    kernel_pair(kernel_page(3), kernel_page(3), kernel_page(4), kernel_page(4), PRIV_USER);
+
+    // translated pages onto kernel memory, some at the kernel's own address
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    map_page(supervisor_vaddr, kernel_page(5), LEAF_RWX);
+    map_page(user_vaddr, kernel_page(5), LEAF_RWX | FLAG_U);
+    for (int i = 6; i < 10; i++)
+      map_page(kernel_page(i), kernel_page(i), LEAF_RWX | (i < 8 ? 10'h0 : FLAG_U));
+    map_page(supervisor_vaddr + 32'h2000, random_page(MEMORY_RWX), LEAF_RWX);
+    settle();
+    for (int op = 0; op < 3; op++) begin
+      void'(situated(below(2), supervisor_vaddr | random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op), KERNEL_TRANSLATED));
+      void'(situated(below(2), user_vaddr | random_offset(), WORK_ASID, PRIV_USER, 2'(op), KERNEL_TRANSLATED));
+      void'(situated(below(2), (supervisor_vaddr + 32'h2000) | random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op), ""));
+      void'(situated(below(2), kernel_page(5) | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), KERNEL_MACHINE));
+    end
+    settle();
+    kernel_pair(kernel_page(6), kernel_page(6), kernel_page(7), kernel_page(7), PRIV_SUPERVISOR);
+    kernel_pair(kernel_page(8), kernel_page(8), kernel_page(9), kernel_page(9), PRIV_USER);
+
+    // a second-level table inside kernel memory, then a root there
+    set_first_level(vpn1, {kernel_table[33:12], 10'h001});
+    model.write_word(kernel_table + 34'h10, {MEMORY_RWX[33:12], LEAF_RWX | FLAG_U});
+    for (int op = 0; op < 3; op++) begin
+      stimulus item = situated(below(2), {vpn1, 10'h004, 12'(random_offset())}, WORK_ASID, 2'(below(2)), 2'(op), KERNEL_WALK);
+      item.exact = 1'b1;
+      settle();
+    end
+    void'(situated(below(2), kernel_table[31:0] | 32'h10, WORK_ASID, PRIV_MACHINE, OP_READ, KERNEL_MACHINE));
+    packet(REG_ROOT, root_value(KERNEL + 34'h4000), PRIV_SUPERVISOR);
+    for (int op = 0; op < 3; op++) begin
+      stimulus item = situated(below(2), supervisor_vaddr + 32'h2000 + random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op), KERNEL_WALK);
+      item.exact = 1'b1;
+      settle();
+    end
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    settle();
+    report_situations("kernel region", '{KERNEL_MACHINE, KERNEL_AFTER_MACHINE, KERNEL_AFTER_OTHER, KERNEL_TRANSLATED, KERNEL_WALK});
   endtask
 
   // Random regions over every region number, then machine, supervisor and user accesses at
@@ -967,8 +1243,58 @@
     settle();
   endtask
 
+  // Straight after rst_n no region holds any address. Machine mode may use every page, while
+  // supervisor and user requests and descriptor reads are refused, and each privilege class
+  // keeps its own identity entry of a page.
+  localparam string BARE_MACHINE      = "machine accesses with no region";
+  localparam string BARE_AFTER_MACHINE = "supervisor or user accesses refused after a machine entry of the page";
+  localparam string BARE_AFTER_OTHER  = "machine accesses allowed after a supervisor or user entry of the page";
+  localparam string BARE_WALK         = "walks refused with no region";
+
+  task automatic boot_without_regions();
+    bit [31:0] machine_first = random32() & 32'hFFFF_F000;
+    bit [31:0] other_first = (machine_first ^ 32'h0000_1000) ^ (random32() & 32'hFFF0_0000);
+    bit [9:0] vpn1 = 10'(below(1024));
+
+    // machine fill first, then supervisor and user, then machine again
+    void'(situated(PORT_FETCH, machine_first | random_offset(), random32(), PRIV_MACHINE, OP_EXECUTE, BARE_MACHINE));
+    quiesce();
+    for (int privilege = 0; privilege < 2; privilege++)
+      for (int op = 0; op < 3; op++)
+        void'(situated(below(2), machine_first | random_offset(), WORK_ASID, 2'(privilege), 2'(op), BARE_AFTER_MACHINE));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), machine_first | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), BARE_MACHINE));
+    settle();
+
+    // supervisor and user first, then machine, then supervisor again
+    void'(situated(PORT_FETCH, other_first | random_offset(), WORK_ASID, PRIV_SUPERVISOR, OP_EXECUTE, ""));
+    void'(situated(PORT_LOAD_STORE, other_first | random_offset(), WORK_ASID, PRIV_USER, OP_READ, ""));
+    quiesce();
+    for (int op = 0; op < 3; op++)
+      void'(situated(below(2), other_first | random_offset(), WORK_ASID, PRIV_MACHINE, 2'(op), BARE_AFTER_OTHER));
+    quiesce();
+    void'(situated(below(2), other_first | random_offset(), WORK_ASID, PRIV_SUPERVISOR, OP_WRITE, BARE_AFTER_MACHINE));
+    settle();
+
+    // a root that no region holds: the walk reads nothing and ends with an access fault
+    packet(REG_ROOT, root_value(TABLES + {12'h0, vpn1, 12'h000}), PRIV_SUPERVISOR);
+    for (int privilege = 0; privilege < 2; privilege++)
+      for (int op = 0; op < 3; op++) begin
+        stimulus item = situated(below(2), random32(), WORK_ASID, 2'(privilege), 2'(op), BARE_WALK);
+        item.exact = 1'b1;
+      end
+    packet(REG_ROOT, 32'h0, PRIV_SUPERVISOR);
+    settle();
+  endtask
+
+  function automatic void report_boot_without_regions();
+    report_situations("no region after rst_n", '{BARE_MACHINE, BARE_AFTER_MACHINE, BARE_AFTER_OTHER, BARE_WALK});
+  endfunction
+
   // rst_n alone in mid-traffic at random phases, with reads owed on the interconnect side.
   task automatic test_reset_core();
+    boot_without_regions();
     single_region_world();
     for (int i = 0; i < 512; i++) begin
       pool.push_back(32'h7000_0000 + (i << 12));
@@ -993,6 +1319,7 @@
       wait_cycles(100);
       stop_generating();
       settle();
+      boot_without_regions();
       probe_reset_state(16);
       single_region_world();
       settle();
@@ -1003,6 +1330,7 @@
     end
     if (walks_behind_owed_reads == 0)
       fail("bench: no walk was requested while reads owed from before a reset were outstanding");
+    report_boot_without_regions();
   endtask
 
   // axi_rst_n alone for over 1,000 cycles while both ports keep missing.
@@ -1069,6 +1397,90 @@
       stop_generating();
       settle();
     end
+
+    reset_during_leaf();
+  endtask
+
+  // axi_rst_n while a walk waits for its leaf descriptor, after three or more reads since the link
+  // was cleared, so that the FIFO pointers are away from zero, and with both responses stored in
+  // the FIFO carrying the waiting walk's ID. Both are leaves of earlier walks under the same
+  // first-level pointer, so a stale read of either would fill a wrong translation.
+  localparam string LEAF_RESET = "walks ended by axi_rst_n while waiting for their leaf";
+
+  task automatic reset_during_leaf();
+    real phases [8] = '{9.95, 0.05, 2.5, 4.9, 5.1, 7.5, 9.5, 0.6};
+    bit [9:0] vpn1 = 10'h200;
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    settle();
+    for (int k = 0; k < 8; k++) begin
+      int port = below(2);
+      int wait_limit = 0;
+      int reads_before = 3 + below(5);
+      bit [31:0] first;
+      bit [31:0] neighbour;
+      bit [31:0] second;
+      stimulus item = null;
+
+      // walks on fresh first-level entries until three or more responses will have passed before
+      // the leaf read, and the response pointers will not be back at zero
+      while (reads_since_clear + 3 < reads_before || (reads_since_clear + 3) % 4 == 0) begin
+        vpn1 += 10'd1;
+        first = {vpn1, 10'(below(1024)), 12'h000};
+        if (chance(40))
+          map_megapage(first, MEMORY_RWX + (34'(below(4)) << 22), LEAF_RW | FLAG_U);
+        else
+          map_page(first, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+        request(below(2), first | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+        settle();
+      end
+
+      // the walk that leaves its pointer in the walk cache, a neighbour that reads only its leaf,
+      // then the one that waits
+      vpn1 += 10'd1;
+      first = {vpn1, 10'(below(256)), 12'h000};
+      neighbour = {vpn1, 10'(256 + below(256)), 12'h000};
+      second = {vpn1, 10'(512 + below(512)), 12'h000};
+      map_page(first, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      map_page(neighbour, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      map_page(second, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      request(port, first | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      settle();
+      request(port, neighbour | random_offset(), WORK_ASID, PRIV_USER, OP_WRITE);
+      settle();
+      hold_read(second_level(vpn1) + {22'h0, second[21:12], 2'b00});
+      request(port, second | random_offset(), WORK_ASID, PRIV_USER, OP_WRITE);
+      while (held_read == null && wait_limit < 2000) begin
+        wait_cycles(1);
+        wait_limit++;
+      end
+      if (held_read == null || outstanding[port].size() != 1) begin
+        fail($sformatf("bench: the leaf read of %h never came", second));
+        continue;
+      end
+      outstanding[port][0].reset_ended = 1'b1;
+      if (reads_since_clear >= 3 && reads_since_clear % 4 != 0 && last_read_ids == {2{port[0]}})
+        outstanding[port][0].situation = LEAF_RESET;
+
+      // the reset at a set phase of axi_clk, held for longer than 40 ns
+      wait_cycles(below(8));
+      @(posedge axi_clk);
+      #(phases[k]);
+      axi_rst_n = 1'b0;
+      on_interconnect_reset();
+      check_interconnect_reset_outputs();
+      #(real'(6 + below(20)) * 2.0 * clk_half_ns);
+      axi_rst_n = 1'b1;
+      axi_window_end.push_back(cycle + 12);
+      settle();
+
+      // nothing was filled, so the page walks again and gets its own translation
+      wait_cycles(20);
+      item = item_of(second | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      item.expect_walk = 1'b1;
+      feed[port].push_back(item);
+      settle();
+    end
+    report_situations("interconnect reset during a leaf read", '{LEAF_RESET});
   endtask
 
   // Pairs of walks under one first-level pointer, one port at a time and four pointers to each walk
