@@ -164,8 +164,91 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        after routing (4.1 ns from the address flop, +2.4 ns at 140 MHz by the
        flow's extraction).
      - closed, final sign-off of both revisions
+   * - R12
+     - Region attributes ignore privilege. The separation kernel lives in
+       region 0, and a TLB entry keeps one set of region R, W and X for every
+       privilege. For the kernel to run, region 0 must allow R, W and X, and
+       then the supervisor OS maps a writable page onto kernel memory and
+       overwrites it.
+     - high
+     - Already met by the design. A region binds machine mode only when its
+       L bit is set, so kernel memory is a region with L = 0 and no
+       permissions. Identity entries keep their privilege class in the tag,
+       translated entries serve supervisor and user only, and descriptor
+       reads are checked as supervisor reads.
+     - Bench run ``regions``, kernel case: machine accesses allowed,
+       supervisor and user accesses to the same memory refused, translated
+       or not, in both orders around the other class's fill, and a walk
+       through a table in kernel memory refused.
+     - closed, bench
+   * - R13
+     - ``ROOT`` and ``ASID`` are separate packets. A request held behind the
+       root write still carries the old ASID, walks the new tables, and fills
+       the TLB and walk cache under the old ASID. Returning to that address
+       space later hits the other process's page.
+     - high
+     - Mode, ASID and root PPN are written by one ``ROOT`` packet (1 + 9 + 22
+       bits), and index 0x001 is refused. A miss whose ASID is not the
+       current one gets a page fault and fills nothing.
+     - Bench run ``translate``, address-space switch case, with requests of
+       the old ASID taken in the cycle after the packet and between packets.
+       It fails on the RTL before the change, which walked the tables of B
+       under ASID 5 and later answered A's load with B's page.
+     - closed, bench
+   * - R14
+     - A reset of the interconnect clears the response FIFO's write pointer.
+       The cleared pointer can reach ``clk`` a cycle before the reset does,
+       so the read side sees data, pops an old descriptor with a matching ID
+       and fills a wrong translation that outlives the reset.
+     - high
+     - Already met by the design (R2). A domain reset never moves a pointer.
+       It starts a clear handshake, and the pointers clear only once the
+       other side has stopped and acknowledged.
+     - The descriptor link model, whose synchronizers have any delay, so the
+       pointer may arrive before the reset. Bench run ``reset_axi``, a reset
+       at eight phases of ``axi_clk`` while a walk waits for its leaf with the
+       pointers away from zero: the walk ends in an access fault and the next
+       access walks again. The sign-off fault ``pointer_domain_reset`` clears
+       each FIFO's write pointer with its own domain's reset, and the bench
+       fails it.
+     - closed, model and bench
+   * - R15
+     - The plan does not say what happens when no region holds an address.
+       Denying it stops the boot fetch, allowing it opens all memory outside
+       the regions to supervisor and user, and a per-privilege rule cannot be
+       kept in an entry shared between privileges.
+     - medium
+     - Already met by the design. No match allows machine mode and refuses
+       supervisor, user and descriptor reads. Identity entries keep their
+       privilege class, so the machine fill is never hit by a supervisor
+       request.
+     - Bench runs ``reset_core`` and ``regions``, first accesses after reset
+       with no region set, in both orders, and walks through tables in no
+       region.
+     - closed, bench
+   * - R16
+     - Replays go ahead of requests already taken. A request of the other
+       port taken while two misses of one port turn into replays waits two
+       slots and answers after 6 cycles.
+     - medium
+     - Already met by the design. Replays claim their slot two cycles ahead,
+       as fills do, and both readies are low in the cycle after a claim.
+     - Hit latency checked on every qualified hit of every bench run, and
+       bench run ``workload`` with fetch hits right after fetch fills that
+       two or more load/store lookups of the set met. The pipeline model
+       checks the bound (Matelasse-MMU protocol models, finding P5). The
+       sign-off fault ``replay_unreserved`` lets the readies rise beside a
+       replay claim, and the bench fails it, mostly by lost requests rather
+       than by a late hit. Replays are not visible at the ports, so the
+       bench counts the situation from the port side only.
+     - closed, bench and sign-off fault
 
-The same cases found these parts of the plan sound: the initial sweep before
+Rows R12 to R16 come from a later reading of the plan against the
+requirements, after both revisions were signed off. The plan had each of
+these faults. The design had already left the plan for R12 and R14 to R16,
+and a bench case now shows each. R13 changed the configuration unit.
+
+The first reading found these parts of the plan sound: the initial sweep before
 the readies rise, the drain before new walks after ``rst_n``, freedom from
 deadlock between configuration, walks and the other port, one walk per port
 with the wait on the same page, the scan structure, the port budgets, the

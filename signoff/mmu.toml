@@ -96,3 +96,13 @@ reason = "the link between the domains is reset only while both domain resets ar
 [[fault]]
 patch = "tests/faults/registered_arready.patch"
 fails = "bench"
+
+# Replays that take a slot without holding the readies back, so a request already taken loses its slot
+[[fault]]
+patch = "tests/faults/replay_unreserved.patch"
+fails = "bench"
+
+# FIFO write pointers cleared by their own domain's reset, which can reach the other side before that reset does
+[[fault]]
+patch = "tests/faults/pointer_domain_reset.patch"
+fails = "bench"
