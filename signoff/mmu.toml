@@ -12,6 +12,10 @@ synth = "$synth_dir/mmu_synth.v"
 def = "$layout_dir/mmu.def"
 gds = "$layout_dir/mmu.gds"
 
+[power]
+# The workload run up to the end of its sustained mix; its last section waits on held reads
+to_ns = "mix_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu_func.sdc"]

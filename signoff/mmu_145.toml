@@ -15,6 +15,10 @@ synth = "$synth_dir/mmu_synth.v"
 def = "$eco_dir/mmu.def"
 gds = "$eco_dir/mmu.gds"
 
+[power]
+# The workload run up to the end of its sustained mix; its last section waits on held reads
+to_ns = "mix_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu_func.sdc"]

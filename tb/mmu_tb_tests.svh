@@ -347,6 +347,8 @@
     packet(REG_FAULT, 32'h0, PRIV_MACHINE);
     settle();
 
+    // The power window ends here, since the replay section below waits on held reads and would dilute it.
+    $display("FIGURE mix_end_ns %0.1f", $realtime);
     replays_against_hits();
 
     $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
