@@ -77,8 +77,8 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        set region 0 to the whole address space or flood the block with
        invalidates.
      - medium
-     - Region writes only at machine privilege, root, ASID and invalidate at
-       supervisor or machine. Any other packet, or one on the fetch port, gets
+     - Region writes only at machine privilege, ``ROOT`` (with the ASID since
+       R13), ``FAULT`` and invalidate at supervisor or machine. Any other packet, or one on the fetch port, gets
        an immediate access fault with no effect, drain or sweep.
      - Bench run ``config``, every register index at every privilege on both
        ports, checking the response and that the state is unchanged.
@@ -96,9 +96,8 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - Run records of the first synthesis and first placement counts, with
        the choice of ``NUM_REGIONS`` and the corrected size entered in the
        specification. Sign-off check ``size``. At the allowed maximum of 24
-       regions the design places 24,098 cells (run record "Region count
-       trial" and the final sign-off), and the planned size was corrected to
-       that.
+       regions the design places about 24,000 cells (23,770 at the final
+       sign-off), and the planned size was corrected to that.
      - closed, with the size below 31,000 as explained
    * - R7
      - The gap column held the ports, arbiter, response stage, walker, FIFOs

@@ -489,6 +489,13 @@ synthesized standard-cell area, with every flop counted at its scan size, plus
 the macros, divided by the 53% utilization. It is fixed at RTL freeze from the
 measured netlist.
 
+The RTL is frozen at commit 6cb0702. The outline was first derived from the
+netlist of commit 2d366c2, and the one RTL change after that, the single
+``ROOT`` packet of design review finding R13, added 4 synthesized cells and
+left the outline as it was: a die of 2,646.0 x 661.5 um (1,750,329 um²)
+around a core of 2,630.4 x 646.4 um. Any later RTL change needs a reason from
+a report, a review finding or a failing test.
+
 For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a
 two-input gate 7.3 um², and roughly one placed cell in eight is a flop. The
 cells added in layout are small, so the synthesized area comes close to the
@@ -674,20 +681,21 @@ showed about 540 synthesized cells a region, not 300, and about 22,300
 placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
 nearest 31,000 placed cells, and the planned size is corrected to the
 measured one. The figures below are from the final sign-off of the base
-(out folder ``build/signoff/mmu``, layout of commit d453120).
+(out folder ``build/signoff/mmu``, the ``--record`` run of commit c31fece on
+a build from a clean checkout).
 
 ===================================================== =======================
 Figure                                                Value
 ===================================================== =======================
 Synthesized cells at 16 regions (trial)               13,797
 ``NUM_REGIONS`` chosen                                24
-Synthesized cells at 24 regions, buffers and ties     18,224 (17,398)
+Synthesized cells at 24 regions, buffers and ties     18,228 (17,271)
 aside in brackets
 Flops                                                 3,731
-Placed cells, fill aside, and the corrected planned   23,835, planned 24,000
+Placed cells, fill aside, and the corrected planned   23,770, planned 24,000
 size
 Die and core                                          2,646.0 x 661.5 um,
-                                                      2,630.6 x 646.4 um
+                                                      2,630.4 x 646.4 um
 Utilization at RTL freeze, and after routing          53.0%, 56.2%
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159
 (``axi_clk``)
@@ -712,7 +720,7 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-As built, the frozen base already met 6.896 ns at sign-off, with +0.547 ns
+As built, the frozen base already met 6.896 ns at sign-off, with +0.634 ns
 of setup slack, because the base flow repaired setup with the 0.25 ns margin
 above. The one round found nothing to mend and touched no instance, and no
 RTL or test change was needed, so ``eco/`` holds no patch. The run record
@@ -726,42 +734,53 @@ The self-checking testbench is written from this specification and
 Matelasse-MMU interface by an engineer other than the RTL's author. Its runs
 take under 40 s together.
 
-============================ ==================================================
-Bench run                    What it shows
-============================ ==================================================
-``workload``                 Both ports offering every cycle over an all-hit
-                             stretch of at least 4,000 cycles, with fills
-                             during hit streams. Prints
-                             ``FIGURE lookups_per_cycle`` (goal 1.0) and
-                             ``FIGURE hit_latency_cycles``, the largest
-                             request-to-response distance of any hit not
-                             behind an older miss, a packet or a sweep (goal
-                             at most 5). Its activity feeds the power check.
-``axi_ready``                AXI responders that hold ``arready`` high or
-                             toggle it at random. Exactly one AR handshake per
-                             descriptor read.
-``reset_core``               ``rst_n`` alone in mid-traffic at random phases,
-                             and a request offered in the first cycle after
-                             the reset ends.
-``reset_axi``                The same for ``axi_rst_n``. No fill follows an
-                             interconnect reset, and every AR address was
-                             requested by a walk after its region check.
-``axi_reset_hold``           ``axi_rst_n`` low for over 1,000 ``clk`` cycles
-                             with both ports missing. Every request is
-                             answered, and a walk after release succeeds.
-``config_privilege``         Every configuration register at every privilege
-                             and on the fetch port. Response and unchanged
-                             state checked.
-``split_page``               A 2 KiB read-write region inside a read-only one.
-                             Loads and stores on both sides of the split at
-                             every privilege.
-``config_stream``            Both ports streaming with root, ASID, region and
-                             invalidate packets interleaved. Order and latency
-                             as defined in the interface.
-============================ ==================================================
+==================== ==========================================================
+Bench run             What it shows
+==================== ==========================================================
+``workload``          Both ports offering every cycle over an all-hit stretch
+                      of at least 4,000 cycles, with fills into the sets of
+                      the hits and replays beside the other port's hits (R4,
+                      R16). Prints ``FIGURE lookups_per_cycle`` (goal 1.0)
+                      and ``FIGURE hit_latency_cycles``, the largest
+                      request-to-response distance of any hit not behind an
+                      older miss, a packet or a sweep (goal at most 5). Its
+                      activity feeds the power check.
+``translate``         Every kind of leaf and pointer, megapages, refused and
+                      failing descriptor reads, identity mapping, the
+                      reserved privilege, and address-space switches by one
+                      ``ROOT`` packet with requests of the old ASID beside
+                      it (R13).
+``regions``           Priority, the lock bit, the machine default, empty
+                      regions, word boundaries, a page split by a small region
+                      (R9), kernel memory in a region with L = 0 (R12) and the
+                      first accesses with no region (R15).
+``config``            Every configuration index at every privilege and on the
+                      fetch port, with response and unchanged state checked
+                      (R5), the fault record and ``fault_irq``.
+``interleave``        Both ports streaming with ``ROOT``, region, invalidate
+                      and fault packets between their requests. Order and
+                      latency as the interface defines them (R10).
+``reset_core``        ``rst_n`` alone in mid-traffic at random phases, with
+                      reads owed on the interconnect side, a request in the
+                      first cycle after the reset ends, and the first
+                      accesses with no region (R2, R15).
+``reset_axi``         ``axi_rst_n`` alone, also for over 1,000 cycles with both
+                      ports missing (R3) and while a walk waits for its leaf
+                      (R14). No fill follows an interconnect reset, and every
+                      AR address was requested by a walk after its region
+                      check (R2).
+``axi``, two seeds    Responders that hold ``arready`` high or drive it at
+                      random, with random latency and error responses. Exactly
+                      one AR handshake per descriptor read (R1).
+==================== ==========================================================
 
-The testbench has further runs for translation, region rules and the fault
-record. Sign-off is the ``signoff`` command, with ``signoff/mmu.toml`` for the
+Every run checks each response against the reference model, per-port order,
+and the 4 or 5 cycles of every hit that is not behind an older miss, a packet
+or a sweep. Sign-off also plants three faults in the RTL
+(``registered_arready``, ``replay_unreserved`` and ``pointer_domain_reset``,
+the hazards of R1, R16 and R14) and needs the bench to fail each.
+
+Sign-off is the ``signoff`` command, with ``signoff/mmu.toml`` for the
 140 MHz revision and ``signoff/mmu_145.toml`` for the 145 MHz one. It checks
 the testbench on RTL and netlists, coverage and mutants, equivalence,
 crossings, timing in both modes at the slow and fast corners with extracted

@@ -91,6 +91,37 @@ the sign-off command.
      - 0
      - 418,192 um² cells
      - release
+   * - ``make signoff`` from a clean checkout, after the single ``ROOT``
+       packet
+     - 34347af
+     - sign-off of the base, FAIL on record only (power)
+     - +0.880
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 418,163 um² cells
+     - root_packet
+   * - Base on that build, sign-off recorded
+     - c31fece
+     - sign-off, PASS
+     - +0.880
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 418,163 um² cells
+     - root_packet
+   * - 145 MHz revision of the run above, sign-off recorded
+     - c31fece
+     - sign-off, PASS
+     - +0.634
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - unchanged, 0 cells touched
+     - root_packet
    * - Testbench rounds against surviving mutants
      - e889d83 to c185f5b
      - function checks

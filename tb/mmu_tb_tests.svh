@@ -1203,7 +1203,7 @@
     settle();
   endtask
 
-  // Both ports streaming while root, ASID, region, invalidate and fault packets come between their requests.
+  // Both ports streaming while ROOT, region, invalidate and fault packets come between their requests.
   task automatic test_interleave();
     standard_world(6);
     for (int i = 0; i < 48; i++) begin
