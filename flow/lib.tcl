@@ -259,3 +259,19 @@ proc adopt_region_cells {} {
   }
   puts "region unit: $added new cells joined the region"
 }
+
+# Marks or frees every tie cell's net for the repairs
+proc keep_tie_nets {{keep 1}} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch $keep
+        incr kept
+      }
+    }
+  }
+  puts "tie nets marked $keep: $kept"
+}

@@ -14,12 +14,19 @@ if {$::env(SCAN)} {
   source $flow_dir/scan_stitch.tcl
 }
 
+# The timed placement's own repair buffers constant nets, so every constant pin gets its own tie
+# cell first, and the tie nets stay out of that repair. Electrical repair then merges near ties.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+keep_tie_nets
+
 # Timed placement with the chains in
 global_placement -skip_initial_place -timing_driven -virtual_cts -routability_driven -density $density
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+keep_tie_nets 0
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 adopt_region_cells
 detailed_placement
