@@ -96,7 +96,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - Run records of the first synthesis and first placement counts, with
        the choice of ``NUM_REGIONS`` and the corrected size entered in the
        specification. Sign-off check ``size``. At the allowed maximum of 24
-       regions the design places about 24,000 cells (23,770 at the final
+       regions the design places about 24,000 cells (24,245 at the final
        sign-off), and the planned size was corrected to that.
      - closed, with the size below 31,000 as explained
    * - R7

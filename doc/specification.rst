@@ -681,7 +681,7 @@ showed about 540 synthesized cells a region, not 300, and about 22,300
 placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
 nearest 31,000 placed cells, and the planned size is corrected to the
 measured one. The figures below are from the final sign-off of the base
-(out folder ``build/signoff/mmu``, the ``--record`` run of commit c31fece on
+(out folder ``build/signoff/mmu``, the ``--record`` run of commit c3c4f49 on
 a build from a clean checkout).
 
 ===================================================== =======================
@@ -692,11 +692,11 @@ Synthesized cells at 16 regions (trial)               13,797
 Synthesized cells at 24 regions, buffers and ties     18,228 (17,271)
 aside in brackets
 Flops                                                 3,731
-Placed cells, fill aside, and the corrected planned   23,770, planned 24,000
+Placed cells, fill aside, and the corrected planned   24,245, planned 24,000
 size
 Die and core                                          2,646.0 x 661.5 um,
                                                       2,630.4 x 646.4 um
-Utilization at RTL freeze, and after routing          53.0%, 56.2%
+Utilization at RTL freeze, and after routing          53.0%, 56.6%
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159
 (``axi_clk``)
 ===================================================== =======================
@@ -720,7 +720,7 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-As built, the frozen base already met 6.896 ns at sign-off, with +0.634 ns
+As built, the frozen base already met 6.896 ns at sign-off, with +0.454 ns
 of setup slack, because the base flow repaired setup with the 0.25 ns margin
 above. The one round found nothing to mend and touched no instance, and no
 RTL or test change was needed, so ``eco/`` holds no patch. The run record

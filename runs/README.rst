@@ -122,6 +122,26 @@ the sign-off command.
      - 0
      - unchanged, 0 cells touched
      - root_packet
+   * - Tie cells split before the timed placement, base, sign-off recorded
+     - c3c4f49
+     - sign-off, PASS
+     - +0.700
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 424,325 um² cells
+     - tie_cells
+   * - 145 MHz revision of the run above, sign-off recorded
+     - c3c4f49
+     - sign-off, PASS
+     - +0.454
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - unchanged, 0 cells touched
+     - tie_cells
    * - Testbench rounds against surviving mutants
      - e889d83 to c185f5b
      - function checks
