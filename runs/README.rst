@@ -142,6 +142,16 @@ the sign-off command.
      - 0
      - unchanged, 0 cells touched
      - tie_cells
+   * - ``make signoff`` from a clean checkout, both revisions
+     - 1e3c2d2
+     - sign-off, PASS at both
+     - +0.700 and +0.454
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 424,325 um² cells
+     - tie_cells
    * - Testbench rounds against surviving mutants
      - e889d83 to c185f5b
      - function checks

@@ -93,10 +93,11 @@ spare.
 
 The control mutant on the port's tail increment (``tail[2]`` stuck at 0 in
 ``index + 3'd1``) was proved equivalent in this run. In the CI-style run of
-the same commit, made while the sign-off above ran beside it, the proof ran
-out of time and the mutant counted as a survivor (17 of 20, still above the
-bar of 14). It is equivalent: ``tail[2]`` is 1 only when the tail is 4, and
-there the increment is not used.
+the same commit, made while the sign-off above ran beside it, and in the
+base's run of the later clean checkout of commit 1e3c2d2 (whose 145 MHz run
+proved it), the proof ran out of time and the mutant counted as a survivor (17 of 20, still above the bar of 14).
+It is equivalent: ``tail[2]`` is 1 only when the tail is 4, and there the
+increment is not used.
 
 Not checked here: the cases' counts of replays beside hits come from the
 ports only, since replays are not visible there. Some older reset cases hold

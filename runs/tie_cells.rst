@@ -61,7 +61,20 @@ clean checkouts, each of which built both revisions, and
 145 MHz revision found nothing to mend, touched none of the 24,255
 instances (limit 970) and gave +0.454 ns of setup slack at 6.896 ns. The
 figures of commit 5151778's layout are those of the run record "Single ROOT
-packet, and the later review cases". The reset chains grew deeper, since repair buffers
+packet, and the later review cases". ``make signoff`` then ran on a clean checkout of commit 1e3c2d2, which holds
+these records, in 48 minutes on 15 cores. It rebuilt both revisions and
+repeated every figure above, record check included, and the own checks
+passed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 31 passed; not applicable: rebuilt, levels, faults
+   FLOORPLAN CHECK PASSED          (floorplan and placed database)
+   8 passed, 0 failed              (scan shift, base and 145 MHz netlists)
+   RESET X PASS                    (RTL and both routed netlists)
+
+The reset chains grew deeper, since repair buffers
 the synchronized ``rst_n`` along the 2.6 mm die with small cells, and a
 built reset tree would be shorter. Recovery is still met with 1.66 ns to
 spare at the slow corner.
