@@ -17,6 +17,11 @@ report after each command)::
    after electrical repair  ties 1254, buffers behind  326
    after setup repair       ties 1254, buffers behind  323
 
+A clean-checkout ``make signoff`` of commit 5151778 was running when this
+was found. It was stopped during the base's DRC, with 27 checks of the base
+passed and drc, goals, faults and record not finished, so it decided
+nothing and has no row of its own.
+
 Since commit c3c4f49 each constant pin gets its own tie cell before the timed
 placement, and the tie nets are kept from its repair. Electrical repair then
 merges near tie cells again, to 1,507, and no buffer or inverter sits behind
