@@ -670,8 +670,9 @@ about 300 cells, so ``NUM_REGIONS`` moves the count by -1,200 (12 regions) to
 +2,400 (24 regions). It is set after the first synthesis to the value within
 12 to 24 that comes nearest 31,000 placed cells. If the design is still far
 from 31,000, the planned size is corrected to the measured one and the outline
-follows it. The design is never padded, and no function is cut. The cell
-ceiling in the specification's limits is 62,000.
+follows it. The design is never padded, and no function is cut. The
+specification's limits hold the planned 31,000 cells, and synthesis may reach
+1.5 times that.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

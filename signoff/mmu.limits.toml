@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000 cells
+cells = 31000                      # planned size; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each supply rail
@@ -71,3 +71,9 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 5.0
+
+# Outline fixed at RTL freeze: 2,646.0 x 661.5 um, 4:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1750328.0
+max = 1750330.0
