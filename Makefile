@@ -175,6 +175,7 @@ own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken rese
 signoff: signoff-base signoff-145
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
 	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
+	$(MAKE) check-frozen check-frozen-broken
 
 signoff-base: layout
 	signoff run signoff/mmu.toml --out build/signoff/mmu
