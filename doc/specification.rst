@@ -487,7 +487,15 @@ The outline is a 4:1 rectangle with its long axis east-west, squeezed between
 the core to the north and the interconnect to the south. The core area is the
 synthesized standard-cell area, with every flop counted at its scan size, plus
 the macros, divided by the 53% utilization. It is fixed at RTL freeze from the
-measured netlist.
+measured netlist, and the floorplan script holds the result as fixed numbers.
+
+The derivation keeps margins of 7.68 um east and west and 7.56 um north and
+south between die and core. The die height h solves
+(4h - 2 x 7.68)(h - 2 x 7.56) = core area, and the core is then rounded to
+whole 3.78 um rows. The frozen netlist gave 363,838 um² of cells at scan size
+and 537,608 um² of macros, so 1,700,393 um² of core at 53.0%, which is 171
+rows. The floorplan stops when a netlist's area falls outside 50% to 56% of
+the fixed core, because the outline would then have to be derived again.
 
 The RTL is frozen at commit 6cb0702. The outline was first derived from the
 netlist of commit 2d366c2, and the one RTL change after that, the single

@@ -26,25 +26,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline: a 4:1 die around a core of the cell and macro area at the starting utilization
-set utilization 0.53
-set aspect 4.0
+# Outline fixed at RTL freeze: 4:1, from the frozen netlist at 53% starting utilization, whole rows.
+# A netlist whose area no longer fits the band around 53% stops the run, because the outline
+# would then need to be derived again.
+set die_width 2646.0
+set die_height 661.5
 set margin_x 7.68
 set margin_y 7.56
-set row_height 3.78
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die height h from (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = core_target, then whole rows
-set linear [expr {2.0 * $aspect * $margin_y + 2.0 * $margin_x}]
-set constant [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set die_width [expr {$aspect * $die_height}]
 set core_width [expr {$die_width - 2.0 * $margin_x}]
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.0f um2 (%.1f x %.1f), die %.2f x %.2f" \
-  $cell_area $macro_area [expr {$core_width * $core_height}] $core_width $core_height $die_width $die_height]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+set utilization_band {0.50 0.56}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  error [format "starting utilization %.1f%% is outside the planned %.0f%% to %.0f%% of the fixed outline: the netlist has changed since RTL freeze" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $lowest}] [expr {100.0 * $highest}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
