@@ -176,6 +176,9 @@ signoff: signoff-base signoff-145
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
 	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
 	$(MAKE) check-frozen check-frozen-broken
+	$(MAKE) tree-reports
+	$(MAKE) tree-reports REPORT_DB=$(ECO_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_145/parasitics \
+	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
 
 signoff-base: layout
 	signoff run signoff/mmu.toml --out build/signoff/mmu
@@ -185,6 +188,7 @@ signoff-145: views-145
 
 # Own checks of the placed design
 include tests/tests.mk
+include flow/reports.mk
 
 # The README's picture of the routed base, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl

@@ -275,3 +275,141 @@ proc keep_tie_nets {{keep 1}} {
   }
   puts "tie nets marked $keep: $kept"
 }
+
+# Place of a pin, from its cell's box
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Groups of at most size items {pin x y}, halved along the longer side so that the groups stay compact
+# and come out nearly full
+proc split_by_location {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * (($groups + 1) / 2) / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_by_location [lrange $sorted $first end] $size]]
+}
+
+# Buffer tree of a control net (a reset or a test control), built by location. The loads are split
+# into groups of eight, the kit's fanout limit, each group gets a buffer at its centre, and the
+# buffers are grouped again until one buffer drives them all. A root buffer beside the driver then
+# drives that one. The tree is sized here and marked dont_touch, because repair alone strings these
+# nets into chains along the die, whose delay moves with every placement.
+proc build_control_tree {net label} {
+  set fanout 8
+  set cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set root_cell sg13g2_buf_16
+  lassign [buffers_behind $net] buffers pins
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  set loads [lmap pin $pins { list $pin {*}[pin_location $pin] }]
+  set sinks [llength $loads]
+  if {$sinks <= $fanout} {
+    puts "control tree $label: [get_full_name $net] has only $sinks loads"
+    return
+  }
+  set tree {}
+  set level 0
+  while {1} {
+    set groups [split_by_location $loads $fanout]
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set loads {}
+    foreach group $groups {
+      set count [llength $group]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / $count}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group { lindex $item 0 }] \
+        -location [list $x $y] -buffer_name ${label}_tree -net_name ${label}_tree]
+      lappend loads [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+      lappend tree $buffer
+    }
+    incr level
+    if {[llength $groups] == 1} break
+  }
+
+  # Root buffer beside the driver, a port or a cell
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    set place [pin_location $driver]
+  } else {
+    set box [[sta::sta_to_db_port [get_ports -of_objects $net]] getBBox]
+    set place [list [um [$box xMin]] [um [$box yMin]]]
+  }
+  lappend tree [insert_buffer -buffer_cell $root_cell -net $net -location $place \
+    -buffer_name ${label}_root -net_name ${label}_root]
+  incr level
+
+  foreach buffer $tree {
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
+  puts "control tree $label: $sinks loads, [llength $buffers] repair buffers replaced by [llength $tree] in $level levels"
+}
+
+# Buffers that repair put on a net, and the load pins behind them
+proc buffers_behind {net} {
+  set buffers {}
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach pin [get_pins -of_objects $current -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+          lappend buffers $cell
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          lappend loads $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $buffers $loads]
+}
+
+# Root net of a reset: the widest net driven by a cell that the synchronizer's last stage feeds,
+# which is its test-mode selector (the stage may also feed a scan data pin)
+proc reset_root_net {synchronizer} {
+  set stage [get_cells -quiet "${synchronizer}.second_stage*"]
+  if {[llength $stage] != 1} {
+    error "no single last stage found for the synchronizer $synchronizer"
+  }
+  set stage_net [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+  set root ""
+  set widest 0
+  foreach pin [lindex [buffers_behind $stage_net] 1] {
+    set cell [get_cells -of_objects $pin]
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+      set loads [llength [lindex [buffers_behind $net] 1]]
+      if {$loads > $widest} {
+        set root $net
+        set widest $loads
+      }
+    }
+  }
+  if {$widest <= 8} {
+    error "no reset net behind the synchronizer $synchronizer drives more than 8 loads"
+  }
+  return $root
+}
+
+# The resets' and test controls' root nets
+proc control_nets {} {
+  return [list core_reset [reset_root_net core_reset] axi_reset [reset_root_net axi_reset] \
+    scan_en [get_nets -of_objects [get_ports scan_en]] test_mode [get_nets -of_objects [get_ports test_mode]]]
+}
+

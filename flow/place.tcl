@@ -14,6 +14,11 @@ if {$::env(SCAN)} {
   source $flow_dir/scan_stitch.tcl
 }
 
+# Resets and test controls: planned trees on the placed loads
+foreach {label net} [control_nets] {
+  build_control_tree $net $label
+}
+
 # The timed placement's own repair buffers constant nets, so every constant pin gets its own tie
 # cell first, and the tie nets stay out of that repair. Electrical repair then merges near ties.
 repair_tie_fanout sg13g2_tiehi/L_HI

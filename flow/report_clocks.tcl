@@ -1,0 +1,290 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# Session inputs
+foreach name {REPORT_DB REPORT_SPEF_DIR REPORT_MODE REPORT_CORNER REPORT_FILE REPORT_BIN_FILE} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if {![dict exists $spef_names $corner]} {
+  error "no parasitics known for the corner $corner"
+}
+set sdc_file [file join [file dirname $flow_dir] constraints ${design}_$mode.sdc]
+# Before routing, REPORT_SPEF_DIR names the wire estimate instead: placement or global_routing
+set estimate [expr {$::env(REPORT_SPEF_DIR) in {placement global_routing}}]
+set spef [file join $::env(REPORT_SPEF_DIR) [dict get $spef_names $corner].spef]
+foreach file [expr {$estimate ? [list $::env(REPORT_DB) $sdc_file] : [list $::env(REPORT_DB) $sdc_file $spef]}] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+set started [clock milliseconds]
+
+# Database, constraints as written and sign-off parasitics
+load_stage $::env(REPORT_DB) 1 [list $corner] as_written
+set block [ord::get_db_block]
+if {$estimate} {
+  estimate_parasitics -$::env(REPORT_SPEF_DIR)
+} else {
+  with_output_to_variable messages { read_spef $spef }
+  puts -nonewline $messages
+  if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
+    error "$spef does not fit the database"
+  }
+
+  # Every net with a load must have parasitics, because the timer would estimate the rest.
+  # Sign-off's files leave out only nets without loads (unused ports and SRAM outputs).
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp -line {^Found \d+ unannotated drivers} $annotation]
+    || ![regexp -line {^Found 0 partially unannotated drivers} $annotation]} {
+    error "$spef: partly annotated nets, or an unreadable annotation report\n$annotation"
+  }
+  set listing 0
+  foreach line [split $annotation \n] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {[regexp {^Found} $line]} {
+      set listing [regexp {^Found \d+ unannotated drivers} $line]
+    } elseif {$listing && $name ne ""} {
+      if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+        set inst [$block findInst $instance]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      } else {
+        set term [$block findBTerm $name]
+      }
+      if {$term eq "NULL"} {
+        error "unannotated driver $name not found in the database"
+      }
+      set net [$term getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "the net of $name has loads and no parasitics"
+      }
+    }
+  }
+}
+
+proc is_buffer {cell} {
+  set master [get_property $cell ref_name]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+    || [string match sg13g2_dlygate* $master]}]
+}
+
+proc is_clock_gate {cell} {
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers and inverters in series from a driver to each clock pin it reaches, through clock gates.
+# Returns a dict of full pin name to that count. Other loads are listed in the log.
+proc clock_levels {driver} {
+  set levels {}
+  set front [list $driver 0]
+  while {[llength $front]} {
+    set next {}
+    foreach {driver level} $front {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[is_buffer $cell]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"] [expr {$level + 1}]
+        } elseif {[get_property $load is_register_clock] || [is_macro $cell]} {
+          dict set levels [get_full_name $load] $level
+        } elseif {[is_clock_gate $cell]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"] $level
+        } else {
+          puts "clock load that is no sink: [get_full_name $load] ([get_property $cell ref_name])"
+        }
+      }
+    }
+    set front $next
+  }
+  return $levels
+}
+
+# Rising-edge arrival midway between early and late, as sign-off takes it
+proc clock_arrival_mid {pin clock} {
+  global corner
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising edge of $clock at [get_full_name $pin]\n$text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc is_macro {cell} {
+  return [expr {[get_property $cell is_macro] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]}]
+}
+
+proc center_x {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Group figures: count, mean and max minus min of the arrivals, dashes for an empty group
+proc group_columns {arrivals} {
+  if {![llength $arrivals]} {
+    return [list 0 - -]
+  }
+  return [list [llength $arrivals] [format %.3f [mean $arrivals]] \
+    [format %.3f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]]
+}
+
+# Macros and capture buffers of the design
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+set capture_buffers [get_cells -quiet capture_delay*]
+if {![llength $srams] || ![llength $capture_buffers]} {
+  error "[llength $srams] SRAMs and [llength $capture_buffers] capture buffers found, expected some of each"
+}
+
+set columns "%-5s %-5s %-7s %6s %5s %7s %8s %7s %6s  %4s %7s %6s  %4s %7s %6s  %4s %7s %6s  %6s %6s"
+set rows [list [format $columns mode corner clock period regs ins_min ins_mean ins_max skew \
+  sram mean skew capt mean skew rest mean skew lvl_min lvl_max]]
+
+foreach name {clk axi_clk} {
+  set clock [get_clocks -quiet $name]
+  if {[llength $clock] != 1} {
+    error "no clock $name"
+  }
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "$name: [llength $sources] sources, expected one port"
+  }
+
+  # Registers as sign-off counts them: rising edge, no macros and no clock gates
+  set registers {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_macro $cell] && ![is_clock_gate $cell]} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    error "$name: no register clock pins"
+  }
+
+  # SRAM clock pins on this clock
+  set sram_pins {}
+  foreach sram $srams {
+    set pin [get_pins -of_objects $sram -filter "name == A_CLK"]
+    if {[llength $pin] != 1} {
+      error "[get_full_name $sram]: no A_CLK pin"
+    }
+    if {$name in [lmap one [get_property $pin clocks] { get_name $one }]} {
+      lappend sram_pins $pin
+    }
+  }
+
+  # Capture flops behind the capture buffers
+  set captured {}
+  foreach buffer $capture_buffers {
+    dict for {sink level} [clock_levels [get_pins -of_objects $buffer -filter "direction == output"]] {
+      dict set captured $sink 1
+    }
+  }
+
+  # Tree levels from the clock port, to every register and SRAM
+  set levels [clock_levels [lindex $sources 0]]
+  set sink_levels {}
+  foreach pin [concat $registers $sram_pins] {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $levels $pin_name]} {
+      error "$name: $pin_name is not reached through buffers and gates from [get_full_name [lindex $sources 0]]"
+    }
+    lappend sink_levels [dict get $levels $pin_name]
+  }
+
+  # Arrivals by group
+  set all {}
+  set capture {}
+  set capture_pins {}
+  set rest {}
+  set rest_pins {}
+  set placed {}
+  foreach pin $registers {
+    set arrival [clock_arrival_mid $pin $name]
+    lappend all $arrival
+    if {[dict exists $captured [get_full_name $pin]]} {
+      lappend capture $arrival
+      lappend capture_pins $pin
+    } else {
+      lappend rest $arrival
+      lappend rest_pins $pin
+    }
+    lappend placed [list [center_x $pin] $arrival]
+  }
+  set sram_arrivals [lmap pin $sram_pins { clock_arrival_mid $pin $name }]
+  foreach {group pins arrivals} [list registers $registers $all capture $capture_pins $capture \
+    rest $rest_pins $rest sram $sram_pins $sram_arrivals] {
+    if {![llength $arrivals]} continue
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    puts [format "%s %s: %d pins from %.4f ns (%s) to %.4f ns (%s)" $name $group [llength $arrivals] \
+      $first [get_full_name [lindex $pins [lsearch -exact -real $arrivals $first]]] \
+      $last [get_full_name [lindex $pins [lsearch -exact -real $arrivals $last]]]]
+  }
+  foreach pin $sram_pins arrival $sram_arrivals {
+    puts [format "%s: %s at %.3f ns" $name [get_full_name $pin] $arrival]
+  }
+  set first [tcl::mathfunc::min {*}$all]
+  set last [tcl::mathfunc::max {*}$all]
+
+  lappend rows [format $columns $mode $corner $name [format %.3f [get_property $clock period]] \
+    [llength $all] [format %.3f $first] [format %.3f [mean $all]] [format %.3f $last] \
+    [format %.3f [expr {$last - $first}]] {*}[group_columns $sram_arrivals] \
+    {*}[group_columns $capture] {*}[group_columns $rest] \
+    [tcl::mathfunc::min {*}$sink_levels] [tcl::mathfunc::max {*}$sink_levels]]
+
+  # clk latency along the long axis, in eight bins of the die's width
+  if {$name eq "clk"} {
+    set die [[ord::get_db_block] getDieArea]
+    set left [um [$die xMin]]
+    set width [expr {[um [$die xMax]] - $left}]
+    set bin_count 8
+    for {set bin 0} {$bin < $bin_count} {incr bin} {
+      set in_bin($bin) {}
+    }
+    foreach item $placed {
+      lassign $item x arrival
+      set bin [expr {min($bin_count - 1, max(0, int(($x - $left) / $width * $bin_count)))}]
+      lappend in_bin($bin) $arrival
+    }
+    set bin_header [format "%-5s %-5s %-5s" mode corner value]
+    set bin_rows {}
+    foreach value {flops mean max} {
+      set row [format "%-5s %-5s %-5s" $mode $corner $value]
+      for {set bin 0} {$bin < $bin_count} {incr bin} {
+        if {$value eq "flops"} {
+          append bin_header [format " %11s" [format "%.0f-%.0f" [expr {$left + $bin * $width / $bin_count}] \
+            [expr {$left + ($bin + 1) * $width / $bin_count}]]]
+          append row [format " %11d" [llength $in_bin($bin)]]
+        } elseif {![llength $in_bin($bin)]} {
+          append row [format " %11s" -]
+        } elseif {$value eq "mean"} {
+          append row [format " %11.3f" [mean $in_bin($bin)]]
+        } else {
+          append row [format " %11.3f" [tcl::mathfunc::max {*}$in_bin($bin)]]
+        }
+      }
+      lappend bin_rows $row
+    }
+  }
+}
+
+set channel [open $::env(REPORT_FILE) w]
+puts $channel [join $rows \n]
+close $channel
+set channel [open $::env(REPORT_BIN_FILE) w]
+puts $channel [join [concat [list $bin_header] $bin_rows] \n]
+close $channel
+puts [join $rows \n]
+puts [join [concat [list $bin_header] $bin_rows] \n]
+puts "report_clocks $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"

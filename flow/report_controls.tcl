@@ -1,0 +1,242 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# Session inputs
+foreach name {REPORT_DB REPORT_SPEF_DIR REPORT_MODE REPORT_CORNER REPORT_FILE} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if {![dict exists $spef_names $corner]} {
+  error "no parasitics known for the corner $corner"
+}
+set sdc_file [file join [file dirname $flow_dir] constraints ${design}_$mode.sdc]
+# Before routing, REPORT_SPEF_DIR names the wire estimate instead: placement or global_routing
+set estimate [expr {$::env(REPORT_SPEF_DIR) in {placement global_routing}}]
+set spef [file join $::env(REPORT_SPEF_DIR) [dict get $spef_names $corner].spef]
+foreach file [expr {$estimate ? [list $::env(REPORT_DB) $sdc_file] : [list $::env(REPORT_DB) $sdc_file $spef]}] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+set started [clock milliseconds]
+
+# Database, constraints as written and sign-off parasitics
+load_stage $::env(REPORT_DB) 1 [list $corner] as_written
+set block [ord::get_db_block]
+if {$estimate} {
+  estimate_parasitics -$::env(REPORT_SPEF_DIR)
+} else {
+  with_output_to_variable messages { read_spef $spef }
+  puts -nonewline $messages
+  if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
+    error "$spef does not fit the database"
+  }
+
+  # Every net with a load must have parasitics, because the timer would estimate the rest.
+  # Sign-off's files leave out only nets without loads (unused ports and SRAM outputs).
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp -line {^Found \d+ unannotated drivers} $annotation]
+    || ![regexp -line {^Found 0 partially unannotated drivers} $annotation]} {
+    error "$spef: partly annotated nets, or an unreadable annotation report\n$annotation"
+  }
+  set listing 0
+  foreach line [split $annotation \n] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {[regexp {^Found} $line]} {
+      set listing [regexp {^Found \d+ unannotated drivers} $line]
+    } elseif {$listing && $name ne ""} {
+      if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+        set inst [$block findInst $instance]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      } else {
+        set term [$block findBTerm $name]
+      }
+      if {$term eq "NULL"} {
+        error "unannotated driver $name not found in the database"
+      }
+      set net [$term getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "the net of $name has loads and no parasitics"
+      }
+    }
+  }
+}
+
+proc is_buffer {cell} {
+  set master [get_property $cell ref_name]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+    || [string match sg13g2_dlygate* $master]}]
+}
+
+# Buffers and inverters from a root pin or port forward, down to the first other cell on each branch.
+# Returns a dict: drivers (root and buffer outputs), inputs (buffer inputs), the buffer count, the
+# sinks, and the count of buffers between the root and each sink.
+proc trace_tree {root} {
+  set drivers [list $root]
+  set inputs {}
+  set buffers 0
+  set sinks {}
+  set levels {}
+  set front [list $root 0]
+  while {[llength $front]} {
+    set next {}
+    foreach {driver level} $front {
+      set net [get_nets -of_objects $driver]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[is_buffer $cell]} {
+          set output [get_pins -of_objects $cell -filter "direction == output"]
+          lappend drivers $output
+          lappend inputs $load
+          lappend next $output [expr {$level + 1}]
+          incr buffers
+        } else {
+          lappend sinks $load
+          lappend levels $level
+        }
+      }
+      foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+        lappend sinks $port
+        lappend levels $level
+      }
+    }
+    set front $next
+  }
+  if {![llength $sinks]} {
+    error "[get_full_name $root] drives no sink"
+  }
+  return [dict create drivers $drivers inputs $inputs buffers $buffers sinks $sinks levels $levels]
+}
+
+# A timing figure of a pin; a pin that the analysis does not reach stops the report
+proc pin_figure {object property} {
+  set value [get_property $object $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no $property at [get_full_name $object]: $value"
+  }
+  return $value
+}
+
+# Root of a reset: the one combinational cell that a register of the synchronizer feeds, through
+# buffers only. That is the test-mode selector behind the last stage.
+proc reset_root {synchronizer} {
+  set stages [get_cells -quiet -filter "is_sequential == 1" $synchronizer.*]
+  if {![llength $stages]} {
+    error "no register found in the synchronizer $synchronizer"
+  }
+  set roots {}
+  foreach stage $stages {
+    set tree [trace_tree [get_pins -of_objects $stage -filter "direction == output"]]
+    foreach sink [dict get $tree sinks] {
+      set cell [get_cells -of_objects $sink]
+      if {![get_property $cell is_sequential]} {
+        lappend roots [get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "$synchronizer: [llength $roots] combinational cells behind its registers, expected one"
+  }
+  return [lindex $roots 0]
+}
+
+# Worst recovery or removal check at the sinks, from the checks themselves. Returns
+# {slack count startpoint}, or {} where the sinks have no such check.
+proc worst_async_check {label tree delay} {
+  set check [dict get {max recovery min removal} $delay]
+  set sinks [dict get $tree sinks]
+  with_output_to_variable ends { report_checks -path_delay $delay -to $sinks -path_group asynchronous \
+    -format end -group_path_count [llength $sinks] -digits 3 }
+  set slacks [regexp -all -inline -line {^\S+\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:MET|VIOLATED)\)$} $ends]
+  if {![llength $slacks]} {
+    if {[regexp {No paths found} $ends]} {
+      return {}
+    }
+    error "$label: unreadable $check report\n$ends"
+  }
+  set slacks [lmap {line slack} $slacks { set slack }]
+  with_output_to_variable path { report_checks -path_delay $delay -to $sinks -path_group asynchronous \
+    -format full_clock_expanded -digits 3 }
+  puts "$label: worst $check check\n$path"
+  if {![regexp "\\($check check against" $path] || ![regexp -line {^Startpoint: (\S+)} $path -> start]
+    || ![regexp -line {^\s+([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $path -> slack]} {
+    error "$label: unreadable $check path\n$path"
+  }
+  set worst [tcl::mathfunc::min {*}$slacks]
+  if {abs($worst - $slack) > 0.0015} {
+    error "$label: worst $check slack $worst of the endpoint list against $slack of its path"
+  }
+  return [list $slack [llength $slacks] $start]
+}
+
+# Table row of one tree: structure, slews and arrival spread at the sinks
+proc tree_row {label tree recovery removal} {
+  global mode corner
+  set sinks [dict get $tree sinks]
+  set levels [dict get $tree levels]
+  set tree_pins [concat [dict get $tree drivers] [dict get $tree inputs] $sinks]
+  set tree_slews [lmap object $tree_pins { pin_figure $object slew_max }]
+  set sink_slews [lmap object $sinks { pin_figure $object slew_max }]
+  set slowest [lindex $tree_pins [lsearch -exact -real $tree_slews [tcl::mathfunc::max {*}$tree_slews]]]
+  puts "$label: slowest transition at [get_full_name $slowest]"
+  foreach edge {rise fall} {
+    set arrivals [lmap object $sinks { pin_figure $object arrival_max_$edge }]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    set spread($edge) [expr {$last - $first}]
+    puts [format "%s: %s arrival %.3f to %.3f ns, latest at %s" $label $edge $first $last \
+      [get_full_name [lindex $sinks [lsearch -exact -real $arrivals $last]]]]
+  }
+
+  # A reset without removal checks reads untimed, a test control has neither check
+  lassign {- - - -} recovery_slack async_sinks recovery_start removal_slack
+  if {[llength $recovery]} {
+    lassign $recovery recovery_slack async_sinks recovery_start
+    set recovery_slack [format %.3f $recovery_slack]
+    set removal_slack [expr {[llength $removal] ? [format %.3f [lindex $removal 0]] : "untimed"}]
+  }
+  return [format "%-5s %-5s %-10s %6d %5d %7d %9.3f %9.3f %11.3f %11.3f %5s %8s %8s  %s" $mode $corner \
+    $label [llength $sinks] [tcl::mathfunc::max {*}$levels] [dict get $tree buffers] \
+    [tcl::mathfunc::max {*}$tree_slews] [tcl::mathfunc::max {*}$sink_slews] $spread(rise) $spread(fall) \
+    $async_sinks $recovery_slack $removal_slack $recovery_start]
+}
+
+set rows [list [format "%-5s %-5s %-10s %6s %5s %7s %9s %9s %11s %11s %5s %8s %8s  %s" mode corner net \
+  sinks depth buffers tree_slew sink_slew rise_spread fall_spread async recovery removal recovery_from]]
+
+# Resets
+# In shift mode the tester drives every clear pin through the selector, and the constraints
+# take the reset ports out of hold timing, so only there may the removal checks be missing.
+foreach label {core_reset axi_reset} {
+  set tree [trace_tree [reset_root $label]]
+  set recovery [worst_async_check $label $tree max]
+  if {![llength $recovery]} {
+    error "$label: no recovery check at its sinks"
+  }
+  set removal [worst_async_check $label $tree min]
+  if {![llength $removal]} {
+    if {$mode ne "shift"} {
+      error "$label: no removal check at its sinks"
+    }
+    puts "$label: no removal check at its sinks"
+  }
+  lappend rows [tree_row $label $tree $recovery $removal]
+}
+
+# Test controls
+# Both modes hold scan_en and test_mode constant, which leaves their trees without arrivals. They
+# are released as in the flow's steps (input delay 0 on clk) after the resets have been reported.
+free_test_controls
+foreach label {scan_en test_mode} {
+  set tree [trace_tree [get_ports $label]]
+  lappend rows [tree_row $label $tree {} {}]
+}
+
+set channel [open $::env(REPORT_FILE) w]
+puts $channel [join $rows \n]
+close $channel
+puts [join $rows \n]
+puts "report_controls $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
