@@ -42,7 +42,9 @@ fill: $(BUILD_DIR)/9_fill.odb
 final: $(BUILD_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(BUILD_DIR)/mmu_$(corner).lib)
 
 # Hand-off views of the 140 MHz revision: GDS, DEF, LEF, Liberty by corner, netlist, SPEF, SDC and pin order
-views: final
+FINAL_VIEWS := mmu.odb mmu.def mmu.v mmu_pg.v mmu.lef mmu.pins $(foreach corner,$(MODEL_CORNERS),mmu_$(corner).spef) \
+               mmu_func.sdc mmu_shift.sdc
+views: final $(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS))
 
 $(BUILD_DIR)/1_setup.odb: flow/setup.tcl $(LIB_TCL) $(NETLIST) $(SDC_FILE)
 	$(call run_stage,flow/setup.tcl,1_setup)
@@ -71,12 +73,12 @@ $(BUILD_DIR)/8_antenna.odb: flow/antenna.tcl $(BUILD_DIR)/7_drt.odb
 $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 	$(call run_stage,flow/fill.tcl,9_fill)
 
-# Hand-off views: database, DEF, netlists, SPEF, abstract and pin order, then timing models
+# Hand-off views: database, DEF, netlists, SPEF by corner, abstract, pin order and each mode's SDC, then timing models
 
-$(BUILD_DIR)/mmu.odb: flow/final.tcl $(BUILD_DIR)/9_fill.odb
+$(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(BUILD_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
 	$(call run_stage,flow/final.tcl,final)
 
-$(BUILD_DIR)/mmu_%.lib: flow/model.tcl $(BUILD_DIR)/mmu.odb
+$(BUILD_DIR)/mmu_%.lib: flow/model.tcl $(BUILD_DIR)/mmu.odb $(BUILD_DIR)/mmu_%.spef $(SDC_FILE)
 	mkdir -p $(LOGS) && MODEL_CORNER=$* $(PNR) flow/model.tcl 2>&1 | tee $(LOGS)/model_$*.log
 
 # GDS: the DEF merged with the cells' and SRAMs' layouts. The technology file gets absolute
@@ -139,16 +141,17 @@ $(ECO_DIR)/round%/equiv/report.json: $(ECO_DIR)/round%/mmu.odb $(ECO_BASE_DIR)/m
 
 # Hand-off views at 145 MHz. The last round stands in for the fill stage, so that the base's
 # own final and model scripts write them.
-views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib)
+views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib) \
+  $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS))
 
 $(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
 	cp $< $@
 
-$(ECO_DIR)/mmu.odb: flow/final.tcl $(ECO_DIR)/9_fill.odb
+$(addprefix $(ECO_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(ECO_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) \
 	  $(PNR) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log
 
-$(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb
+$(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(SDC_FILE)
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
 	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
 
@@ -176,6 +179,7 @@ signoff: signoff-base signoff-145
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
 	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
 	$(MAKE) check-frozen check-frozen-broken
+	$(MAKE) check-model check-model-broken
 	$(MAKE) tree-reports
 	$(MAKE) tree-reports REPORT_DB=$(ECO_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_145/parasitics \
 	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
@@ -188,9 +192,11 @@ signoff-145: views-145
 
 # Own checks of the placed design
 include tests/tests.mk
+include tests/timing_model/model.mk
 include flow/reports.mk
 
 # The README's picture of the routed base, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
+

@@ -8,12 +8,44 @@ write_verilog -remove_cells {sg13g2_fill_*} $build_dir/$design.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $build_dir/${design}_pg.v
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 write_pin_placement $build_dir/$design.pins
-write_sdc $build_dir/$design.sdc
 
-# Parasitics and the final timing, from the SPEF that is handed off
+# Parasitics by corner
+# Sign-off extracts once with the kit's nominal rules and scales the capacitance to each corner,
+# so the handed-off SPEF files are made the same way, the typical one being the nominal extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/$design.spef
-read_spef $build_dir/$design.spef
+write_spef $build_dir/${design}_typ.spef
+set channel [open $build_dir/${design}_typ.spef]
+set nominal [read $channel]
+close $channel
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {[regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+    error "${design}_typ.spef: no capacitance unit line of 1 PF to scale"
+  }
+  set channel [open $build_dir/${design}_$corner.spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+  read_spef -corner $corner $build_dir/${design}_$corner.spef
+}
+
+# Final timing, from the SPEF files that are handed off
 stage_report final
 report_sram_clocks $build_dir/reports/sram_clocks_final.rpt
 report_clock_skew
+
+# Constraints of each mode
+# The writer names the first corner's library in every set_driving_cell, which would time the
+# fast corner with the slow buffer, so the library is taken out and each corner finds its own.
+# Reading the shift constraints into a mode of their own drops the functional ones, so they come last.
+proc write_mode_sdc {file} {
+  write_sdc $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+  close $channel
+}
+
+write_mode_sdc $build_dir/${design}_func.sdc
+read_sdc -mode shift [file join [file dirname $sdc_file] ${design}_shift.sdc]
+write_mode_sdc $build_dir/${design}_shift.sdc
