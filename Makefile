@@ -200,3 +200,9 @@ readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
 
+# The README's congestion picture of the routed base, committed with this rule as its generator
+CONGESTION_PICTURE ?= doc/congestion.png
+
+readme-congestion: $(BUILD_DIR)/6_grt.odb flow/congestion_picture.tcl $(LIB_TCL)
+	mkdir -p $(LOGS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_grt.def PICTURE=$(CONGESTION_PICTURE) \
+	  PICTURE_WIDTH=900 $(VIEWER) -exit flow/congestion_picture.tcl 2>&1 | tee $(LOGS)/congestion_picture.log
