@@ -19,9 +19,13 @@ free_test_controls
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins against their capture flops.
-# The tree balances an SRAM clock pin like any register, so some come out tens of ps late. Their
-# capture flops then get one more buffer on their leaf nets, which also widens the read path. The
-# lead of 50 ps covers what later repairs move.
+# The tree balances an SRAM clock pin like any register, so some come out tens of ps late. The
+# SRAM's own leaf buffer is taken out, which moves its clock pin one level up the tree. Where that
+# leaves less than the lead of 50 ps, which covers what later repairs move, the capture flops get
+# one more buffer on their leaf nets instead.
+lead_sram_clocks
+adopt_region_cells
+detailed_placement
 estimate_parasitics -placement
 delay_late_captures 0.05 -placement
 adopt_region_cells

@@ -195,6 +195,25 @@ proc delay_late_captures {lead parasitics} {
   return $delayed
 }
 
+# Each SRAM clock pin gets a leaf buffer of its own, so taking that buffer out clocks the SRAM one
+# stage ahead of its capture flops, which share the level below
+proc lead_sram_clocks {} {
+  set leaves {}
+  foreach sram [sram_names] {
+    set net [get_nets -of_objects [get_pins $sram/A_CLK]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property $driver ref_name]]} {
+      lappend leaves $driver
+    }
+  }
+  if {[llength $leaves]} {
+    remove_buffers {*}$leaves
+  }
+  puts "SRAM clocks: [llength $leaves] of [llength [sram_names]] SRAMs moved one level up the tree"
+  return [llength $leaves]
+}
+
 # A read path has about 1 ns for wire and skew, so an SRAM clocked after its capture flops eats into it
 proc report_sram_clocks {file} {
   set late_srams 0
@@ -303,8 +322,8 @@ proc split_by_location {items size} {
 
 # Buffer tree of a control net (a reset or a test control), built by location. The loads are split
 # into groups of eight, the kit's fanout limit, each group gets a buffer at its centre, and the
-# buffers are grouped again until one buffer drives them all. A root buffer beside the driver then
-# drives that one. The tree is sized here and marked dont_touch, because repair alone strings these
+# buffers are grouped again until one buffer drives them all, the largest, at the centre of the
+# loads. A root buffer beside the driver then drives that one. The tree is sized here and marked dont_touch, because repair alone strings these
 # nets into chains along the die, whose delay moves with every placement.
 proc build_control_tree {net label} {
   set fanout 8
@@ -316,15 +335,14 @@ proc build_control_tree {net label} {
   }
   set loads [lmap pin $pins { list $pin {*}[pin_location $pin] }]
   set sinks [llength $loads]
-  if {$sinks <= $fanout} {
-    puts "control tree $label: [get_full_name $net] has only $sinks loads"
-    return
+  if {!$sinks} {
+    error "control tree $label: [get_full_name $net] has no loads"
   }
   set tree {}
   set level 0
   while {1} {
     set groups [split_by_location $loads $fanout]
-    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set cell [lindex $cells [expr {[llength $groups] == 1 ? [llength $cells] - 1 : min($level, [llength $cells] - 1)}]]
     set loads {}
     foreach group $groups {
       set count [llength $group]

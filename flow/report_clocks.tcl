@@ -138,11 +138,10 @@ proc group_columns {arrivals} {
     [format %.3f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]]
 }
 
-# Macros and capture buffers of the design
+# Macros of the design
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
-set capture_buffers [get_cells -quiet capture_delay*]
-if {![llength $srams] || ![llength $capture_buffers]} {
-  error "[llength $srams] SRAMs and [llength $capture_buffers] capture buffers found, expected some of each"
+if {![llength $srams]} {
+  error "no SRAMs found"
 }
 
 set columns "%-5s %-5s %-7s %6s %5s %7s %8s %7s %6s  %4s %7s %6s  %4s %7s %6s  %4s %7s %6s  %6s %6s"
@@ -183,11 +182,11 @@ foreach name {clk axi_clk} {
     }
   }
 
-  # Capture flops behind the capture buffers
+  # Flops that capture the SRAMs' read data
   set captured {}
-  foreach buffer $capture_buffers {
-    dict for {sink level} [clock_levels [get_pins -of_objects $buffer -filter "direction == output"]] {
-      dict set captured $sink 1
+  foreach sram $srams {
+    foreach pin [sram_capture_clocks [get_full_name $sram]] {
+      dict set captured [get_full_name $pin] 1
     }
   }
 
