@@ -15,9 +15,12 @@ proc read_results {file} {
         dict set results references [lindex $line 1] [lrange $line 2 3]
       }
       port {
-        lassign $line - name direction check slack clock
+        if {[llength $line] != 7} {
+          error "$file: unreadable port line: $line"
+        }
+        lassign $line - name direction check slack clock credit
         dict set results ports $name direction $direction
-        dict set results ports $name $check [list $slack $clock]
+        dict set results ports $name $check [list $slack $clock $credit]
       }
       constant {
         dict lappend results constants [lindex $line 1]
@@ -83,6 +86,7 @@ foreach folder $argv {
     incr failures
   }
   set worst {setup 0.0 hold 0.0}
+  set credits {setup 0.0 hold 0.0}
   puts [format "%-9s %-18s  %-5s %9s %9s %6s  %-5s %9s %9s %6s" views port check block model diff check block model diff]
   foreach name $names {
     incr results
@@ -102,7 +106,7 @@ foreach folder $argv {
     set direction [dict get $block ports $name direction]
     set checked 0
     foreach check {setup hold} {
-      lassign [dict get $block ports $name $check] block_slack block_clock
+      lassign [dict get $block ports $name $check] block_slack block_clock credit
       lassign [dict get $model ports $name $check] model_slack model_clock
       if {$block_slack eq "none" && $model_slack eq "none"} {
         append row [format "  %-5s %24s" $check "none"]
@@ -118,8 +122,14 @@ foreach folder $argv {
       if {$block_clock ne $model_clock} {
         lappend faults "$check clock $block_clock against $model_clock"
       }
+      # The block's output budgets count from its reference register, so the block's slack holds the
+      # reconvergence credit of the tree path that the launch register shares with it. The model
+      # cannot see that path and is pessimistic by the credit, which is taken off the block's slack.
       set model_slack [expr {$model_slack + [reference_shift $references $direction $check $block_clock]}]
-      set difference [expr {$model_slack - $block_slack}]
+      set difference [expr {$model_slack - ($block_slack - $credit)}]
+      if {$credit > 0.0} {
+        dict set credits $check [expr {max([dict get $credits $check], $credit)}]
+      }
       append row [format "  %-5s %9.3f %9.3f %+6.3f" $check $block_slack $model_slack $difference]
       if {abs($difference) <= $tolerance} {
         dict set worst $check [expr {max([dict get $worst $check], abs($difference))}]
@@ -149,8 +159,9 @@ foreach folder $argv {
     }
   }
   puts [format "%s: %d ports, %d held constant, worst agreeing difference %.3f ns setup and %.3f ns hold,\
-    tolerance %.3f ns" $label [llength $names] [llength $constants] [dict get $worst setup] [dict get $worst hold] \
-    $tolerance]
+    tolerance %.3f ns, largest reconvergence credit taken off %.3f ns setup and %.3f ns hold" $label \
+    [llength $names] [llength $constants] [dict get $worst setup] [dict get $worst hold] $tolerance \
+    [dict get $credits setup] [dict get $credits hold]]
 }
 
 if {$failures} {

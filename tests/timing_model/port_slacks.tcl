@@ -72,7 +72,8 @@ if {$side eq "block"} {
   }
 }
 
-# Worst slack of the paths that start at an input or end at an output, with their clock
+# Worst slack of the paths that start at an input or end at an output, with their clock and the
+# clock reconvergence credit in that slack (the timer gives it a sign by check)
 proc port_slack {port direction delay} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set worst {}
@@ -81,10 +82,10 @@ proc port_slack {port direction delay} {
     set clock [get_property $end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
     set clock [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
     if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack $clock]
+      set worst [list $slack $clock [format %.4f [expr {abs([sta::time_sta_ui [$end check_crpr]])}]]]
     }
   }
-  return [expr {[llength $worst] ? $worst : {none -}}]
+  return [expr {[llength $worst] ? $worst : {none - 0.0}}]
 }
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
