@@ -1201,6 +1201,63 @@
     end
     packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
     settle();
+
+    fills_behind_packets();
+  endtask
+
+  // A fetch walk fills while a load taken in the cycle after a packet waits in its holding register.
+  // The fill writes only its own way, so the three other entries of the set still hit afterwards.
+  localparam string FILL_BEHIND_PACKET = "loads waiting behind a packet while a fetch walk fills";
+
+  function automatic bit [31:0] set_page(int way, int k);
+    return 32'h7800_0000 + (way << 22) + ((32'hE0 + k) << 12);
+  endfunction
+
+  task automatic fills_behind_packets();
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] page = set_page(0, k);
+      stimulus behind = null;
+      int wait_limit = 0;
+      for (int way = 0; way < 4; way++)
+        map_page(set_page(way, k), random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+      for (int way = 1; way < 4; way++)
+        any_port(set_page(way, k) | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      quiesce();
+
+      // the fetch walk waits on its leaf until the load behind the packet is taken
+      hold_read(second_level(page[31:22]) + {22'h0, page[21:12], 2'b00});
+      request(PORT_FETCH, page | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      while (held_read == null && wait_limit < 2000) begin
+        wait_cycles(1);
+        wait_limit++;
+      end
+      if (held_read == null) begin
+        fail($sformatf("bench: the leaf read of %h never came", page));
+        continue;
+      end
+      packet(REG_FAULT, 32'h0, PRIV_SUPERVISOR);
+      behind = item_of(set_page(1 + below(3), k) | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      behind.after_packet = 1'b1;
+      behind.packets_before = accepted_packets;
+      behind.situation = FILL_BEHIND_PACKET;
+      feed[PORT_LOAD_STORE].push_back(behind);
+      while ((feed[PORT_LOAD_STORE].size() != 0 || current[PORT_LOAD_STORE] != null) && wait_limit < 4000) begin
+        wait_cycles(1);
+        wait_limit++;
+      end
+      wait_cycles(below(4));
+      release_held_read(below(3));
+      quiesce();
+
+      // sure hits on the other three ways, with no descriptor read
+      for (int way = 1; way < 4; way++) begin
+        stimulus item = item_of(set_page(way, k) | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+        item.exact = 1'b1;
+        feed[below(2)].push_back(item);
+        settle();
+      end
+    end
+    report_situations("fills behind packets", '{FILL_BEHIND_PACKET});
   endtask
 
   // Both ports streaming while ROOT, region, invalidate and fault packets come between their requests.
