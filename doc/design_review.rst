@@ -96,8 +96,9 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - Run records of the first synthesis and first placement counts, with
        the choice of ``NUM_REGIONS`` and the corrected size entered in the
        specification. Sign-off check ``size``. At the allowed maximum of 24
-       regions the design places about 24,000 cells (24,245 at the final
-       sign-off), and the planned size was corrected to that.
+       regions the design places about 23,000 to 24,000 cells (23,056 at the
+       final sign-off, where the reset and scan trees replaced repair
+       chains), and the planned size was corrected to that.
      - closed, with the size below 31,000 as explained
    * - R7
      - The gap column held the ports, arbiter, response stage, walker, FIFOs

@@ -322,7 +322,13 @@ Memories
 The ten macros cover 0.5376 mm². The read times span clock slews up to 0.11 ns
 and DOUT loads up to 64 fF. Every pin is on the bottom edge, with DOUT spread
 over the full width. The wrappers tie the BIST port inactive, A_DLY high and
-A_BM to all ones, since every write is a whole word. The SRAMs power up with random
+A_BM to all ones, since every write is a whole word. They drive A_MEN with the
+access and A_WEN with the write, and A_REN only in a read, so that A_REN is
+never high in a write cycle and A_DOUT keeps the word last read (with both
+high the macro writes through to A_DOUT). A cycle that writes the TLB enables
+no other TLB macro. A fill writes the tag and data macros of its way and
+leaves the other three ways alone, and a sweep writes the four tag
+macros. The SRAMs power up with random
 contents, which is why the initial sweep runs before the ports open. Inputs
 need 0.34 to 0.43 ns of hold at the fast corner (address and data), so about
 one delay cell per driven input is planned, some 460 in all.
@@ -400,6 +406,31 @@ clocks running, or the handshake may miss it. ``test_mode`` bypasses the
 reset synchronizers, so that the tester controls every asynchronous reset
 directly.
 
+The two link synchronizers sit in ``mmu_axi_bridge``.
+
+============================= ======================= =========== ===============
+Reset synchronizer            Input                   Clock       Releases
+============================= ======================= =========== ===============
+``core_reset``                ``rst_n``               ``clk``     ``clk`` domain
+``axi_reset``                 ``axi_rst_n``           ``axi_clk`` ``axi_clk``
+                                                                  domain
+``u_clock_link_reset``        ``rst_n | axi_rst_n``   ``clk``     link, ``clk``
+                                                                  side
+``u_interconnect_link_reset`` ``rst_n | axi_rst_n``   ``axi_clk`` link,
+                                                                  ``axi_clk`` side
+============================= ======================= =========== ===============
+
+Each output falls with its input and rises at the second rising edge of its
+clock after the input rises, or with the input while ``test_mode`` is high.
+The link is the handshake state, the FIFO pointers and their synchronizers.
+It is held in reset only while both pins are low, so it leaves reset after
+the first of them rises. For example, at power-up with ``axi_rst_n``
+released 10 ns before ``rst_n``, the ``clk`` side of the link is released at
+the second ``clk`` edge after ``axi_rst_n`` rises, before the ``clk`` domain
+itself. No port shows when the link leaves reset, because the initial sweep
+keeps the request ports closed for 256 cycles after ``rst_n`` and the
+handshake settles well within them.
+
 Every flop is a scan flop. The chains are stitched by location after the
 first global placement, and a chain never mixes clocks. There are 8 chains.
 Chains 0 to 6 hold ``clk`` flops, balanced in length, and chain 7 holds the
@@ -409,6 +440,133 @@ Clock gates (``mmu_clock_gate``, test enable from ``scan_en``) sit on each
 region's registers, the configuration registers, each walk slot, the FIFO
 storage, the in-flight buffers and the pipeline stage registers. With
 ``scan_en`` high every gate is open, so every chain shifts.
+
+Clock tree
+~~~~~~~~~~
+
+Both clock pins are on the west edge, and the ``clk`` registers spread over
+the whole 2.6 mm of the die. The tree builder runs a trunk from the pin along
+the long axis to the middle of the die, about four buffers, and builds a tree
+balanced by location from there, with at most eight loads on a cell (the
+kit's fanout limit, which binds clock nets too) and buffers at most 400 um
+apart. That is 11 to 12 buffers from the pin to a register. Each SRAM clock
+pin first gets a leaf buffer of its own. That buffer is then taken out, so
+the SRAM is clocked one stage ahead of its capture flops. Where an SRAM still
+leads its first capture flop by less than 50 ps, its capture flops get one
+more buffer on their leaf nets. The 50 ps covers what later repair moves.
+
+The skew target is 0.30 ns between any two ``clk`` registers at the slow
+corner, routed and extracted. It is the setup margin with which the base is
+repaired for the 145 MHz step (0.25 ns) plus the hold uncertainty (50 ps). A
+larger skew between a launch and a capture register at the two ends of the
+tree would use up more than that margin, and hold repair would have to pad
+beyond the uncertainty that the constraints carry. The builder aims at
+0.15 ns of its own spread, and routing adds about 50 ps. The SRAM lead is
+skew on purpose and helps the read path, whose budget follows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, earliest
+     - Insertion, mean
+     - Insertion, latest
+     - Skew
+   * - ``clk``
+     - slow
+     - 2.026 ns
+     - 2.141 ns
+     - 2.287 ns
+     - 0.261 ns
+   * - ``clk``
+     - typical
+     - 1.261 ns
+     - 1.342 ns
+     - 1.433 ns
+     - 0.172 ns
+   * - ``clk``
+     - fast
+     - 0.834 ns
+     - 0.888 ns
+     - 0.948 ns
+     - 0.114 ns
+   * - ``axi_clk``
+     - slow
+     - 1.067 ns
+     - 1.084 ns
+     - 1.105 ns
+     - 0.038 ns
+   * - ``axi_clk``
+     - typical
+     - 0.666 ns
+     - 0.684 ns
+     - 0.702 ns
+     - 0.036 ns
+   * - ``axi_clk``
+     - fast
+     - 0.447 ns
+     - 0.460 ns
+     - 0.473 ns
+     - 0.026 ns
+
+The figures are the arrivals at the registers' clock pins, midway between
+early and late, from the clock pin of the block, in the run record "Clock
+tree skew", and hold for both revisions, which share the tree. SRAM clock pins
+are not registers and are left out. They arrive 114 to 214 ps ahead of their
+first capture flops at the slow corner.
+
+Reset and test-control trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets and the two test controls reach thousands of pins across the die.
+Repair on its own strings such nets into chains along the long axis, whose
+delay moves with every placement. They are built instead as trees after the
+first global placement. The loads are split by location into groups of at
+most eight, each group gets a buffer at its centre, and the buffers are
+grouped again in the same way until one buffer at the centre of all loads
+drives them, with a root buffer beside the driver ahead of it. The tree is
+sized as it is built (``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` one
+level up, ``sg13g2_buf_16`` above) and kept from later repair. The tree
+builder for clocks cannot serve here, because it only takes register clock
+pins as loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Levels
+     - Buffers
+     - Worst slew, slow
+     - Recovery and removal, slow
+   * - Core reset (``rst_n``)
+     - 2,058
+     - 5
+     - 298
+     - 0.193 ns
+     - +4.954 ns, +1.135 ns
+   * - AXI reset (``axi_rst_n``)
+     - 46
+     - 3
+     - 8
+     - 0.129 ns
+     - +8.041 ns, +1.309 ns
+   * - ``scan_en``
+     - 3,786
+     - 5
+     - 544
+     - 0.345 ns
+     - not timed, constant in each mode
+   * - ``test_mode``
+     - 4
+     - 2
+     - 2
+     - 0.083 ns
+     - not timed, constant in each mode
+
+The root of each reset is the output of its test-mode selector behind the
+synchronizer. Figures are from the run record "Reset and test-control trees".
 
 Timing budgets
 --------------
@@ -689,9 +847,8 @@ The first synthesis and a trial placement (run record "Region count trial")
 showed about 540 synthesized cells a region, not 300, and about 22,300
 placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
 nearest 31,000 placed cells, and the planned size is corrected to the
-measured one. The figures below are from the final sign-off of the base
-(out folder ``build/signoff/mmu``, the ``--record`` run of commit c3c4f49 on
-a build from a clean checkout).
+measured one. The figures below are from the sign-off of the base in the
+``--record`` run of commit f7ea85e, on a build from a clean checkout.
 
 ===================================================== =======================
 Figure                                                Value
@@ -701,11 +858,11 @@ Synthesized cells at 16 regions (trial)               13,797
 Synthesized cells at 24 regions, buffers and ties     18,228 (17,271)
 aside in brackets
 Flops                                                 3,731
-Placed cells, fill aside, and the corrected planned   24,245, planned 24,000
+Placed cells, fill aside, and the corrected planned   23,056, planned 24,000
 size
 Die and core                                          2,646.0 x 661.5 um,
                                                       2,630.4 x 646.4 um
-Utilization at RTL freeze, and after routing          53.0%, 56.6%
+Utilization at RTL freeze, and after routing          53.0%, 56.4%
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159
 (``axi_clk``)
 ===================================================== =======================
@@ -729,7 +886,7 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-As built, the frozen base already met 6.896 ns at sign-off, with +0.454 ns
+As built, the frozen base already met 6.896 ns at sign-off, with +0.588 ns
 of setup slack, because the base flow repaired setup with the 0.25 ns margin
 above. The one round found nothing to mend and touched no instance, and no
 RTL or test change was needed, so ``eco/`` holds no patch. The run record
@@ -765,7 +922,9 @@ Bench run             What it shows
                       first accesses with no region (R15).
 ``config``            Every configuration index at every privilege and on the
                       fetch port, with response and unchanged state checked
-                      (R5), the fault record and ``fault_irq``.
+                      (R5), the fault record and ``fault_irq``. Then fills
+                      while a load waits behind a packet, each of which must
+                      leave the set's other three ways as they were.
 ``interleave``        Both ports streaming with ``ROOT``, region, invalidate
                       and fault packets between their requests. Order and
                       latency as the interface defines them (R10).
