@@ -123,37 +123,50 @@ Pin             How to drive it
 ``test_mode``   Low in functional operation, high in any test mode.
 =============== =============================================================
 
-The insertion delay is the mean clock arrival at a domain's registers, midway
-between early and late arrival, counted from the input of the sg13g2_buf_4
-that drives the clock pin in the block's constraints. The port-register skew
-is the largest distance of a port register's arrival from that mean. Both
-revisions have the same clock tree and their reports give the same figures.
-The table holds the figures of the clean-checkout sign-off of commit 1e3c2d2.
+The insertion delay is the clock arrival at a domain's registers, midway
+between early and late arrival, counted from the block's clock pin. Skew is
+the latest less the earliest register. Both revisions have the same clock
+tree. The figures are from ``make tree-reports`` on the base of commit
+f7ea85e with the parasitics of its sign-off (run record "Clock tree skew").
+The SRAM clock pins are not registers. They lead their capture flops by 114
+to 214 ps at the slow corner, on purpose.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - Corner
-     - ``clk`` insertion
-     - ``clk`` port-register skew
-     - ``axi_clk`` insertion
-     - ``axi_clk`` port-register skew
+     - ``clk`` earliest
+     - ``clk`` mean
+     - ``clk`` latest
+     - ``axi_clk`` earliest
+     - ``axi_clk`` mean
+     - ``axi_clk`` latest
    * - Slow, 1.08 V, 125 °C
-     - 2.063 ns
-     - 0.151 ns
-     - 1.074 ns
-     - 0.025 ns
+     - 2.026 ns
+     - 2.141 ns
+     - 2.287 ns
+     - 1.067 ns
+     - 1.084 ns
+     - 1.105 ns
    * - Typical, 1.20 V, 25 °C
-     - 1.313 ns
-     - 0.108 ns
-     - 0.677 ns
-     - 0.017 ns
+     - 1.261 ns
+     - 1.342 ns
+     - 1.433 ns
+     - 0.666 ns
+     - 0.684 ns
+     - 0.702 ns
    * - Fast, 1.32 V, -40 °C
-     - 0.886 ns
-     - 0.076 ns
-     - 0.455 ns
-     - 0.011 ns
+     - 0.834 ns
+     - 0.888 ns
+     - 0.948 ns
+     - 0.447 ns
+     - 0.460 ns
+     - 0.473 ns
+
+So the ``clk`` skew is 0.261, 0.172 and 0.114 ns at the three corners, and
+the ``axi_clk`` skew 0.038, 0.036 and 0.026 ns. Sign-off measured the port
+registers within 0.114 ns of the mean ``clk`` arrival at the slow corner.
 
 The chip's tree should therefore clock the block's ``clk`` pin early by the
 ``clk`` insertion delay against the core's port registers, and the
@@ -191,7 +204,7 @@ clocks with ``scan_en`` and ``test_mode`` high, and capture runs with
 ``scan_en`` low and ``test_mode`` high. In shift each ``scan_in`` and
 ``scan_out`` is timed against its chain's clock with 16 ns of the 40 ns
 period outside the block. The lengths are those of the flow's scan chain
-report for the databases of the clean-checkout sign-off of commit 1e3c2d2.
+report for the base of commit f7ea85e, and the 145 MHz revision keeps them.
 
 ======= =========== ======
 Chain   Clock       Flops
@@ -222,10 +235,10 @@ the SRAMs, and the Metal1 rails. Each SRAM's array supply is tied to VDD
 inside the block.
 
 The specification's limit is 3% static IR drop on each rail. Drops add across
-the levels of a hierarchy, and the clean-checkout sign-off of commit 1e3c2d2
-measured 0.068% (0.81 mV of 1.2 V) inside the base block and 0.070%
-(0.84 mV) inside the 145 MHz block, from their TopMetal2 pins. That leaves the
-chip's grid 2.93% of each rail up to the block's pins. The share must be taken
+the levels of a hierarchy, and the record runs of commit f7ea85e measured
+0.064% (0.77 mV of 1.2 V) inside the base block and 0.064% (0.77 mV) inside
+the 145 MHz block, from their TopMetal2 pins. That leaves the chip's grid
+2.93% of each rail up to the block's pins. The share must be taken
 again from the block's new figure after any rebuild.
 
 Views
@@ -304,16 +317,19 @@ block's functional constraints to it, 5% OCV included, and compares every
 port's worst setup and hold slack with those of the routed block at the slow
 and fast corners of both revisions. The model is timed from the block's clock
 pin, and the check adds the reference register's arrival from the block side.
-On the databases of the clean-checkout sign-off of commit 1e3c2d2 it gave the
-following results:
+Outputs are timed in the block from a reference register, so the block's
+slack holds the credit for the tree path that the launch register shares
+with it (clock reconvergence pessimism removal). The model cannot see that
+path and reads worse by the credit, at most 0.136 ns at slow and 0.043 ns at
+fast, so the check takes the credit off the block's slack before comparing.
+The model is therefore pessimistic on outputs by that much. On the views of
+commit f7ea85e the check gave the following results:
 
-* Inputs agree within 4 ps at every corner.
-* Outputs read worse in the model, by 0.06 to 0.11 ns at slow and 0.02 to
-  0.05 ns at fast, because the block credits the clock path that a port
-  register shares with the reference register (clock reconvergence
-  pessimism), which the model cannot see.
-* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.74 ns and 0.91 ns
-  at slow. The block bounds them from the pin with ``set_max_delay
+* Every timed port agrees within 7 ps at every corner, once the credit is
+  taken off.
+* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.89 ns and 1.00 ns
+  at slow (0.75 and 0.41 ns at fast). The check lists them as beyond the
+  model's reach, not as agreeing. The block bounds them from the pin with ``set_max_delay
   -ignore_clock_latency``, while the model's arc is a setup check against the
   clock pin and holds the capture clock's insertion. The chip must treat both
   resets as asynchronous, as the block does, and rely on the block's own

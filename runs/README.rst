@@ -152,6 +152,56 @@ the sign-off command.
      - 0
      - 424,325 um² cells
      - tie_cells
+   * - Reset and scan trees, ``make signoff`` from a clean checkout, run A
+     - 3fc335c
+     - sign-off of the base, FAIL on record only (setup, wire length)
+     - +0.856
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 422,810 um² cells
+     - control_trees, clock_tree
+   * - SRAM clock pins up one level, scratch copies of the clock tree script
+     - on 3fc335c
+     - routed, timing checks of sign-off only
+     - +0.794 to +0.865
+     - 0
+     - +0.075 to +0.087
+     - 0
+     - not run
+     - not recorded
+     - clock_tree
+   * - Final trees, base, sign-off recorded
+     - f7ea85e
+     - sign-off, PASS
+     - +0.834
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 421,647 um² cells
+     - control_trees, clock_tree, fixed_outline
+   * - 145 MHz revision of the run above, sign-off recorded
+     - f7ea85e
+     - sign-off, PASS
+     - +0.588
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - unchanged, 0 cells touched
+     - control_trees, frozen_check
+   * - Testbench against the last four survivors
+     - bc34994
+     - function checks
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - not applicable
+     - bench_mutants
    * - Testbench rounds against surviving mutants
      - e889d83 to c185f5b
      - function checks

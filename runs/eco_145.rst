@@ -205,3 +205,26 @@ The record row for ``mmu_145`` in ``runs/signoff.csv`` comes from this run.
 The rebuilt base holds 23,845 instances, fill aside, so a round may touch at
 most 953 of them (``build/mmu_145/round1/touched.txt``), and the goal on
 touched cells in ``signoff/mmu_145.toml`` was tightened from 964 to that.
+
+On the base with the planned trees
+----------------------------------
+
+The reset, scan-enable and clock tree changes of commits 3fc335c and f7ea85e
+rebuilt the base, so the revision was made again from it with the same ECO
+script (``make views-145`` on a clean clone of commit f7ea85e). The new base
+holds 23,066 instances, fill aside, so a round may touch at most 922, and
+the goal in ``signoff/mmu_145.toml`` was tightened to that. From
+``build/mmu_145/round1/reports/start.rpt``::
+
+   start at 6.896 ns
+     slow  setup WNS   0.510 ns, hold WNS   0.239 ns
+     fast  setup WNS   3.074 ns, hold WNS   0.084 ns
+     setup TNS 0.000 ns, 0 setup ends and 0 hold ends failing
+     limits broken: 0 slew, 0 capacitance, 0 fanout
+
+The round's worst setup path is now a recovery check, from the core reset's
+synchronizer through its tree and the link reset's selector to a pointer
+synchronizer of the request FIFO. Round 1 again touched no instance, and the
+``--record`` sign-off of the revision passed with setup +0.588 ns and hold
++0.087 ns. The run record "Frozen items of the 145 MHz revision" holds the
+comparison of macros, rails and stripes with the base.
