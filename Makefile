@@ -159,7 +159,7 @@ $(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(
 # netlist with the RTL, the early constraint check and the project's own checks
 CI_DIR ?= build/ci
 
-.PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145
+.PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145 release
 
 ci: ci-function ci-layout ci-early own-checks
 
@@ -185,10 +185,16 @@ signoff: signoff-base signoff-145
 	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
 
 signoff-base: layout
-	signoff run signoff/mmu.toml --out build/signoff/mmu
+	signoff run signoff/mmu.toml $(SIGNOFF_ARGS) --out build/signoff/mmu
 
 signoff-145: views-145
-	signoff run signoff/mmu_145.toml --out build/signoff/mmu_145
+	signoff run signoff/mmu_145.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_145
+
+# A release is the same run under the release bars, with which nothing may stay open
+SIGNOFF_ARGS ?=
+
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # Own checks of the placed design
 include tests/tests.mk
