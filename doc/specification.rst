@@ -662,6 +662,9 @@ left the outline as it was: a die of 2,646.0 x 661.5 um (1,750,329 um²)
 around a core of 2,630.4 x 646.4 um. Any later RTL change needs a reason from
 a report, a review finding or a failing test.
 
+Release 1.0 is commit 719a13c, with both revisions signed off under the
+release bars from a clean checkout (run record "Release 1.0").
+
 For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a
 two-input gate 7.3 um², and roughly one placed cell in eight is a flop. The
 cells added in layout are small, so the synthesized area comes close to the
@@ -964,7 +967,13 @@ Our own scripts cover what the command does not measure:
   placed design,
 * a report of every SRAM clock-pin arrival against its capture flops after
   the base clock tree,
-* the count of instances touched in each ECO round.
+* the count of instances touched in each ECO round,
+* a comparison of the 145 MHz database with the base on macro places, Metal1
+  rails, Metal5 stripes and the supply vias between them,
+* a comparison of each revision's Liberty views with the routed block, port
+  by port, within 2% of the period,
+* reports of the clock, reset and test-control trees, one session per mode
+  and corner.
 
 The block is flat, so no flat-timing run across a hierarchy is needed.
 

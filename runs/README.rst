@@ -202,6 +202,16 @@ the sign-off command.
      - not applicable
      - not applicable
      - bench_mutants
+   * - Release 1.0, ``make release`` from a clean checkout, both revisions
+     - 719a13c
+     - sign-off under the release bars, PASS at both
+     - +0.834 and +0.588
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 421,647 um² cells
+     - release
    * - Testbench rounds against surviving mutants
      - e889d83 to c185f5b
      - function checks

@@ -1,23 +1,31 @@
-Sign-off from a clean checkout
-==============================
+Release 1.0
+===========
 
-``make signoff`` ran on a fresh clone of commit c185f5b with an empty build
-folder: synthesis, the base layout, the ECO round and the 145 MHz views, the
-whole sign-off of both revisions, then the own checks with the scan and
-reset simulations on each revision's routed netlist. It took 47 minutes on
-15 cores, most of it in the two DRC runs (1,254 s and 1,358 s), and ended
-with exit status 0.
+Release 1.0 is commit 719a13c. ``make release`` ran on a fresh clone of that
+commit with an empty build folder: synthesis, the base layout, the ECO round
+and both revisions' views, the whole sign-off of both revisions under the
+release bars (``signoff run ... --release``, with which nothing may stay
+open), then the project's own checks. It took 1,294 s (22 minutes) on 15
+cores, shared for the first five minutes with a CI run, and ended with exit
+status 0.
 
 The verdicts, and the checks that took longest::
 
-   PASS  drc          3 of 3 items passed, 1358 s
-   PASS  lvs          11 of 11 items passed, 412 s
-   PASS  mutants      2 of 2 items passed, 304 s
-   PASS  record       17 of 17 items passed, 0 s
+   PASS  gatesim      18 of 18 items passed, 410 s
+   PASS  mutants      2 of 2 items passed, 459 s
+   PASS  lvs          11 of 11 items passed, 479 s
+   PASS  drc          3 of 3 items passed, 485 s
+   PASS  faults       3 of 3 items passed, 167 s
+   PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS mmu: 31 passed; not applicable: frozen, rebuilt, levels
-   PASS  frozen       10 of 10 items passed, 130 s
-   PASS  goals        6 of 6 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 135 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mmu_145: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports mark the run as a release, with no check left unrun. The faults
+that sign-off plants are judged on the base only. ``signoff/pending`` is
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -26,40 +34,59 @@ The verdicts, and the checks that took longest::
      - 140 MHz base
      - 145 MHz revision
    * - Setup slack, func, slow (ns)
-     - +0.793
-     - +0.547
+     - +0.834
+     - +0.588
    * - Hold slack, fast (ns)
-     - +0.047
-     - +0.047
+     - +0.087
+     - +0.087
    * - Setup slack, shift, slow (ns)
-     - +2.595
-     - +2.595
+     - +3.879
+     - +3.879
+   * - ``clk`` skew and mean insertion delay, slow (ns)
+     - 0.261, 2.141
+     - the same tree
    * - Power on the workload (mW)
-     - 15.1
-     - 15.9
+     - 15.2
+     - 15.4
    * - Static IR drop (%)
-     - 0.073
-     - 0.076
+     - 0.064
+     - 0.064
    * - Placed cells, fill aside
-     - 23,835
-     - 23,835
+     - 23,056
+     - 23,056
    * - ECO cells added, resized, moved
      - not applicable
-     - 0, 0, 0 (limit 953)
+     - 0, 0, 0 (limit 922)
    * - Mutants caught, all and control
-     - 28 of 30, 18 of 20
-     - the same bench
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - Coverage, lines and branches
+     - 99.7%, 98.2%
+     - 99.7%, 98.6%
 
 Own checks on the same build::
 
    FLOORPLAN CHECK PASSED          (floorplan and placed database)
-   6                               (failures found in the broken copy)
    8 passed, 0 failed              (scan shift, base and 145 MHz netlists)
    FAIL chain 7 (axi_clk, 159 flops): 38 wrong bits   (broken copy)
    RESET X PASS                    (RTL and both routed netlists)
    RESET X FAIL: 1204 checks saw an unknown control output   (broken copy)
+   FROZEN CHECK PASSED             (145 MHz database against the base)
+   FROZEN CHECK FAILED             (moved SRAM, and cut Metal5 stripe)
+   MODEL CHECK PASSED: 1116 of 1136 port results agree, 12 unread, 8 beyond the model's reach (LIMIT)
+   MODEL CHECK FAILED: 1 of 284 port results disagree, 2 beyond the model's reach    (view without an arc)
+   MODEL CHECK FAILED: 35 of 284 port results disagree, 2 beyond the model's reach   (changed input delay)
 
-Every figure equals that of the recorded runs of commit d453120, since the
-flow repeats exactly at a fixed thread count and no input of the layout
-changed in between. Not run here: ``make model``, which stays outside
-sign-off, and the kit's density rules, since the block carries no fill.
+``make tree-reports`` then reported both revisions' trees, with the figures
+of the run records "Reset and test-control trees" and "Clock tree skew".
+The sign-off figures equal those of the ``--record`` runs of commit f7ea85e,
+since the layout repeats exactly at a fixed thread count and only the bench,
+documents and checks changed in between.
+
+A CI run (``.ci/run``) on another fresh clone of commit 719a13c, with an
+empty ``HOME``, passed in 5 minutes 23 seconds.
+
+Not run here: ``make model``, which stays outside sign-off, and the kit's
+density rules, since the block carries no fill. At a release of over 10,000
+cells sign-off leaves out the kit's extra DRC rules; the ``--record`` runs of
+commit f7ea85e ran them and found nothing.
