@@ -292,6 +292,14 @@ Each folder holds the views below. The timing corners are slow (1.08 V,
      - ``mmu.pins``
      - Layer and centre of every pin
 
+The port budgets in the constraints count from a reference register near the
+mean clock arrival, which the constraints pick when they are read. Sign-off
+reads them after the extracted parasitics, but the written ``mmu_func.sdc`` is
+read before them, with placement estimates, so its reference register can
+differ from sign-off's. In the model check that moved one port's slack by
+33 ps. Read the block's own ``constraints/mmu_func.sdc`` after the SPEF for
+timing that matches sign-off.
+
 The ECO round touched no instance, so the two revisions' databases, netlists,
 parasitics, abstract, pin order and Liberty views are the same. Their
 constraints differ in the ``clk`` period and the core port budgets that follow

@@ -613,9 +613,10 @@ AXI output, inside share       5.7 ns                5.7 ns
 ============================== ===================== =====================
 
 The inside share is the period less the outside delay and the setup
-uncertainty. ``fault_irq`` is timed as a core output. ``m_axi_arready`` is the
-only input that feeds logic before a flop, the AR register's load enable, and
-that path fits easily in 5.2 ns.
+uncertainty. ``fault_irq`` is timed as a core output. Most inputs go straight to
+a flop. ``m_axi_arready`` feeds the AR register's load enable, and each
+request valid also passes a gate or two into its port's control, and these
+paths fit easily in their shares.
 
 Crossings and the region check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,22 +736,23 @@ Pins
 ~~~~
 
 Signals use Metal1 to Metal5, and over the SRAMs only Metal5 is free, so every
-north and south pin must enter through a gap. Pins on those edges alternate
-between Metal2 and Metal4, two tracks (0.96 um) apart on each layer, which is
-0.48 um of edge a pin.
+north and south pin must enter through a gap. The pin placer puts every pin on
+those edges on Metal2, two tracks (0.96 um) apart. The plan allowed Metal4 as
+well, at 0.48 um of edge a pin, but the gaps are wide enough for Metal2 alone.
 
 ===== ============================================= ====== ===========
 Edge  Ports                                          Pins   Edge used
 ===== ============================================= ====== ===========
-North ``if_*``, ``ls_*`` (95 each)                   190    91 um
-South ``m_axi_*`` (75), ``fault_irq``                76     37 um
+North ``if_*``, ``ls_*`` (95 each)                   190    181 um
+South ``m_axi_*`` (75), ``fault_irq``                76     72 um
 West  clocks, resets, ``scan_en``, ``test_mode``,    22     on Metal3
       ``scan_in[7:0]``, ``scan_out[7:0]``
 East  none                                           0
 ===== ============================================= ====== ===========
 
-We keep the north gap at 200 um or more, about twice what its pins take, so
-that the port logic under it has room for their wires. At 16 um² a cell, that
+We keep the north gap at 200 um or more, so that the port logic under it has
+room for the wires of its pins. The final floorplan has 306.7 um, of which the
+pins take 181 um. At 16 um² a cell, that
 holds down to about 18,900 placed cells (an outline of 2,523 x 631 um). The
 floorplan stops with an error rather than build a narrower gap.
 
