@@ -525,7 +525,9 @@ delay moves with every placement. They are built instead as trees after the
 first global placement. The loads are split by location into groups of at
 most eight, each group gets a buffer at its centre, and the buffers are
 grouped again in the same way until one buffer at the centre of all loads
-drives them, with a root buffer beside the driver ahead of it. The tree is
+drives them, with a root buffer beside the driver ahead of it. With at most
+eight loads a buffer, that keeps even ``scan_en``'s 3,786 loads within six
+levels. The tree is
 sized as it is built (``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` one
 level up, ``sg13g2_buf_16`` above) and kept from later repair. The tree
 builder for clocks cannot serve here, because it only takes register clock
