@@ -112,13 +112,50 @@ earliest arrival of a rising edge at the loads.
      - untimed
      - untimed
 
-At the fast corner the core reset's slew went from 0.171 to 0.152 ns, its
-spread from 1.449 to 0.087 ns, recovery from +4.815 to +6.097 ns and removal
-from +0.487 to +0.464 ns. The AXI reset's removal went from +0.444 to
-+0.497 ns. In ``shift`` the resets come from the pins through the selectors,
+The fast corner, in the same order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, fast corner, ``func``
+     - Depth
+     - Slew (ns)
+     - Spread (ns)
+     - Recovery (ns)
+     - Removal (ns)
+   * - ``core_reset`` before, after
+     - 33, 5
+     - 0.171, 0.152
+     - 1.449, 0.087
+     - +4.815, +6.097
+     - +0.487, +0.464
+   * - ``axi_reset`` before, after
+     - 5, 3
+     - 0.148, 0.061
+     - 0.197, 0.010
+     - +8.896, +9.035
+     - +0.444, +0.497
+   * - ``scan_en`` before, after
+     - 22, 5
+     - 0.297, 0.257
+     - 2.043, 0.285
+     - untimed
+     - untimed
+   * - ``test_mode`` before, after
+     - 13, 2
+     - 0.028, 0.054
+     - 0.168, 0.003
+     - untimed
+     - untimed
+
+The core reset's removal slack at the fast corner fell by 23 ps, because its
+arrival no longer trails the clock by a long chain. It is the removal check
+that the tree has to keep, and +0.464 ns covers it. In ``shift`` the resets come from the pins through the selectors,
 recovery is the pins' one-period bound (+4.879 ns for ``rst_n`` and +5.255 ns
-for ``axi_rst_n`` at the slow corner, +1.228 and +4.553 before) and removal is
-not timed, because the constraints cut hold from the reset pins. ``scan_en``
+for ``axi_rst_n`` at the slow corner, +1.228 and +4.553 before; +6.015 and
++6.232 ns at the fast corner, +4.590 and +5.967 before) and removal is not
+timed, because the constraints cut hold from the reset pins. Depth, slew and
+spread in ``shift`` are those of ``func``. ``scan_en``
 and ``test_mode`` are constants in both modes, so their figures are taken with
 them released, as the flow's repair sees them.
 
