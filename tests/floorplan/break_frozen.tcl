@@ -1,11 +1,7 @@
 # Makes a bad input for the frozen check: one SRAM moved 5 um east (BREAK=macro) or a 10 um gap
 # cut into one Metal5 stripe of VDD (BREAK=stripe)
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $::env(SRAM_DIR)/lef/$master.lef
-}
+source [file join [file dirname [info script]] views.tcl]
+read_views
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 

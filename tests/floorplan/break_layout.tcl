@@ -1,11 +1,7 @@
 # Makes a bad input for the floorplan check: one tag SRAM turned to face the die edge, one scan data
 # pin cut from its chain and one core port moved off the north edge
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $::env(SRAM_DIR)/lef/$master.lef
-}
+source [file join [file dirname [info script]] views.tcl]
+read_views
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 

@@ -1,25 +1,12 @@
 # Holds an ECO database to the macros and power grid of the base database it was made from
 # Environment: CHECK_DB (the ECO database), BASE_DB (the base)
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} {
-  puts "ok   $message"
-}
+source [file join [file dirname [info script]] views.tcl]
 
 # Frozen items of one database: every macro's place, and the supply shapes on Metal1 and Metal5
 # with the vias between them, each group as a sorted list
 proc frozen_items {path} {
-  set platform $::env(PLATFORM_DIR)
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_lef $::env(SRAM_DIR)/lef/$master.lef
-  }
+  read_views
   read_db $path
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]

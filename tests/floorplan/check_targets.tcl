@@ -1,22 +1,8 @@
 # Holds a placed database to the floorplan and scan targets of the specification
 # Environment: CHECK_DB (a database), CHECK_STAGE (floorplan: starting utilization; placed: the rest)
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} {
-  puts "ok   $message"
-}
-
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $::env(SRAM_DIR)/lef/$master.lef
-}
+source [file join [file dirname [info script]] views.tcl]
+read_views
 
 proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc area_of {master} { return [expr {[um [$master getWidth]] * [um [$master getHeight]]}] }
