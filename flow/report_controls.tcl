@@ -1,75 +1,4 @@
-source [file join [file dirname [info script]] lib.tcl]
-
-# Session inputs
-foreach name {REPORT_DB REPORT_SPEF_DIR REPORT_MODE REPORT_CORNER REPORT_FILE} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
-  }
-}
-set mode $::env(REPORT_MODE)
-set corner $::env(REPORT_CORNER)
-set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-if {![dict exists $spef_names $corner]} {
-  error "no parasitics known for the corner $corner"
-}
-set sdc_file [file join [file dirname $flow_dir] constraints ${design}_$mode.sdc]
-# Before routing, REPORT_SPEF_DIR names the wire estimate instead: placement or global_routing
-set estimate [expr {$::env(REPORT_SPEF_DIR) in {placement global_routing}}]
-set spef [file join $::env(REPORT_SPEF_DIR) [dict get $spef_names $corner].spef]
-foreach file [expr {$estimate ? [list $::env(REPORT_DB) $sdc_file] : [list $::env(REPORT_DB) $sdc_file $spef]}] {
-  if {![file readable $file]} {
-    error "$file is missing"
-  }
-}
-set started [clock milliseconds]
-
-# Database, constraints as written and sign-off parasitics
-load_stage $::env(REPORT_DB) 1 [list $corner] as_written
-set block [ord::get_db_block]
-if {$estimate} {
-  estimate_parasitics -$::env(REPORT_SPEF_DIR)
-} else {
-  with_output_to_variable messages { read_spef $spef }
-  puts -nonewline $messages
-  if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
-    error "$spef does not fit the database"
-  }
-
-  # Every net with a load must have parasitics, because the timer would estimate the rest.
-  # Sign-off's files leave out only nets without loads (unused ports and SRAM outputs).
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp -line {^Found \d+ unannotated drivers} $annotation]
-    || ![regexp -line {^Found 0 partially unannotated drivers} $annotation]} {
-    error "$spef: partly annotated nets, or an unreadable annotation report\n$annotation"
-  }
-  set listing 0
-  foreach line [split $annotation \n] {
-    set name [string map {\\ {}} [string trim $line]]
-    if {[regexp {^Found} $line]} {
-      set listing [regexp {^Found \d+ unannotated drivers} $line]
-    } elseif {$listing && $name ne ""} {
-      if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
-        set inst [$block findInst $instance]
-        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-      } else {
-        set term [$block findBTerm $name]
-      }
-      if {$term eq "NULL"} {
-        error "unannotated driver $name not found in the database"
-      }
-      set net [$term getNet]
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "the net of $name has loads and no parasitics"
-      }
-    }
-  }
-}
-
-proc is_buffer {cell} {
-  set master [get_property $cell ref_name]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
-    || [string match sg13g2_dlygate* $master]}]
-}
+source [file join [file dirname [info script]] report_session.tcl]
 
 # Buffers and inverters from a root pin or port forward, down to the first other cell on each branch.
 # Returns a dict: drivers (root and buffer outputs), inputs (buffer inputs), the buffer count, the
@@ -118,29 +47,6 @@ proc pin_figure {object property} {
     error "no $property at [get_full_name $object]: $value"
   }
   return $value
-}
-
-# Root of a reset: the one combinational cell that a register of the synchronizer feeds, through
-# buffers only. That is the test-mode selector behind the last stage.
-proc reset_root {synchronizer} {
-  set stages [get_cells -quiet -filter "is_sequential == 1" $synchronizer.*]
-  if {![llength $stages]} {
-    error "no register found in the synchronizer $synchronizer"
-  }
-  set roots {}
-  foreach stage $stages {
-    set tree [trace_tree [get_pins -of_objects $stage -filter "direction == output"]]
-    foreach sink [dict get $tree sinks] {
-      set cell [get_cells -of_objects $sink]
-      if {![get_property $cell is_sequential]} {
-        lappend roots [get_pins -of_objects $cell -filter "direction == output"]
-      }
-    }
-  }
-  if {[llength $roots] != 1} {
-    error "$synchronizer: [llength $roots] combinational cells behind its registers, expected one"
-  }
-  return [lindex $roots 0]
 }
 
 # Worst recovery or removal check at the sinks, from the checks themselves. Returns
@@ -211,7 +117,7 @@ set rows [list [format "%-5s %-5s %-10s %6s %5s %7s %9s %9s %11s %11s %5s %8s %8
 # In shift mode the tester drives every clear pin through the selector, and the constraints
 # take the reset ports out of hold timing, so only there may the removal checks be missing.
 foreach label {core_reset axi_reset} {
-  set tree [trace_tree [reset_root $label]]
+  set tree [trace_tree [get_pins -of_objects [reset_root_net $label] -filter "direction == output"]]
   set recovery [worst_async_check $label $tree max]
   if {![llength $recovery]} {
     error "$label: no recovery check at its sinks"
