@@ -16,27 +16,6 @@ set touched_share 0.04
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 
-# Sign-off extracts with the kit's nominal rules and spreads them to its corners by scaling
-# the capacitance, so the round does the same to see the slacks that sign-off will see
-set extraction_rules $platform/rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88}
-
-proc extract_corners {name} {
-  global build_dir extraction_rules capacitance_scale
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build_dir/${name}_nominal.spef
-  set channel [open $build_dir/${name}_nominal.spef]
-  set nominal [read $channel]
-  close $channel
-  dict for {corner scale} $capacitance_scale {
-    set spef $build_dir/${name}_$corner.spef
-    set channel [open $spef w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $corner $spef
-  }
-}
-
 # Setup and hold at both corners and the electrical limits; returns the count of violations
 proc report_violations {name} {
   global build_dir period
@@ -101,7 +80,7 @@ set start [cell_states]
 set instance_count [dict size $start]
 set touched_limit [expr {int($touched_share * $instance_count)}]
 
-extract_corners start
+extract_corners $build_dir/start_nominal.spef $build_dir/start
 set violations_before [report_violations start]
 
 if {$violations_before == 0} {
@@ -195,7 +174,7 @@ if {$violations_before == 0} {
     $object setDoNotTouch 0
   }
 
-  extract_corners end
+  extract_corners $build_dir/end_nominal.spef $build_dir/end
   set violations_after [report_violations end]
 }
 

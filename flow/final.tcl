@@ -9,23 +9,8 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $build_dir/${design
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 write_pin_placement $build_dir/$design.pins
 
-# Parasitics by corner
-# Sign-off extracts once with the kit's nominal rules and scales the capacitance to each corner,
-# so the handed-off SPEF files are made the same way, the typical one being the nominal extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/${design}_typ.spef
-set channel [open $build_dir/${design}_typ.spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {[regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled] != 1} {
-    error "${design}_typ.spef: no capacitance unit line of 1 PF to scale"
-  }
-  set channel [open $build_dir/${design}_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $build_dir/${design}_$corner.spef
-}
+# Parasitics by corner, the typical one being the nominal extraction
+extract_corners $build_dir/${design}_typ.spef $build_dir/$design
 
 # Final timing, from the SPEF files that are handed off
 stage_report final

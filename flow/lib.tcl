@@ -54,6 +54,27 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}} {constraints steps}} {
   }
 }
 
+# Sign-off extracts once with the kit's nominal rules and spreads the result to its corners by
+# scaling the capacitance. Steps that must see sign-off's slacks do the same: the nominal file,
+# then a file for each corner, read for that corner.
+proc extract_corners {nominal prefix} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "[file tail $nominal]: no capacitance unit line of 1 PF to scale"
+    }
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
 # The constraints, read so that one that matches nothing stops the run
 proc read_constraints {file} {
   with_output_to_variable messages { read_sdc $file }
