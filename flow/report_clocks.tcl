@@ -56,11 +56,6 @@ proc is_macro {cell} {
   return [expr {[get_property $cell is_macro] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]}]
 }
 
-proc center_x {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-
 # Group figures: count, mean and max minus min of the arrivals, dashes for an empty group
 proc group_columns {arrivals} {
   if {![llength $arrivals]} {
@@ -150,7 +145,7 @@ foreach name {clk axi_clk} {
       lappend rest $arrival
       lappend rest_pins $pin
     }
-    lappend placed [list [center_x $pin] $arrival]
+    lappend placed [list [lindex [pin_location $pin] 0] $arrival]
   }
   set sram_arrivals [lmap pin $sram_pins { clock_arrival_mid $pin $name }]
   foreach {group pins arrivals} [list registers $registers $all capture $capture_pins $capture \
