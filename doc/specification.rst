@@ -665,7 +665,7 @@ left the outline as it was: a die of 2,646.0 x 661.5 um (1,750,329 um²)
 around a core of 2,630.4 x 646.4 um. Any later RTL change needs a reason from
 a report, a review finding or a failing test.
 
-Release 1.0 is commit 719a13c, with both revisions signed off under the
+Release 1.0 is commit daa481a, with both revisions signed off under the
 release bars from a clean checkout (run record "Release 1.0").
 
 For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a

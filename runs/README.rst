@@ -192,6 +192,36 @@ the sign-off command.
      - 0
      - unchanged, 0 cells touched
      - control_trees, frozen_check
+   * - Timing model check on the views of the run above, both revisions
+     - f7ea85e
+     - own check, FAIL at 145 MHz slow (5 outputs 3 ps over 2%)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - timing_models
+   * - The same check with the block's reconvergence credit taken off
+     - 4196faa
+     - own check, PASS (every timed port within 7 ps)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - timing_models
+   * - Release bars on the builds of the recorded runs, both revisions
+     - f7ea85e
+     - sign-off with ``--release``, PASS at both
+     - +0.834 and +0.588
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 421,647 um² cells
+     - release
    * - Testbench against the last four survivors
      - bc34994
      - function checks
@@ -202,8 +232,18 @@ the sign-off command.
      - not applicable
      - not applicable
      - bench_mutants
-   * - Release 1.0, ``make release`` from a clean checkout, both revisions
+   * - ``make release`` from a clean checkout, both revisions
      - 719a13c
+     - sign-off under the release bars, PASS at both
+     - +0.834 and +0.588
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 421,647 um² cells
+     - release
+   * - Release 1.0, ``make release`` from a clean checkout, both revisions
+     - daa481a
      - sign-off under the release bars, PASS at both
      - +0.834 and +0.588
      - 0

@@ -164,6 +164,6 @@ tail pointer) stayed undecided by the equivalence proof in both, where
 earlier runs proved it, so it counts as a survivor in both. The nine runs now
 take 4.0 s of simulation, against 3.3 s before, well inside the 40 s of the
 sign-off rule. They also pass by hand at the 145 MHz period
-(``+period_ns=6.896``). The release run of commit 719a13c then passed the
+(``+period_ns=6.896``). The release runs of commits 719a13c and daa481a passed the
 whole sign-off of both revisions with this bench, gate-level runs included,
 and caught 29 of 30 and 17 of 20 mutants at each.

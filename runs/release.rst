@@ -1,24 +1,30 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 719a13c. ``make release`` ran on a fresh clone of that
+Release 1.0 is commit daa481a. ``make release`` ran on a fresh clone of that
 commit with an empty build folder: synthesis, the base layout, the ECO round
 and both revisions' views, the whole sign-off of both revisions under the
 release bars (``signoff run ... --release``, with which nothing may stay
-open), then the project's own checks. It took 1,294 s (22 minutes) on 15
+open), then the project's own checks. It took 1,131 s (19 minutes) on 15
 cores, shared for the first five minutes with a CI run, and ended with exit
 status 0.
 
+The same run had passed on commit 719a13c (1,294 s), which was first
+declared the release. The commits between the two only share code that the
+own checks, the tree reports, the final stage and the ECO round had repeated,
+and the rebuilt DEF of the base is the same file in both runs. Every figure
+below is the same in both.
+
 The verdicts, and the checks that took longest::
 
-   PASS  gatesim      18 of 18 items passed, 410 s
-   PASS  mutants      2 of 2 items passed, 459 s
-   PASS  lvs          11 of 11 items passed, 479 s
-   PASS  drc          3 of 3 items passed, 485 s
-   PASS  faults       3 of 3 items passed, 167 s
+   PASS  gatesim      18 of 18 items passed, 262 s
+   PASS  lvs          11 of 11 items passed, 365 s
+   PASS  mutants      2 of 2 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 413 s
+   PASS  faults       3 of 3 items passed, 137 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS mmu: 31 passed; not applicable: frozen, rebuilt, levels
-   PASS  frozen       10 of 10 items passed, 135 s
+   PASS  frozen       10 of 10 items passed, 117 s
    PASS  goals        8 of 8 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mmu_145: 31 passed; not applicable: rebuilt, levels, faults
@@ -81,10 +87,11 @@ Own checks on the same build::
 of the run records "Reset and test-control trees" and "Clock tree skew".
 The sign-off figures equal those of the ``--record`` runs of commit f7ea85e,
 since the layout repeats exactly at a fixed thread count and only the bench,
-documents and checks changed in between.
+documents, checks and shared script code changed in between.
 
-A CI run (``.ci/run``) on another fresh clone of commit 719a13c, with an
-empty ``HOME``, passed in 5 minutes 23 seconds.
+A CI run (``.ci/run``) on another fresh clone of commit daa481a, with an
+empty ``HOME``, passed in 4 minutes 46 seconds (5 minutes 23 seconds on
+719a13c).
 
 Not run here: ``make model``, which stays outside sign-off, and the kit's
 density rules, since the block carries no fill. At a release of over 10,000
