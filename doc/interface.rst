@@ -284,7 +284,8 @@ lowest-numbered region that holds an address decides for it.
      - execution allowed
    * - 3
      - L
-     - locked: the region also binds machine-mode requests
+     - locked: the region also binds machine-mode requests, and its
+       registers ignore writes until ``rst_n``
    * - 5:4
      - mtype
      - memory type, reported in ``rsp_attr``
@@ -327,6 +328,33 @@ inside the page.
 
 After reset every region holds no address (``BASE`` all ones, ``LIMIT``
 zero, ``ATTR`` zero).
+
+Locked regions
+~~~~~~~~~~~~~~
+
+While L of region ``r`` is 1, a packet that writes ``BASE``, ``LIMIT`` or
+``ATTR`` of region ``r`` leaves all three registers as they are. The packet
+is otherwise handled as an accepted one: it waits for the older requests and
+walks, sweeps the TLB and the walk cache, and is answered with ``rsp_fault``
+= 0. Since an ``ATTR`` write cannot clear L, only ``rst_n`` does. ``ROOT``,
+``INVALIDATE``, ``FAULT`` and the registers of the other regions are not
+affected, and packets that are refused (see below) are refused as before,
+with the same causes.
+
+The write that sets L takes effect. A write to the same region taken in the
+cycle after it waits behind it, sees L set and is ignored. In the reverse
+order, a ``BASE`` write followed in the next cycle by the ``ATTR`` write that
+sets L, both take effect. For example, the kernel writes ``BASE``, ``LIMIT``
+and then ``ATTR`` with L = 1 for its own code at boot. A later ``BASE``
+write to that region is answered normally and changes nothing, while a
+supervisor write to it is still refused with cause 7.
+
+This rule is new in release 1.2. Release 1.1 let machine-mode code rewrite a
+locked region, so a fault in the separation kernel could reopen memory that
+it had locked at boot. Release 1.2 follows the physical memory protection of
+The RISC-V Instruction Set Manual, Volume II: Privileged Architecture,
+section "Locking and Privilege Mode", which ignores writes to a locked entry
+until reset.
 
 Configuration packets
 ---------------------
@@ -384,7 +412,8 @@ goes straight into a flop, the ready outputs of the cycle after the packet
 are set before the packet is decoded, so one request per port can still be
 taken in that cycle. Both ``req_ready`` outputs are low from the second
 cycle after the packet until its effect is complete. The requests taken in
-the cycle after the packet wait behind it and see its effect. A write to ``INVALIDATE`` or to any region register sweeps all
+the cycle after the packet wait behind it and see its effect. A write to ``INVALIDATE`` or to any region register, one that a
+lock ignores included, sweeps all
 256 sets of the TLB and the walk cache, which holds lookups for 256 cycles.
 After a write to ``ROOT`` the walk cache is neither read nor filled until the
 next sweep, so a walk never follows a pointer cached under an earlier root.

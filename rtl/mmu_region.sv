@@ -104,7 +104,8 @@ module mmu_region #(
     logic [31:0] limit;
     logic [5:0]  attributes;
 
-    assign write_enable = config_valid & (config_region == 5'(region));
+    // A locked region ignores writes to its registers until reset
+    assign write_enable = config_valid & (config_region == 5'(region)) & ~attributes[3];
 
     mmu_clock_gate u_gate (
       .clk         (clk),
