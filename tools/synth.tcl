@@ -7,8 +7,10 @@ if {$threads eq ""} { set threads 4 }
 set_thread_count $threads
 file mkdir $out_dir
 
-# Design description
-set channel [open design.json]
+# Design description, by default the project's own
+set description_file design.json
+if {[info exists ::env(DESIGN_JSON)]} { set description_file $::env(DESIGN_JSON) }
+set channel [open $description_file]
 set description [read $channel]
 close $channel
 regexp {"top"\s*:\s*"([^"]+)"} $description -> top

@@ -12,7 +12,8 @@ SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
 SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/verilog/$(name).v) \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Synthesis
 # The netlist is frozen before the 145 MHz timing ECO, which may only resize and buffer,
@@ -25,9 +26,9 @@ SYNTH_PERIOD  ?= 6.896
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/mmu_func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) constraints/mmu_func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	CLK_PERIOD=$(SYNTH_PERIOD) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CLK_PERIOD=$(SYNTH_PERIOD) DESIGN_JSON=$(DESIGN_JSON) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
@@ -38,10 +39,10 @@ equiv: $(SYNTH_NETLIST)
 	$(EQUIV_ENV) tools/equiv.sh $(SYNTH_DIR)/equiv $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/stages
 
 # The layout's netlist holds stitched chains, so its reference has no scan outputs
-LAYOUT_NETLIST ?= build/mmu/4_place.v
-SCAN_CHAINS    ?= build/mmu/reports/scan_chains.txt
+LAYOUT_NETLIST ?= $(BUILD_DIR)/4_place.v
+SCAN_CHAINS    ?= $(BUILD_DIR)/reports/scan_chains.txt
 
-$(SYNTH_DIR)/reference_scan.v: design.json $(RTL_FILES)
+$(SYNTH_DIR)/reference_scan.v: $(DESIGN_JSON) $(RTL_FILES)
 	$(SYNTH) ref --top mmu --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
 	  --threads $(THREADS) -o $@ $(RTL_FILES)
 
