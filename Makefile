@@ -1,5 +1,7 @@
-include tools/tools.mk
-include models/model.mk
+# Release: 1.2 by default, the release 1.1 databases with the region lock made in metal, see below
+RELEASE      ?= 1.2
+BASE_RELEASE := build/release-1.1
+LOCK_PLAN    := eco/region_lock_spares.txt
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,6 +21,9 @@ export REPORTS_DIR     = $(BUILD_DIR)/reports
 
 # The layout runs on a fixed thread count, so that its results repeat exactly
 export LAYOUT_THREADS ?= 8
+
+include tools/tools.mk
+include models/model.mk
 
 LIB_TCL := flow/lib.tcl
 MODEL_CORNERS := slow typ fast
@@ -71,8 +76,14 @@ $(BUILD_DIR)/7_drt.odb: flow/drt.tcl $(BUILD_DIR)/6_grt.odb
 $(BUILD_DIR)/8_antenna.odb: flow/antenna.tcl $(BUILD_DIR)/7_drt.odb
 	$(call run_stage,flow/antenna.tcl,8_antenna)
 
+ifeq ($(RELEASE),1.1)
 $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 	$(call run_stage,flow/fill.tcl,9_fill)
+else
+$(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/lock/mmu.odb
+	cp $(<D)/mmu.def $(@D)/9_fill.def
+	cp $< $@
+endif
 
 # Hand-off views: database, DEF, netlists, SPEF by corner, abstract, pin order and each mode's SDC, then timing models
 
@@ -145,8 +156,14 @@ $(ECO_DIR)/round%/equiv/report.json: $(ECO_DIR)/round%/mmu.odb $(ECO_BASE_DIR)/m
 views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib) \
   $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS))
 
+ifeq ($(RELEASE),1.1)
 $(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
 	cp $< $@
+else
+$(ECO_DIR)/9_fill.odb: $(ECO_DIR)/lock/mmu.odb
+	cp $(<D)/mmu.def $(@D)/9_fill.def
+	cp $< $@
+endif
 
 $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(ECO_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) \
@@ -156,38 +173,101 @@ $(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
 	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
 
+# Release 1.2: the region lock in metal only
+# Both revisions start from their release 1.1 databases, rebuilt by the flow above from the
+# release 1.1 RTL, which is the RTL with eco/region_lock.patch reversed. The rebuilt DEF and GDS
+# must match the fingerprints of the released ones, and the lock ECO then joins spare cells of
+# the pools to the region enables. RELEASE=1.1 builds release 1.1 itself.
+BASE_MAKE     = $(MAKE) RELEASE=1.1 DESIGN_JSON=$(BASE_RELEASE)/design.json SYNTH_DIR=$(BASE_RELEASE)/synth \
+                NETLIST=$(BASE_RELEASE)/synth/mmu_synth.v \
+                BUILD_DIR=$(BASE_RELEASE)/mmu ECO_DIR=$(BASE_RELEASE)/mmu_145 SCAN_CHAINS=$(BASE_RELEASE)/mmu/reports/scan_chains.txt
+
+.PHONY: release-1.1 lock-plan
+
+# The release 1.1 RTL, each file rewritten only when its content changes
+$(BASE_RELEASE)/design.json: design.json $(RTL_FILES) eco/region_lock.patch eco/release_1.1_rtl.sha256
+	rm -rf $(BASE_RELEASE)/patched && mkdir -p $(BASE_RELEASE)/patched $(BASE_RELEASE)/rtl
+	cp -r rtl $(BASE_RELEASE)/patched/
+	cd $(BASE_RELEASE)/patched && patch -R -p1 -s < $(CURDIR)/eco/region_lock.patch
+	cd $(BASE_RELEASE)/patched && sha256sum --quiet -c $(CURDIR)/eco/release_1.1_rtl.sha256
+	for file in $(BASE_RELEASE)/patched/rtl/*.sv; do \
+	  cmp -s $$file $(BASE_RELEASE)/rtl/$$(basename $$file) || cp $$file $(BASE_RELEASE)/rtl/; \
+	done
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  d = {"top": d["top"], "files": [f.replace("rtl/", "$(BASE_RELEASE)/rtl/", 1) for f in d["files"]], "macros": d["macros"]}; \
+	  json.dump(d, open("$@.new", "w"), indent=2)'
+	cmp -s $@.new $@ || mv $@.new $@
+
+release-1.1: $(BASE_RELEASE)/design.json
+	$(BASE_MAKE) views views-145
+
+# A rebuild that differs from the released layouts stops the build
+$(BASE_RELEASE)/fingerprint.txt: release-1.1 eco/release_1.1.fingerprint flow/fingerprint.py
+	cd $(BASE_RELEASE) && python3 $(CURDIR)/flow/fingerprint.py mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds \
+	  > fingerprint.new
+	grep -v "^#" eco/release_1.1.fingerprint | diff - $(BASE_RELEASE)/fingerprint.new \
+	  || { echo "release 1.1 rebuilt with other layouts than the release's"; exit 1; }
+	cmp -s $(BASE_RELEASE)/fingerprint.new $@ || mv $(BASE_RELEASE)/fingerprint.new $@
+
+lock_eco = mkdir -p $(1) && BUILD_DIR=$(1) ECO_START=$(2) LOCK_PLAN=$(LOCK_PLAN) $(3) \
+	$(PNR) flow/lock_eco.tcl 2>&1 | tee $(1)/lock_eco.log
+
+$(BUILD_DIR)/lock/mmu.odb: flow/lock_eco.tcl $(LIB_TCL) $(LOCK_PLAN) $(BASE_RELEASE)/fingerprint.txt
+	$(call lock_eco,$(@D),$(BASE_RELEASE)/mmu/mmu.odb)
+
+$(ECO_DIR)/lock/mmu.odb: flow/lock_eco.tcl $(LIB_TCL) $(LOCK_PLAN) $(BASE_RELEASE)/fingerprint.txt
+	$(call lock_eco,$(@D),$(BASE_RELEASE)/mmu_145/mmu.odb,CLK_PERIOD=$(ECO_PERIOD))
+
+# The spare cells that the lock takes, chosen on the release 1.1 layout
+lock-plan: $(BASE_RELEASE)/fingerprint.txt
+	python3 flow/lock_plan.py $(BASE_RELEASE)/mmu/mmu.def flow/spares.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) > $(LOCK_PLAN)
+
 # Continuous integration: function checks, the flow through placement, equivalence of the placed
 # netlist with the RTL, the early constraint check and the project's own checks
 CI_DIR ?= build/ci
 
 .PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145 release
 
-ci: ci-function ci-layout ci-early own-checks
+# The layout that CI places is the release 1.1 base of both revisions, from the RTL with the
+# region lock patch reversed. The current RTL is synthesized and proved equal to itself.
+ci: ci-function ci-layout ci-early
+	$(BASE_MAKE) own-checks
 
 ci-function:
 	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-layout: place equiv-layout
+ci-layout: $(BASE_RELEASE)/design.json
+	$(BASE_MAKE) place equiv-layout
+	$(MAKE) equiv
 
-ci-early: place
-	signoff run signoff/mmu.toml --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early
+ci-early: $(BASE_RELEASE)/design.json
+	$(BASE_MAKE) place
+	signoff run signoff/mmu.toml --early $(BASE_RELEASE)/mmu/4_place.def --out $(CI_DIR)/early
 
 own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken
 
-# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks,
-# with the scan and reset simulations on each revision's routed netlist
+# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks.
+# The placement checks read the release 1.1 base, whose placement both revisions keep; the scan and
+# reset simulations run on each revision's routed netlist.
+LAYOUT_CHAINS := $(BASE_RELEASE)/mmu/reports/scan_chains.txt
+
 signoff: signoff-base signoff-145
-	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
-	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
+	$(BASE_MAKE) check-floorplan check-floorplan-broken
+	$(MAKE) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v SCAN_CHAINS=$(LAYOUT_CHAINS)
+	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v SCAN_CHAINS=$(LAYOUT_CHAINS)
 	$(MAKE) check-frozen check-frozen-broken
 	$(MAKE) check-spares check-spares-broken
-	$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_DIR)/mmu.odb
+	$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_DIR)/mmu.odb SPARE_BASE_DB=$(BASE_RELEASE)/mmu_145/mmu.odb
+	$(MAKE) lock-diff lock-diff-broken
+	$(MAKE) lock-diff LOCK_BEFORE=$(BASE_RELEASE)/mmu_145/mmu.v LOCK_AFTER=$(ECO_DIR)/mmu.v LOCK_DIFF_DIR=$(ECO_DIR)/lock-diff
+	$(MAKE) lock-masks lock-masks-broken
 	$(MAKE) check-model check-model-broken
 	$(MAKE) tree-reports
 	$(MAKE) tree-reports REPORT_DB=$(ECO_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_145/parasitics \
 	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
 
-signoff-base: layout
+signoff-base: layout synth
 	signoff run signoff/mmu.toml $(SIGNOFF_ARGS) --out build/signoff/mmu
 
 signoff-145: views-145
@@ -202,6 +282,7 @@ release:
 # Own checks of the placed design
 include tests/tests.mk
 include tests/spares/spares.mk
+include tests/lock/lock.mk
 include tests/timing_model/model.mk
 include flow/reports.mk
 
@@ -210,10 +291,13 @@ readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
 
-# The README's picture of the spare pools on the routed base, committed with this rule as its generator
-readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl
+# The README's picture of the spare pools on the routed base, with the spares that the region lock
+# took, and a picture of the region unit's part of the block, committed with this rule as their generator
+readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl $(LOCK_PLAN)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
-	  $(VIEWER) -exit flow/spare_picture.tcl
+	  LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/region_lock.png PICTURE_WIDTH=900 \
+	  PICTURE_AREA="1000 300 1420 520" LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
 
 # The README's congestion picture of the routed base, committed with this rule as its generator
 CONGESTION_PICTURE ?= doc/congestion.png

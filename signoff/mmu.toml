@@ -6,6 +6,7 @@ patience = 3
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/mmu"
+release_dir = "build/release-1.1"
 
 [files]
 synth = "$synth_dir/mmu_synth.v"
@@ -15,6 +16,29 @@ gds = "$layout_dir/mmu.gds"
 [power]
 # The workload run up to the end of its sustained mix; its last section waits on held reads
 to_ns = "mix_end_ns"
+
+# Release 1.2 makes the region lock in metal only, on the release 1.1 database
+[frozen]
+start = "$release_dir/mmu/mmu.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the region lock is a metal-only change with the spare cells of release 1.1, so cells, fill, pins, clock tree and power grid stay as released"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

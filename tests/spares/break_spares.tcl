@@ -1,5 +1,6 @@
-# Bad inputs for the spare check: one spare input pin cut from its tie net (BROKEN_PIN_DB), and the
-# pool SPARE_POOL taken out with its tie nets (BROKEN_POOL_DB)
+# Bad inputs for the spare check: one spare input pin cut from its tie net (BROKEN_PIN_DB), the
+# pool SPARE_POOL taken out with its tie nets (BROKEN_POOL_DB), and, where LOCK_PLAN names the
+# spares that a fix took, the first of them left on its tie cell (BROKEN_TAKEN_DB)
 source [file join [file dirname [info script]] .. floorplan views.tcl]
 read_views
 read_db $::env(CHECK_DB)
@@ -40,6 +41,33 @@ write_db $::env(BROKEN_PIN_DB)
 $spare setDoNotTouch 0
 $tie_net setDoNotTouch 0
 $cut connect $tie_net
+
+# Taken spare left tied
+if {[info exists ::env(LOCK_PLAN)]} {
+  set channel [open $::env(LOCK_PLAN)]
+  set lines [lmap line [split [read $channel] \n] { expr {[regexp {^\s*(#|$)} $line] ? [continue] : $line} }]
+  close $channel
+  lassign [regexp -all -inline {\S+} [lindex $lines 0]] region name
+  set spare [$block findInst $name]
+  if {$spare eq "NULL"} {
+    error "no spare $name"
+  }
+  set pin [lindex [split [lindex [regexp -all -inline {\S+} [lindex $lines 0]] 4] =] 0]
+  set iterm [$spare findITerm $pin]
+  regexp {^(spare_pool\d+)_} $name -> spare_pool
+  set tie_net [$block findNet ${spare_pool}_low_0]
+  set planned [$iterm getNet]
+  $spare setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $tie_net
+  puts "left $name/$pin on [$tie_net getName] instead of [$planned getName]"
+  write_db $::env(BROKEN_TAKEN_DB)
+  $iterm disconnect
+  $iterm connect $planned
+  $spare setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+}
 
 # Removed pool
 set nets {}

@@ -1,5 +1,7 @@
-# Holds a routed database to the spare-pool plan: pools, their ties, clock and reset, and their reach
-# Environment: CHECK_DB (a routed database)
+# Holds a routed database to the spare-pool plan: pools, their ties, clock and reset, the spares
+# that a fix took, and the reach of the spares left
+# Environment: CHECK_DB (a routed database); for a database with the region lock, LOCK_PLAN (the
+# spares it takes) and BASE_DB (the release 1.1 database it was made from)
 
 source [file join [file dirname [info script]] .. floorplan views.tcl]
 set plan_file [file normalize [file join [file dirname [info script]] .. .. flow spares.tcl]]
@@ -97,11 +99,63 @@ proc worst_reach {cells centres} {
   return [list $worst $where]
 }
 
+# Spares taken by the region lock: {spare {pin net_role ...} ...} and each spare's region
+proc read_lock_plan {path} {
+  set taken {}
+  set regions {}
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 6 || ![string is integer -strict [lindex $words 0]]} {
+      error "$path: cannot read '$line'"
+    }
+    lassign $words region spare
+    foreach pair [lrange $words 4 end] {
+      lassign [split $pair =] pin role
+      if {$role ni {enable lock enable_n gated}} {
+        error "$path: unknown net $role in '$line'"
+      }
+      dict set taken $spare $pin $role
+    }
+    dict set regions $spare $region
+  }
+  close $channel
+  return [list $taken $regions]
+}
+
+proc net_name {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return "(no cell $inst_name)"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "(none)"
+  }
+  return [[$iterm getNet] getName]
+}
+
 proc check_spares {} {
   global spare_pool_content spare_tie_cell spare_tie_fanout spare_reach_limit_um
   global spare_grid_columns spare_grid_rows spare_unit_pools plan_file
 
   source $plan_file
+
+  # Spares taken by the region lock, and each region's write enable in release 1.1
+  set taken {}
+  set taken_region {}
+  set enable_of {}
+  if {[info exists ::env(LOCK_PLAN)]} {
+    lassign [read_lock_plan $::env(LOCK_PLAN)] taken taken_region
+    read_views
+    read_db $::env(BASE_DB)
+    foreach region [lsort -unique [dict values $taken_region]] {
+      dict set enable_of $region [net_name "region_unit.g_region\[$region\].u_gate.u_cell" GATE]
+    }
+    ord::clear
+  }
+
   read_views
   read_db $::env(CHECK_DB)
   set block [ord::get_db_block]
@@ -168,6 +222,8 @@ proc check_spares {} {
   set reset_faults {}
   set tie_overloads {}
   set pool_centres {}
+  set taken_found {}
+  set taken_faults {}
   puts ""
   puts [format "%-13s %-18s %s" pool centre_um "cells, tie cells, tied inputs, open outputs, flop clock and reset nets"]
   foreach pool $found {
@@ -220,12 +276,32 @@ proc check_spares {} {
         lappend ties $inst
         continue
       }
-      dict incr counts [short $master]
+      if {[dict exists $taken $name]} {
+        lappend taken_found $name
+      } else {
+        dict incr counts [short $master]
+      }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set pin $name/[$mterm getName]
         set net [$iterm getNet]
+
+        # A pin of a taken spare must be on its planned net
+        if {[dict exists $taken $name [$mterm getName]]} {
+          set region [dict get $taken_region $name]
+          set role [dict get $taken $name [$mterm getName]]
+          switch $role {
+            enable { set planned [dict get $enable_of $region] }
+            lock { set planned [net_name "region_unit.g_region\[$region\].attributes\[3\]\$_DFFE_PP0P_" Q] }
+            default { set planned region_lock_${role}_$region }
+          }
+          set actual [expr {$net eq "NULL" ? "(none)" : [$net getName]}]
+          if {$actual ne $planned} {
+            lappend taken_faults "$pin on $actual, planned $role $planned"
+          }
+          continue
+        }
         if {[$iterm isOutputSignal]} {
           incr outputs
           if {$net eq "NULL"} {
@@ -287,11 +363,33 @@ proc check_spares {} {
     set centre [list [um [expr {($lx + $ux) / 2}]] [um [expr {($ly + $uy) / 2}]]]
     lappend pool_centres $pool $centre [dict keys $counts]
     set cells [join [lmap {cell count} $counts { string cat $cell : $count }]]
-    puts [format "%-13s (%7.2f, %6.2f) %s, ties %d, tied %d, open %d/%d, clock %s, reset %s" $pool {*}$centre \
+    set used [lmap inst $insts { expr {[dict exists $taken [$inst getName]] ? [short [[$inst getMaster] getName]] : [continue]} }]
+    puts [format "%-13s (%7.2f, %6.2f) %s, ties %d, tied %d, open %d/%d, clock %s, reset %s%s" $pool {*}$centre \
       $cells [llength $ties] $tied $open $outputs [expr {[llength $clock_nets] ? [join $clock_nets] : "-"}] \
-      [expr {[llength $reset_nets] ? [join $reset_nets] : "-"}]]
+      [expr {[llength $reset_nets] ? [join $reset_nets] : "-"}] \
+      [expr {[llength $used] ? ", taken [join [lsort $used]]" : ""}]]
   }
   puts ""
+
+  # Spares taken by the region lock: every one found, each pin on its planned net, and each
+  # region's clock gate on the new enable
+  if {[dict size $taken]} {
+    set lost [lmap name [dict keys $taken] { expr {$name in $taken_found ? [continue] : $name} }]
+    fail_list "taken spares not found" $lost
+    set gate_faults {}
+    foreach region [lsort -integer -unique [dict values $taken_region]] {
+      set actual [net_name "region_unit.g_region\[$region\].u_gate.u_cell" GATE]
+      if {$actual ne "region_lock_gated_$region"} {
+        lappend gate_faults "region $region clock gate on $actual"
+      }
+    }
+    fail_list "taken spare pins off their planned nets" $taken_faults
+    fail_list "region clock gates off the locked enable" $gate_faults
+    if {![llength $lost] && ![llength $taken_faults] && ![llength $gate_faults]} {
+      pass "taken spares: [dict size $taken] on their planned nets for\
+        [llength [lsort -unique [dict values $taken_region]]] regions"
+    }
+  }
   fail_list "pools whose content differs from the plan" $content_faults
   fail_list "pool cells not fixed" $unfixed
   fail_list "pool cells not dont_touch" $touchable
