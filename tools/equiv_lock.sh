@@ -1,16 +1,45 @@
 #!/bin/sh
 # Difference of a netlist from the one it was changed from, by eqcheck
 #   tools/equiv_lock.sh WORK BEFORE AFTER POINTS
+# EQUIV, THREADS and LIBERTY come from tools.mk.
 # The change must show as a difference at exactly the compare points listed in POINTS, one name
 # a line as eqcheck prints them, each seen with the old value 1 and the new value 0, and
 # nowhere else. An equal pair of netlists, an undecided point or any other difference fails.
 set -eu
 
 work=$1
+before=$2
+after=$3
 points=$4
 
+# The job of tools/equiv_eco.sh, with room to report every differing point
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+cp "$before" "$work/in/golden.v"
+cp "$after" "$work/in/candidate.v"
+libraries=""
+for library in $LIBERTY; do
+  libraries="$libraries${libraries:+, }'$library'"
+done
+cat > "$work/job.yaml" <<JOB
+input_paths: ['in/golden.v', 'in/candidate.v']
+verilog_design1_top: 'mmu'
+verilog_design2_top: 'mmu'
+liberty_files: [$libraries]
+registers: paired
+clock: ['clk', 'axi_clk']
+control_rule: off
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: 3600
+max_reported_differences: 1000
+threads: $THREADS
+JOB
+
 status=0
-tools/equiv_eco.sh "$work" "$2" "$3" > "$work.log" 2>&1 || status=$?
+(cd "$work" && $EQUIV --config job.yaml) > "$work.log" 2>&1 || status=$?
 if [ "$status" -ne 1 ]; then
   echo "equivalence run ended with exit $status, not with a difference; see $work.log"
   exit 1
@@ -32,6 +61,8 @@ if failing is None:
     failing = []
 if diagnosis.get('undecided'):
     faults.append(f'{diagnosis["undecided"]} points undecided')
+if diagnosis.get('failing_found') != len(failing):
+    faults.append(f'{diagnosis.get("failing_found")} points differ, {len(failing)} of them reported')
 found = {}
 for point in failing:
     found[point['golden']] = point
