@@ -14,6 +14,11 @@ tree. The base revision is closed at 140 MHz. The second is the same database
 after the timing ECO for 145 MHz, for use once the core is signed off at that
 speed. Either can be dropped in without a change to the chip floorplan.
 
+Release 1.2 adds the region lock (a locked region ignores writes until
+reset) to both revisions in metal only. Every cell, including fill and decap
+cells, stays where release 1.1 put it, so the base layers of release 1.1 stand
+and only the metal and via masks listed under Views change.
+
 What each port does is specified in Matelasse-MMU interface, and the block's
 own design in Matelasse-MMU specification.
 
@@ -312,8 +317,9 @@ differ from sign-off's. In the model check that moved one port's slack by
 33 ps. Read the block's own ``constraints/mmu_func.sdc`` after the SPEF for
 timing that matches sign-off.
 
-The ECO round touched no instance, so the two revisions' databases, netlists,
-parasitics, abstract, pin order and Liberty views are the same. Their
+The ECO round touched no instance, and the region lock is the same change in
+both, so the two revisions' databases, netlists, parasitics, abstract, pin order
+and Liberty views are the same. Their
 constraints differ in the ``clk`` period and the core port budgets that follow
 from it. A Liberty view holds no clock period, so the chip's own constraints
 choose the revision's ``clk``.

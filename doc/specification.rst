@@ -1017,6 +1017,81 @@ the spare pools aside, which is 23,477 in release 1.1 (limit 939). The
 spare pools are part of the frozen base: the 145 MHz revision keeps every
 spare cell's name, type and place, which ``make check-frozen`` holds.
 
+The region lock of release 1.2
+------------------------------
+
+Release 1.2 makes one functional change, made after the base layers of
+release 1.1 were committed. A region whose ``ATTR.L`` is set now ignores
+writes to its ``BASE``, ``LIMIT`` and ``ATTR`` until ``rst_n``, as
+Matelasse-MMU interface describes under "Locked regions". Before, machine-mode
+code could rewrite a locked region, so a fault in the separation kernel could
+reopen memory that it had locked at boot.
+
+In the RTL the lock bit is one more term in each region's write enable, which
+is also the enable of the region's clock gate::
+
+    write_enable = config_valid & (config_region == r) & ~attributes[3]
+
+The packet is still accepted, waits, sweeps and is answered as before, so
+nothing outside the region unit changes. ``eco/region_lock.patch`` holds the
+change against the release 1.1 RTL, with its reason.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+Both revisions keep every cell of release 1.1 where it was, fill and decap
+cells included. make rebuilds the release 1.1 databases from the release 1.1
+RTL (the RTL with the patch reversed) and stops unless their DEF and GDS match
+the fingerprints of the released ones in ``eco/release_1.1.fingerprint``. The
+flow repeats exactly at its fixed thread count, so the rebuild is the release,
+and no database has to be kept in the repository. ``flow/lock_eco.tcl`` then
+wires spare cells into each revision's routed database.
+
+In the netlist each region's write enable is a ``nor2_1`` that drives only the
+clock gate's ``GATE`` pin. The fix cuts that net at the clock gate and puts in
+a gate that computes the enable AND NOT L, from the cells of one pool:
+
+* a ``mux2_1`` with ``S`` on L, ``A0`` on the enable and ``A1`` left on its tie
+  cell, or
+* an inverter on the enable and a NOR of the inverted enable and L. A
+  ``nand2_2`` with both inputs joined serves as the inverter, and an
+  ``a21oi_1`` or ``a22oi_1`` with the inputs of its AND terms joined serves as
+  the NOR.
+
+``flow/lock_plan.py`` chooses the spares on the release 1.1 layout with the
+least estimated wire, on the condition that the spares left keep every cell
+type within the 230 um reach limit, so that the next fix is served as the
+first was. It took 43 spares for the 24 regions, five ``mux2_1`` and 19
+pairs, from pools 22, 34, 35 and 41 (nine cells each), 07, 23 and 24 (two
+each) and 39 (one), and kept nine cells of pools 07, 23 and 24 for the reach.
+``eco/region_lock_spares.txt`` lists them with their pins and nets, and both
+the ECO stage and ``make check-spares`` read it.
+
+The ECO stage holds every other net as special wires while it routes, because
+the router otherwise moves neighbouring wires to make way. New routes are kept
+to Metal1 to Metal3, and antennas may only be mended by jumps to a higher
+layer, since no diode can be added. Where a held net blocks a pin, it is freed
+for the next route, nets on the lower three metals first. The run record
+"Region lock ECO" gives the nets, their timing and the masks that changed.
+
+The fix is a finding against the spare plan in three ways, which a later base
+should mend:
+
+* The 24 clock gates stand within 70 x 25 um, but no pool is near them. The
+  two region-unit pools sit at the centres of the unit's comparators, 290 um
+  away and more. A pool belongs beside a unit's register write logic.
+* The pools within the reach limit of the clock gates cannot give 24 gates.
+  With the usual pairs alone (a ``mux2_1``, or ``inv_2`` and ``nor2_2``) a
+  pool serves three regions, and even with the joined-input NAND and AOI
+  cells it serves five. Eight regions take their gates from pools 238 to
+  300 um from their clock gates, beyond the 230 um reach. The nearest spares
+  alone would have kept that to four regions and 267 um, but would have left
+  inverters, NORs, NANDs, AOIs and multiplexers 274 to 300 um from cells near
+  the region unit, which the reach limit forbids for the next fix.
+* A change that repeats for every region needs as many gates as there are
+  regions, so the pool near the region registers should hold at least
+  ``NUM_REGIONS`` inverting gates.
+
 Verification and sign-off
 -------------------------
 

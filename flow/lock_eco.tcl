@@ -94,6 +94,17 @@ proc held_near {held box margin} {
   return $near
 }
 
+# A held net with wire or vias above Metal3
+proc on_upper_metal {item} {
+  foreach box [[lindex $item 2] getWires] {
+    set layer [expr {[$box isVia] ? [[[$box getTechVia] getTopLayer] getName] : [[$box getTechLayer] getName]}]
+    if {$layer in {Metal4 Metal5 Via3 Via4}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc release_nets {held} {
   dict for {name item} $held {
     lassign $item net wire special
@@ -282,14 +293,21 @@ while {1} {
   foreach {line x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     lappend names {*}[held_near $held [list $x1 $y1 $x2 $y2] 1.0]
   }
-  set blocking {}
+  # Nets on Metal1 to Metal3 alone go first, so that the upper masks stay as they were
+  set candidates {}
   foreach name [lsort -unique $names] {
     if {[dict exists $held $name] && [[lindex [dict get $held $name] 0] getSigType] ne "CLOCK"} {
-      dict set blocking $name [dict get $held $name]
-      dict unset held $name
+      dict set candidates $name [dict get $held $name]
     }
   }
-  if {![dict size $blocking] || $round == 3} {
+  set blocking [dict filter $candidates script {name item} { expr {![on_upper_metal $item]} }]
+  if {![dict size $blocking]} {
+    set blocking $candidates
+  }
+  foreach name [dict keys $blocking] {
+    dict unset held $name
+  }
+  if {![dict size $blocking] || $round == 4} {
     error "lock eco: detailed route left violations, see $build_dir/reports/drt_$round.rpt"
   }
   release_nets $blocking

@@ -3,7 +3,6 @@
 import re
 import sys
 
-REGIONS = 16
 CLOCK_GATE = r'region_unit.g_region[{}].u_gate.u_cell'
 LOCK_FLOP = r'region_unit.g_region[{}].attributes[3]$_DFFE_PP0P_'
 
@@ -155,7 +154,10 @@ def main():
 
     # Clock gate, enable driver and lock flop of each region
     regions = []
-    for region in range(REGIONS):
+    count = len([name for name in places if re.fullmatch(r'region_unit\.g_region\[\d+\]\.u_gate\.u_cell', name)])
+    if not count:
+        raise SystemExit(f'{def_path}: no region clock gates')
+    for region in range(count):
         gate = CLOCK_GATE.format(region)
         enable = pin_net[(gate, 'GATE')]
         driver = [i for i, p in nets[enable] if i != gate]
