@@ -41,7 +41,8 @@
       "+test=reset_core +seed=6",
       "+test=reset_axi +seed=7",
       "+test=axi +seed=8 +arready_high",
-      "+test=axi +seed=9"
+      "+test=axi +seed=9",
+      "+test=lock +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -191,6 +191,7 @@ package mmu_ref_pkg;
     bit [31:0] data;
     bit        sweeps;
     bit        reads_fault_record;
+    bit        ignored;            // a region write that a lock ignores
     bit        other_space;
     int        sweeps_seen;
     string     what;
@@ -216,6 +217,7 @@ package mmu_ref_pkg;
       data = '0;
       sweeps = 0;
       reads_fault_record = 0;
+      ignored = 0;
       other_space = 0;
       sweeps_seen = 0;
       what = "";
@@ -647,9 +649,17 @@ package mmu_ref_pkg;
         p.reads_fault_record = index == REG_FAULT;
       end
       p.close();
+      if (p.decision == PACKET_ACCEPTED && index >= REG_REGION)
+        p.ignored = region_locked((index - REG_REGION) >> 2);
+      if (p.ignored)
+        p.what = {p.what, ", region locked"};
       if (p.decision == PACKET_ACCEPTED)
         apply_packet(index, data);
       return p;
+    endfunction
+
+    function bit region_locked(int r);
+      return region_attr[r][REGION_L];
     endfunction
 
     function void apply_packet(bit [8:0] index, bit [31:0] data);
@@ -663,11 +673,13 @@ package mmu_ref_pkg;
         REG_FAULT:      ;
         default: begin
           r = (index - REG_REGION) >> 2;
-          case (index[1:0])
-            2'd0:    region_base[r] = data;
-            2'd1:    region_limit[r] = data;
-            default: region_attr[r] = data[7:0];
-          endcase
+          // A locked region keeps its registers until rst_n, and the write still sweeps.
+          if (!region_locked(r))
+            case (index[1:0])
+              2'd0:    region_base[r] = data;
+              2'd1:    region_limit[r] = data;
+              default: region_attr[r] = data[7:0];
+            endcase
           forget_entries();
         end
       endcase

@@ -173,6 +173,7 @@ module mmu_tb;
 
   // bench state
   string          test_name = "workload";
+  string          case_name = "";
   int             seed = 1;
   int             errors = 0;
   bit             verbose = 1'b0;
@@ -212,6 +213,7 @@ module mmu_tb;
   longint         walks_behind_owed_reads = 0;
   longint         last_packet_taken = -1;
   longint         accepted_packets = 0;
+  longint         ignored_writes = 0;
   longint         lead_taken = -1;
   longint         situation_count [string];
   bit [31:0]      reset_faulted_vaddr [$];
@@ -267,13 +269,14 @@ module mmu_tb;
   // verdict
   function automatic void fail(string text);
     errors++;
-    if (errors <= 20)
-      $display("ERROR at %0.3f ns, cycle %0d, test %s, seed %0d: %s", $realtime, cycle, test_name, seed, text);
+    if (errors <= error_limit)
+      $display("ERROR at %0.3f ns, cycle %0d, test %s%s, seed %0d: %s", $realtime, cycle, test_name,
+               case_name == "" ? "" : {", case ", case_name}, seed, text);
   endfunction
 
   function automatic void finish_bench();
-    $display("requests %0d, responses %0d, faults %0d, descriptor reads %0d, qualified hits %0d, worst hit latency %0d, packets taken with a fetch request %0d",
-             requests_taken, responses_seen, faults_seen, ar_count, qualified_hits, worst_hit_latency, packets_with_fetch);
+    $display("requests %0d, responses %0d, faults %0d, descriptor reads %0d, qualified hits %0d, worst hit latency %0d, packets taken with a fetch request %0d, region writes ignored by a lock %0d",
+             requests_taken, responses_seen, faults_seen, ar_count, qualified_hits, worst_hit_latency, packets_with_fetch, ignored_writes);
     if (errors != 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -353,6 +356,8 @@ module mmu_tb;
     if (item.kind[1:0] == OP_CONFIG) begin
       record.expected = model.predict_packet(port, item.asid, item.vaddr, item.kind[3:2]);
       record.qualified = record.expected.decision == PACKET_REFUSED && older_qualified && open_packet == null;
+      if (record.expected.ignored)
+        ignored_writes++;
       if (record.expected.decision == PACKET_ACCEPTED) begin
         open_packet = record;
         last_packet_taken = cycle;
@@ -977,10 +982,11 @@ module mmu_tb;
     wait_cycles(int'(model.fill_margin) + 2);
   endtask
 
+  // ATTR goes last, since a lock set by it would leave the other two unwritten.
   function automatic void set_region(int r, bit [33:0] first, bit [33:0] last, bit [7:0] attr);
     packet(REG_REGION + 9'(4 * r + 1), last[33:2]);
-    packet(REG_REGION + 9'(4 * r + 2), {24'h0, attr});
     packet(REG_REGION + 9'(4 * r), first[33:2]);
+    packet(REG_REGION + 9'(4 * r + 2), {24'h0, attr});
   endfunction
 
   function automatic bit [7:0] region_attr(bit r, bit w, bit x, bit locked, bit [1:0] mtype);
@@ -1091,6 +1097,7 @@ module mmu_tb;
       "reset_core":  test_reset_core();
       "reset_axi":   test_reset_axi();
       "axi":         test_axi();
+      "lock":        test_lock();
       default:       fail($sformatf("bench: no test named %s", test_name));
     endcase
     settle();

@@ -797,6 +797,8 @@
     end
     settle();
 
+    // Regions 0, 1, 2, 8 and 11 are locked now, and only rst_n frees them for the random regions.
+    clear_locks();
     test_random_regions();
     test_comparators();
     test_high_regions();
@@ -906,6 +908,7 @@
     bit [31:0] slot_words = 32'h4000_0000 / 32'(slots);
     bit [31:0] base = 32'(slot) * slot_words + random32() % (slot_words / 2);
     bit [31:0] limit = base + 32'h3 + random32() % (slot_words / 2);
+    bit [31:0] attr;
     if (slot >= slots - 3) begin
       base = random32() & (chance(25) ? 32'h7FFF_FFFF : 32'h3FFF_FFFF);
       limit = base + (random32() & 32'h1FFF_FFFF);
@@ -917,19 +920,21 @@
         default: ;
       endcase
     // The three registers in a random order, so that each one keeps its value over writes to the others.
+    // One ATTR write in sixteen sets L, after which the region ignores the writes up to the next rst_n.
+    attr = (random32() & 32'hF7) | (chance(6) ? 32'h08 : 32'h00);
     case (below(3))
       0: begin
         packet(REG_REGION + 9'(4 * r + 1), limit);
-        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+        packet(REG_REGION + 9'(4 * r + 2), attr);
         packet(REG_REGION + 9'(4 * r), base);
       end
       1: begin
         packet(REG_REGION + 9'(4 * r), base);
         packet(REG_REGION + 9'(4 * r + 1), limit);
-        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+        packet(REG_REGION + 9'(4 * r + 2), attr);
       end
       default: begin
-        packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
+        packet(REG_REGION + 9'(4 * r + 2), attr);
         packet(REG_REGION + 9'(4 * r), base);
         packet(REG_REGION + 9'(4 * r + 1), limit);
       end
@@ -972,8 +977,11 @@
   task automatic test_random_regions();
     bit [31:0] bases [$];
     bit [31:0] limits [$];
+    bit [31:0] probe_bases [$];
+    bit [31:0] probe_limits [$];
     int slots [$];
     int count;
+    longint ignored_before = ignored_writes;
     find_region_count();
     count = model.region_count == 0 ? 12 : model.region_count;
     packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_MACHINE);
@@ -992,19 +1000,40 @@
       for (int r = 0; r < count; r++)
         random_region(r, slots[r], count, bases, limits);
       settle();
-      probe_regions(bases, limits, round == 0);
+
+      // a locked region is met both where it stays and where the writes would have moved it
+      probe_bases = bases;
+      probe_limits = limits;
+      for (int r = 0; r < count; r++)
+        if (model.region_base[r] != bases[r] || model.region_limit[r] != limits[r]) begin
+          probe_bases.push_back(model.region_base[r]);
+          probe_limits.push_back(model.region_limit[r]);
+        end
+      probe_regions(probe_bases, probe_limits, round == 0);
     end
 
-    // every region above 4 GiB, where no identity-mapped access may meet one
+    // every region above 4 GiB, where no identity-mapped access may meet one, except the locked
+    // regions, which stay where they were and are met at their edges
     for (int high = 1; high < 3; high++) begin
+      probe_bases.delete();
+      probe_limits.delete();
       for (int r = 0; r < count; r++) begin
         packet(REG_REGION + 9'(4 * r), {2'(high), 30'(random32())});
         packet(REG_REGION + 9'(4 * r + 1), 32'hFFFF_FFFF);
+        if (model.region_locked(r)) begin
+          probe_bases.push_back(model.region_base[r]);
+          probe_limits.push_back(model.region_limit[r]);
+        end
       end
       for (int i = 0; i < 64; i++)
         any_port(random32(), WORK_ASID, chance(34) ? PRIV_MACHINE : 2'(below(2)), any_op());
       settle();
+      probe_regions(probe_bases, probe_limits, 1'b0);
     end
+    $display("random regions: %0d region writes ignored by a lock", ignored_writes - ignored_before);
+    if (ignored_writes == ignored_before)
+      fail("bench: no random region was locked before a later write to it");
+    clear_locks();
   endtask
 
   // Each region alone over nearly all of the space below 4 GiB, met at every power-of-two distance
@@ -1046,8 +1075,8 @@
       if (chance(25))
         limit = base + (random32() & 32'h3FFF);
       packet(REG_REGION + 9'(4 * r + 1), limit);
-      packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
       packet(REG_REGION + 9'(4 * r), base);
+      packet(REG_REGION + 9'(4 * r + 2), random32() & 32'hFF);
       bases.push_back(base);
       limits.push_back(limit);
     end
@@ -1285,10 +1314,10 @@
                      chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
         2, 3: packet(REG_ROOT, {1'b1, model.asid == WORK_ASID ? OTHER_ASID : WORK_ASID, model.root[21:0]},
                      chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
-        4: packet(REG_REGION + 9'd6, {24'h0, region_attr(1, model.region_attr[1][REGION_W] ? 1'b0 : 1'b1, 1, 0, 1)});
+        4: packet(REG_REGION + 9'd6, {24'h0, region_attr(1, model.region_attr[1][REGION_W] ? 1'b0 : 1'b1, 1, chance(15), 1)});
         5: packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
         6: packet(REG_FAULT, random32(), chance(50) ? PRIV_SUPERVISOR : PRIV_MACHINE);
-        7: packet(REG_REGION + 9'(4 * 5 + 2), {24'h0, region_attr(1, 0, 0, 1, 1)});
+        7: packet(REG_REGION + 9'(4 * 5 + below(3)), random32());
         8: packet(REG_ROOT, root_value(UNMAPPED), PRIV_USER);
         default: begin
           packet(REG_INVALIDATE, random32(), PRIV_MACHINE, PORT_FETCH);
@@ -1608,4 +1637,421 @@
     stop_generating();
     settle();
     walk_cache_pairs();
+  endtask
+
+  // Locked regions. Every case starts from rst_n, which alone clears a lock, so that a case that
+  // fails leaves the model and the design in step again for the next one. +lock_case=NAME runs
+  // one case alone.
+  localparam int        LOCKED     = 5;
+  localparam bit [33:0] LOCK_FIRST = 34'h0_0A00_0000;
+  localparam bit [33:0] LOCK_SIZE  = 34'h0_0010_0000;
+  localparam bit [33:0] LOCK_LAST  = LOCK_FIRST + LOCK_SIZE - 1;
+  localparam bit [33:0] LOCK_HALF  = LOCK_FIRST + LOCK_SIZE / 2;
+
+  localparam string LOCK_THEN_WRITE = "region writes taken in the cycle after the write that locks their region";
+  localparam string WRITE_THEN_LOCK = "locking writes taken in the cycle after another write to their region";
+  localparam string LOCK_SWEEP      = "lookups taken in the cycle after a region write that a lock ignores";
+
+  string lock_only = "";
+  int    lock_errors = 0;
+
+  function automatic bit [8:0] region_index(int r, int field);
+    return REG_REGION + 9'(4 * r + field);
+  endfunction
+
+  function automatic bit [31:0] word(bit [33:0] address);
+    return address[33:2];
+  endfunction
+
+  function automatic bit [7:0] locked_attr();
+    return region_attr(1, 0, 1, 1, 2);
+  endfunction
+
+  // The words on either side of both edges of a region
+  function automatic void add_edges(ref bit [33:0] places [$], input bit [33:0] first, input bit [33:0] last);
+    places.push_back(first - 4);
+    places.push_back(first);
+    places.push_back({last[33:2], 2'b00});
+    places.push_back(last + 1);
+  endfunction
+
+  // Identity-mapped lookups at every privilege and operation
+  task automatic probe_places(bit [33:0] places [$]);
+    foreach (places[i])
+      for (int privilege = 0; privilege < 4; privilege++)
+        if (privilege != PRIV_RESERVED)
+          for (int op = 0; op < 3; op++)
+            any_port({places[i][31:2], 2'(random32())}, WORK_ASID, 2'(privilege), 2'(op));
+    settle();
+  endtask
+
+  task automatic probe_lock_region(bit [33:0] first = LOCK_FIRST, bit [33:0] last = LOCK_LAST);
+    bit [33:0] places [$];
+    add_edges(places, LOCK_FIRST, LOCK_LAST);
+    if (first != LOCK_FIRST || last != LOCK_LAST)
+      add_edges(places, first, last);
+    places.push_back(LOCK_HALF);
+    probe_places(places);
+  endtask
+
+  task automatic clear_locks();
+    settle();
+    core_reset(3 + below(20));
+    wait_ready();
+  endtask
+
+  task automatic begin_lock_case(string name);
+    clear_locks();
+    case_name = name;
+    lock_errors = errors;
+  endtask
+
+  task automatic end_lock_case(string rule);
+    settle();
+    if (errors != lock_errors)
+      fail($sformatf("lock case %s: %0d checks failed against the rule that %s", case_name, errors - lock_errors, rule));
+    else
+      $display("lock case %s passed: %s", case_name, rule);
+    case_name = "";
+  endtask
+
+  // Two packets on the load/store port, the second offered from the cycle after the first is taken.
+  // Two lookups stream ahead of them, so that the port is offered every cycle and its ready follows
+  // one port's rate. Returns when both packets are taken.
+  task automatic queue_pair(stimulus first, stimulus second);
+    for (int i = 0; i < 2; i++)
+      feed[PORT_LOAD_STORE].push_back(item_of(32'(LOCK_FIRST - 2 * LOCK_SIZE) | random_offset(), WORK_ASID, PRIV_MACHINE, OP_READ));
+    second.after_packet = 1'b1;
+    second.packets_before = accepted_packets;
+    feed[PORT_LOAD_STORE].push_back(first);
+    feed[PORT_LOAD_STORE].push_back(second);
+    for (int wait_limit = 0; wait_limit < 4000; wait_limit++) begin
+      if (feed[PORT_LOAD_STORE].size() == 0 && current[PORT_LOAD_STORE] == null)
+        return;
+      wait_cycles(1);
+    end
+    fail("bench: the queued packets were not taken");
+  endtask
+
+  // A fetch walk that waits on its leaf read until release_held_read, with translation on.
+  task automatic hold_fetch_walk(bit [31:0] vaddr);
+    int wait_limit = 0;
+    set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    set_region(1, MEMORY_RWX, MEMORY_RWX + AREA_SIZE - 1, region_attr(1, 1, 1, 0, 1));
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    map_page(vaddr, random_page(MEMORY_RWX), LEAF_RW | FLAG_U);
+    settle();
+    hold_read(second_level(vaddr[31:22]) + {22'h0, vaddr[21:12], 2'b00});
+    request(PORT_FETCH, vaddr | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+    while (held_read == null && wait_limit < 2000) begin
+      wait_cycles(1);
+      wait_limit++;
+    end
+    if (held_read == null)
+      fail($sformatf("bench: the leaf read of %h never came", vaddr));
+  endtask
+
+  task automatic release_fetch_walk();
+    wait_cycles(below(4));
+    release_held_read(below(3));
+    settle();
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_SUPERVISOR);
+    settle();
+  endtask
+
+  function automatic stimulus region_write(int r, int field, bit [31:0] data);
+    return item_of(data, region_index(r, field), PRIV_MACHINE, OP_CONFIG);
+  endfunction
+
+  // BASE, LIMIT or ATTR of a locked region written alone, moving each edge inwards and outwards or
+  // widening and narrowing its permissions, then met at its old and its attempted edges.
+  task automatic lock_single_write(int field);
+    string names [3] = '{"base", "limit", "attr"};
+    string rules [3] = '{"a locked region ignores a BASE write", "a locked region ignores a LIMIT write",
+                         "a locked region ignores an ATTR write"};
+    bit [31:0] data [2];
+    begin_lock_case(names[field]);
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, locked_attr());
+    settle();
+    probe_lock_region();
+    case (field)
+      0: data = '{word(LOCK_HALF), word(LOCK_FIRST - LOCK_SIZE)};
+      1: data = '{word(LOCK_HALF - 1), word(LOCK_LAST + LOCK_SIZE)};
+      default: data = '{32'(region_attr(1, 1, 1, 1, 1)), 32'(region_attr(0, 0, 0, 1, 3))};
+    endcase
+    foreach (data[i]) begin
+      packet(region_index(LOCKED, field), data[i]);
+      settle();
+      case (field)
+        0: probe_lock_region({data[i], 2'b00}, LOCK_LAST);
+        1: probe_lock_region(LOCK_FIRST, {data[i], 2'b11});
+        default: probe_lock_region();
+      endcase
+    end
+    end_lock_case(rules[field]);
+  endtask
+
+  // ATTR writes that clear L, alone and with every other bit, then a BASE write that the lock
+  // must still ignore.
+  task automatic lock_attr_keeps_lock();
+    begin_lock_case("unlock");
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, locked_attr());
+    packet(region_index(LOCKED, 2), region_attr(1, 0, 1, 0, 2));
+    settle();
+    probe_lock_region();
+    packet(region_index(LOCKED, 2), 32'h0);
+    packet(region_index(LOCKED, 0), word(LOCK_HALF));
+    settle();
+    probe_lock_region(LOCK_HALF, LOCK_LAST);
+    end_lock_case("an ATTR write cannot clear L");
+  endtask
+
+  // The lock holds over INVALIDATE, ROOT and FAULT packets and over axi_rst_n, and rst_n clears it
+  // with the registers, after which the region takes writes again.
+  task automatic lock_until_reset();
+    bit [33:0] moved = LOCK_FIRST + 4 * LOCK_SIZE;
+    begin_lock_case("reset");
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, locked_attr());
+    packet(REG_INVALIDATE, random32(), PRIV_SUPERVISOR);
+    packet(REG_ROOT, root_value(TABLES, 1'b0, OTHER_ASID), PRIV_MACHINE);
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_SUPERVISOR);
+    packet(REG_FAULT, 32'h0, PRIV_MACHINE);
+    packet(REG_INVALIDATE, random32(), PRIV_MACHINE);
+    packet(region_index(LOCKED, 0), word(moved));
+    settle();
+    probe_lock_region(moved, LOCK_LAST);
+
+    // interconnect reset alone
+    interconnect_reset(2 + below(20));
+    wait_cycles(40);
+    packet(region_index(LOCKED, 1), word(moved + LOCK_SIZE - 1));
+    settle();
+    probe_lock_region(moved, moved + LOCK_SIZE - 1);
+
+    // rst_n
+    clear_locks();
+    probe_lock_region(moved, moved + LOCK_SIZE - 1);
+    set_region(LOCKED, moved, moved + LOCK_SIZE - 1, region_attr(1, 1, 0, 0, 1));
+    settle();
+    probe_lock_region(moved, moved + LOCK_SIZE - 1);
+    packet(region_index(LOCKED, 0), word(LOCK_FIRST));
+    settle();
+    probe_lock_region(LOCK_FIRST, moved + LOCK_SIZE - 1);
+    end_lock_case("L holds over INVALIDATE, ROOT, FAULT and axi_rst_n, and only rst_n clears it");
+  endtask
+
+  // The regions on either side, region 0 and region 11 take their writes, interleaved with writes
+  // that the locked region ignores. The region below is locked half-way through.
+  task automatic lock_neighbours();
+    bit [33:0] below_first = LOCK_FIRST - LOCK_SIZE;
+    bit [33:0] above_last = LOCK_LAST + LOCK_SIZE;
+    bit [33:0] places [$];
+    begin_lock_case("neighbours");
+    set_region(LOCKED - 1, below_first, LOCK_FIRST - 1, region_attr(1, 1, 0, 0, 1));
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, locked_attr());
+    set_region(LOCKED + 1, LOCK_LAST + 1, above_last, region_attr(1, 0, 0, 0, 3));
+    settle();
+    add_edges(places, below_first, LOCK_FIRST - 1);
+    add_edges(places, LOCK_FIRST, LOCK_LAST);
+    add_edges(places, LOCK_LAST + 1, above_last);
+    probe_places(places);
+
+    packet(region_index(LOCKED - 1, 1), word(LOCK_FIRST - LOCK_SIZE / 2 - 1));
+    packet(region_index(LOCKED, 0), word(below_first));
+    packet(region_index(LOCKED + 1, 0), word(LOCK_LAST + 1 + LOCK_SIZE / 2));
+    packet(region_index(LOCKED, 1), word(above_last));
+    packet(region_index(LOCKED - 1, 2), region_attr(0, 0, 1, 1, 2));
+    packet(region_index(LOCKED, 2), region_attr(1, 1, 1, 0, 1));
+    packet(region_index(LOCKED + 1, 2), region_attr(1, 1, 1, 0, 0));
+    packet(region_index(LOCKED - 1, 0), word(below_first - LOCK_SIZE));
+    packet(region_index(LOCKED + 1, 1), word(above_last + LOCK_SIZE));
+    settle();
+    places.delete();
+    add_edges(places, below_first, LOCK_FIRST - LOCK_SIZE / 2 - 1);
+    add_edges(places, below_first - LOCK_SIZE, LOCK_FIRST - 1);
+    add_edges(places, LOCK_FIRST, LOCK_LAST);
+    add_edges(places, LOCK_LAST + 1 + LOCK_SIZE / 2, above_last + LOCK_SIZE);
+    probe_places(places);
+
+    // the lowest and a high region over the locked one
+    set_region(11, LOCK_HALF, LOCK_LAST + LOCK_SIZE / 2, region_attr(1, 1, 1, 0, 1));
+    set_region(0, LOCK_FIRST + 34'h1000, LOCK_FIRST + 34'h1FFF, region_attr(0, 1, 0, 0, 3));
+    settle();
+    places.delete();
+    add_edges(places, LOCK_HALF, LOCK_LAST + LOCK_SIZE / 2);
+    add_edges(places, LOCK_FIRST + 34'h1000, LOCK_FIRST + 34'h1FFF);
+    add_edges(places, LOCK_FIRST, LOCK_LAST);
+    probe_places(places);
+    end_lock_case("a lock binds only the registers of its own region");
+  endtask
+
+  // The ATTR write that sets L, then a write to the same region taken in the next cycle, which
+  // waits behind it and is ignored. Each register follows once with the pipeline empty and once
+  // with an older fetch walk in flight, which holds the locking write before it takes effect.
+  task automatic lock_then_write();
+    bit [31:0] data [3] = '{word(LOCK_HALF), word(LOCK_HALF - 1), 32'(region_attr(1, 1, 1, 0, 3))};
+    begin_lock_case("lock-then-write");
+    for (int round = 0; round < 6; round++) begin
+      int field = round % 3;
+      bit held = round >= 3;
+      stimulus follower = region_write(LOCKED, field, data[field]);
+      if (round > 0)
+        clear_locks();
+      set_region(LOCKED, LOCK_FIRST, LOCK_LAST, region_attr(1, 1, 1, 0, 1));
+      settle();
+      if (held)
+        hold_fetch_walk(32'h6B00_0000 + (round << 12));
+      follower.situation = LOCK_THEN_WRITE;
+      queue_pair(region_write(LOCKED, 2, locked_attr()), follower);
+      if (held)
+        release_fetch_walk();
+      settle();
+      case (field)
+        0: probe_lock_region(LOCK_HALF, LOCK_LAST);
+        1: probe_lock_region(LOCK_FIRST, LOCK_HALF - 1);
+        default: probe_lock_region();
+      endcase
+    end
+    if (situation_count.exists(LOCK_THEN_WRITE) && situation_count[LOCK_THEN_WRITE] < 6)
+      fail($sformatf("bench: only %0d of the 6 %s", situation_count[LOCK_THEN_WRITE], LOCK_THEN_WRITE));
+    report_situations("lock then write", '{LOCK_THEN_WRITE});
+    end_lock_case("a write taken in the cycle after the locking write is ignored");
+  endtask
+
+  // The reverse: a BASE or LIMIT write, then the locking ATTR write in the next cycle. Both take
+  // effect, and a later write to the other edge is ignored.
+  task automatic write_then_lock();
+    begin_lock_case("write-then-lock");
+    for (int round = 0; round < 4; round++) begin
+      int field = round % 2;
+      bit held = round >= 2;
+      stimulus locking = region_write(LOCKED, 2, locked_attr());
+      if (round > 0)
+        clear_locks();
+      set_region(LOCKED, LOCK_FIRST, LOCK_LAST, region_attr(1, 1, 1, 0, 1));
+      settle();
+      if (held)
+        hold_fetch_walk(32'h6B10_0000 + (round << 12));
+      locking.situation = WRITE_THEN_LOCK;
+      queue_pair(region_write(LOCKED, field, field == 0 ? word(LOCK_HALF) : word(LOCK_HALF - 1)), locking);
+      if (held)
+        release_fetch_walk();
+      settle();
+      if (field == 0) begin
+        probe_lock_region(LOCK_HALF, LOCK_LAST);
+        packet(region_index(LOCKED, 1), word(LOCK_LAST + LOCK_SIZE));
+        settle();
+        probe_lock_region(LOCK_HALF, LOCK_LAST + LOCK_SIZE);
+      end else begin
+        probe_lock_region(LOCK_FIRST, LOCK_HALF - 1);
+        packet(region_index(LOCKED, 0), word(LOCK_FIRST - LOCK_SIZE));
+        settle();
+        probe_lock_region(LOCK_FIRST - LOCK_SIZE, LOCK_HALF - 1);
+      end
+    end
+    if (situation_count.exists(WRITE_THEN_LOCK) && situation_count[WRITE_THEN_LOCK] < 4)
+      fail($sformatf("bench: only %0d of the 4 %s", situation_count[WRITE_THEN_LOCK], WRITE_THEN_LOCK));
+    report_situations("write then lock", '{WRITE_THEN_LOCK});
+    end_lock_case("a write followed in the next cycle by the locking write takes effect, and so does the lock");
+  endtask
+
+  // Writes to a locked region that are refused anyway keep their causes and wait for nothing,
+  // while the machine-mode write after them is answered normally and ignored.
+  task automatic lock_refusals();
+    int count;
+    begin_lock_case("refused");
+    find_region_count();
+    count = model.region_count == 0 ? 12 : model.region_count;
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, locked_attr());
+    settle();
+    for (int field = 0; field < 3; field++) begin
+      packet(region_index(LOCKED, field), word(LOCK_HALF), PRIV_SUPERVISOR);
+      packet(region_index(LOCKED, field), word(LOCK_HALF), PRIV_USER);
+      packet(region_index(LOCKED, field), word(LOCK_HALF), PRIV_RESERVED);
+      packet(region_index(LOCKED, field), word(LOCK_HALF), PRIV_MACHINE, PORT_FETCH);
+      packet(region_index(count, field), word(LOCK_HALF), PRIV_MACHINE);
+    end
+    packet(region_index(LOCKED, 3), word(LOCK_HALF), PRIV_MACHINE);
+    settle();
+    packet(region_index(LOCKED, 0), word(LOCK_HALF), PRIV_MACHINE);
+    settle();
+    probe_lock_region(LOCK_HALF, LOCK_LAST);
+    end_lock_case("refused writes to a locked region keep their causes, and the machine-mode write is ignored");
+  endtask
+
+  // A write that the lock ignores still sweeps the TLB and the walk cache: the lookups taken in the
+  // cycle after it wait for the sweep and walk again from both levels, and the packet is answered
+  // after the sweep. The locked region holds the frames of the pages, so a write that took effect
+  // would refuse them.
+  task automatic lock_sweep();
+    bit [31:0] pages [8];
+    bit [31:0] data [3] = '{word(LOCK_HALF), word(LOCK_FIRST + 34'h3FFF), 32'(region_attr(0, 0, 0, 1, 1))};
+    begin_lock_case("sweep");
+    set_region(0, TABLES, TABLES + AREA_SIZE - 1, region_attr(1, 0, 0, 0, 0));
+    set_region(LOCKED, LOCK_FIRST, LOCK_LAST, region_attr(1, 1, 1, 1, 1));
+    packet(REG_ROOT, root_value(TABLES), PRIV_SUPERVISOR);
+    for (int i = 0; i < 8; i++) begin
+      pages[i] = 32'h6C00_0000 + ((i / 4) << 22) + (i << 12);
+      map_page(pages[i], LOCK_FIRST + (34'(i) << 12), LEAF_RWX | FLAG_U);
+    end
+    settle();
+    for (int round = 0; round < 6; round++) begin
+      stimulus fetch_behind = item_of(pages[below(4)] | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      stimulus load_behind = item_of(pages[4 + below(4)] | random_offset(), WORK_ASID, PRIV_USER, chance(50) ? OP_READ : OP_WRITE);
+      stimulus lead = null;
+      for (int i = 0; i < 8; i++)
+        any_port(pages[i] | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      quiesce();
+
+      // two hits ahead of the packet on the load/store port alone, then a lookup on each port behind
+      // it, under different first-level pointers so that each walk must read both levels
+      feed[PORT_LOAD_STORE].push_back(item_of(pages[below(8)] | random_offset(), WORK_ASID, PRIV_USER, OP_READ));
+      lead = item_of(pages[below(8)] | random_offset(), WORK_ASID, PRIV_USER, OP_READ);
+      lead.leads_packet = 1'b1;
+      feed[PORT_LOAD_STORE].push_back(lead);
+      feed[PORT_LOAD_STORE].push_back(region_write(LOCKED, round % 3, data[round % 3]));
+      fetch_behind.after_packet = 1'b1;
+      fetch_behind.packets_before = accepted_packets;
+      fetch_behind.exact = 1'b1;
+      fetch_behind.situation = LOCK_SWEEP;
+      load_behind.after_packet = 1'b1;
+      load_behind.packets_before = accepted_packets;
+      load_behind.exact = 1'b1;
+      load_behind.situation = LOCK_SWEEP;
+      feed[PORT_FETCH].push_back(fetch_behind);
+      feed[PORT_LOAD_STORE].push_back(load_behind);
+      settle();
+    end
+    report_situations("sweep of an ignored write", '{LOCK_SWEEP});
+    packet(REG_ROOT, root_value(TABLES, 1'b0), PRIV_SUPERVISOR);
+    settle();
+    probe_lock_region(LOCK_HALF, LOCK_FIRST + 34'h3FFF);
+    end_lock_case("a write that a lock ignores still sweeps, holds the lookups behind it and is answered after the sweep");
+  endtask
+
+  task automatic test_lock();
+    string names [$] = '{"base", "limit", "attr", "unlock", "reset", "neighbours", "lock-then-write",
+                         "write-then-lock", "refused", "sweep"};
+    bit known = 1'b0;
+    void'($value$plusargs("lock_case=%s", lock_only));
+    decoy_percent = 0;
+    foreach (names[i])
+      if (names[i] == lock_only)
+        known = 1'b1;
+    if (lock_only != "" && !known)
+      fail($sformatf("bench: no lock case named %s", lock_only));
+    foreach (names[i]) begin
+      if (lock_only != "" && lock_only != names[i])
+        continue;
+      case (i)
+        0, 1, 2: lock_single_write(i);
+        3:       lock_attr_keeps_lock();
+        4:       lock_until_reset();
+        5:       lock_neighbours();
+        6:       lock_then_write();
+        7:       write_then_lock();
+        8:       lock_refusals();
+        default: lock_sweep();
+      endcase
+    end
   endtask
