@@ -134,3 +134,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pointer_domain_reset.patch"
 fails = "bench"
+
+# Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
+[[fault]]
+patch = "tests/faults/lock_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_limit_open.patch"
+fails = "bench"

@@ -132,3 +132,17 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults special to this design
+# Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
+[[fault]]
+patch = "tests/faults/lock_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_limit_open.patch"
+fails = "bench"
