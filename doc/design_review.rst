@@ -242,6 +242,115 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        than by a late hit. Replays are not visible at the ports, so the
        bench counts the situation from the port side only.
      - closed, bench and sign-off fault
+   * - R17
+     - Release 1.1 lets machine-mode code rewrite ``BASE``, ``LIMIT`` or
+       ``ATTR`` of a region whose L is set. A fault in the separation kernel
+       moves the ``BASE`` of its locked code region past the code, and
+       machine-mode writes to that code are then allowed.
+     - high
+     - Release 1.2 adds ``~L`` to each region's write enable, which is also
+       the enable of the region's clock gate. The packet is still accepted,
+       sweeps and is answered.
+     - Bench run ``lock``, cases ``base``, ``limit`` and ``attr``, each
+       register written alone and the region met at its old and attempted
+       edges at every privilege and operation. Sign-off faults
+       ``lock_dropped`` and ``lock_wrong_bit`` remove the term or take ATTR
+       bit 2 for it, and the bench fails both.
+     - closed, bench and sign-off fault
+   * - R18
+     - A lock that guards only some of the three registers, or an ``ATTR``
+       write that can clear L, reopens the region with one more packet.
+     - high
+     - The one term gates all three registers, ``ATTR`` included, so only
+       ``rst_n`` clears L.
+     - Bench run ``lock``, case ``unlock`` (``ATTR`` writes with L clear,
+       then a ``BASE`` write that must still be ignored). The sign-off fault
+       ``lock_limit_open`` leaves ``LIMIT`` writable, and the bench fails it.
+     - closed, bench and sign-off fault
+   * - R19
+     - A write to the region taken in the cycle after the write that sets L,
+       possibly while an older walk holds the locking write back. If the
+       second write were decided before the first took effect, it would
+       change a region that is already locked.
+     - medium
+     - Already met by the design. Packets execute one at a time, and the
+       second waits in the load/store holding register until the first has
+       swept, so its write enable sees L set.
+     - Bench run ``lock``, case ``lock-then-write``, each register as the
+       second write, with the pipeline empty and with a fetch walk held on its
+       leaf read while both packets are taken. The bench checks that each
+       second write was taken in the cycle after the first.
+     - closed, bench
+   * - R20
+     - The reverse order: a ``BASE`` or ``LIMIT`` write, then the locking
+       ``ATTR`` write in the next cycle. A lock decided when the packet is
+       taken rather than when it executes would drop the first write.
+     - medium
+     - Already met by the design. The lock is read at the region's write
+       enable, when each packet executes.
+     - Bench run ``lock``, case ``write-then-lock``. Both writes must take
+       effect, and a later write to the other edge must be ignored.
+     - closed, bench
+   * - R21
+     - If the lock also stopped the packet in the configuration unit, an
+       ignored write would be answered without its sweep, or never, and the
+       readies would rise while the TLB still held entries made before it.
+     - low
+     - Already met by the design. The lock acts only in the region unit, so
+       the configuration unit decodes, sweeps and answers as before.
+     - Bench run ``lock``, case ``sweep``. Lookups taken in the cycle after
+       an ignored write on both ports wait for it and walk again from both
+       levels, the answer comes after the 256-cycle sweep, and the readies
+       stay low until then.
+     - closed, bench
+   * - R22
+     - A refused write to a locked region (supervisor, user, reserved
+       privilege, fetch port, index ``0x103 + 4r`` or a region at or above
+       ``NUM_REGIONS``) could be taken as accepted and ignored, and would then
+       wait, sweep and answer with ``rsp_fault`` = 0.
+     - medium
+     - Already met by the design. The refusal is decided in the configuration
+       unit before the region unit sees the packet.
+     - Bench run ``lock``, case ``refused``, with each cause checked and the
+       refused packets answered at once, without waiting or sweeping.
+     - closed, bench
+   * - R23
+     - L cleared by something other than ``rst_n``: ``axi_rst_n`` alone, or
+       an ``INVALIDATE``, ``ROOT`` or ``FAULT`` packet.
+     - medium
+     - Already met by the design. The region flops are reset by the ``clk``
+       domain reset only, and no packet other than a region write reaches
+       them.
+     - Bench run ``lock``, case ``reset``, with each of these between a
+       locking write and a write that must be ignored. After ``rst_n`` the
+       region holds no address and takes writes again.
+     - closed, bench
+   * - R25
+     - A lock term that read another region's L, or a region number decoded
+       wrongly, would lock the neighbours of a locked region or leave it open.
+     - medium
+     - Already met by the design. Each region's enable takes its own L.
+     - Bench run ``lock``, case ``neighbours``. The regions on either side
+       take their writes, interleaved with writes that the locked region
+       ignores, and the region below is locked half-way through. Regions 0
+       and 11 are then written over the locked one.
+     - closed, bench
+   * - R24
+     - Software that writes ``ATTR`` with L before ``BASE`` and ``LIMIT``
+       locks the region with its reset values, so it holds no address. The
+       testbench's own region set-up wrote ``LIMIT``, ``ATTR`` and then
+       ``BASE``, and lost the regions it locked.
+     - low
+     - The interface gives the boot order ``BASE``, ``LIMIT``, then ``ATTR``.
+       The testbench writes ``ATTR`` last.
+     - The random region writes of bench run ``regions`` set L in one
+       ``ATTR`` write in sixteen, in a random register order, and the model
+       decides which later writes are ignored.
+     - closed, bench
+
+Rows R17 to R25 come from the review of the region lock of release 1.2.
+R17 is the reason for the change. The other rows are cases that the one
+new term could get wrong, and each has a case of bench run ``lock``.
 
 Rows R12 to R16 come from a later reading of the plan against the
 requirements, after both revisions were signed off. The plan had each of
