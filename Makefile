@@ -297,7 +297,7 @@ readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl $(LOCK_PLAN)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
 	  LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/region_lock.png PICTURE_WIDTH=900 \
-	  PICTURE_AREA="1000 300 1420 520" LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
+	  PICTURE_AREA="980 200 1420 530" LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
 
 # The README's congestion picture of the routed base, committed with this rule as its generator
 CONGESTION_PICTURE ?= doc/congestion.png
