@@ -25,7 +25,7 @@ where the ignored writes aimed (13 writes ignored in seed 3). The
 ``interleave`` run sometimes locks region 1 and writes random data to the
 locked region 5 (4 writes ignored in seed 5).
 
-To see each case fail, we built the bench of commit 61a937d on a scratch copy
+To see each case fail, we built the bench of commit b6193d5 on a scratch copy
 whose ``rtl/`` came from tag ``release-1.1`` (checked against
 ``eco/release_1.1_rtl.sha256``), and ran every case alone with
 ``+error_limit=100000``. Every case fails there, and every case passes on the
@@ -126,7 +126,7 @@ of the function run below.
      - ``LIMIT`` left writable in a locked region
      - ``regions``, ``lock`` (first at case ``limit``)
 
-The function checks were run on commit 6618bc3 with
+The function checks were run on commit 03d6fa8 with
 ``signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants,faults``::
 
    PASS  lock         3 of 3 items passed, 0 s
@@ -154,7 +154,7 @@ mode, so no test was added for it. The other survivors (15, 98, 99, 103) are
 the ones in the record "Mutants and the testbench". No mutant of this draw lies
 on the new term.
 
-The bench alone was then run as CI runs it, on commit 55ae659, which adds
+The bench alone was then run as CI runs it, on commit 7aed13a, which adds
 only the design review rows::
 
    signoff run signoff/mmu.toml --only design,bench
@@ -167,7 +167,7 @@ against 3.3 s to 4.0 s for the nine runs before, well inside the 40 s of the
 sign-off rule. The ``lock`` run takes 0.3 s to 0.6 s of it.
 
 The 145 MHz revision's configuration ran its bench at the 6.896 ns period and
-the same three faults, on commit 55ae659 as well::
+the same three faults, on commit 7aed13a as well::
 
    signoff run signoff/mmu_145.toml --only design,bench,faults
    PASS  design       14 of 14 items passed, 1 s
