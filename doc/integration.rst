@@ -324,6 +324,17 @@ constraints differ in the ``clk`` period and the core port budgets that follow
 from it. A Liberty view holds no clock period, so the chip's own constraints
 choose the revision's ``clk``.
 
+Release 1.2 changes these views against release 1.1: the database, DEF, GDS,
+both netlists and the SPEF files carry the region lock's 43 spare cells and
+their nets, and the Liberty views are rewritten from the new parasitics. The
+abstract, the pin order and the functional constraints are unchanged byte for
+byte, so the chip floorplan and pin assignment stand. In the Liberty views
+the largest change is 17.5 ps, on the clock to ``ls_rsp_paddr[33]`` at the
+slow corner (10.1 ps at typical, 5.6 ps at fast), and the chip's timing
+should be run again on the new views. The shift constraints name another
+reference register for the port budgets, because the mean clock arrival
+moved by 4.7 ps. Only Metal1 to Metal4 and Via1 to Via3 differ in the GDS.
+
 The kit's SRAM views at the fast corner are characterized at 1.32 V and
 -55 °C, while the cells' are at 1.32 V and -40 °C. The block's fast views and
 its hold sign-off pair the two as they are, and a chip-level fast corner

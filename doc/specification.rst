@@ -20,7 +20,8 @@ the physical design that carries it.
 
 The block is built flat in IHP SG13G2 with ten SRAM macros. The base revision
 is closed at 140 MHz. A second revision is raised to 145 MHz by timing ECO
-rounds on the frozen base database, and both are handed over.
+rounds on the frozen base database, and both are handed over. Release 1.2
+adds the region lock to both in metal only, on the release 1.1 databases.
 
 Data flow
 ---------
@@ -981,7 +982,8 @@ reach is the same for each. The grid alone gives 82 um across and 102 um up
 or down in the band (184 um), and about 212 um to the far corners of a port
 gap. The specification's limit is 230 um, which leaves room for the small
 moves to a free place. ``make check-spares`` measured 183.6 um on both
-revisions of release 1.1. A ``sg13g2_buf_4`` drives 230 um of wire with margin,
+revisions of release 1.1, and 191.9 um among the spares left after the
+region lock of release 1.2. A ``sg13g2_buf_4`` drives 230 um of wire with margin,
 so every pool serves any cell within its reach.
 
 Spares never count toward the planned size. The final stage reports placed
@@ -1140,6 +1142,12 @@ Bench run             What it shows
 ``axi``, two seeds    Responders that hold ``arready`` high or drive it at
                       random, with random latency and error responses. Exactly
                       one AR handshake per descriptor read (R1).
+``lock``              Release 1.2's locked regions in ten cases, each from
+                      ``rst_n``: each register ignored, L kept by ``ATTR``,
+                      ``INVALIDATE``, ``ROOT`` and ``FAULT`` and cleared by
+                      ``rst_n`` only, writable neighbours, both back-to-back
+                      orders, refused writes and the sweep of an ignored
+                      write (R17 to R25).
 ==================== ==========================================================
 
 Every run checks each response against the reference model, per-port order,
