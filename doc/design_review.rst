@@ -325,16 +325,6 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        locking write and a write that must be ignored. After ``rst_n`` the
        region holds no address and takes writes again.
      - closed, bench
-   * - R25
-     - A lock term that read another region's L, or a region number decoded
-       wrongly, would lock the neighbours of a locked region or leave it open.
-     - medium
-     - Already met by the design. Each region's enable takes its own L.
-     - Bench run ``lock``, case ``neighbours``. The regions on either side
-       take their writes, interleaved with writes that the locked region
-       ignores, and the region below is locked half-way through. Regions 0
-       and 11 are then written over the locked one.
-     - closed, bench
    * - R24
      - Software that writes ``ATTR`` with L before ``BASE`` and ``LIMIT``
        locks the region with its reset values, so it holds no address. The
@@ -348,9 +338,33 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        decides which later writes are ignored.
      - closed, bench
 
-Rows R17 to R25 come from the review of the region lock of release 1.2.
-R17 is the reason for the change. The other rows are cases that the one
-new term could get wrong, and each has a case of bench run ``lock``.
+   * - R25
+     - A lock term that read another region's L, or a region number decoded
+       wrongly, would lock the neighbours of a locked region or leave it open.
+     - medium
+     - Already met by the design. Each region's enable takes its own L.
+     - Bench run ``lock``, case ``neighbours``. The regions on either side
+       take their writes, interleaved with writes that the locked region
+       ignores, and the region below is locked half-way through. Regions 0
+       and 11 are then written over the locked one.
+     - closed, bench
+   * - R26
+     - The fix is made in metal with spare cells, so a wrong connection can
+       leave a region unlocked, lock the wrong one, gate the wrong clock or
+       reach a base layer, and the RTL bench would not see it.
+     - high
+     - The spares' pins follow one committed plan, which the ECO stage and
+       the spare check both read. Every cell stays where release 1.1 put it.
+     - Sign-off's ``equiv`` and ``rtl`` on each final netlist against the
+       resynthesized RTL and the RTL, the bench at gate level (``gatesim``),
+       ``make lock-diff`` (unequal to release 1.1 at exactly the 24 clock
+       gate enables), sign-off's ``[frozen]`` base layers, ``make
+       lock-masks`` and ``make check-spares``.
+     - closed, sign-off and own checks
+Rows R17 to R26 come from the review of the region lock of release 1.2.
+R17 is the reason for the change. R18 to R25 are cases that the one new
+term could get wrong, and each has a case of bench run ``lock``. R26 is the
+metal-only fix itself.
 
 Rows R12 to R16 come from a later reading of the plan against the
 requirements, after both revisions were signed off. The plan had each of

@@ -1079,9 +1079,10 @@ for the next route, nets on the lower three metals first. The run record
 The fix is a finding against the spare plan in three ways, which a later base
 should mend:
 
-* The 24 clock gates stand within 70 x 25 um, but no pool is near them. The
-  two region-unit pools sit at the centres of the unit's comparators, 290 um
-  away and more. A pool belongs beside a unit's register write logic.
+* The 24 clock gates stand within 80 x 35 um, and only two pools, grid pool
+  23 and the response unit's pool 41, lie within 100 um of any of them. The two region-unit pools sit at the
+  centres of the unit's comparators, 240 um away and more. A pool belongs
+  beside a unit's register write logic.
 * The pools within the reach limit of the clock gates cannot give 24 gates.
   With the usual pairs alone (a ``mux2_1``, or ``inv_2`` and ``nor2_2``) a
   pool serves three regions, and even with the joined-input NAND and AOI

@@ -132,8 +132,8 @@ set start_wiring [wiring_faults]
 puts "lock eco: wiring faults of the start: [join $start_wiring {, }]"
 
 # Plan
-# Each line: region, spare cell, then pin=net pairs. enable and lock are nets of the start,
-# enable_n and gated are new.
+# Each line: region, spare cell, its two distances, then pin=net pairs. enable and lock are
+# nets of the start, enable_n and gated are new.
 set plan {}
 set channel [open $plan_file]
 foreach line [split [read $channel] \n] {

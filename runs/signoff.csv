@@ -7,28 +7,27 @@ mmu,core_area_um2,1.70024e+06
 mmu,die_area_um2,1.75033e+06
 mmu,excepted_endpoints,4698
 mmu,exceptions,16
-mmu,hold_slack_ns,0.071042
+mmu,hold_slack_ns,0.07125
 mmu,max_delays_ns,6.896
 mmu,period_ns,7.142
-mmu,power_mw,16.0129
-mmu,setup_slack_ns,0.929042
-mmu,synth_cells,18228
+mmu,power_mw,16.0193
+mmu,setup_slack_ns,0.929036
+mmu,synth_cells,18173
 mmu,timed_endpoints,20488
-mmu,wire_length_um,1.60137e+06
+mmu,wire_length_um,1.61352e+06
 mmu_145,bench_hit_latency_cycles,5
 mmu_145,bench_lookups_per_cycle,1
 mmu_145,bench_mix_end_ns,203811
 mmu_145,cell_area_um2,436472
 mmu_145,core_area_um2,1.70024e+06
 mmu_145,die_area_um2,1.75033e+06
-mmu_145,eco_cells_touched,0
 mmu_145,excepted_endpoints,4698
 mmu_145,exceptions,16
-mmu_145,hold_slack_ns,0.071042
+mmu_145,hold_slack_ns,0.07125
 mmu_145,max_delays_ns,6.896
 mmu_145,period_ns,6.896
-mmu_145,power_mw,16.3127
-mmu_145,setup_slack_ns,0.683042
-mmu_145,synth_cells,18228
+mmu_145,power_mw,16.3194
+mmu_145,setup_slack_ns,0.683037
+mmu_145,synth_cells,18173
 mmu_145,timed_endpoints,20488
-mmu_145,wire_length_um,1.60137e+06
+mmu_145,wire_length_um,1.61352e+06
