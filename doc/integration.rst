@@ -357,10 +357,12 @@ pin, and the check adds the reference register's arrival from the block side.
 Outputs are timed in the block from a reference register, so the block's
 slack holds the credit for the tree path that the launch register shares
 with it (clock reconvergence pessimism removal). The model cannot see that
-path and reads worse by the credit, at most 0.201 ns at slow and 0.037 ns at
-fast, so the check takes the credit off the block's slack before comparing.
-The model is therefore pessimistic on outputs by that much. On the views of
-release 1.1 (commit b04a814) the check gave the following results:
+path and reads worse by the credit, at most 0.088 ns at slow and 0.037 ns at
+fast in release 1.2 (0.201 ns at slow in release 1.1), so the check takes the
+credit off the block's slack before comparing. The model is therefore
+pessimistic on outputs by that much. On the views of release 1.1 (commit
+b04a814) and of release 1.2 (the ``--record`` runs of e389f22) the check gave
+the following results:
 
 * Every timed port agrees within 7 ps at every corner, once the credit is
   taken off.

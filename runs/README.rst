@@ -332,3 +332,67 @@ the sign-off command.
      - not applicable
      - not applicable
      - bench_mutants
+   * - Lock ECO trials on the 140 MHz base, first plan: the router alone,
+       new routes limited to Metal1 to Metal3, other nets held
+     - working copy before 7c15a83
+     - ECO stage, net and mask comparison with release 1.1
+     - +0.912 in the stage's own timing, unchanged
+     - 0
+     - +0.056 in the stage's own timing, unchanged
+     - not recorded
+     - 0 router violations
+     - unchanged
+     - region_lock_eco
+   * - Region lock ECO, first plan for regions 0 to 15, both revisions
+     - 7c15a83
+     - sign-off under the release bars, FAIL: ``equiv`` and ``rtl`` (regions 16
+       to 23 unlocked) and the bench of release 1.1
+     - +0.929 and +0.683
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 436,472 um² cells
+     - region_lock_eco
+   * - Region lock ECO for 24 regions, before the bench had the rule
+     - 9215f66
+     - sign-off under the release bars, FAIL at the bench, its gate runs and
+       what reads their workload; timing, frozen, equivalence, DRC and LVS
+       PASS
+     - +0.929 and +0.683
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 436,472 um² cells
+     - region_lock_eco
+   * - Bench with the ``lock`` run on both final netlists
+     - 7aed13a, layout of 9215f66
+     - ``bench`` and ``gatesim`` only, PASS at both
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - not applicable
+     - region_lock_eco
+   * - Release 1.2 ``--record`` runs from a clean checkout, both revisions
+     - e389f22
+     - sign-off with the extra DRC rules, PASS at both, and every own check
+     - +0.929 and +0.683
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 436,472 um² cells
+     - region_lock_eco
+   * - Release 1.2, ``make release`` from a clean checkout, both revisions
+     - fc692b1
+     - sign-off under the release bars, PASS at both
+     - +0.929 and +0.683
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 436,472 um² cells
+     - release

@@ -1,3 +1,91 @@
+Release 1.2
+===========
+
+Release 1.2 is commit fc692b1 (tag ``release-1.2``) and adds the region lock to both revisions
+in metal only (run record "Region lock ECO"). ``make release`` ran on a
+fresh clone of that commit with an empty build folder: synthesis of the
+current RTL, the release 1.1 RTL from the reversed patch, the full flow of
+both release 1.1 revisions with their fingerprint check, the lock ECO and the
+views of both revisions, the whole sign-off of both under the release bars,
+then the project's own checks, the spare check, the lock difference and the
+mask list on both revisions included. It took 3,214 s (54 minutes) on 15 cores, shared for its first
+four minutes with the own checks of the ``--record`` run, and ended with exit
+status 0. It takes longer than release 1.1 did, because it builds release
+1.1 first and then the lock ECO, and runs three more own checks.
+
+The verdicts, and the checks that took longest::
+
+   PASS  frozen       10 of 10 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  lvs          11 of 11 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 537 s
+   PASS  mutants      2 of 2 items passed, 632 s
+   PASS  gatesim      20 of 20 items passed, 681 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 344 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  frozen       10 of 10 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 679 s
+   PASS  mutants      2 of 2 items passed, 744 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 338 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+
+Both reports mark the run as a release, with no check left unrun, and the
+record check found every figure equal to the ``--record`` runs of commit
+e389f22 in ``runs/signoff.csv``. ``signoff/pending`` is empty, and
+``[frozen]`` held each revision's base layers, pins, pin order, outline,
+clock tree and ports to its release 1.1 DEF, with TopMetal1, TopMetal2 and
+their vias unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 145 MHz revision
+   * - Setup slack, func, slow (ns)
+     - +0.929
+     - +0.683
+   * - Hold slack, fast (ns)
+     - +0.071
+     - +0.071
+   * - Setup slack, shift, slow (ns)
+     - +3.910
+     - +3.910
+   * - ``clk`` skew and mean insertion delay, slow (ns)
+     - 0.308, 2.044
+     - the same tree
+   * - Power on the workload (mW)
+     - 16.02
+     - 16.32
+   * - Static IR drop (%)
+     - 0.096
+     - 0.099
+   * - Placed cells, fill and decap aside
+     - 24,223: 23,467 logic, 756 in spare pools, 43 of them taken by the lock
+     - the same
+   * - Cells added, removed, resized, moved against release 1.1
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted against release 1.1
+     - 121
+     - 121
+   * - Mutants caught, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Coverage, lines and branches
+     - 99.7%, 98.2%
+     - 99.7%, 98.6%
+
+Not run in this release: the kit's extra DRC rules, which the release bars
+leave out at this size. The ``--record`` runs of e389f22 ran them on the same
+layouts and passed. No dynamic drop or power of the new nets was simulated
+beyond sign-off's workload.
+
 Release 1.1
 ===========
 
