@@ -392,8 +392,9 @@ more, and the third was clean::
    lock eco: all 82594 cells as in the start
    lock eco: setup WNS 0.912 -> 0.912 ns, hold WNS 0.056 -> 0.056 ns
 
-The stage takes about four minutes a revision on 8 threads, most of it in the
-three routes with 24,001 nets held. Seven freed nets changed their
+No new route broke an antenna rule: global routing and the final check found
+no violation, so no bridge was needed. The stage takes about four minutes a
+revision on 8 threads, most of it in the three routes with 24,001 nets held. Seven freed nets changed their
 wires (``_03510_``, ``_04514_``, ``_04597_``, ``_07431_``, ``_10048_``,
 ``_10913_``, ``_11000_``).
 
