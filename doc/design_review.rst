@@ -361,6 +361,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        gate enables), sign-off's ``[frozen]`` base layers, ``make
        lock-masks`` and ``make check-spares``.
      - closed, sign-off and own checks
+
 Rows R17 to R26 come from the review of the region lock of release 1.2.
 R17 is the reason for the change. R18 to R25 are cases that the one new
 term could get wrong, and each has a case of bench run ``lock``. R26 is the
