@@ -12,34 +12,10 @@ before=$2
 after=$3
 points=$4
 
-# The job of tools/equiv_eco.sh, with room to report every differing point
-mkdir -p "$work"
-work=$(realpath "$work")
-rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
-mkdir -p "$work/in"
-cp "$before" "$work/in/golden.v"
-cp "$after" "$work/in/candidate.v"
-libraries=""
-for library in $LIBERTY; do
-  libraries="$libraries${libraries:+, }'$library'"
-done
-cat > "$work/job.yaml" <<JOB
-input_paths: ['in/golden.v', 'in/candidate.v']
-verilog_design1_top: 'mmu'
-verilog_design2_top: 'mmu'
-liberty_files: [$libraries]
-registers: paired
-clock: ['clk', 'axi_clk']
-control_rule: off
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-budget_wall_s: 3600
-max_reported_differences: 1000
-threads: $THREADS
-JOB
-
+# The ECO job, with room to report every differing point (the checker's default is 16)
 status=0
-(cd "$work" && $EQUIV --config job.yaml) > "$work.log" 2>&1 || status=$?
+EQUIV_JOB_EXTRA="max_reported_differences: 1000" tools/equiv_eco.sh "$work" "$before" "$after" \
+  > "$work.log" 2>&1 || status=$?
 if [ "$status" -ne 1 ]; then
   echo "equivalence run ended with exit $status, not with a difference; see $work.log"
   exit 1
