@@ -366,6 +366,18 @@ the sign-off command.
      - 0
      - 436,472 um² cells
      - region_lock_eco
+   * - Function checks of the region lock: the ``lock`` run and faults on
+       the RTL, and each new case on a copy with the release 1.1 RTL
+     - 03d6fa8 and 7aed13a
+     - function checks, PASS at both revisions; every new case FAIL on
+       release 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - not applicable
+     - region_lock_eco
    * - Bench with the ``lock`` run on both final netlists
      - 7aed13a, layout of 9215f66
      - ``bench`` and ``gatesim`` only, PASS at both
