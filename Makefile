@@ -76,13 +76,10 @@ $(BUILD_DIR)/7_drt.odb: flow/drt.tcl $(BUILD_DIR)/6_grt.odb
 $(BUILD_DIR)/8_antenna.odb: flow/antenna.tcl $(BUILD_DIR)/7_drt.odb
 	$(call run_stage,flow/antenna.tcl,8_antenna)
 
+# In release 1.2 the lock ECO stands in for the fill stage, see below
 ifeq ($(RELEASE),1.1)
 $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 	$(call run_stage,flow/fill.tcl,9_fill)
-else
-$(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/lock/mmu.odb
-	cp $(<D)/mmu.def $(@D)/9_fill.def
-	cp $< $@
 endif
 
 # Hand-off views: database, DEF, netlists, SPEF by corner, abstract, pin order and each mode's SDC, then timing models
@@ -160,8 +157,8 @@ ifeq ($(RELEASE),1.1)
 $(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
 	cp $< $@
 else
-$(ECO_DIR)/9_fill.odb: $(ECO_DIR)/lock/mmu.odb
-	cp $(<D)/mmu.def $(@D)/9_fill.def
+$(BUILD_DIR)/9_fill.odb $(ECO_DIR)/9_fill.odb: %/9_fill.odb: %/lock/mmu.odb
+	cp $(<D)/mmu.def $*/9_fill.def
 	cp $< $@
 endif
 
@@ -180,7 +177,7 @@ $(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(
 # the pools to the region enables. RELEASE=1.1 builds release 1.1 itself.
 BASE_MAKE     = $(MAKE) RELEASE=1.1 DESIGN_JSON=$(BASE_RELEASE)/design.json SYNTH_DIR=$(BASE_RELEASE)/synth \
                 NETLIST=$(BASE_RELEASE)/synth/mmu_synth.v \
-                BUILD_DIR=$(BASE_RELEASE)/mmu ECO_DIR=$(BASE_RELEASE)/mmu_145 SCAN_CHAINS=$(BASE_RELEASE)/mmu/reports/scan_chains.txt
+                BUILD_DIR=$(BASE_RELEASE)/mmu ECO_DIR=$(BASE_RELEASE)/mmu_145
 
 .PHONY: release-1.1 lock-plan
 
