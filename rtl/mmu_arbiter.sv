@@ -227,8 +227,19 @@ module mmu_arbiter
     claim_next.set = fill_set[fill_grant[1]];
   end
 
+  // The claim registers and the fill history mean nothing while their valid bits are low, and
+  // those bits stay low until a new claim, so the registers take a clock only around a claim.
+  logic claim_clock;
+
+  mmu_clock_gate claim_gate (
+    .clk        (clk),
+    .enable     (claim_next.valid || claim_ahead.valid || claim_now.valid || fill_history_valid != 2'b00),
+    .test_enable(test_enable),
+    .gated_clk  (claim_clock)
+  );
+
   // replay claims of a port that resumes are stale
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge claim_clock or negedge rst_n) begin
     if (!rst_n) begin
       claim_ahead <= '0;
       claim_now <= '0;

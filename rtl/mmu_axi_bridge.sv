@@ -285,17 +285,32 @@ module mmu_axi_bridge (
   // per ID in flight, a response always finds a free slot and rready can stay high.
   assign request_pop = (~m_axi_arvalid | m_axi_arready) & interconnect_running & (request_read_count != '0);
 
+  logic address_clk;
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr <= '0;
-      m_axi_arid <= '0;
     end else if (request_pop) begin
       m_axi_arvalid <= 1'b1;
-      m_axi_araddr <= request_read_data[33:0];
-      m_axi_arid <= request_read_data[34];
     end else if (m_axi_arready) begin
       m_axi_arvalid <= 1'b0;
+    end
+  end
+
+  mmu_clock_gate u_address_gate (
+    .clk         (axi_clk),
+    .enable      (request_pop),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arid <= '0;
+    end else begin
+      m_axi_araddr <= request_read_data[33:0];
+      m_axi_arid <= request_read_data[34];
     end
   end
 
@@ -321,7 +336,17 @@ module mmu_axi_bridge (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  // The beat's fields are read only with read_valid_in, so they load only with rvalid.
+  logic read_clk;
+
+  mmu_clock_gate u_read_gate (
+    .clk         (axi_clk),
+    .enable      (m_axi_rvalid),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data_in <= {m_axi_rdata[31:10], m_axi_rdata[7:0]};
     read_id_in <= m_axi_rid;
     read_resp_in <= m_axi_rresp;

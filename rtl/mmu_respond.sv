@@ -131,9 +131,28 @@ module mmu_respond
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         response_valid[port] <= 1'b0;
-        response[port] <= '0;
       end else begin
         response_valid[port] <= next_valid;
+      end
+    end
+
+    // The register is zero whenever its valid is low, so it only needs a clock
+    // when a response may load it and in the cycle after one, which clears it.
+    // The stage's own valid stands in for the hit, which comes too late for the gate.
+    logic response_clock;
+
+    mmu_clock_gate response_gate (
+      .clk        (clk),
+      .enable     ((stage_valid && stage_port == port) || answer_valid[port] || from_config
+                   || response_valid[port]),
+      .test_enable(test_enable),
+      .gated_clk  (response_clock)
+    );
+
+    always_ff @(posedge response_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        response[port] <= '0;
+      end else begin
         response[port] <= next_response;
       end
     end

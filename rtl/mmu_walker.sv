@@ -280,6 +280,8 @@ module mmu_walker
     logic        check_here;
     logic        cache_here;
     logic        response_here;
+    logic        fill_here;
+    logic        descriptor_wait;
     logic        pte_leaf;
     logic        pte_invalid;
     logic [NUM_REGIONS-1:0] overlap;
@@ -294,6 +296,7 @@ module mmu_walker
     assign check_here = check_result_valid && result_valid && check_result_owner == index[0];
     assign cache_here = cache_result_valid && cache_result_owner == index[0];
     assign response_here = response_valid && response_id == index[0];
+    assign fill_here = recent_fill_valid[1] && recent_fill_set[1] == request.vaddr[19:12];
 
     assign descriptor_address[index] = {slot[index].page_number,
                                         slot[index].second_level ? request.vaddr[21:12] : request.vaddr[31:22],
@@ -340,7 +343,7 @@ module mmu_walker
       slot_next = slot[index];
 
       // a fill of the other walk takes one of the ways this one saw empty
-      if (recent_fill_valid[1] && recent_fill_set[1] == request.vaddr[19:12]) begin
+      if (fill_here) begin
         slot_next.empty_ways[tlb_fill_way] = 1'b0;
       end
 
@@ -521,10 +524,15 @@ module mmu_walker
     end
 
     // Slot registers clock only during a walk and stay put after it, because
-    // the fill write reads them in the cycle after the answer.
+    // the fill write reads them in the cycle after the answer. While the slot
+    // waits for its descriptor nothing but these events can change it, so the
+    // gate also stays shut for the rest of that wait.
+    assign descriptor_wait = state[index] == WALK_FETCH_WAIT && !response_here && !axi_side_in_reset
+                          && !fill_here && !check_here;
+
     mmu_clock_gate slot_gate (
       .clk        (clk),
-      .enable     (start[index] || state[index] != WALK_IDLE),
+      .enable     (start[index] || (state[index] != WALK_IDLE && !descriptor_wait)),
       .test_enable(test_enable),
       .gated_clk  (slot_clock)
     );
