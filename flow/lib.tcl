@@ -243,6 +243,67 @@ proc delay_late_captures {lead parasitics} {
   return $delayed
 }
 
+# Late clock arrival at every register of clk, clock gates and SRAMs aside: {pin arrival ...}
+proc register_clock_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+    lappend arrivals $pin [lindex [clock_arrival $pin slow] 1]
+  }
+  return $arrivals
+}
+
+# A buffer on the leaf nets of the registers that the tree clocks more than spread ahead of the
+# latest one. The tree balances branches behind clock gates coarsely, and small gated groups come
+# out early, which would set the low end of the skew. A buffer that makes its registers later than
+# the latest one is taken out again.
+proc delay_early_registers {spread parasitics} {
+  set arrivals [register_clock_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set pins_of_net {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $latest - $spread} {
+      dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set inserted {}
+  dict for {net pins} $pins_of_net {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + [um [$box xMin]]}]
+      set y [expr {$y + [um [$box yMin]]}]
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name early_delay -net_name early_clock]
+    lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
+  }
+  estimate_parasitics $parasitics
+  set kept 0
+  set removed {}
+  foreach {buffer pins} $inserted {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { lindex [clock_arrival [get_pins $pin] slow] 1 }]]
+    if {$worst > $latest} {
+      lappend removed [get_full_name $buffer]
+    } else {
+      set_dont_touch $buffer
+      incr kept
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics $parasitics
+  }
+  puts "register clocks: $kept buffers for registers more than $spread ns ahead of the latest, [llength $removed] taken out again"
+  return $kept
+}
+
 # Each SRAM clock pin gets a leaf buffer of its own, so taking that buffer out clocks the SRAM one
 # stage ahead of its capture flops, which share the level below
 proc lead_sram_clocks {} {

@@ -201,6 +201,8 @@ def main():
         broken = []
         for cell, count in content.items():
             kind = cell.replace('sg13g2_', '')
+            if not any(name.startswith(kind + '_') for slot in SLOTS for name, pins in slot):
+                continue
             holding = [pool for pool in pools
                        if any(f'{pool}_{kind}_{n}' not in taken for n in range(count))]
             worst = worst_reach(cells, [centres[pool] for pool in holding])

@@ -18,19 +18,31 @@ set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 
 # Uniform grid over the band between the SRAM rows, one pool in each port gap, and extra pools
-# at the cells of the control units, placed after the first global placement
+# at the cells of the control units, placed after the first global placement. The region unit's
+# clock gates get pools of their own: a fix of a region's write enable, like the region lock of
+# release 1.2, needs about two gates beside each of the 24 gates, and the unit's other pools sit
+# at its comparators, over 230 um away.
 set spare_grid_columns 16
 set spare_grid_rows 2
 set spare_unit_pools {
-  config_unit 2
-  walker      2
-  arbiter     1
-  region_unit 2
-  respond     1
+  config_unit.*                  2
+  walker.*                       2
+  arbiter.*                      1
+  region_unit.*                  2
+  respond.*                      1
+  region_unit.g_region*.u_gate.* 5
 }
 
-# Largest Manhattan distance from any logic cell to the nearest pool of each cell type
+# Largest Manhattan distance from any logic cell to the nearest pool of each cell type, and for
+# the spare flop from any register
 set spare_reach_limit_um 230.0
+
+# The spare flop stands only in pools beside registers, where the clock tree runs anyway, and in
+# as few others as the flop's reach needs. The margin covers the step from a pool's target to the
+# free place that it gets.
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_flop_beside_um 25.0
+set spare_flop_margin_um 20.0
 
 proc is_spare {inst} { return [string match spare_pool* [$inst getName]] }
 
@@ -94,7 +106,7 @@ proc spare_targets {} {
   foreach {unit pools} $spare_unit_pools {
     set places {}
     foreach inst [$block getInsts] {
-      if {[string match $unit.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      if {[string match $unit [$inst getName]] && ![[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend places [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
           [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -116,13 +128,69 @@ proc spare_targets {} {
   return $targets
 }
 
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && ![is_spare $inst] &&
+                ![string match *lgcp* [$master getName]]}]
+}
+
+# Indices of the targets whose pools get the spare flop
+proc spare_flop_pools {targets} {
+  global spare_flop_beside_um spare_flop_margin_um spare_reach_limit_um
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst]} {
+      set box [$inst getBBox]
+      lappend registers [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set chosen {}
+  set index 0
+  foreach target $targets {
+    lassign $target label tx ty
+    foreach {x y} $registers {
+      if {abs($x - $tx) + abs($y - $ty) <= $spare_flop_beside_um} {
+        lappend chosen $index
+        break
+      }
+    }
+    incr index
+  }
+
+  # Registers still out of reach take the nearest pool that would reach them
+  set reach [expr {$spare_reach_limit_um - $spare_flop_margin_um}]
+  foreach {x y} $registers {
+    set nearest Inf
+    set nearest_index -1
+    set index 0
+    foreach target $targets {
+      lassign $target label tx ty
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$index in $chosen && $distance <= $reach} {
+        set nearest_index -1
+        break
+      }
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_index $index
+      }
+      incr index
+    }
+    if {$nearest_index >= 0} {
+      lappend chosen $nearest_index
+    }
+  }
+  return [lsort -integer -unique $chosen]
+}
+
 # The pool's cells in two rows of nearly equal width, widest first: {row {master name} ...}
-proc spare_pool_rows {pool} {
-  global spare_pool_content spare_tie_cell spare_tie_fanout
+proc spare_pool_rows {pool with_flop} {
+  global spare_pool_content spare_tie_cell spare_tie_fanout spare_flop_cell
   set db [ord::get_db]
   set cells {}
   set tie_pins 0
   foreach {cell count} $spare_pool_content {
+    if {$cell eq $spare_flop_cell && !$with_flop} continue
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
       error "spare pools: no cell $cell in the library"
@@ -227,10 +295,11 @@ proc spare_pool_place {x y width taken} {
 }
 
 # Pools placed as fixed cells, inputs tied low in groups of the tie cell's fanout, outputs open.
-# The flop's clock pin joins clk and its reset pin the core reset, so that the clock and reset trees
-# take it as a load, and a fix needs no new branch of either (their buffers drive eight loads, the
-# kit's limit, and could not take one more). Its D, SCD and SCE are tied, which holds Q at 0.
-# The flops stay free of dont_touch until the reset tree is built, see keep_spare_pools.
+# The flop's reset pin joins the core reset, so that the reset tree takes it as a load, and a fix
+# needs no new branch of that tree (its buffers drive eight loads, the kit's limit, and could not
+# take one more). Its clock pin joins clk until the clock tree is built, see join_spare_flops.
+# Its D, SCD and SCE are tied, which holds Q at 0. The flops stay free of dont_touch until the
+# reset tree is built, see keep_spare_pools.
 proc insert_spare_pools {reset_net} {
   global spare_tie_cell spare_tie_fanout
   set block [ord::get_db_block]
@@ -239,10 +308,12 @@ proc insert_spare_pools {reset_net} {
   set taken {}
   set pool_index 0
   set cell_count 0
-  foreach target [spare_targets] {
+  set targets [spare_targets]
+  set flop_pools [spare_flop_pools $targets]
+  foreach target $targets {
     lassign $target label x y
     set pool [format "spare_pool%02d" $pool_index]
-    lassign [spare_pool_rows $pool] rows width
+    lassign [spare_pool_rows $pool [expr {$pool_index in $flop_pools}]] rows width
     lassign [spare_pool_place $x $y $width $taken] x0 y0 lower_orient upper_orient box
     lappend taken $box
     set row_height [expr {[lindex $box 3] - [lindex $box 1]}]
@@ -306,7 +377,101 @@ proc insert_spare_pools {reset_net} {
     incr pool_index
   }
   global_connect
-  puts "spare pools: $pool_index pools, $cell_count cells with their tie cells"
+  puts "spare pools: $pool_index pools, $cell_count cells with their tie cells, spare flops in [llength $flop_pools]"
+}
+
+# The spare flops stay off the tree builder's sinks. As sinks they drew branches of their own out
+# to the pools, 87 buffers for 42 flops, which toggled every cycle and set both ends of the skew.
+# Once the tree is built, each flop joins the nearest leaf net of the clk tree that has room for
+# one more load, so the flop sits on a branch that runs there anyway. Most such leaves are behind
+# a clock gate, so a fix that needs the flop on another clock moves its clock pin to that net.
+proc detach_spare_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst] || ![[$inst getMaster] isSequential]} continue
+    set clock_pin [$inst findITerm CLK]
+    $inst setDoNotTouch 0
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    lappend flops $inst
+  }
+  puts "spare pools: [llength $flops] flops taken off clk for the tree"
+  return $flops
+}
+
+# Leaf nets of the clk tree: nets reached from the clk port through buffers and clock gates that
+# drive register clock pins. {net load_count {x y ...}} with the driver's and loads' locations.
+proc clock_leaf_nets {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    set registers 0
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] ||
+          ([string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers && [llength [$net getBTerms]] == 0} {
+      lappend leaves [list $net $loads $points]
+    }
+  }
+  return $leaves
+}
+
+proc join_spare_flops {flops} {
+  set max_loads 8
+  set leaves [clock_leaf_nets]
+  set total 0
+  set longest 0
+  foreach inst $flops {
+    set clock_pin [$inst findITerm CLK]
+    set box [$inst getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net loads points
+      if {$loads >= $max_loads} continue
+      foreach {x y} $points {
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "spare pools: no clk leaf net with room for [$inst getName]"
+    }
+    $clock_pin connect [lindex $best 0]
+    $inst setDoNotTouch 1
+    set index [lsearch -exact -index 0 $leaves [lindex $best 0]]
+    lset leaves $index 1 [expr {[lindex $best 1] + 1}]
+    set total [expr {$total + $best_distance}]
+    set longest [expr {max($longest, $best_distance)}]
+  }
+  puts [format "spare pools: %d flops joined to clk leaf nets, %.1f um from the nearest pin at most, %.1f um on average" \
+    [llength $flops] [um $longest] [expr {[llength $flops] ? [um $total] / [llength $flops] : 0}]]
 }
 
 proc keep_spare_pools {} {

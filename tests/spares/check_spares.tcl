@@ -38,7 +38,8 @@ proc net_drivers {net} {
   return $drivers
 }
 
-# Empty when the net is reached from the clk port through buffers only, else the first other driver
+# Empty when the net is reached from the clk port through buffers and clock gates, else the
+# first other driver
 proc clock_tree_fault {net} {
   for {set level 0} {$level < 64} {incr level} {
     set drivers [net_drivers $net]
@@ -50,10 +51,13 @@ proc clock_tree_fault {net} {
       return [expr {$driver eq "clk" ? "" : "[$net getName] comes from the port $driver"}]
     }
     set master [[$driver getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master]} {
+      set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
       return "[$net getName] is driven by [$driver getName] ($master)"
     }
-    set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set net [$input getNet]
     if {$net eq "NULL"} {
       return "buffer [$driver getName] has no input net"
@@ -137,7 +141,7 @@ proc net_name {inst_name pin} {
 }
 
 proc check_spares {} {
-  global spare_pool_content spare_tie_cell spare_tie_fanout spare_reach_limit_um
+  global spare_pool_content spare_tie_cell spare_tie_fanout spare_reach_limit_um spare_flop_cell
   global spare_grid_columns spare_grid_rows spare_unit_pools plan_file
 
   source $plan_file
@@ -240,6 +244,10 @@ proc check_spares {} {
       lappend expected "${pool}_tie_$index $spare_tie_cell"
     }
     set actual [lmap inst $insts { list [$inst getName] [[$inst getMaster] getName] }]
+    set flop "${pool}_[short $spare_flop_cell]_0 $spare_flop_cell"
+    if {$flop ni $actual} {
+      set expected [lmap item $expected { expr {$item eq $flop ? [continue] : $item} }]
+    }
     set missing [lmap item $expected { expr {$item in $actual ? [continue] : [lindex $item 0]} }]
     set extra [lmap item $actual { expr {$item in $expected ? [continue] : [join $item]} }]
     if {[llength $missing] || [llength $extra]} {
@@ -416,7 +424,21 @@ proc check_spares {} {
     return
   }
 
-  # Reach of each cell type. Types held by the same pools share one pass over the cells.
+  # Registers, which the spare flop's reach counts from
+  set registers {}
+  foreach {name x y} $cells {
+    set master [[$block findInst $name] getMaster]
+    if {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]} {
+      lappend registers $name $x $y
+    }
+  }
+  if {![llength $registers]} {
+    fail "no register found"
+    return
+  }
+
+  # Reach of each cell type, for the flop from the registers. Types held by the same pools share
+  # one pass over the cells.
   set reach_of {}
   foreach type $types {
     set centres {}
@@ -429,19 +451,21 @@ proc check_spares {} {
       fail "reach of $type: no pool holds it"
       continue
     }
-    if {![dict exists $reach_of $centres]} {
-      dict set reach_of $centres [worst_reach $cells $centres]
+    set from [expr {$type eq $spare_flop_cell ? "registers" : "cells"}]
+    set key [list $from $centres]
+    if {![dict exists $reach_of $key]} {
+      dict set reach_of $key [worst_reach [expr {$from eq "registers" ? $registers : $cells}] $centres]
     }
-    lassign [dict get $reach_of $centres] worst where
-    set line [format "reach of %-17s %7.2f um at %s, limit %.1f um, %d pools" $type $worst $where \
-      $spare_reach_limit_um [expr {[llength $centres] / 2}]]
+    lassign [dict get $reach_of $key] worst where
+    set line [format "reach of %-17s %7.2f um at %s, limit %.1f um, %d pools, from the %s" $type $worst $where \
+      $spare_reach_limit_um [expr {[llength $centres] / 2}] $from]
     if {$worst > $spare_reach_limit_um} {
       fail $line
     } else {
       pass $line
     }
   }
-  puts "[expr {[llength $cells] / 3}] logic cells"
+  puts "[expr {[llength $cells] / 3}] logic cells, [expr {[llength $registers] / 3}] registers"
 }
 
 if {[catch check_spares message]} {
