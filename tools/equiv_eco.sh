@@ -37,10 +37,5 @@ budget_wall_s: 3600
 threads: $THREADS
 JOB
 
-# More job lines, such as a larger count of reported differences
-if [ -n "${EQUIV_JOB_EXTRA:-}" ]; then
-  echo "$EQUIV_JOB_EXTRA" >> "$work/job.yaml"
-fi
-
 cd "$work"
 $EQUIV --config job.yaml

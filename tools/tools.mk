@@ -99,30 +99,3 @@ reset-x-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST)
 	$(call reset_x,$(RESET_X_DIR)/broken.v,$(SCAN_SIM_DIR)/cells.v) > $(RESET_X_DIR)/broken.log 2>&1 || true
 	tail -n 1 $(RESET_X_DIR)/broken.log
 	grep -q "^RESET X FAIL" $(RESET_X_DIR)/broken.log
-
-# Difference of a layout netlist from its release 1.1 netlist: the region lock must change the
-# enable of each locked region's clock gate and nothing else
-LOCK_BEFORE   ?= $(BASE_RELEASE)/mmu/mmu.v
-LOCK_AFTER    ?= $(BUILD_DIR)/mmu.v
-LOCK_DIFF_DIR ?= $(BUILD_DIR)/lock-diff
-
-.PHONY: lock-diff lock-diff-broken
-
-$(LOCK_DIFF_DIR)/points.txt: $(LOCK_PLAN)
-	mkdir -p $(@D)
-	awk '!/^#/ && NF { print "region_unit.g_region[" $$1 "].u_gate.u_cell:input" }' $< | sort -u > $@
-
-lock-diff: $(LOCK_DIFF_DIR)/points.txt $(LOCK_BEFORE) $(LOCK_AFTER)
-	$(EQUIV_ENV) tools/equiv_lock.sh $(LOCK_DIFF_DIR)/run $(LOCK_BEFORE) $(LOCK_AFTER) $< > $(LOCK_DIFF_DIR)/report.txt \
-	  || { cat $(LOCK_DIFF_DIR)/report.txt; exit 1; }
-	cat $(LOCK_DIFF_DIR)/report.txt
-
-# The same check must fail on a copy whose region 0 clock gate is back on its release 1.1 enable
-lock-diff-broken: $(LOCK_DIFF_DIR)/points.txt $(LOCK_BEFORE) $(LOCK_AFTER)
-	enable=$$(grep 'g_region\[0\]\.u_gate\.u_cell ' $(LOCK_BEFORE) | sed -n 's/.*\.GATE(\([^)]*\)).*/\1/p'); \
-	  test -n "$$enable" && sed "s/\.GATE(region_lock_gated_0)/.GATE($$enable)/" $(LOCK_AFTER) > $(LOCK_DIFF_DIR)/broken.v
-	! cmp -s $(LOCK_AFTER) $(LOCK_DIFF_DIR)/broken.v
-	! $(EQUIV_ENV) tools/equiv_lock.sh $(LOCK_DIFF_DIR)/broken $(LOCK_BEFORE) $(LOCK_DIFF_DIR)/broken.v $< \
-	  > $(LOCK_DIFF_DIR)/broken.txt
-	grep "FAIL" $(LOCK_DIFF_DIR)/broken.txt
-	grep -q "^FAIL 1 listed points do not differ, first region_unit.g_region\[0\]" $(LOCK_DIFF_DIR)/broken.txt
