@@ -1,7 +1,7 @@
-# Release: 1.2 by default, the release 1.1 databases with the region lock made in metal, see below
-RELEASE      ?= 1.2
-BASE_RELEASE := build/release-1.1
-LOCK_PLAN    := eco/region_lock_spares.txt
+# Release 2.0: the low-power base of both revisions. Release 1.2, rebuilt from its own commit,
+# is the start of the base's frozen check, see below.
+REFERENCE_DIR    := build/release-1.2
+REFERENCE_COMMIT := fc692b182e21674903ba9bb787c20683ebeb4f21
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -61,10 +61,10 @@ $(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl $(BUILD_DIR)/1_setup.odb
 $(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 	$(call run_stage,flow/pdn.tcl,3_pdn)
 
-$(BUILD_DIR)/4_place.odb: flow/place.tcl $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/4_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(BUILD_DIR)/3_pdn.odb
 	$(call run_stage,flow/place.tcl,4_place)
 
-$(BUILD_DIR)/5_cts.odb: flow/cts.tcl $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(BUILD_DIR)/4_place.odb
 	$(call run_stage,flow/cts.tcl,5_cts)
 
 $(BUILD_DIR)/6_grt.odb: flow/grt.tcl $(BUILD_DIR)/5_cts.odb
@@ -76,11 +76,8 @@ $(BUILD_DIR)/7_drt.odb: flow/drt.tcl $(BUILD_DIR)/6_grt.odb
 $(BUILD_DIR)/8_antenna.odb: flow/antenna.tcl $(BUILD_DIR)/7_drt.odb
 	$(call run_stage,flow/antenna.tcl,8_antenna)
 
-# In release 1.2 the lock ECO stands in for the fill stage, see below
-ifeq ($(RELEASE),1.1)
 $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 	$(call run_stage,flow/fill.tcl,9_fill)
-endif
 
 # Hand-off views: database, DEF, netlists, SPEF by corner, abstract, pin order and each mode's SDC, then timing models
 
@@ -153,14 +150,8 @@ $(ECO_DIR)/round%/equiv/report.json: $(ECO_DIR)/round%/mmu.odb $(ECO_BASE_DIR)/m
 views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib) \
   $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS))
 
-ifeq ($(RELEASE),1.1)
 $(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
 	cp $< $@
-else
-$(BUILD_DIR)/9_fill.odb $(ECO_DIR)/9_fill.odb: %/9_fill.odb: %/lock/mmu.odb
-	cp $(<D)/mmu.def $*/9_fill.def
-	cp $< $@
-endif
 
 $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(ECO_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) \
@@ -170,55 +161,41 @@ $(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(
 	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
 	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
 
-# Release 1.2: the region lock in metal only
-# Both revisions start from their release 1.1 databases, rebuilt by the flow above from the
-# release 1.1 RTL, which is the RTL with eco/region_lock.patch reversed. The rebuilt DEF and GDS
-# must match the fingerprints of the released ones, and the lock ECO then joins spare cells of
-# the pools to the region enables. RELEASE=1.1 builds release 1.1 itself.
-BASE_MAKE     = $(MAKE) RELEASE=1.1 DESIGN_JSON=$(BASE_RELEASE)/design.json SYNTH_DIR=$(BASE_RELEASE)/synth \
-                NETLIST=$(BASE_RELEASE)/synth/mmu_synth.v \
-                BUILD_DIR=$(BASE_RELEASE)/mmu ECO_DIR=$(BASE_RELEASE)/mmu_145
+# Release 1.2, for the base's frozen check: its tree at the release's commit, built by its own
+# Makefile in a clean environment. A rebuild whose DEF or GDS differs from the released ones
+# stops the build. The tree is exported once, so that its build is not redone on later calls.
+$(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.py
+	test -f $(REFERENCE_DIR)/tree/Makefile || { mkdir -p $(REFERENCE_DIR)/tree && \
+	  git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE_DIR)/tree; }
+	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" \
+	  $(MAKE) -C $(REFERENCE_DIR)/tree views > $(REFERENCE_DIR)/build.log 2>&1 || { tail -20 $(REFERENCE_DIR)/build.log; exit 1; }
+	cd $(REFERENCE_DIR)/tree/build && python3 $(CURDIR)/flow/fingerprint.py mmu/mmu.def mmu/mmu.gds > ../../fingerprint.new
+	grep -v "^#" eco/release_1.2.fingerprint | diff - $(REFERENCE_DIR)/fingerprint.new \
+	  || { echo "release 1.2 rebuilt with other layouts than the release's"; exit 1; }
+	mv $(REFERENCE_DIR)/fingerprint.new $@
 
-.PHONY: release-1.1 lock-plan
+reference: $(REFERENCE_DIR)/fingerprint.txt
 
-# The release 1.1 RTL, each file rewritten only when its content changes
-$(BASE_RELEASE)/design.json: design.json $(RTL_FILES) eco/region_lock.patch eco/release_1.1_rtl.sha256
-	rm -rf $(BASE_RELEASE)/patched && mkdir -p $(BASE_RELEASE)/patched $(BASE_RELEASE)/rtl
-	cp -r rtl $(BASE_RELEASE)/patched/
-	cd $(BASE_RELEASE)/patched && patch -R -p1 -s < $(CURDIR)/eco/region_lock.patch
-	cd $(BASE_RELEASE)/patched && sha256sum --quiet -c $(CURDIR)/eco/release_1.1_rtl.sha256
-	for file in $(BASE_RELEASE)/patched/rtl/*.sv; do \
-	  cmp -s $$file $(BASE_RELEASE)/rtl/$$(basename $$file) || cp $$file $(BASE_RELEASE)/rtl/; \
-	done
-	python3 -c 'import json; d = json.load(open("design.json")); \
-	  d = {"top": d["top"], "files": [f.replace("rtl/", "$(BASE_RELEASE)/rtl/", 1) for f in d["files"]], "macros": d["macros"]}; \
-	  json.dump(d, open("$@.new", "w"), indent=2)'
-	cmp -s $@.new $@ || mv $@.new $@
+# Dry run of the region lock's spare planner on the routed base: each of the 24 regions must
+# find its gates within the reach limit of its clock gate, with every cell type keeping its reach
+LOCK_DRY_DIR   ?= $(BUILD_DIR)/reports
+LOCK_DRY_LIMIT ?= 230
 
-release-1.1: $(BASE_RELEASE)/design.json
-	$(BASE_MAKE) views views-145
+lock_plan = python3 flow/lock_plan.py $(1) flow/spares.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 
-# A rebuild that differs from the released layouts stops the build
-$(BASE_RELEASE)/fingerprint.txt: release-1.1 eco/release_1.1.fingerprint flow/fingerprint.py
-	cd $(BASE_RELEASE) && python3 $(CURDIR)/flow/fingerprint.py mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds \
-	  > fingerprint.new
-	grep -v "^#" eco/release_1.1.fingerprint | diff - $(BASE_RELEASE)/fingerprint.new \
-	  || { echo "release 1.1 rebuilt with other layouts than the release's"; exit 1; }
-	cmp -s $(BASE_RELEASE)/fingerprint.new $@ || mv $(BASE_RELEASE)/fingerprint.new $@
+.PHONY: reference lock-plan-dry lock-plan-dry-broken
 
-lock_eco = mkdir -p $(1) && BUILD_DIR=$(1) ECO_START=$(2) LOCK_PLAN=$(LOCK_PLAN) $(3) \
-	$(PNR) flow/lock_eco.tcl 2>&1 | tee $(1)/lock_eco.log
+$(LOCK_DRY_DIR)/region_lock_plan.txt: $(BUILD_DIR)/mmu.def flow/lock_plan.py flow/spares.tcl
+	mkdir -p $(@D) && $(call lock_plan,$<) > $@
 
-$(BUILD_DIR)/lock/mmu.odb: flow/lock_eco.tcl $(LIB_TCL) $(LOCK_PLAN) $(BASE_RELEASE)/fingerprint.txt
-	$(call lock_eco,$(@D),$(BASE_RELEASE)/mmu/mmu.odb)
+lock-plan-dry: $(LOCK_DRY_DIR)/region_lock_plan.txt
+	python3 tests/spares/check_lock_plan.py $< $(LOCK_DRY_LIMIT)
 
-$(ECO_DIR)/lock/mmu.odb: flow/lock_eco.tcl $(LIB_TCL) $(LOCK_PLAN) $(BASE_RELEASE)/fingerprint.txt
-	$(call lock_eco,$(@D),$(BASE_RELEASE)/mmu_145/mmu.odb,CLK_PERIOD=$(ECO_PERIOD))
-
-# The spare cells that the lock takes, chosen on the release 1.1 layout
-lock-plan: $(BASE_RELEASE)/fingerprint.txt
-	python3 flow/lock_plan.py $(BASE_RELEASE)/mmu/mmu.def flow/spares.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) > $(LOCK_PLAN)
+# The same check must fail with a limit that the plan cannot meet
+lock-plan-dry-broken: $(LOCK_DRY_DIR)/region_lock_plan.txt
+	! python3 tests/spares/check_lock_plan.py $< 10 > $(LOCK_DRY_DIR)/region_lock_plan_broken.txt
+	grep "^FAIL" $(LOCK_DRY_DIR)/region_lock_plan_broken.txt
 
 # Continuous integration: function checks, the flow through placement, equivalence of the placed
 # netlist with the RTL, the early constraint check and the project's own checks
@@ -226,45 +203,33 @@ CI_DIR ?= build/ci
 
 .PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145 release
 
-# The layout that CI places is the release 1.1 base of both revisions, from the RTL with the
-# region lock patch reversed. The current RTL is synthesized and proved equal to itself.
-ci: ci-function ci-layout ci-early
-	$(BASE_MAKE) own-checks
+ci: ci-function ci-layout ci-early own-checks
 
 ci-function:
 	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-layout: $(BASE_RELEASE)/design.json
-	$(BASE_MAKE) place equiv-layout
-	$(MAKE) equiv
+ci-layout: place equiv-layout
 
-ci-early: $(BASE_RELEASE)/design.json
-	$(BASE_MAKE) place
-	signoff run signoff/mmu.toml --early $(BASE_RELEASE)/mmu/4_place.def --out $(CI_DIR)/early
+ci-early: place
+	signoff run signoff/mmu.toml --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early
 
 own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken
 
-# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks.
-# The placement checks read the release 1.1 base, whose placement both revisions keep; the scan and
-# reset simulations run on each revision's routed netlist.
-LAYOUT_CHAINS := $(BASE_RELEASE)/mmu/reports/scan_chains.txt
-
+# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks,
+# with the scan and reset simulations on each revision's routed netlist
 signoff: signoff-base signoff-145
-	$(BASE_MAKE) check-floorplan check-floorplan-broken
-	$(MAKE) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v SCAN_CHAINS=$(LAYOUT_CHAINS)
-	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v SCAN_CHAINS=$(LAYOUT_CHAINS)
+	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
+	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
 	$(MAKE) check-frozen check-frozen-broken
 	$(MAKE) check-spares check-spares-broken
-	$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_DIR)/mmu.odb SPARE_BASE_DB=$(BASE_RELEASE)/mmu_145/mmu.odb
-	$(MAKE) lock-diff lock-diff-broken
-	$(MAKE) lock-diff LOCK_BEFORE=$(BASE_RELEASE)/mmu_145/mmu.v LOCK_AFTER=$(ECO_DIR)/mmu.v LOCK_DIFF_DIR=$(ECO_DIR)/lock-diff
-	$(MAKE) lock-masks lock-masks-broken
+	$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_DIR)/mmu.odb
+	$(MAKE) lock-plan-dry lock-plan-dry-broken
 	$(MAKE) check-model check-model-broken
 	$(MAKE) tree-reports
 	$(MAKE) tree-reports REPORT_DB=$(ECO_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_145/parasitics \
 	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
 
-signoff-base: layout synth
+signoff-base: layout synth $(REFERENCE_DIR)/fingerprint.txt
 	signoff run signoff/mmu.toml $(SIGNOFF_ARGS) --out build/signoff/mmu
 
 signoff-145: views-145
@@ -279,22 +244,19 @@ release:
 # Own checks of the placed design
 include tests/tests.mk
 include tests/spares/spares.mk
-include tests/lock/lock.mk
 include tests/timing_model/model.mk
 include flow/reports.mk
+include tools/power.mk
 
 # The README's picture of the routed base, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
 
-# The README's picture of the spare pools on the routed base, with the spares that the region lock
-# took, and a picture of the region unit's part of the block, committed with this rule as their generator
-readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl $(LOCK_PLAN)
+# The README's picture of the spare pools on the routed base, committed with this rule as its generator
+readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
-	  LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/region_lock.png PICTURE_WIDTH=900 \
-	  PICTURE_AREA="980 200 1420 530" LOCK_PLAN=$(LOCK_PLAN) $(VIEWER) -exit flow/spare_picture.tcl
+	  $(VIEWER) -exit flow/spare_picture.tcl
 
 # The README's congestion picture of the routed base, committed with this rule as its generator
 CONGESTION_PICTURE ?= doc/congestion.png

@@ -6,7 +6,7 @@ patience = 3
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/mmu"
-release_dir = "build/release-1.1"
+reference_dir = "build/release-1.2/tree/build"
 
 [files]
 synth = "$synth_dir/mmu_synth.v"
@@ -17,28 +17,13 @@ gds = "$layout_dir/mmu.gds"
 # The workload run up to the end of its sustained mix; its last section waits on held reads
 to_ns = "mix_end_ns"
 
-# Release 1.2 makes the region lock in metal only, on the release 1.1 database
+# Release 2.0 is a new set of masks with the function, pins, outline and power grid of release 1.2,
+# compared with release 1.2 rebuilt from its commit
 [frozen]
-start = "$release_dir/mmu/mmu.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
+start = "$reference_dir/mmu/mmu.def"
+keep = ["pins", "pin_order", "outline", "ports"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the region lock is a metal-only change with the spare cells of release 1.1, so cells, fill, pins, clock tree and power grid stay as released"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+reason = "the low-power base keeps the pins, pin order, outline, ports and top-metal power grid of release 1.2, which chip integration has placed"
 
 [[mode]]
 name = "func"

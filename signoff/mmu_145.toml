@@ -6,11 +6,10 @@ patience = 3
 
 [vars]
 synth_dir = "build/synth"
+base_dir = "build/mmu"
 eco_dir = "build/mmu_145"
-release_dir = "build/release-1.1"
 
-# The timing ECO keeps the frozen netlist's logic, and the region lock of release 1.2 is in the
-# resynthesized RTL, so the synthesized netlist is the reference
+# The ECO keeps the frozen netlist's logic, so the synthesized netlist stays the reference
 [files]
 synth = "$synth_dir/mmu_synth.v"
 def = "$eco_dir/mmu.def"
@@ -29,14 +28,15 @@ vars = { CLK_PERIOD = "6.896" }
 name = "shift"
 sdc = ["constraints/mmu_shift.sdc"]
 
-# Release 1.2 makes the region lock in metal only, on this revision's release 1.1 database. The
-# timing ECO rounds against the 140 MHz base were signed off in release 1.1, and the project's
-# frozen check still compares the two revisions.
+# The rounds may resize, buffer and move cells, so placement is not kept. The start is the
+# routed base before fill, which no frozen item covers: after a round that changes nothing,
+# the filled DEF would equal the final one byte for byte, and the check refuses to compare a
+# layout with itself.
 [frozen]
-start = "$release_dir/mmu_145/mmu.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
+start = "$base_dir/8_antenna.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the region lock is a metal-only change with the spare cells of release 1.1, so cells, fill, pins, clock tree and power grid stay as released"
+reason = "after netlist freeze the logic, pins, clock tree and power grid stay as in the 140 MHz database"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -111,27 +111,20 @@ from = ["axi_reset.second_stage", "core_reset.second_stage"]
 reason = "the link between the domains is reset only while both domain resets are asserted, released through a reset synchronizer on each clock"
 
 # ECO targets
-# The clock runs at the 145 MHz period, and the metal-only change adds, removes, resizes and
-# moves no cell
+# The clock runs at the 145 MHz period, no cell of the base is removed, and the rounds together
+# touch no more than one round may (4% of the base's 23,346 instances, fill, decap and spare pools aside)
 [[goal]]
 figure = "period_ns"
 max = 6.896
-
-[[goal]]
-figure = "cells_added"
-max = 0
 
 [[goal]]
 figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "eco_cells_touched"
+value = "cells_added + cells_resized + cells_moved"
+max = 933
 
 # Faults special to this design
 # Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
