@@ -913,7 +913,8 @@ proofs are unchanged by them.
 Pool content
 ~~~~~~~~~~~~
 
-Every pool holds the same 14 spare cells. The mix follows the fixes this logic
+Every pool holds the same 13 spare gates, and most pools one spare flop as well
+(see below). The mix follows the fixes this logic
 is likely to need and the gates that synthesis built it from.
 
 ==================== ===== =====================================================
@@ -947,23 +948,26 @@ as the kit's fanout limit allows. Outputs have no net. A fix cuts a tied pin
 from its tie net and routes the new signal to it, and routes the output to
 its loads.
 
-The spare flop's ``CLK`` is on ``clk`` and its ``RESET_B`` is on the core
-reset before the trees are built, so the clock tree builder takes it as a sink
-and the reset tree as a load. Both trees drive eight loads a buffer, the kit's
-limit, so a flop that had to be hooked onto a leaf after the fact would break
-the fanout limit and move that leaf's timing. As placed, the flop is clocked,
-reset with the core and holds 0 because its data pins are tied. A fix that
-uses it routes ``D`` and ``Q`` only. Its ``SCE`` stays tied, so a flop taken
-into use is not on a scan chain unless the fix also gives it a ``scan_en``
-branch and a place in a chain.
+The spare flop's ``RESET_B`` is on the core reset before the reset tree is
+built, so that tree takes it as a load. Its ``CLK`` leaves ``clk`` while the
+clock tree is built and then joins the nearest leaf net of the ``clk`` tree
+that drives fewer than eight loads, the kit's fanout limit. Most such leaves
+are behind a clock gate. Until release 1.2 the flop was one of the tree
+builder's sinks, and the tree ran branches of its own out to the pools, 87
+buffers for 42 flops that toggled every cycle, drew 0.90 mW on the workload
+and set both ends of the skew (run record "Power recovery"). As placed, the
+flop is clocked with the registers of its leaf, reset with the core and holds
+0 because its data pins are tied. A fix that uses it routes ``D`` and ``Q``,
+and moves ``CLK`` to another leaf where it needs another clock. Its ``SCE``
+stays tied, so a flop taken into use is not on a scan chain unless the fix
+also gives it a ``scan_en`` branch and a place in a chain.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
-There are 42 pools, so 588 spares, about 2.5% of the logic's instances, and
-168 tie cells. Each pool is two rows high and 31.7 um wide. They are placed
-after the first global placement, before the timed placement and the repairs,
-so that both see them, and they are fixed and marked ``dont_touch``:
+There are 47 pools. Each pool is two rows high and about 32 um wide. They are
+placed after the first global placement, before the timed placement and the
+repairs, so that both see them, and they are fixed and marked ``dont_touch``:
 
 * 32 on a grid of 16 columns and 2 rows over the band between the SRAM rows,
   at 164 um across and 204 um between the rows,
@@ -971,20 +975,29 @@ so that both see them, and they are fixed and marked ``dont_touch``:
 * eight at the control logic, each at the centre of an equal share of a unit's
   placed cells along x: two for the configuration unit (which holds the fault
   record), two for the walker, one for the arbiter, two for the region unit
-  (its pick logic sits among the comparators) and one for the response stage.
+  (its pick logic sits among the comparators) and one for the response stage,
+* five at the 24 region clock gates, each at the centre of an equal share of
+  them along x. A fix of the region enables, like the region lock of release
+  1.2, needs about two gates beside each clock gate, and the five pools give
+  five regions each.
 
 Each pool goes to the free two-row place nearest its target on the site grid,
-clear of the macros, the channel blockages and the other pools.
+clear of the macros, the channel blockages and the other pools. A pool holds
+the spare flop only where a register lies within 25 um of its target, where
+the clock tree runs anyway, and beyond those only as the flop's reach needs.
 
 The reach of a cell type is the largest Manhattan distance from any logic
-cell to the nearest pool that holds the type. All pools hold all types, so the
-reach is the same for each. The grid alone gives 82 um across and 102 um up
-or down in the band (184 um), and about 212 um to the far corners of a port
-gap. The specification's limit is 230 um, which leaves room for the small
-moves to a free place. ``make check-spares`` measured 183.6 um on both
-revisions of release 1.1, and 191.9 um among the spares left after the
-region lock of release 1.2. A ``sg13g2_buf_4`` drives 230 um of wire with margin,
-so every pool serves any cell within its reach.
+cell to the nearest pool that holds the type. For the spare flop it is
+measured from any register instead, since a fix that needs a new state bit
+adds it beside the registers of its unit, and the grid's outer pools lie 50 to
+230 um from the nearest register. The grid alone gives 82 um across and
+102 um up or down in the band (184 um), and about 212 um to the far corners
+of a port gap. The specification's limit is 230 um for every type, which
+leaves room for the small moves to a free place. A ``sg13g2_buf_4`` drives
+230 um of wire with margin, so every pool serves any cell within its reach.
+``make lock-plan-dry`` runs the region lock's planner on the routed base as a
+dry run, and fails unless each of the 24 regions finds its gates within the
+reach limit of its clock gate while the spares left keep every type's reach.
 
 Spares never count toward the planned size. The final stage reports placed
 cells as logic and spare-pool cells apart (``reports/cells.rpt``), while
