@@ -165,8 +165,22 @@ set_io_pin_constraint -pin_names $south_order -region bottom:$gap_region
 set_io_pin_constraint -pin_names $south_order -group -order
 set_io_pin_constraint -pin_names $west_order -region left:$band_region
 set_io_pin_constraint -pin_names $west_order -group -order
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 \
-  -write_pin_placement $build_dir/pins.txt
+
+# Since release 2.0 the pins stay exactly where release 1.2 had them, because the chip's floorplan is
+# drawn to them. The pin placer's result moves with the netlist, so its release 1.2 output is replayed
+# instead (PIN_PLACEMENT, written by make frozen-pins), and every port must get its pin from it.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+  foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+      error "port [$bterm getName] has no pin in $::env(PIN_PLACEMENT)"
+    }
+  }
+  file copy -force $::env(PIN_PLACEMENT) $build_dir/pins.txt
+} else {
+  place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 \
+    -write_pin_placement $build_dir/pins.txt
+}
 
 # Scan flops go in before the grid, because replacing cells under a built grid fails.
 # They are also made anew, so the region group below must come after them

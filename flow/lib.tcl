@@ -279,9 +279,22 @@ proc delay_early_registers {spread parasitics} {
       set y [expr {$y + [um [$box yMin]]}]
     }
     set count [llength $pins]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+
+    # Spare flops on the net are dont_touch, which would stop the insertion
+    set held {}
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
       -location [list [expr {$x / $count}] [expr {$y / $count}]] \
       -buffer_name early_delay -net_name early_clock]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
   }
   estimate_parasitics $parasitics
