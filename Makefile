@@ -29,7 +29,7 @@ include models/model.mk
 LIB_TCL := flow/lib.tcl
 MODEL_CORNERS := slow typ fast
 LOGS    := $(BUILD_DIR)/logs
-STAGES  := setup floorplan pdn place cts grt drt antenna fill final
+STAGES  := setup floorplan pdn place cts skew grt drt antenna fill final
 
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
@@ -42,6 +42,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+skew: $(BUILD_DIR)/5_skew.odb
 grt: $(BUILD_DIR)/6_grt.odb
 drt: $(BUILD_DIR)/7_drt.odb
 antenna: $(BUILD_DIR)/8_antenna.odb
@@ -68,7 +69,10 @@ $(BUILD_DIR)/4_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(
 $(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(BUILD_DIR)/4_place.odb
 	$(call run_stage,flow/cts.tcl,5_cts)
 
-$(BUILD_DIR)/6_grt.odb: flow/grt.tcl $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_skew.odb: flow/skew.tcl $(LIB_TCL) $(BUILD_DIR)/5_cts.odb
+	$(call run_stage,flow/skew.tcl,5_skew)
+
+$(BUILD_DIR)/6_grt.odb: flow/grt.tcl $(LIB_TCL) $(BUILD_DIR)/5_skew.odb
 	$(call run_stage,flow/grt.tcl,6_grt)
 
 $(BUILD_DIR)/7_drt.odb: flow/drt.tcl $(BUILD_DIR)/6_grt.odb
@@ -219,7 +223,7 @@ ci-layout: place equiv-layout
 ci-early: place
 	signoff run signoff/mmu.toml --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early
 
-own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken
+own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken gate-hold gate-hold-broken
 
 # Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks,
 # with the scan and reset simulations on each revision's routed netlist

@@ -7,6 +7,7 @@ set cluster_size 8
 set buffer_distance 400
 set max_skew 0.15
 source $flow_dir/spares.tcl
+prune_spare_flops
 set spare_flops [detach_spare_flops]
 clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
   -max_skew $max_skew -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -35,12 +36,6 @@ adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $build_dir/reports/sram_clocks_tree.rpt
-
-# Register skew aims below the specification's 0.30 ns, with room for what routing adds
-delay_early_registers 0.25 -placement
-adopt_region_cells
-detailed_placement
-estimate_parasitics -placement
 
 # Setup with the same margin as at placement, then hold with a margin for the SRAM inputs
 set setup_margin 0.25

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] lib.tcl]
-load_stage $build_dir/5_cts.odb 1
+load_stage $build_dir/5_skew.odb 1
 
 set slew_margin 20
 set cap_margin 10
@@ -18,8 +18,8 @@ stage_report 6_grt_before_repair
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.0
+
 repair_timing -hold -hold_margin $hold_margin
-delay_late_captures 0.0 -global_routing
 adopt_region_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -210,12 +210,19 @@ proc sram_names {} {
 }
 
 # A buffer on the leaf nets of the capture flops of every SRAM that leads them by less than lead,
-# in up to three rounds, with wires estimated as parasitics says (-placement or -global_routing)
+# in up to three rounds, with wires estimated as parasitics says (-placement or -global_routing).
+# A buffer that makes its flops later than the latest register stays out, because the capture
+# flops would then set the top of the skew: such an SRAM keeps the smaller lead.
 proc delay_late_captures {lead parasitics} {
   set delayed 0
+  set given_up {}
+  set latest [tcl::mathfunc::max {*}[dict values [register_clock_arrivals]]]
   for {set round 0} {$round < 3} {incr round} {
-    set late [lmap sram [sram_names] { expr {[sram_clock_margin $sram] < $lead ? $sram : [continue]} }]
+    set late [lmap sram [sram_names] {
+      expr {[sram_clock_margin $sram] < $lead && $sram ni $given_up ? $sram : [continue]}
+    }]
     if {![llength $late]} break
+    set inserted {}
     foreach sram $late {
       set pins_of_net {}
       foreach pin [sram_capture_clocks $sram] {
@@ -233,17 +240,32 @@ proc delay_late_captures {lead parasitics} {
         set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
           -location [list [expr {$x / $count}] [expr {$y / $count}]] \
           -buffer_name capture_delay -net_name capture_clock]
+        lappend inserted $sram $buffer [lmap pin $pins { get_full_name $pin }]
+      }
+    }
+    estimate_parasitics $parasitics
+    set removed {}
+    foreach {sram buffer pins} $inserted {
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
+      if {$worst > $latest} {
+        lappend removed [get_full_name $buffer]
+        lappend given_up $sram
+      } else {
         set_dont_touch $buffer
         incr delayed
       }
     }
-    estimate_parasitics $parasitics
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+      estimate_parasitics $parasitics
+    }
   }
-  puts "SRAM clocks: $delayed capture buffers inserted"
+  puts "SRAM clocks: $delayed capture buffers inserted, [llength [lsort -unique $given_up]] SRAMs left with a smaller lead"
   return $delayed
 }
 
-# Late clock arrival at every register of clk, clock gates and SRAMs aside: {pin arrival ...}
+# Clock arrival at every register of clk, midway between early and late at the slow corner,
+# clock gates and SRAMs aside: {pin arrival ...}
 proc register_clock_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -251,57 +273,99 @@ proc register_clock_arrivals {} {
     if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} continue
-    lappend arrivals $pin [lindex [clock_arrival $pin slow] 1]
+    lappend arrivals $pin [mid_arrival $pin]
   }
   return $arrivals
 }
 
-# A buffer on the leaf nets of the registers that the tree clocks more than spread ahead of the
-# latest one. The tree balances branches behind clock gates coarsely, and small gated groups come
-# out early, which would set the low end of the skew. A buffer that makes its registers later than
-# the latest one is taken out again.
-proc delay_early_registers {spread parasitics} {
-  set arrivals [register_clock_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set pins_of_net {}
-  dict for {pin arrival} $arrivals {
-    if {$arrival < $latest - $spread} {
-      dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set inserted {}
-  dict for {net pins} $pins_of_net {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set x [expr {$x + [um [$box xMin]]}]
-      set y [expr {$y + [um [$box yMin]]}]
-    }
-    set count [llength $pins]
-
-    # Spare flops on the net are dont_touch, which would stop the insertion
-    set held {}
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
+# Nets of the clk tree below a net, through buffers and clock gates: {net {child ...} ...} and the
+# register clock pins that each net drives: {net {pin ...} ...}
+proc clock_tree_nets {} {
+  set children {}
+  set sinks {}
+  set block [ord::get_db_block]
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    dict set children [$net getName] {}
+    dict set sinks [$net getName] {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || ([string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            dict lappend children [$net getName] [[$output getNet] getName]
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend sinks [$net getName] "[$inst getName]/CLK"
       }
     }
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name early_delay -net_name early_clock]
-    foreach inst $held {
-      $inst setDoNotTouch 1
+  }
+  return [list $children $sinks]
+}
+
+# The tree balances branches behind clock gates coarsely, and a branch can come out early as a
+# whole, which would set the low end of the skew. A buffer goes after the driver of each highest
+# net whose registers all arrive more than spread ahead of the latest one, so one buffer delays a
+# whole early branch, and behind a clock gate it switches only while the gate is open. Early
+# registers left on shared leaf nets then get a buffer before their own pins. A buffer that makes
+# its registers later than the latest one is taken out again.
+proc delay_early_branches {spread parasitics} {
+  set arrival_of {}
+  dict for {pin arrival} [register_clock_arrivals] {
+    dict set arrival_of [get_full_name $pin] $arrival
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrival_of]]
+  lassign [clock_tree_nets] children sinks
+
+  # Registers below each net, leaves first
+  set order {}
+  set front [list [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend order $net
+    lappend front {*}[dict get $children $net]
+  }
+  set registers_below {}
+  foreach net [lreverse $order] {
+    set pins [lmap pin [dict get $sinks $net] { expr {[dict exists $arrival_of $pin] ? $pin : [continue]} }]
+    foreach child [dict get $children $net] {
+      lappend pins {*}[dict get $registers_below $child]
     }
-    lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
+    dict set registers_below $net $pins
+  }
+
+  # Highest nets whose registers are all early
+  set early {}
+  set front [list [lindex $order 0]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set pins [dict get $registers_below $net]
+    if {![llength $pins]} continue
+    if {[tcl::mathfunc::max {*}[lmap pin $pins { dict get $arrival_of $pin }]] < $latest - $spread} {
+      lappend early $net
+    } else {
+      lappend front {*}[dict get $children $net]
+    }
+  }
+
+  set inserted {}
+  foreach net $early {
+    lappend inserted [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
+      -buffer_name early_delay -net_name early_clock] [dict get $registers_below $net]
   }
   estimate_parasitics $parasitics
   set kept 0
   set removed {}
   foreach {buffer pins} $inserted {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins { lindex [clock_arrival [get_pins $pin] slow] 1 }]]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
     if {$worst > $latest} {
       lappend removed [get_full_name $buffer]
     } else {
@@ -313,7 +377,60 @@ proc delay_early_registers {spread parasitics} {
     remove_buffers {*}$removed
     estimate_parasitics $parasitics
   }
-  puts "register clocks: $kept buffers for registers more than $spread ns ahead of the latest, [llength $removed] taken out again"
+
+  # Early registers on leaf nets that they share with others get a buffer before their own pins
+  set pins_of_net {}
+  dict for {pin arrival} [register_clock_arrivals] {
+    if {$arrival < $latest - $spread} {
+      dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set inserted {}
+  dict for {net pins} $pins_of_net {
+    set x 0.0
+    set y 0.0
+    set held {}
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [$inst getBBox]
+      set x [expr {$x + [um [$box xMin]]}]
+      set y [expr {$y + [um [$box yMin]]}]
+      # Spare flops are dont_touch, which would stop the insertion
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name early_delay -net_name early_clock]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
+  }
+  estimate_parasitics $parasitics
+  set leaf_kept 0
+  set removed {}
+  foreach {buffer pins} $inserted {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
+    if {$worst > $latest} {
+      lappend removed [get_full_name $buffer]
+    } else {
+      set_dont_touch $buffer
+      incr leaf_kept
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics $parasitics
+  }
+  set kept "$kept on branches and $leaf_kept on leaf nets"
+  set after [dict values [register_clock_arrivals]]
+  puts [format "register clocks: %s for registers more than %.2f ns ahead of the latest one,\
+    %d taken out again, spread %.3f ns before and %.3f ns after" $kept $spread [llength $removed] \
+    [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrival_of]]}] \
+    [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
   return $kept
 }
 

@@ -37,9 +37,10 @@ set spare_unit_pools {
 # the spare flop from any register
 set spare_reach_limit_um 230.0
 
-# The spare flop stands only in pools beside registers, where the clock tree runs anyway, and in
-# as few others as the flop's reach needs. The margin covers the step from a pool's target to the
-# free place that it gets.
+# The spare flop stays only in pools beside registers, where the clock tree runs anyway, and in as
+# few others as the flop's reach needs. Every pool gets one at first, and the others are taken out
+# once the timed placement has put the registers where they stay. The margin covers the moves of
+# the later repairs.
 set spare_flop_cell sg13g2_sdfrbpq_1
 set spare_flop_beside_um 25.0
 set spare_flop_margin_um 20.0
@@ -134,63 +135,92 @@ proc is_register {inst} {
                 ![string match *lgcp* [$master getName]]}]
 }
 
-# Indices of the targets whose pools get the spare flop
-proc spare_flop_pools {targets} {
+# Pools that keep the spare flop, from the placed registers and the pools' centres
+proc spare_flop_pools {} {
   global spare_flop_beside_um spare_flop_margin_um spare_reach_limit_um
   set registers {}
+  set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
     if {[is_register $inst]} {
-      set box [$inst getBBox]
       lappend registers [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[regexp {^(spare_pool\d+)_} [$inst getName] -> pool]} {
+      dict lappend boxes $pool [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set centres {}
+  dict for {pool members} $boxes {
+    set lx [tcl::mathfunc::min {*}[lmap box $members { lindex $box 0 }]]
+    set ly [tcl::mathfunc::min {*}[lmap box $members { lindex $box 1 }]]
+    set ux [tcl::mathfunc::max {*}[lmap box $members { lindex $box 2 }]]
+    set uy [tcl::mathfunc::max {*}[lmap box $members { lindex $box 3 }]]
+    dict set centres $pool [list [um [expr {($lx + $ux) / 2}]] [um [expr {($ly + $uy) / 2}]]]
+  }
   set chosen {}
-  set index 0
-  foreach target $targets {
-    lassign $target label tx ty
+  dict for {pool centre} $centres {
+    lassign $centre px py
     foreach {x y} $registers {
-      if {abs($x - $tx) + abs($y - $ty) <= $spare_flop_beside_um} {
-        lappend chosen $index
+      if {abs($x - $px) + abs($y - $py) <= $spare_flop_beside_um} {
+        lappend chosen $pool
         break
       }
     }
-    incr index
   }
 
   # Registers still out of reach take the nearest pool that would reach them
   set reach [expr {$spare_reach_limit_um - $spare_flop_margin_um}]
   foreach {x y} $registers {
     set nearest Inf
-    set nearest_index -1
-    set index 0
-    foreach target $targets {
-      lassign $target label tx ty
-      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-      if {$index in $chosen && $distance <= $reach} {
-        set nearest_index -1
+    set nearest_pool ""
+    dict for {pool centre} $centres {
+      lassign $centre px py
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$pool in $chosen && $distance <= $reach} {
+        set nearest_pool ""
         break
       }
       if {$distance < $nearest} {
         set nearest $distance
-        set nearest_index $index
+        set nearest_pool $pool
       }
-      incr index
     }
-    if {$nearest_index >= 0} {
-      lappend chosen $nearest_index
+    if {$nearest_pool ne ""} {
+      lappend chosen $nearest_pool
     }
   }
-  return [lsort -integer -unique $chosen]
+  return [lsort -unique $chosen]
+}
+
+# The spare flops of the other pools go, with their pins' nets
+proc prune_spare_flops {} {
+  global spare_flop_cell
+  set keep [spare_flop_pools]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $spare_flop_cell || ![regexp {^(spare_pool\d+)_} [$inst getName] -> pool]} continue
+    if {$pool in $keep} continue
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch $held
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "spare pools: spare flops kept in [llength $keep] pools, $removed taken out"
 }
 
 # The pool's cells in two rows of nearly equal width, widest first: {row {master name} ...}
-proc spare_pool_rows {pool with_flop} {
-  global spare_pool_content spare_tie_cell spare_tie_fanout spare_flop_cell
+proc spare_pool_rows {pool} {
+  global spare_pool_content spare_tie_cell spare_tie_fanout
   set db [ord::get_db]
   set cells {}
   set tie_pins 0
   foreach {cell count} $spare_pool_content {
-    if {$cell eq $spare_flop_cell && !$with_flop} continue
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
       error "spare pools: no cell $cell in the library"
@@ -308,12 +338,10 @@ proc insert_spare_pools {reset_net} {
   set taken {}
   set pool_index 0
   set cell_count 0
-  set targets [spare_targets]
-  set flop_pools [spare_flop_pools $targets]
-  foreach target $targets {
+  foreach target [spare_targets] {
     lassign $target label x y
     set pool [format "spare_pool%02d" $pool_index]
-    lassign [spare_pool_rows $pool [expr {$pool_index in $flop_pools}]] rows width
+    lassign [spare_pool_rows $pool] rows width
     lassign [spare_pool_place $x $y $width $taken] x0 y0 lower_orient upper_orient box
     lappend taken $box
     set row_height [expr {[lindex $box 3] - [lindex $box 1]}]
@@ -377,7 +405,7 @@ proc insert_spare_pools {reset_net} {
     incr pool_index
   }
   global_connect
-  puts "spare pools: $pool_index pools, $cell_count cells with their tie cells, spare flops in [llength $flop_pools]"
+  puts "spare pools: $pool_index pools, $cell_count cells with their tie cells"
 }
 
 # The spare flops stay off the tree builder's sinks. As sinks they drew branches of their own out
