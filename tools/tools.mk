@@ -99,3 +99,30 @@ reset-x-broken: $(SCAN_SIM_DIR)/cells.v $(LAYOUT_NETLIST)
 	$(call reset_x,$(RESET_X_DIR)/broken.v,$(SCAN_SIM_DIR)/cells.v) > $(RESET_X_DIR)/broken.log 2>&1 || true
 	tail -n 1 $(RESET_X_DIR)/broken.log
 	grep -q "^RESET X FAIL" $(RESET_X_DIR)/broken.log
+
+# Shut clock gates against their registers, on the RTL over every bench run
+GATE_HOLD_DIR ?= build/gate-hold
+BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+gate_hold = $(SIM) sim -D FUNCTIONAL tests/scan/clock_gate_model.v $(SRAM_MODELS) $(1) tb/mmu_ref_model.sv tb/mmu_tb.sv \
+	tests/gate_hold/gate_hold_tb.sv -I tb --top gate_hold_tb $(2)
+
+.PHONY: gate-hold gate-hold-broken
+
+gate-hold: $(RTL_FILES) tests/gate_hold/gate_hold_tb.sv
+	mkdir -p $(GATE_HOLD_DIR)
+	for run in $(BENCH_RUNS); do \
+	  $(call gate_hold,$(RTL_FILES),$${run//:/ }) > $(GATE_HOLD_DIR)/run.log 2>&1; \
+	  echo "$$run: $$(grep "^gate hold:" $(GATE_HOLD_DIR)/run.log)"; \
+	  grep -q "^BENCH PASS" $(GATE_HOLD_DIR)/run.log && grep -q "^GATE HOLD PASS" $(GATE_HOLD_DIR)/run.log \
+	    || { tail -5 $(GATE_HOLD_DIR)/run.log; exit 1; }; \
+	done
+
+# The same check must fail on a copy whose slot gate ignores a fill into the slot's set
+gate-hold-broken: $(RTL_FILES) tests/gate_hold/gate_hold_tb.sv
+	mkdir -p $(GATE_HOLD_DIR)
+	sed 's/ *&& !fill_here && !check_here;/ \&\& !check_here;/' rtl/mmu_walker.sv > $(GATE_HOLD_DIR)/mmu_walker.sv
+	! cmp -s rtl/mmu_walker.sv $(GATE_HOLD_DIR)/mmu_walker.sv
+	$(call gate_hold,$(subst rtl/mmu_walker.sv,$(GATE_HOLD_DIR)/mmu_walker.sv,$(RTL_FILES)),+test=workload +seed=1) \
+	  > $(GATE_HOLD_DIR)/broken.log 2>&1 || true
+	grep "^gate hold:" $(GATE_HOLD_DIR)/broken.log
+	grep -q "^GATE HOLD FAIL" $(GATE_HOLD_DIR)/broken.log
