@@ -194,7 +194,7 @@ LOCK_DRY_LIMIT ?= 230
 lock_plan = python3 flow/lock_plan.py $(1) flow/spares.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 
-.PHONY: reference frozen-pins lock-plan-dry lock-plan-dry-broken
+.PHONY: reference frozen-pins lock-plan-dry lock-plan-dry-broken power-study
 
 $(LOCK_DRY_DIR)/region_lock_plan.txt: $(BUILD_DIR)/mmu.def flow/lock_plan.py flow/spares.tcl
 	mkdir -p $(@D) && $(call lock_plan,$<) > $@
@@ -257,6 +257,15 @@ include tests/spares/spares.mk
 include tests/timing_model/model.mk
 include flow/reports.mk
 include tools/power.mk
+
+# Power of a signed-off revision by group, unit, register group and clock tree level, from
+# sign-off's per-instance power and activity, for the run record "Power recovery"
+STUDY_SIGNOFF ?= build/signoff/mmu
+STUDY_LAYOUT  ?= $(BUILD_DIR)
+
+power-study:
+	python3 flow/power_study.py --report $(STUDY_SIGNOFF)/report.json --instances $(STUDY_SIGNOFF)/power/instances.tsv \
+	  --activity $(STUDY_SIGNOFF)/activity/activity.tcl --netlist $(STUDY_LAYOUT)/mmu.v --def $(STUDY_LAYOUT)/mmu.def
 
 # The README's picture of the routed base, committed with this rule as its generator
 readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
