@@ -112,7 +112,7 @@ reason = "the link between the domains is reset only while both domain resets ar
 
 # ECO targets
 # The clock runs at the 145 MHz period, no cell of the base is removed, and the rounds together
-# touch no more than one round may (4% of the base's 23,346 instances, fill, decap and spare pools aside)
+# touch no more than one round may (4% of the base's 23,655 instances, fill, decap and spare pools aside)
 [[goal]]
 figure = "period_ns"
 max = 6.896
@@ -124,7 +124,7 @@ max = 0
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 933
+max = 946
 
 # Faults special to this design
 # Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
