@@ -126,3 +126,26 @@ gate-hold-broken: $(RTL_FILES) tests/gate_hold/gate_hold_tb.sv
 	  > $(GATE_HOLD_DIR)/broken.log 2>&1 || true
 	grep "^gate hold:" $(GATE_HOLD_DIR)/broken.log
 	grep -q "^GATE HOLD FAIL" $(GATE_HOLD_DIR)/broken.log
+
+# Clock gate table: each gate's registers from the synthesized netlist, and how often it opens on
+# the workload run of the RTL, up to the end of the bench's mix
+GATE_TABLE_DIR ?= build/gate-table
+GATE_TABLE_RUN ?= +test=workload +seed=1
+GATE_TABLE_VCD := $(GATE_TABLE_DIR)/workload.vcd
+GATE_TABLE_LOG := $(GATE_TABLE_DIR)/workload.log
+
+.PHONY: gate-table
+
+gate-table: $(GATE_TABLE_DIR)/gate_table.rst
+
+$(GATE_TABLE_VCD): $(RTL_FILES) tests/scan/clock_gate_model.v tb/mmu_ref_model.sv tb/mmu_tb.sv tb/mmu_tb_tests.svh
+	mkdir -p $(GATE_TABLE_DIR)
+	$(SIM) sim --threads $(THREADS) -D FUNCTIONAL tests/scan/clock_gate_model.v $(SRAM_MODELS) $(RTL_FILES) \
+	  tb/mmu_ref_model.sv tb/mmu_tb.sv -I tb --top mmu_tb $(GATE_TABLE_RUN) -vcd $@ > $(GATE_TABLE_LOG) 2>&1 \
+	  || { tail -20 $(GATE_TABLE_LOG); exit 1; }
+	grep -q "^BENCH PASS" $(GATE_TABLE_LOG) || { tail -20 $(GATE_TABLE_LOG); exit 1; }
+	grep "^FIGURE mix_end_ns" $(GATE_TABLE_LOG)
+
+$(GATE_TABLE_DIR)/gate_table.rst: flow/gate_table.py $(SYNTH_NETLIST) $(GATE_TABLE_VCD)
+	python3 flow/gate_table.py $(SYNTH_NETLIST) $(GATE_TABLE_VCD) $(GATE_TABLE_LOG) "$(GATE_TABLE_RUN)" > $@
+	cat $@
