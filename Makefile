@@ -277,6 +277,11 @@ readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/spare_picture.tcl
 
+# The README's clock tree picture of the routed base, committed with this rule as its generator
+readme-clock: $(BUILD_DIR)/9_fill.odb flow/clock_picture.tcl $(LIB_TCL)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/clock_tree.png PICTURE_WIDTH=900 \
+	  $(VIEWER) -exit flow/clock_picture.tcl
+
 # The README's congestion picture of the routed base, committed with this rule as its generator
 CONGESTION_PICTURE ?= doc/congestion.png
 

@@ -6,9 +6,11 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 }
 read_def $::env(PICTURE_DEF)
 
-# Pool outlines
+# Pool outlines, and the pools that hold a spare flop, which is the one pool cell with a clock pin
 set block [ord::get_db_block]
 set pools {}
+set flop_pools {}
+set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_pool\d+} [$inst getName] pool]} continue
   set box [$inst getBBox]
@@ -19,50 +21,51 @@ foreach inst [$block getInsts] {
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
   dict set pools $pool $outline
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    lappend flops [$inst getName]
+    lappend flop_pools $pool
+  }
 }
 if {![dict size $pools]} {
   error "$::env(PICTURE_DEF): no spare_pool cells"
 }
-puts "Spare pools: [dict size $pools] pools"
+set flop_pools [lsort -unique $flop_pools]
+puts "Spare pools: [dict size $pools] pools, [llength $flops] spare flops in [llength $flop_pools] of them"
 
-# Spares that a fix took, named in LOCK_PLAN, and the pools they came from
-set taken {}
-if {[info exists ::env(LOCK_PLAN)]} {
-  set channel [open $::env(LOCK_PLAN)]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    lappend taken [lindex [regexp -all -inline {\S+} $line] 1]
-  }
-  close $channel
-}
-set used_pools [lsort -unique [lmap name $taken { regexp -inline {^spare_pool\d+} $name }]]
-puts "Spares taken: [llength $taken] from [llength $used_pools] pools"
-
-# Pools in yellow, each inside a ring, and the spares taken in red, their pools ringed in red
-# A pool is a few pixels across at README width, so the ring is what the reader finds. Highlights
-# and labels work only in the open viewer, so the marking and the picture run inside it.
-# PICTURE_AREA {x0 y0 x1 y1} in microns draws part of the block.
+# Pool cells in yellow inside yellow rings, and the spare flops in cyan with their pools ringed in
+# cyan. A pool is a few pixels across at README width, so the ring is what the reader finds.
+# Highlights and labels work only in the open viewer, so the marking and the picture run inside it.
+# PICTURE_AREA {x0 y0 x1 y1} in microns draws part of the block, without the legend.
 set dbu [$block getDbUnitsPerMicron]
-set area {}
+set die [$block getDieArea]
+set left [expr {[$die xMin] / double($dbu)}]
+set right [expr {[$die xMax] / double($dbu)}]
+set pixel [expr {($right - $left + 10) / $::env(PICTURE_WIDTH)}]
+set legend_y [expr {[$die yMin] / double($dbu) - 22 * $pixel}]
 if {[info exists ::env(PICTURE_AREA)]} {
-  set area [list -area $::env(PICTURE_AREA)]
+  set area $::env(PICTURE_AREA)
+} else {
+  set area [list [expr {$left - 5}] [expr {[$die yMin] / double($dbu) - 40 * $pixel}] \
+    [expr {$right + 5}] [expr {[$die yMax] / double($dbu) + 5}]]
 }
 gui::show {
   select -type Inst -name spare_pool* -highlight 1
-  foreach name $taken {
-    select -type Inst -name $name -highlight 0
-  }
-  if {[llength $taken]} {
-    select -type Net -name region_lock_* -highlight 0
+  foreach name $flops {
+    select -type Inst -name $name -highlight 2
   }
   dict for {pool outline} $pools {
     lassign $outline x0 y0 x1 y1
     add_label -position [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-      -color [expr {$pool in $used_pools ? "red" : "yellow"}] -size 24 "\u25cb"
+      -anchor center -color [expr {$pool in $flop_pools ? "cyan" : "yellow"}] -size 24 "\u25cb"
+  }
+  set x [expr {$left + 6 * $pixel}]
+  foreach {colour text} [list yellow "\u25cb spare pool" cyan "\u25cb pool with a spare flop"] {
+    add_label -position [list $x $legend_y] -anchor "left center" -color $colour -size 11 $text
+    set x [expr {$x + (7 * [string length $text] + 30) * $pixel}]
   }
 
   # Routing, supply straps and filler hidden, so the cells and macros stand out
-  save_image -width $::env(PICTURE_WIDTH) {*}$area \
+  save_image -width $::env(PICTURE_WIDTH) -area $area \
     -display_option {Layers/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} \
     $::env(PICTURE)
