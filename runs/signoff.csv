@@ -2,32 +2,33 @@ name,figure,value
 mmu,bench_hit_latency_cycles,5
 mmu,bench_lookups_per_cycle,1
 mmu,bench_mix_end_ns,207961
-mmu,cell_area_um2,436472
+mmu,cell_area_um2,438760
 mmu,core_area_um2,1.70024e+06
 mmu,die_area_um2,1.75033e+06
-mmu,excepted_endpoints,4698
+mmu,excepted_endpoints,4694
 mmu,exceptions,16
-mmu,hold_slack_ns,0.07125
+mmu,hold_slack_ns,0.074727
 mmu,max_delays_ns,6.896
 mmu,period_ns,7.142
-mmu,power_mw,16.0193
-mmu,setup_slack_ns,0.929036
-mmu,synth_cells,18173
-mmu,timed_endpoints,20488
-mmu,wire_length_um,1.61352e+06
+mmu,power_mw,13.4933
+mmu,setup_slack_ns,0.788067
+mmu,synth_cells,18242
+mmu,timed_endpoints,20494
+mmu,wire_length_um,1.57621e+06
 mmu_145,bench_hit_latency_cycles,5
 mmu_145,bench_lookups_per_cycle,1
 mmu_145,bench_mix_end_ns,203811
-mmu_145,cell_area_um2,436472
+mmu_145,cell_area_um2,438760
 mmu_145,core_area_um2,1.70024e+06
 mmu_145,die_area_um2,1.75033e+06
-mmu_145,excepted_endpoints,4698
+mmu_145,eco_cells_touched,0
+mmu_145,excepted_endpoints,4694
 mmu_145,exceptions,16
-mmu_145,hold_slack_ns,0.07125
+mmu_145,hold_slack_ns,0.074727
 mmu_145,max_delays_ns,6.896
 mmu_145,period_ns,6.896
-mmu_145,power_mw,16.3194
-mmu_145,setup_slack_ns,0.683037
-mmu_145,synth_cells,18173
-mmu_145,timed_endpoints,20488
-mmu_145,wire_length_um,1.61352e+06
+mmu_145,power_mw,13.6969
+mmu_145,setup_slack_ns,0.542066
+mmu_145,synth_cells,18242
+mmu_145,timed_endpoints,20494
+mmu_145,wire_length_um,1.57621e+06
