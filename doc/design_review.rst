@@ -361,6 +361,75 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        gate enables), sign-off's ``[frozen]`` base layers, ``make
        lock-masks`` and ``make check-spares``.
      - closed, sign-off and own checks
+   * - R27
+     - The AXI address register now loads on its own gated clock, so the
+       fault patch of R1 (``arready`` through a flop) no longer applies to
+       the RTL, and sign-off's ``faults`` check fails on it.
+     - high
+     - The patch is rebased onto the gated register. It still takes
+       ``arready`` through a flop for both the pop and the valid's clear.
+     - Sign-off's ``faults`` (the patch fails bench runs ``workload`` and
+       ``axi +seed=9``).
+     - closed, release 2.0 sign-off
+   * - R28
+     - Spare flop pools chosen on the first global placement: the timed
+       placement then moves registers up to 200 um (``tlb.way_tag[2]`` from
+       x = 355 um to 151 um), and the flop's reach from the registers is
+       338 um against the 230 um limit.
+     - high
+     - Every pool gets a flop at first, and those that no register needs are
+       taken out after the timed placement.
+     - ``make check-spares`` (reach of the flop from the registers).
+     - closed, release 2.0 own checks
+   * - R29
+     - Most spare flops join a leaf behind a clock gate, many of them region
+       gates that open only on configuration writes. A fix that needs the
+       flop on a free-running ``clk`` must move its clock pin to an ungated
+       leaf with room, which can be a few hundred um away.
+     - medium
+     - None in this release. The specification says so, and a fix that needs
+       a new state bit in a gated group uses that group's leaf.
+     - Run record "Power recovery" (spare flops by leaf).
+     - open, listed
+   * - R30
+     - A walk slot's gate that missed a fill into its set would lose the
+       ``empty_ways`` update while the slot waits for its descriptor. The
+       answer stays right, so no bench run sees it (a copy without the term
+       passes every run and loses 18 updates in ``workload``).
+     - medium
+     - No design change. An own check counts every cycle in which a shut
+       gate drops a change of the walk slot or response registers.
+     - ``make gate-hold`` on every bench run, and ``make gate-hold-broken``
+       on that copy.
+     - closed, own checks
+   * - R31
+     - The plan's estimates of the measures add up to 1.65 to 1.95 mW, which
+       leaves 14.07 to 14.37 mW at 140 MHz, over the 14.0 mW target.
+     - low
+     - The targets are judged on sign-off's measured power, not on the
+       plan's sums.
+     - Sign-off's ``power`` on both revisions.
+     - closed, release 2.0 sign-off
+   * - R32
+     - The specification's list of clock gates leaves out the gates of
+       release 2.0, and the rule that a response register is zero whenever
+       its valid is low stands only as a port rule.
+     - low
+     - The specification gains the table of clock gates and the register
+       rule.
+     - Specification, "Clock gates".
+     - closed
+
+Rows R27 to R32 come from the review of the power recovery plan of release
+2.0, which worked the plan through normal traffic, scan shift with every gate
+open, resets behind gates, the gate enables' timing, the AXI domain, random
+start states and the budgets. It also compared the new RTL with the old one
+on every output at every edge of both clocks over 15 bench runs and found no
+difference, and found these sound: the slot gate's terms, the response
+register's enable, every reader of a stale claim field, the AXI address and
+read-beat enables (the ``arready`` enable path has 3.70 ns of setup slack at
+the slow corner), asynchronous resets behind gates, the scan shift on all 8
+chains, fanout on the spare flops' leaves, and the lock planner's dry run.
 
 Rows R17 to R26 come from the review of the region lock of release 1.2.
 R17 is the reason for the change. R18 to R25 are cases that the one new

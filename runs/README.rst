@@ -408,3 +408,56 @@ the sign-off command.
      - 0
      - 436,472 um² cells
      - release
+   * - Release 1.2 rebuilt from its commit, for the study and the frozen
+       check, both revisions
+     - fc692b1
+     - sign-off, PASS at both, record within 2% of release 1.2's
+     - +0.929 and +0.683
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 436,472 um² cells
+     - power_recovery
+   * - First base of release 2.0: RTL gates and spare flops off the tree
+     - f237ac1
+     - sign-off's power, clocks and slack; a later whole sign-off failed
+       ``[frozen]`` on 288 moved pins
+     - +0.872 and +0.626
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - not recorded
+     - power_recovery
+   * - Measures one at a time: RTL gates only, spares only (scratch)
+     - 6839c5f with parts of 207043a
+     - sign-off's power: 13.65 and 15.50 mW
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - power_recovery
+   * - Skew trials, pins of release 1.2 (scratch)
+     - between 6839c5f and e709e75
+     - sign-off's power, clocks and slack: skew 0.338, 0.310 and 0.215 ns
+     - +0.814 to +0.908
+     - 0
+     - +0.067 to +0.076
+     - 0
+     - not run
+     - not recorded
+     - power_recovery
+   * - Release 2.0 ``--record`` runs, both revisions
+     - eae743f
+     - sign-off with the extra DRC rules, PASS at both, and every own check;
+       13.49 and 13.70 mW, skew 0.258 ns
+     - +0.788 and +0.542
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 438,760 um² cells
+     - power_recovery
