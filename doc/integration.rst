@@ -14,10 +14,12 @@ tree. The base revision is closed at 140 MHz. The second is the same database
 after the timing ECO for 145 MHz, for use once the core is signed off at that
 speed. Either can be dropped in without a change to the chip floorplan.
 
-Release 1.2 adds the region lock (a locked region ignores writes until
-reset) to both revisions in metal only. Every cell, including fill and decap
-cells, stays where release 1.1 put it, so the base layers of release 1.1 stand
-and only the metal and via masks listed under Views change.
+Release 2.0 is a new set of masks for both revisions, laid out again to
+lower the block's power on the workload. Its function, pins, pin order,
+outline, ports and top-metal power grid are those of release 1.2, so the chip
+floorplan and pin assignment stand, but every cell and wire below the top
+metal is new and the timing views moved (see Views). The region lock, which
+release 1.2 added in metal, is now part of the RTL.
 
 What each port does is specified in Matelasse-MMU interface, and the block's
 own design in Matelasse-MMU specification.
@@ -30,8 +32,10 @@ way-1 and way-2 SRAMs, since nothing but Metal5 can cross the SRAMs. Each
 edge holds one contiguous group, and each bus runs with its bits in ascending
 order along the edge. The pin order view (``mmu.pins``) is written by the
 flow from the routed database and gives every pin's layer and centre, one
-``place_pin`` command a pin. The table sums it up, with positions in um from
-the block's lower left corner.
+``place_pin`` command a pin. Since release 2.0 the floorplan replays release
+1.2's pin placement instead of placing pins anew, so a rebuild cannot move a
+pin. The table sums it up, with positions in um from the block's lower left
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +135,13 @@ Pin             How to drive it
 The insertion delay is the clock arrival at a domain's registers, midway
 between early and late arrival, counted from the block's clock pin. Skew is
 the latest less the earliest register. Both revisions have the same clock
-tree. The figures are from ``make tree-reports`` on the base of release 1.1
-(commit b04a814) with the parasitics of its sign-off. They include the 42
-spare flops, which are clocked by ``clk``. The SRAM clock pins are not
-registers. They lead their capture flops by 27 to 291 ps at the slow corner,
-on purpose.
+tree. The figures are from ``make tree-reports`` on the base of release 2.0
+(the ``--record`` run of commit eae743f) with the parasitics of its
+sign-off. They include the 40 spare flops, which sit on leaves of the
+``clk`` tree beside registers and arrive with them. The SRAM clock pins are
+not registers, and at the slow corner they lead their capture flops by up to
+0.2 ns on purpose (one lags by 7 ps, see Matelasse-MMU specification, section
+"Clock tree").
 
 .. list-table::
    :header-rows: 1
@@ -149,32 +155,32 @@ on purpose.
      - ``axi_clk`` mean
      - ``axi_clk`` latest
    * - Slow, 1.08 V, 125 °C
-     - 1.874 ns
-     - 2.040 ns
-     - 2.176 ns
-     - 1.042 ns
-     - 1.064 ns
-     - 1.079 ns
+     - 1.974 ns
+     - 2.115 ns
+     - 2.231 ns
+     - 1.066 ns
+     - 1.097 ns
+     - 1.111 ns
    * - Typical, 1.20 V, 25 °C
-     - 1.164 ns
-     - 1.273 ns
-     - 1.349 ns
-     - 0.663 ns
-     - 0.680 ns
+     - 1.225 ns
+     - 1.336 ns
+     - 1.416 ns
+     - 0.665 ns
      - 0.694 ns
+     - 0.704 ns
    * - Fast, 1.32 V, -40 °C
-     - 0.768 ns
-     - 0.834 ns
-     - 0.897 ns
-     - 0.453 ns
-     - 0.464 ns
-     - 0.474 ns
+     - 0.812 ns
+     - 0.896 ns
+     - 0.965 ns
+     - 0.445 ns
+     - 0.466 ns
+     - 0.472 ns
 
-So the ``clk`` skew is 0.303, 0.185 and 0.129 ns at the three corners, and
-the ``axi_clk`` skew 0.037, 0.030 and 0.021 ns. Both ends of the slow
-``clk`` spread are spare flops, and the registers of the logic spread
-0.272 ns. Sign-off measured the port registers within 0.127 ns of the mean
-``clk`` arrival at the slow corner.
+So the ``clk`` skew is 0.258, 0.191 and 0.153 ns at the three corners, and the
+``axi_clk`` skew 0.044, 0.039 and 0.028 ns. Sign-off measured the port
+registers within 0.098 ns of the mean ``clk`` arrival at the slow corner.
+Release 1.2's tree had a mean ``clk`` insertion of 2.044 ns and a skew of
+0.308 ns at the slow corner (run record "Release 1.2").
 
 The chip's tree should therefore clock the block's ``clk`` pin early by the
 ``clk`` insertion delay against the core's port registers, and the
@@ -212,8 +218,9 @@ clocks with ``scan_en`` and ``test_mode`` high, and capture runs with
 ``scan_en`` low and ``test_mode`` high. In shift each ``scan_in`` and
 ``scan_out`` is timed against its chain's clock with 16 ns of the 40 ns
 period outside the block. The lengths are those of the flow's scan chain
-report for the base of release 1.1 (commit b04a814), and the 145 MHz
-revision keeps them.
+report for the base of release 2.0 (the build of the ``--record`` run of
+commit eae743f), the same as in release 1.2, and the 145 MHz revision
+keeps them.
 
 ======= =========== ======
 Chain   Clock       Flops
@@ -233,12 +240,14 @@ With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
 clock gate in the block is opened by ``scan_en``, so every chain shifts
 without further set-up.
 
-The 42 spare flops of the spare pools are on no chain. Their data, scan data
-and scan enable pins are tied low, and they are clocked by ``clk`` and reset
-with the core, so they hold 0 in every mode. A pattern generator sees them as
-flops with constant inputs and no observable output, and must leave them out
-of the chain description. The spare gates have their inputs tied low and no
-output net, so they add no fault sites that a pattern can reach.
+The 40 spare flops of the spare pools are on no chain. Their data, scan data
+and scan enable pins are tied low, and they are clocked from leaves of the
+``clk`` tree (most of them behind a clock gate, which ``scan_en`` opens in
+shift) and reset with the core, so they hold 0 in every mode. A pattern
+generator sees them as flops with constant inputs and no observable output,
+and must leave them out of the chain description. The spare gates have their
+inputs tied low and no output net, so they add no fault sites that a pattern
+can reach.
 
 Power
 -----
@@ -251,10 +260,12 @@ the SRAMs, and the Metal1 rails. Each SRAM's array supply is tied to VDD
 inside the block.
 
 The specification's limit is 3% static IR drop on each rail. Drops add across
-the levels of a hierarchy, and the record runs of release 1.1 (commit
-b04a814) measured 0.096% (1.15 mV of 1.2 V) inside the base block and 0.099%
-(1.19 mV) inside the 145 MHz block, from their TopMetal2 pins. That leaves
-the chip's grid 2.90% of each rail up to the block's pins. The share must be taken
+the levels of a hierarchy, and the ``--record`` runs of release 2.0 (commit
+eae743f) measured 0.084% (1.00 mV of 1.2 V) inside the base block and
+0.086% (1.04 mV) inside the 145 MHz block, on VDD, the worse rail, from their
+TopMetal2 pins at the workload's power (Matelasse-MMU specification, section
+"Workload power"). That leaves the chip's grid 2.91% of each rail up to the
+block's pins. Release 1.2 measured 0.096% and 0.099%. The share must be taken
 again from the block's new figure after any rebuild.
 
 Views
@@ -317,23 +328,80 @@ differ from sign-off's. In the model check that moved one port's slack by
 33 ps. Read the block's own ``constraints/mmu_func.sdc`` after the SPEF for
 timing that matches sign-off.
 
-The ECO round touched no instance, and the region lock is the same change in
-both, so the two revisions' databases, netlists, parasitics, abstract, pin order
-and Liberty views are the same. Their
-constraints differ in the ``clk`` period and the core port budgets that follow
-from it. A Liberty view holds no clock period, so the chip's own constraints
-choose the revision's ``clk``.
+The ECO round touched no instance, so the two revisions' DEF, netlists,
+parasitics, abstract and pin order are the same files. Their GDS files differ
+only in time stamps, and their Liberty views only in one table entry of the
+slow view, by 0.01 ps. Their constraints differ in the ``clk`` period and the
+core port budgets that follow from it. A Liberty view holds no clock period,
+so the chip's own constraints choose the revision's ``clk``.
 
-Release 1.2 changes these views against release 1.1: the database, DEF, GDS,
-both netlists and the SPEF files carry the region lock's 43 spare cells and
-their nets, and the Liberty views are rewritten from the new parasitics. The
-abstract, the pin order and the functional constraints are unchanged byte for
-byte, so the chip floorplan and pin assignment stand. In the Liberty views
-the largest change is 17.5 ps, on the clock to ``ls_rsp_paddr[33]`` at the
-slow corner (10.1 ps at typical, 5.6 ps at fast), and the chip's timing
-should be run again on the new views. The shift constraints name another
-reference register for the port budgets, because the mean clock arrival
-moved by 4.7 ps. Only Metal1 to Metal4 and Via1 to Via3 differ in the GDS.
+Release 2.0 changes every layout view and timing model against release 1.2:
+the database, DEF, GDS, both netlists, the SPEF files and the Liberty views.
+The pins, the pin order, the outline, the ports and the TopMetal1 and
+TopMetal2 grid with their vias are those of release 1.2, which sign-off's
+``[frozen]`` check of the base holds against release 1.2 rebuilt from its own
+commit. The pin order view is the same file byte for byte, the abstract
+differs only in its pins' antenna values, and the written constraints differ
+only in the reference register that the port budgets name. The chip's timing
+must be run again on the new views.
+
+We compared the base's Liberty views of release 2.0, from the build signed
+off in the ``--record`` run, arc by arc against release 1.2's. Every table
+was read at 0.1 ns of transition and 10 fF of load beyond the pin's own
+capacitance. The 145 MHz views moved in exactly the same way. Insertion
+is the rising edge's clock tree path arc, and the worst arcs are the largest
+over all functional ports of the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, release 1.2 to release 2.0
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion, earliest and latest (ns)
+     - 1.597 to 1.705, 2.073 to 2.140
+     - 1.000 to 1.063, 1.290 to 1.336
+     - 0.664 to 0.704, 0.839 to 0.882
+   * - ``axi_clk`` insertion, earliest and latest (ns)
+     - 0.940 to 0.982, 0.983 to 1.028
+     - 0.607 to 0.623, 0.642 to 0.664
+     - 0.418 to 0.422, 0.443 to 0.451
+   * - Latest ``clk`` output, ``ls_req_ready`` (ns)
+     - 3.197 to 3.266
+     - 1.955 to 1.998
+     - 1.246 to 1.284
+   * - Largest ``clk`` hold requirement, core request inputs (ns)
+     - 1.440 to 1.667
+     - 0.896 to 1.035
+     - 0.576 to 0.677
+   * - Largest ``axi_clk`` setup requirement, ``m_axi_arready`` (ns)
+     - 0.772 to 0.624
+     - 0.458 to 0.372
+     - 0.281 to 0.222
+   * - ``m_axi_rvalid`` setup requirement (ns)
+     - -0.270 to -0.091
+     - -0.180 to -0.063
+     - -0.142 to -0.055
+   * - Largest change of one input arc, setup and hold of
+       ``if_req_vaddr[0]`` (ps)
+     - -512, +503
+     - -320, +314
+     - -227, +223
+   * - Largest change of one output arc, ``if_rsp_paddr[20]`` (ps)
+     - +409
+     - +261
+     - +174
+
+Single arcs moved far more than the bounds. Hold repair chose other delay
+cells at the core request inputs (at ``if_req_vaddr[0]`` a ``dlygate4sd2``
+where release 1.2 had a ``dlygate4sd3``), and their setup and hold
+requirements moved by up to half a nanosecond at the slow corner. The response
+registers now sit behind clock gates and were placed anew, and some response
+outputs launch up to 0.41 ns later. Since ``m_axi_rvalid`` now enables the
+read-beat registers' clock gate, its setup requirement rose by 0.18 ns at the
+slow corner.
 
 The kit's SRAM views at the fast corner are characterized at 1.32 V and
 -55 °C, while the cells' are at 1.32 V and -40 °C. The block's fast views and
@@ -357,22 +425,22 @@ pin, and the check adds the reference register's arrival from the block side.
 Outputs are timed in the block from a reference register, so the block's
 slack holds the credit for the tree path that the launch register shares
 with it (clock reconvergence pessimism removal). The model cannot see that
-path and reads worse by the credit, at most 0.088 ns at slow and 0.037 ns at
-fast in release 1.2 (0.201 ns at slow in release 1.1), so the check takes the
-credit off the block's slack before comparing. The model is therefore
-pessimistic on outputs by that much. On the views of release 1.1 (commit
-b04a814) and of release 1.2 (the ``--record`` runs of e389f22) the check gave
-the following results:
+path and reads worse by the credit, at most 0.093 ns at slow and 0.045 ns at
+fast in release 2.0 (0.088 and 0.037 ns in release 1.2), so the check takes
+the credit off the block's slack before comparing. The model is therefore
+pessimistic on outputs by that much. On the views of release 2.0, in the
+``--record`` run of commit eae743f, the check gave the following results
+at both revisions:
 
-* Every timed port agrees within 7 ps at every corner, once the credit is
-  taken off.
-* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.73 ns and 0.90 ns
-  at slow (0.69 and 0.38 ns at fast). The check lists them as beyond the
-  model's reach, not as agreeing. The block bounds them from the pin with ``set_max_delay
-  -ignore_clock_latency``, while the model's arc is a setup check against the
-  clock pin and holds the capture clock's insertion. The chip must treat both
-  resets as asynchronous, as the block does, and rely on the block's own
-  bound for their release.
+* Every timed port agrees within 6 ps for setup and 4 ps for hold at every
+  corner, once the credit is taken off.
+* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.90 ns and
+  0.94 ns at slow (0.76 and 0.38 ns at fast). The check lists them as beyond
+  the model's reach, not as agreeing. The block bounds them from the pin with
+  ``set_max_delay -ignore_clock_latency``, while the model's arc is a setup
+  check against the clock pin and holds the capture clock's insertion. The
+  chip must treat both resets as asynchronous, as the block does, and rely on
+  the block's own bound for their release.
 
 What the block leaves to the chip
 ---------------------------------

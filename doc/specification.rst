@@ -20,8 +20,9 @@ the physical design that carries it.
 
 The block is built flat in IHP SG13G2 with ten SRAM macros. The base revision
 is closed at 140 MHz. A second revision is raised to 145 MHz by timing ECO
-rounds on the frozen base database, and both are handed over. Release 1.2
-adds the region lock to both in metal only, on the release 1.1 databases.
+rounds on the frozen base database, and both are handed over. Release 2.0
+lays out both revisions again from the current RTL, with the function, pins,
+outline and ports of release 1.2, to lower the power on the workload.
 
 Data flow
 ---------
@@ -437,10 +438,178 @@ first global placement, and a chain never mixes clocks. There are 8 chains.
 Chains 0 to 6 hold ``clk`` flops, balanced in length, and chain 7 holds the
 ``axi_clk`` flops. No chain ends on the first stage of a synchronizer.
 
-Clock gates (``mmu_clock_gate``, test enable from ``scan_en``) sit on each
-region's registers, the configuration registers, each walk slot, the FIFO
-storage, the in-flight buffers and the pipeline stage registers. With
-``scan_en`` high every gate is open, so every chain shifts.
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``mmu_clock_gate`` (``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``, so in scan shift every gate is open and every chain
+shifts. The cell latches its enable while the clock is low, so an enable that
+is high in a cycle lets the registers behind the gate load at the rising edge
+that ends the cycle. The block has 60 gates, 56 on ``clk`` and 4 on
+``axi_clk``, and they clock 3,588 of the 3,731 registers. The other 143
+(116 on ``clk``, 27 on ``axi_clk``) are valid bits, states, pointers and
+counters, the replacement pointers, the AXI handshake flops, ``fault_irq`` and
+the synchronizers, and they take every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 7 14 34 12
+
+   * - Gate or group
+     - Clock
+     - Gates
+     - Registers a gate
+     - Open when
+     - Cycles open
+   * - Request holding register (``hold_gate``)
+     - ``clk``
+     - 2
+     - 45
+     - The port's ``ready`` is high.
+     - 19.2%, 19.5%
+   * - In-flight buffer entries (``entry_gate``)
+     - ``clk``
+     - 10
+     - 45
+     - The holding register pushes its request into that entry.
+     - 3.4% each
+   * - Replay register (``replay_gate``)
+     - ``clk``
+     - 1
+     - 45
+     - A replay claim is one cycle ahead of its slot.
+     - 3.8%
+   * - Claim registers and fill history (``claim_gate``)
+     - ``clk``
+     - 1
+     - 43
+     - A fill or replay claim is made, or a claim or fill history entry is
+       still valid.
+     - 10.0%
+   * - TLB capture, compare and read registers (``capture_gate``,
+       ``compare_gate``, ``dout_gate``)
+     - ``clk``
+     - 3
+     - 49, 49, 228
+     - A lookup enters the stage. The read registers open only for a lookup
+       that read the SRAMs.
+     - 35.6% each
+   * - Response registers (``response_gate``)
+     - ``clk``
+     - 2
+     - 47
+     - A lookup of the port is in the compare stage, the walker or the
+       configuration unit answers the port, or the register held a response.
+     - 31.6%, 31.8%
+   * - Miss register (``miss_gate``)
+     - ``clk``
+     - 1
+     - 47
+     - A lookup is in the compare stage.
+     - 35.1%
+   * - Walk slot record (``slot_gate``)
+     - ``clk``
+     - 2
+     - 144
+     - A walk starts in the slot, or the slot walks and is not in a quiet
+       descriptor wait.
+     - 13.8%, 14.0%
+   * - Walk cache tag and compare registers (``tag_gate``,
+       ``compare_gate``)
+     - ``clk``
+     - 2
+     - 12, 80
+     - The walker reads the walk cache (the compare registers one cycle
+       later).
+     - 0.4% each
+   * - Region registers (``g_region[n].u_gate``)
+     - ``clk``
+     - 24
+     - 70
+     - A region packet writes region n, and its L bit is clear.
+     - 0.00% to 0.01%
+   * - Region check address and result (``u_address_gate``,
+       ``u_result_gate``)
+     - ``clk``
+     - 2
+     - 36, 54
+     - The walker is granted a check (the result registers one cycle
+       later).
+     - 5.8% each
+   * - Packet register, ``ROOT``, fault record (``packet_gate``,
+       ``root_gate``, ``record_gate``)
+     - ``clk``
+     - 3
+     - 40, 32, 37
+     - The configuration unit takes a packet, executes a ``ROOT`` packet or
+       records a fault.
+     - 0.08%, 0.01%, 0.01%
+   * - Request FIFO words (``u_request_fifo``)
+     - ``clk``
+     - 2
+     - 35
+     - A descriptor request is written into the word.
+     - 1.2% each
+   * - Response word register (``u_response_gate``)
+     - ``clk``
+     - 1
+     - 32
+     - A response is taken from the response FIFO.
+     - 2.4%
+   * - AR address and ID (``u_address_gate``)
+     - ``axi_clk``
+     - 1
+     - 35
+     - A request leaves the request FIFO.
+     - 3.4%
+   * - Read-beat registers (``u_read_gate``)
+     - ``axi_clk``
+     - 1
+     - 33
+     - ``m_axi_rvalid`` is high.
+     - 3.4%
+   * - Response FIFO words (``u_response_fifo``)
+     - ``axi_clk``
+     - 2
+     - 32
+     - A read beat is written into the word.
+     - 1.7% each
+
+The register counts are from the synthesized netlist, and the last column is
+the share of its clock's cycles (rising edges) in which the enable was high in
+the RTL run of the workload bench (``+test=workload +seed=1``) up to its mix
+end at 210,189 ns, which holds 29,430 ``clk`` and 21,019 ``axi_clk`` edges.
+Both come from ``flow/gate_table.py`` (``make gate-table``). Release 2.0 adds
+the claim, response, AR address and read-beat gates and the walk slot gate's
+quiet wait. Before them, the walk slot gates were open at 44% of the edges in
+the same bench run, and the registers behind the new gates took every edge.
+
+A few enables rest on rules of the registers behind them:
+
+* A response register is zero whenever its valid is low. Reset clears it,
+  and every load without a response loads zero, so its gate needs to open
+  only where a response may load and in the cycle after a response, which
+  clears the register. The interface's rule that the response outputs are
+  zero outside a response cycle relies on this. The hit comes too late for
+  the gate, so the compare stage's valid stands in for it, and the gate also
+  opens for a miss.
+* A walk slot waits quietly for its descriptor in ``WALK_FETCH_WAIT`` in a
+  cycle with no descriptor response for the slot, no stop of the
+  interconnect side, no TLB fill into the slot's set and no region check
+  result for it. Only those events can change the slot's record in that
+  state. A fill into the set clears one of the slot's empty-way bits, and
+  the answer stays right without it, so no bench run would see it dropped.
+  The slot gate stays shut in ``WALK_IDLE``, because the TLB fill reads the
+  record in the cycle after the answer.
+* The claim registers and the fill history hold stale fields while their
+  valid bits are low, and every reader qualifies them with those bits.
+* The read-beat gate takes its enable straight from ``m_axi_rvalid``, so the
+  AXI input delay and the cell's enable setup must fit in the ``axi_clk``
+  period together.
+
+``make gate-hold`` runs every bench run on the RTL with a checker that counts
+the cycles in which a walk slot's or a response register's gate is shut while
+the register's next value differs from the one it holds, and needs none.
 
 Clock tree
 ~~~~~~~~~~
@@ -450,11 +619,23 @@ the whole 2.6 mm of the die. The tree builder runs a trunk from the pin along
 the long axis to the middle of the die, about four buffers, and builds a tree
 balanced by location from there, with at most eight loads on a cell (the
 kit's fanout limit, which binds clock nets too) and buffers at most 400 um
-apart. That is 11 to 12 buffers from the pin to a register. Each SRAM clock
-pin first gets a leaf buffer of its own. That buffer is then taken out, so
-the SRAM is clocked one stage ahead of its capture flops. Where an SRAM still
-leads its first capture flop by less than 50 ps, its capture flops get one
-more buffer on their leaf nets. The 50 ps covers what later repair moves.
+apart. That is 11 to 13 buffers from the pin to a register. The spare flops
+are not among the builder's sinks. They leave ``clk`` while the tree is built
+and then join the nearest leaf net with room (see Spare cells), so no branch
+runs out to a pool for them.
+
+Each SRAM clock pin first gets a leaf buffer of its own. That buffer is then
+taken out, so the SRAM is clocked one stage ahead of its capture flops. Where
+an SRAM still leads its first capture flop by less than 50 ps, its capture
+flops get one more buffer on their leaf nets, and the buffer is kept only if
+it leaves them no later than the latest register. Otherwise the SRAM keeps
+the smaller lead, because its capture flops would set the top of the spread.
+The 50 ps covers what later repair moves. This capture delay is added at the
+tree stage only. Added again at the routing stage, in a session with both
+corners loaded, it had pushed capture flops past the latest register. On the
+release 2.0 base all ten SRAMs moved up one level, one capture buffer was
+kept and two SRAMs were left with a smaller lead (tree stage log of the build
+that was signed off).
 
 The skew target is 0.30 ns between any two ``clk`` registers at the slow
 corner, routed and extracted. It is the setup margin with which the base is
@@ -464,8 +645,29 @@ tree would use up more than that margin, and hold repair would have to pad
 beyond the uncertainty that the constraints carry. The builder aims at
 0.15 ns of its own spread, and routing adds about 50 ps. The SRAM lead is
 skew on purpose and helps the read path, whose budget follows below.
-Release 1.1 misses the target by 3 ps, because two spare flops set the ends
-of the spread (see below and the run record "Spare cells").
+
+The builder's spread moved between 0.26 and 0.36 ns with small changes of
+the netlist, and at the tree stage the placement estimate misread it by 60
+to 90 ps. So a skew stage (``flow/skew.tcl``) follows the tree and its timing
+repair. It times the tree alone at the slow corner on a trial global route,
+with arrivals midway between early and late as sign-off takes them, which
+came within 15 ps of sign-off's spread. It aims at 0.23 ns, 70 ps under the
+target, for what detailed routing and extraction move:
+
+1. Each highest net of the tree whose registers all arrive more than 0.23 ns
+   ahead of the latest register gets one ``sg13g2_buf_4`` after its driver,
+   so one buffer delays a whole early branch. Behind a clock gate the buffer
+   switches only while the gate is open.
+2. Early registers left on leaf nets that they share with others get a
+   buffer before their own pins.
+3. Any buffer that makes its registers later than the latest register is
+   taken out again.
+
+The buffers are ``buf_4``, because a ``buf_2`` driving a full leaf left clock
+pins over the 150 ps slew limit at the typical corner. The routing stage then
+routes the block again. On the release 2.0 base the stage put buffers on 9
+branches and 59 leaf nets, took none out, and brought the spread on its trial
+route from 0.356 to 0.243 ns (skew stage log of the same build).
 
 .. list-table::
    :header-rows: 1
@@ -478,54 +680,65 @@ of the spread (see below and the run record "Spare cells").
      - Skew
    * - ``clk``
      - slow
-     - 1.874 ns
-     - 2.040 ns
-     - 2.176 ns
-     - 0.303 ns
+     - 1.974 ns
+     - 2.115 ns
+     - 2.231 ns
+     - 0.258 ns
    * - ``clk``
      - typical
-     - 1.164 ns
-     - 1.273 ns
-     - 1.349 ns
-     - 0.185 ns
+     - 1.225 ns
+     - 1.336 ns
+     - 1.416 ns
+     - 0.191 ns
    * - ``clk``
      - fast
-     - 0.768 ns
-     - 0.834 ns
-     - 0.897 ns
-     - 0.129 ns
+     - 0.812 ns
+     - 0.896 ns
+     - 0.965 ns
+     - 0.153 ns
    * - ``axi_clk``
      - slow
-     - 1.042 ns
-     - 1.064 ns
-     - 1.079 ns
-     - 0.037 ns
+     - 1.066 ns
+     - 1.097 ns
+     - 1.111 ns
+     - 0.044 ns
    * - ``axi_clk``
      - typical
-     - 0.663 ns
-     - 0.680 ns
+     - 0.665 ns
      - 0.694 ns
-     - 0.030 ns
+     - 0.704 ns
+     - 0.039 ns
    * - ``axi_clk``
      - fast
-     - 0.453 ns
-     - 0.464 ns
-     - 0.474 ns
-     - 0.021 ns
+     - 0.445 ns
+     - 0.466 ns
+     - 0.472 ns
+     - 0.028 ns
 
 The figures are the arrivals at the registers' clock pins, midway between
 early and late, from the clock pin of the block, by ``make tree-reports`` on
-the release 1.1 base with the parasitics of its sign-off. They hold for both
-revisions, which share the tree. The 42 spare flops are registers on ``clk``
-and count here. They set both ends of the slow corner's spread, at the west
-end of the grid (``spare_pool17``, 1.874 ns) and in the region unit's box
-(``spare_pool11``, 2.176 ns). Without them the registers of the logic spread
-0.272 ns, within the target. A spare flop takes part in a timed path only
-once a fix uses it, and the fix is then timed with that flop's own arrival.
-SRAM clock pins are not registers and are left out. They arrive 27 to 291 ps
-ahead of their first capture flops at the slow corner. The least, TAG2's
-27 ps, is below the 50 ps that the tree stage aims at, because the later
-repairs and the extraction moved it.
+the release 2.0 base with the parasitics of its sign-off in the ``--record``
+run of commit eae743f, and they hold for both revisions, which share the
+tree. Sign-off itself read the same 0.258 ns of skew, and release 1.2's tree
+had 0.308 ns at a mean of 2.044 ns. The 40 spare flops are registers on ``clk``
+and count here, but each one shares a leaf with registers and arrives with
+them. A spare flop takes part in a timed path only once a fix uses it, and
+the fix is then timed with that flop's own arrival.
+
+The skew stage can only delay, so the latest branch sets the top of the
+spread and the stage's aim sets the bottom. A listing of every register's
+arrival with the same database, parasitics and session set-up shows, at the
+slow corner, the load/store port's in-flight pointers (``head`` and
+``replay_index`` of ``request_port[1]``) at the early end, on an ungated leaf
+near x = 760 um, and the registers of region 15 behind their clock gate near
+x = 1,190 um at the late end. The spare flops of pools 04 and 43 sit on these
+two leaves.
+
+SRAM clock pins are not registers and are left out. In the same listing at
+the slow corner, nine SRAMs lead their first capture flops by 39 to 200 ps.
+DATA0 is clocked 7 ps after its first capture flop, against the rule under
+"SRAM reads", which takes 7 ps from its read budget. It led by 165 ps after
+the tree stage, and the routing stage's repairs and the extraction moved it.
 
 Reset and test-control trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,7 +750,7 @@ first global placement. The loads are split by location into groups of at
 most eight, each group gets a buffer at its centre, and the buffers are
 grouped again in the same way until one buffer at the centre of all loads
 drives them, with a root buffer beside the driver ahead of it. With at most
-eight loads a buffer, that keeps even ``scan_en``'s 3,786 loads within six
+eight loads a buffer, that keeps even ``scan_en``'s 3,791 loads within six
 levels. The tree is
 sized as it is built (``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` one
 level up, ``sg13g2_buf_16`` above) and kept from later repair. The tree
@@ -554,22 +767,22 @@ pins as loads.
      - Worst slew, slow
      - Recovery and removal, slow
    * - Core reset (``rst_n``)
-     - 2,100
+     - 2,098
      - 5
-     - 303
-     - 0.270 ns
-     - +4.828 ns, +1.207 ns
+     - 304
+     - 0.301 ns
+     - +4.779 ns, +1.226 ns
    * - AXI reset (``axi_rst_n``)
      - 46
      - 3
      - 8
-     - 0.131 ns
-     - +8.195 ns, +1.198 ns
+     - 0.104 ns
+     - +8.337 ns, +1.063 ns
    * - ``scan_en``
-     - 3,786
+     - 3,791
      - 5
      - 544
-     - 0.434 ns
+     - 0.389 ns
      - not timed, constant in each mode
    * - ``test_mode``
      - 4
@@ -579,11 +792,12 @@ pins as loads.
      - not timed, constant in each mode
 
 The root of each reset is the output of its test-mode selector behind the
-synchronizer. The core reset's loads include the 42 spare flops. Figures are
-from ``make tree-reports`` on the release 1.1 base with the parasitics of its
-sign-off. Release 1.0's are in the run record "Reset and test-control
-trees". The slews rose with the new placement (we did not trace the cause
-further), and stay within sign-off's slew limits.
+synchronizer. The core reset's loads include the 40 spare flops, and
+``scan_en`` reaches every flop and clock gate. Figures are from ``make
+tree-reports`` on the release 2.0 base with the parasitics of its sign-off in
+the ``--record`` run of commit eae743f, at 140 MHz. Release 1.0's are in
+the run record "Reset and test-control trees". Every slew stays within
+sign-off's slew limits.
 
 Timing budgets
 --------------
@@ -683,7 +897,11 @@ a report, a review finding or a failing test.
 Release 1.0 is commit daa481a, with both revisions signed off under the
 release bars from a clean checkout (run record "Release 1.0"). Release 1.1
 adds the spare pools and decap cells (run records "Spare cells" and
-"Release 1.1").
+"Release 1.1"), and release 1.2 the region lock in metal only (run record
+"Region lock ECO"). Release 2.0 changes the RTL for power, with more clock
+gates and no added register (Matelasse-MMU design review, rows R27 to R32),
+and lays out both revisions again inside the same outline (run record "Power
+recovery").
 
 For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a
 two-input gate 7.3 um², and roughly one placed cell in eight is a flop. The
@@ -775,6 +993,13 @@ pins take 181 um. At 16 um² a cell, that
 holds down to about 18,900 placed cells (an outline of 2,523 x 631 um). The
 floorplan stops with an error rather than build a narrower gap.
 
+The chip's floorplan is drawn to the pins of release 1.2, so they must not
+move. The pin placer's result moves with the netlist, and on the first base
+of release 2.0 it moved 288 pins by up to 57 um. The floorplan therefore
+replays release 1.2's pin placement (``constraints/mmu_pins.tcl``, written by
+``make frozen-pins`` from release 1.2 rebuilt from its own commit) and stops
+if a port gets no pin from it.
+
 Placement of the logic
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -834,6 +1059,36 @@ power. In the chip the drop of the chip grid to those pins adds to the block's,
 so the chip's budget is divided between the two levels. Matelasse-MMU
 integration notes, section "Power", gives the share.
 
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off measures the block's power at the typical corner on the workload
+bench run (``+test=workload +seed=1``), from its start to the end of its
+sustained mix, with that run's activity on the routed netlist. Release 2.0
+must stay within 14.0 mW at 140 MHz and 14.3 mW at 145 MHz, judged on
+sign-off's figure. The run record "Power recovery" gives the measures that
+release 2.0 took and what each saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Target
+     - Release 1.2
+     - Release 2.0
+   * - 140 MHz base
+     - 14.0 mW
+     - 16.02 mW
+     - 13.49 mW
+   * - 145 MHz revision
+     - 14.3 mW
+     - 16.32 mW
+     - 13.70 mW
+
+Release 1.2's figures are from its release run (run record "Release 1.2"),
+and release 2.0's from the ``--record`` sign-off of both revisions at commit
+eae743f.
+
 Size
 ----
 
@@ -873,33 +1128,37 @@ The first synthesis and a trial placement (run record "Region count trial")
 showed about 540 synthesized cells a region, not 300, and about 22,300
 placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
 nearest 31,000 placed cells, and the planned size is corrected to the
-measured one. The figures below are from the sign-off of the base in the
-``--record`` run of commit b04a814 (release 1.1), on a build from a clean
-checkout.
+measured one. The figures below are release 2.0's, from the sign-off of the
+base in the ``--record`` run of commit eae743f and from the synthesis and
+layout reports of the build that it signed off.
 
 ===================================================== =======================
 Figure                                                Value
 ===================================================== =======================
 Synthesized cells at 16 regions (trial)               13,797
 ``NUM_REGIONS`` chosen                                24
-Synthesized cells at 24 regions, buffers and ties     18,228 (17,271)
-aside in brackets
+Synthesized cells at 24 regions, macros aside, and    18,242 (17,253)
+with buffers and ties also aside in brackets
 Flops                                                 3,731
-Placed cells, fill and decap aside, and the           24,223 (23,467 logic and
-corrected planned size                                756 in spare pools),
+Placed cells, fill and decap aside, and the           24,484 (23,645 logic and
+corrected planned size                                839 in spare pools),
                                                       planned 24,000 for the
                                                       logic
 Die and core                                          2,646.0 x 661.5 um,
                                                       2,630.4 x 646.4 um
-Utilization at RTL freeze, and after routing          53.0%, 57.3% (decap
+Utilization at RTL freeze, and after routing          53.0%, 57.4% (decap
 (sign-off's figure, which leaves decap cells out)     cells take 15.6% more)
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159,
-(``axi_clk``)                                         and the 42 spare flops
+(``axi_clk``)                                         and the 40 spare flops
                                                       on none
-Decap cells (estimated gate capacitance)              20,139 ``decap_8`` and
-                                                      1,388 ``decap_4``,
-                                                      265,855 um² (1.0 nF)
+Decap cells (estimated gate capacitance)              20,090 ``decap_8`` and
+                                                      1,486 ``decap_4``,
+                                                      265,944 um² (1.0 nF)
 ===================================================== =======================
+
+Release 1.1 (the ``--record`` run of commit b04a814) had 18,228 synthesized
+cells, 24,223 placed cells (23,467 logic and 756 in its 42 spare pools) and
+57.3% utilization after routing.
 
 Spare cells
 -----------
@@ -952,7 +1211,9 @@ The spare flop's ``RESET_B`` is on the core reset before the reset tree is
 built, so that tree takes it as a load. Its ``CLK`` leaves ``clk`` while the
 clock tree is built and then joins the nearest leaf net of the ``clk`` tree
 that drives fewer than eight loads, the kit's fanout limit. Most such leaves
-are behind a clock gate. Until release 1.2 the flop was one of the tree
+are behind a clock gate. On the release 2.0 base the 40 flops joined leaves
+33.4 um on average and 91.9 um at most from their nearest pin (tree stage log
+of the build signed off). Until release 1.2 the flop was one of the tree
 builder's sinks, and the tree ran branches of its own out to the pools, 87
 buffers for 42 flops that toggled every cycle, drew 0.90 mW on the workload
 and set both ends of the skew (run record "Power recovery"). As placed, the
@@ -965,7 +1226,8 @@ also gives it a ``scan_en`` branch and a place in a chain.
 Count and spread
 ~~~~~~~~~~~~~~~~
 
-There are 47 pools. Each pool is two rows high and about 32 um wide. They are
+There are 47 pools, and on the release 2.0 base 40 of them keep the spare
+flop. Each pool is two rows high and about 32 um wide. They are
 placed after the first global placement, before the timed placement and the
 repairs, so that both see them, and they are fixed and marked ``dont_touch``:
 
@@ -982,9 +1244,18 @@ repairs, so that both see them, and they are fixed and marked ``dont_touch``:
   five regions each.
 
 Each pool goes to the free two-row place nearest its target on the site grid,
-clear of the macros, the channel blockages and the other pools. A pool holds
-the spare flop only where a register lies within 25 um of its target, where
-the clock tree runs anyway, and beyond those only as the flop's reach needs.
+clear of the macros, the channel blockages and the other pools.
+
+Every pool first gets a spare flop. At the start of the tree stage, once the
+timed placement has put the registers where they stay, the flop is kept only
+in pools with a register within 25 um of their target, where the clock tree
+runs anyway, and in as few others as the flop's reach needs, with 20 um of
+the reach limit held back for the moves of the later repairs. The other flops
+are taken out with their nets (``flow/spares.tcl``). We cannot choose on the
+first global placement, because the timed placement then moves registers by
+up to 200 um, which had left one 338 um from the nearest flop (Matelasse-MMU
+design review, R28). On the release 2.0 base, seven grid pools lost their
+flop.
 
 The reach of a cell type is the largest Manhattan distance from any logic
 cell to the nearest pool that holds the type. For the spare flop it is
@@ -998,6 +1269,12 @@ leaves room for the small moves to a free place. A ``sg13g2_buf_4`` drives
 ``make lock-plan-dry`` runs the region lock's planner on the routed base as a
 dry run, and fails unless each of the 24 regions finds its gates within the
 reach limit of its clock gate while the spares left keep every type's reach.
+On the release 2.0 base it took 43 spares, five ``mux2_1`` and 19 pairs, all
+from the five pools at the region clock gates, and the farthest gate stood
+37.2 um from its clock gate (``reports/region_lock_plan.txt`` of the
+build signed off in the ``--record`` run). For comparison, release 1.2's fix
+on the release 1.1 layout took gates 238 to 300 um from their clock gates for
+eight regions.
 
 Spares never count toward the planned size. The final stage reports placed
 cells as logic and spare-pool cells apart (``reports/cells.rpt``), while
@@ -1022,91 +1299,45 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-As built, the frozen base already met 6.896 ns at sign-off, with +0.683 ns
-of setup slack in release 1.1 (+0.588 ns in release 1.0), because the base
-flow repaired setup with the 0.25 ns margin above. The one round found
-nothing to mend and touched no instance, and no RTL or test change was
-needed, so ``eco/`` holds no patch. The run record "145 MHz timing ECO"
-gives release 1.0's figures. The round's 4% counts the logic's instances,
-the spare pools aside, which is 23,477 in release 1.1 (limit 939). The
-spare pools are part of the frozen base: the 145 MHz revision keeps every
-spare cell's name, type and place, which ``make check-frozen`` holds.
+Release 2.0 makes the 145 MHz revision again from its new base, as release
+1.1 did. The base already met 6.896 ns at sign-off, with +0.542 ns of
+setup slack at the slow corner, because the base flow repairs setup with the
+0.25 ns margin above. The one round found nothing to mend and touched none of
+the base's 23,655 instances against a limit of 946, and no RTL or test change
+was needed, so ``eco/`` holds no patch. The 4% counts the base's instances
+with fill, decap and the spare pools aside, the ten SRAMs included. Release
+1.1 had +0.683 ns of slack and 23,477 instances (limit 939), and the run
+record "145 MHz timing ECO" gives release 1.0's figures. The spare pools are
+part of the frozen base: the 145 MHz revision keeps every spare cell's name,
+type and place, which ``make check-frozen`` holds.
 
-The region lock of release 1.2
-------------------------------
+Region lock
+-----------
 
-Release 1.2 makes one functional change, made after the base layers of
-release 1.1 were committed. A region whose ``ATTR.L`` is set now ignores
-writes to its ``BASE``, ``LIMIT`` and ``ATTR`` until ``rst_n``, as
-Matelasse-MMU interface describes under "Locked regions". Before, machine-mode
-code could rewrite a locked region, so a fault in the separation kernel could
-reopen memory that it had locked at boot.
-
-In the RTL the lock bit is one more term in each region's write enable, which
-is also the enable of the region's clock gate::
+A region whose ``ATTR.L`` is set ignores writes to its ``BASE``, ``LIMIT``
+and ``ATTR`` until ``rst_n``, as Matelasse-MMU interface describes under
+"Locked regions". The lock bit is one more term in each region's write
+enable, which is also the enable of the region's clock gate::
 
     write_enable = config_valid & (config_region == r) & ~attributes[3]
 
 The packet is still accepted, waits, sweeps and is answered as before, so
-nothing outside the region unit changes. ``eco/region_lock.patch`` holds the
-change against the release 1.1 RTL, with its reason.
+nothing outside the region unit changes. Since release 2.0 the rule and this
+term are simply part of the RTL. Release 1.2 had made the same change in
+metal only on the release 1.1 databases, with 43 spare cells wired in front
+of the 24 region clock gates (run record "Region lock ECO").
 
-Metal-only fix
-~~~~~~~~~~~~~~
+That fix found three faults in the spare plan, and release 2.0 answers each:
 
-Both revisions keep every cell of release 1.1 where it was, fill and decap
-cells included. make rebuilds the release 1.1 databases from the release 1.1
-RTL (the RTL with the patch reversed) and stops unless their DEF and GDS match
-the fingerprints of the released ones in ``eco/release_1.1.fingerprint``. The
-flow repeats exactly at its fixed thread count, so the rebuild is the release,
-and no database has to be kept in the repository. ``flow/lock_eco.tcl`` then
-wires spare cells into each revision's routed database.
-
-In the netlist each region's write enable is a ``nor2_1`` that drives only the
-clock gate's ``GATE`` pin. The fix cuts that net at the clock gate and puts in
-a gate that computes the enable AND NOT L, from the cells of one pool:
-
-* a ``mux2_1`` with ``S`` on L, ``A0`` on the enable and ``A1`` left on its tie
-  cell, or
-* an inverter on the enable and a NOR of the inverted enable and L. A
-  ``nand2_2`` with both inputs joined serves as the inverter, and an
-  ``a21oi_1`` or ``a22oi_1`` with the inputs of its AND terms joined serves as
-  the NOR.
-
-``flow/lock_plan.py`` chooses the spares on the release 1.1 layout with the
-least estimated wire, on the condition that the spares left keep every cell
-type within the 230 um reach limit, so that the next fix is served as the
-first was. It took 43 spares for the 24 regions, five ``mux2_1`` and 19
-pairs, from pools 22, 34, 35 and 41 (nine cells each), 07, 23 and 24 (two
-each) and 39 (one), and kept nine cells of pools 07, 23 and 24 for the reach.
-``eco/region_lock_spares.txt`` lists them with their pins and nets, and both
-the ECO stage and ``make check-spares`` read it.
-
-The ECO stage holds every other net as special wires while it routes, because
-the router otherwise moves neighbouring wires to make way. New routes are kept
-to Metal1 to Metal3, and antennas may only be mended by jumps to a higher
-layer, since no diode can be added. Where a held net blocks a pin, it is freed
-for the next route, nets on the lower three metals first. The run record
-"Region lock ECO" gives the nets, their timing and the masks that changed.
-
-The fix is a finding against the spare plan in three ways, which a later base
-should mend:
-
-* The 24 clock gates stand within 80 x 35 um, and only two pools, grid pool
-  23 and the response unit's pool 41, lie within 100 um of any of them. The two region-unit pools sit at the
-  centres of the unit's comparators, 240 um away and more. A pool belongs
-  beside a unit's register write logic.
-* The pools within the reach limit of the clock gates cannot give 24 gates.
-  With the usual pairs alone (a ``mux2_1``, or ``inv_2`` and ``nor2_2``) a
-  pool serves three regions, and even with the joined-input NAND and AOI
-  cells it serves five. Eight regions take their gates from pools 238 to
-  300 um from their clock gates, beyond the 230 um reach. The nearest spares
-  alone would have kept that to four regions and 267 um, but would have left
-  inverters, NORs, NANDs, AOIs and multiplexers 274 to 300 um from cells near
-  the region unit, which the reach limit forbids for the next fix.
-* A change that repeats for every region needs as many gates as there are
-  regions, so the pool near the region registers should hold at least
-  ``NUM_REGIONS`` inverting gates.
+* Only two pools lay within 100 um of the region clock gates, so five pools
+  now stand at the gates themselves.
+* The pools within reach of the gates could not give 24 fixes, and eight
+  regions took gates 238 to 300 um away, so ``make lock-plan-dry`` now
+  proves on every base that each region finds its gates within the reach
+  limit (see Spare cells).
+* A fix repeated for every region needs ``NUM_REGIONS`` gates beside the
+  region registers, and the five pools at the gates can serve five regions
+  each, 25 in all.
 
 Verification and sign-off
 -------------------------
@@ -1191,6 +1422,9 @@ Our own scripts cover what the command does not measure:
   cells, Metal1 rails, Metal5 stripes and the supply vias between them,
 * an inventory of the spare pools of each revision, with their ties, open
   outputs, clock and reset, and the reach of each cell type,
+* a dry run of the region lock's spare planner on the routed base,
+* a count, on every bench run, of the cycles in which a shut clock gate drops
+  a change of a walk slot or response register,
 * a comparison of each revision's Liberty views with the routed block, port
   by port, within 2% of the period,
 * reports of the clock, reset and test-control trees, one session per mode

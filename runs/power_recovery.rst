@@ -215,7 +215,7 @@ flops out after the timed placement rather than before it, moved it by
 imbalance, and the tree stage's placement estimate read the spread 60 to
 90 ps off the extracted one, so delay buffers placed there fixed the wrong
 registers. The routing stage's view, with the fast corner loaded too, read it
-40 ps short. The laypnr tree repair (run in a scratch session) made the tree
+40 ps short. The router's own tree repair (run in a scratch session) made the tree
 0.4 ns slower and its spread 0.314 ns.
 
 The skew stage (``flow/skew.tcl``) times the tree alone at the slow corner on
@@ -228,7 +228,8 @@ its registers the latest. On the release 2.0 base it took the spread from
 0.258 ns. The capture-flop delay at the routing stage is gone: in that
 stage's two-corner view it pushed the capture flops of one TLB data SRAM
 past the latest register (0.310 ns at sign-off). One SRAM (``data_ram`` of
-way 0) is now clocked 9 ps after its first capture flop at the slow corner,
+way 0) is now clocked 9 ps after its first capture flop at the slow corner
+by the flow's final report, 7 ps with sign-off's parasitics,
 which its read path, with the block's worst setup slack at +0.788 ns (140 MHz) and +0.542 ns
 (145 MHz), absorbs.
 
