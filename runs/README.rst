@@ -461,3 +461,13 @@ the sign-off command.
      - 0
      - 438,760 um² cells
      - power_recovery
+   * - Release 2.0, ``make release`` from a clean checkout, both revisions
+     - 122b748
+     - sign-off under the release bars, PASS at both, and every own check
+     - +0.788 and +0.542
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 438,760 um² cells
+     - release

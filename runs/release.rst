@@ -1,3 +1,91 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 122b748 (tag ``release-2.0``), a new base of both
+revisions with the function, pins, outline and ports of release 1.2, spent
+on power (run record "Power recovery"). ``make release`` ran on a fresh clone
+of that commit with an empty build folder: release 1.2 built from its own
+commit fc692b1 and checked against ``eco/release_1.2.fingerprint``, synthesis
+of the RTL, the full flow of the base with the skew stage, the 145 MHz ECO
+round and the views of both revisions, the whole sign-off of both under the
+release bars, then the project's own checks, the gate hold check, the spare
+check on both revisions and the region lock planner's dry run included. It
+took 1,179 s (20 minutes) on 15 cores and ended with exit status 0.
+
+The verdicts, and the checks that took longest::
+
+   PASS  frozen       8 of 8 items passed, 45 s
+   PASS  lvs          11 of 11 items passed, 214 s
+   PASS  drc          3 of 3 items passed, 237 s
+   PASS  mutants      2 of 2 items passed, 272 s
+   PASS  gatesim      20 of 20 items passed, 296 s
+   PASS  power        4 of 4 items passed, 305 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 154 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  frozen       10 of 10 items passed, 51 s
+   PASS  drc          3 of 3 items passed, 247 s
+   PASS  mutants      2 of 2 items passed, 285 s
+   PASS  power        4 of 4 items passed, 314 s
+   PASS  gatesim      20 of 20 items passed, 321 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 141 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+
+Both reports mark the run as a release, with no check left unrun, and the
+record check found every figure within its bar of the ``--record`` runs of
+eae743f in ``runs/signoff.csv``. ``signoff/pending`` is empty. The base's
+``[frozen]`` held its pins, pin order, outline, ports and TopMetal1,
+TopMetal2 and their vias to release 1.2's DEF, and the 145 MHz revision's
+held ports, logic, clock tree, pins, pin order and outline to the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 145 MHz revision
+   * - Power on the workload (mW)
+     - 13.49 (target 14.0)
+     - 13.70 (target 14.3)
+   * - Setup slack, func, slow (ns)
+     - +0.788
+     - +0.542
+   * - Hold slack, fast (ns)
+     - +0.075
+     - +0.075
+   * - Setup slack, shift, slow (ns)
+     - +3.889
+     - +3.889
+   * - ``clk`` skew and mean insertion delay, slow (ns)
+     - 0.258, 2.115
+     - 0.258, 2.115
+   * - IR drop (%)
+     - 0.084
+     - 0.086
+   * - ECO round
+     - not applicable
+     - 0 of 23,655 instances touched (limit 946)
+   * - Mutants, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.7%, 98.3%
+     - 99.7%, 98.6%
+
+The own checks passed: the floorplan check and its broken copy, the scan
+shift on all 8 chains of both routed netlists, the four-state reset test on
+the RTL and both netlists, the gate hold check on all ten bench runs and its
+broken copy, the frozen check between the revisions, the spare check on
+both revisions (reach 181.5 um for every gate type, 190.7 um for the flop
+from the registers), the lock planner's dry run (24 regions, farthest gate
+37.2 um from its clock gate), the model check on both revisions and the tree
+reports. Not run: ``make model`` (outside CI and release), density, and the
+kit's extra DRC rules, which ``--release`` leaves out; the ``--record`` runs
+of eae743f ran them clean.
+
 Release 1.2
 ===========
 
