@@ -66,7 +66,7 @@ $(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/4_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(BUILD_DIR)/3_pdn.odb
 	$(call run_stage,flow/place.tcl,4_place)
 
-$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(LIB_TCL) $(BUILD_DIR)/4_place.odb
 	$(call run_stage,flow/cts.tcl,5_cts)
 
 $(BUILD_DIR)/5_skew.odb: flow/skew.tcl $(LIB_TCL) $(BUILD_DIR)/5_cts.odb

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+import power_study as study
+
 GATE_CELL = 'sg13g2_slgcp_1'
 REGISTER_CELL = re.compile(r'sg13g2_s?df\w*$')
 BENCH_SCOPE = ('mmu_tb', 'dut')
@@ -20,175 +22,50 @@ def fail(message):
 
 def read_text(path):
     try:
-        with open(path) as stream:
-            return stream.read()
-    except OSError as error:
-        fail(f'{path}: {error.strerror}')
+        return study.read_text(path)
+    except study.StudyError as error:
+        fail(str(error))
 
 
-# Netlist
-
-NETLIST_TOKEN = re.compile(r"""
-    (?P<space>\s+)
-  | (?P<comment>/\*.*?\*/|//[^\n]*)
-  | (?P<escaped>\\\S+)
-  | (?P<constant>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)
-  | (?P<number>\d+)
-  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
-  | (?P<mark>[()\[\]{},;.:=#])
-""", re.VERBOSE | re.DOTALL)
-
-
-def netlist_statements(path, text):
-    statement = []
-    line = 1
-    position = 0
-    while position < len(text):
-        match = NETLIST_TOKEN.match(text, position)
-        if not match:
-            fail(f'{path}:{line}: unreadable text {text[position:position + 20]!r}')
-        kind = match.lastgroup
-        token = match.group()
-        if kind not in ('space', 'comment'):
-            if kind == 'escaped':
-                token = token[1:]
-            statement.append((kind, token, line))
-            if token == ';' or (kind == 'name' and token == 'endmodule'):
-                yield statement
-                statement = []
-        line += token.count('\n') if kind in ('space', 'comment') else 0
-        position = match.end()
-    if statement:
-        fail(f'{path}:{statement[0][2]}: statement without an end')
-
-
-def parse_expression(tokens, index, where):
-    """One connection: a net, a bit of one, a constant, a concatenation or nothing."""
-    kind, token, _ = tokens[index]
-    if token == '{':
-        parts = []
-        index += 1
-        while True:
-            part, index = parse_expression(tokens, index, where)
-            parts.append(part)
-            if tokens[index][1] == '}':
-                return parts, index + 1
-            if tokens[index][1] != ',':
-                fail(f'{where}: bad concatenation')
-            index += 1
-    if kind == 'constant':
-        return None, index + 1
-    if kind in ('name', 'escaped'):
-        net = token
-        index += 1
-        if tokens[index][1] == '[':
-            if tokens[index + 1][0] != 'number' or tokens[index + 2][1] != ']':
-                fail(f'{where}: bad bit select of {token}')
-            net = f'{token}[{tokens[index + 1][1]}]'
-            index += 3
-        return net, index
-    if token == ')':
-        return None, index
-    fail(f'{where}: unexpected {token!r} in a connection')
-
-
-def flatten(net):
-    if isinstance(net, list):
-        return [bit for part in net for bit in flatten(part)]
-    return [net]
-
-
-def parse_instance(tokens, where):
-    if len(tokens) < 5 or tokens[0][0] != 'name' or tokens[1][0] not in ('name', 'escaped') or tokens[2][1] != '(':
-        fail(f'{where}: unparsed statement starting {" ".join(t[1] for t in tokens[:4])}')
-    cell, instance = tokens[0][1], tokens[1][1]
-    pins = {}
-    index = 3
-    while tokens[index][1] != ')':
-        if tokens[index][1] != '.' or tokens[index + 1][0] != 'name' or tokens[index + 2][1] != '(':
-            fail(f'{where}: instance {instance} connects by position or is malformed')
-        pin = tokens[index + 1][1]
-        net, index = parse_expression(tokens, index + 3, where)
-        if tokens[index][1] != ')':
-            fail(f'{where}: instance {instance} pin {pin} is not closed')
-        pins[pin] = net
-        index += 1
-        if tokens[index][1] == ',':
-            index += 1
-    if [t[1] for t in tokens[index:]] != [')', ';']:
-        fail(f'{where}: instance {instance} has text after its pins')
-    return cell, instance, pins
-
-
-def read_netlist(path):
-    text = read_text(path)
-    modules = []
-    inputs = set()
-    instances = []
-    assigned = []
-    for tokens in netlist_statements(path, text):
-        where = f'{path}:{tokens[0][2]}'
-        keyword = tokens[0][1]
-        if keyword == 'module':
-            modules.append(tokens[1][1])
-        elif keyword == 'endmodule':
-            continue
-        elif keyword in ('input', 'output', 'inout', 'wire'):
-            words = [t for t in tokens[1:-1] if t[1] != ',']
-            if words and words[0][1] == '[':
-                if [t[0] for t in words[:5]] != ['mark', 'number', 'mark', 'number', 'mark']:
-                    fail(f'{where}: bad range in a declaration')
-                words = words[5:]
-            if not words or any(t[0] not in ('name', 'escaped') for t in words):
-                fail(f'{where}: unparsed declaration')
-            if keyword == 'input':
-                inputs.update(t[1] for t in words)
-        elif keyword == 'assign':
-            assigned.append((where, [t[1] for t in tokens]))
-        else:
-            try:
-                instances.append(parse_instance(tokens, where))
-            except IndexError:
-                fail(f'{where}: instance statement cut short')
-    if len(modules) != 1:
-        fail(f'{path}: expected one flat module, found {len(modules)}')
-    return inputs, instances, assigned
-
+# Netlist, read by the power study's reader
 
 def gates_and_registers(path):
-    inputs, instances, assigned = read_netlist(path)
+    try:
+        netlist = study.Netlist(path)
+    except study.StudyError as error:
+        fail(str(error))
+    inputs = {port for port, direction in netlist.ports.items() if direction == 'input'}
 
     gates = {}
-    for cell, instance, pins in instances:
+    for instance, cell in netlist.cells.items():
         if cell != GATE_CELL:
             continue
         if not instance.endswith('.u_cell'):
             fail(f'{path}: clock gate {instance} sits in no clock gate wrapper')
         for pin in ('CLK', 'GCLK', 'GATE'):
-            if not isinstance(pins.get(pin), str):
+            if netlist.net_of(instance, pin) is None:
                 fail(f'{path}: clock gate {instance} has no net on {pin}')
-        if pins['CLK'] not in inputs:
-            fail(f'{path}: clock gate {instance} takes its clock from {pins["CLK"]}, not a clock port')
-        gates[pins['GCLK']] = {'path': instance[:-len('.u_cell')], 'clock': pins['CLK'], 'registers': 0}
+        clock = netlist.net_of(instance, 'CLK')
+        if clock not in inputs:
+            fail(f'{path}: clock gate {instance} takes its clock from {clock}, not a clock port')
+        gates[netlist.net_of(instance, 'GCLK')] = {'path': instance[:-len('.u_cell')], 'clock': clock, 'registers': 0}
 
     # every load of a gated clock must be the clock pin of a register
-    for where, words in assigned:
-        if any(net in gates for net in words):
-            fail(f'{where}: a gated clock passes through an assign')
     ungated = defaultdict(int)
-    for cell, instance, pins in instances:
-        for pin, net in pins.items():
-            if not any(bit in gates for bit in flatten(net)):
+    for instance, cell in netlist.cells.items():
+        pins = netlist.pins[instance]
+        for pin, nets in pins.items():
+            if not any(bit in gates for bit in nets):
                 continue
             if cell == GATE_CELL and pin == 'GCLK':
                 continue
             if pin != 'CLK' or not REGISTER_CELL.match(cell):
-                fail(f'{path}: gated clock {net} reaches {cell} {instance} pin {pin}')
+                fail(f'{path}: gated clock {nets} reaches {cell} {instance} pin {pin}')
         if cell == GATE_CELL or 'CLK' not in pins:
             continue
         if not REGISTER_CELL.match(cell):
             fail(f'{path}: {cell} {instance} has a clock pin but is not a known register')
-        clock = pins['CLK']
+        clock = netlist.net_of(instance, 'CLK')
         if clock in gates:
             gates[clock]['registers'] += 1
         elif clock in inputs:

@@ -209,6 +209,51 @@ proc sram_names {} {
   return [lsort -dictionary $names]
 }
 
+# A buffer before some register clock pins of one net, at their centre. Spare flops among them are
+# dont_touch, which would stop the insertion, so they are freed for it.
+proc insert_delay_before {pins cell name net_name} {
+  set x 0.0
+  set y 0.0
+  set held {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set x [expr {$x + [um [$box xMin]]}]
+    set y [expr {$y + [um [$box yMin]]}]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  set count [llength $pins]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name $net_name]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return $buffer
+}
+
+# Delay buffers {buffer {pin ...} ...} after their insertion: one that makes any of its registers
+# later than latest is taken out again, the others stay, dont_touch. Returns the names taken out.
+proc settle_delay_buffers {inserted latest parasitics} {
+  estimate_parasitics $parasitics
+  set removed {}
+  foreach {buffer pins} $inserted {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
+    if {$worst > $latest} {
+      lappend removed [get_full_name $buffer]
+    } else {
+      set_dont_touch $buffer
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics $parasitics
+  }
+  return $removed
+}
+
 # A buffer on the leaf nets of the capture flops of every SRAM that leads them by less than lead,
 # in up to three rounds, with wires estimated as parasitics says (-placement or -global_routing).
 # A buffer that makes its flops later than the latest register stays out, because the capture
@@ -223,41 +268,22 @@ proc delay_late_captures {lead parasitics} {
     }]
     if {![llength $late]} break
     set inserted {}
+    set sram_of {}
     foreach sram $late {
       set pins_of_net {}
       foreach pin [sram_capture_clocks $sram] {
         dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $pin
       }
       dict for {net pins} $pins_of_net {
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-          set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-          set x [expr {$x + [um [$box xMin]]}]
-          set y [expr {$y + [um [$box yMin]]}]
-        }
-        set count [llength $pins]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-          -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-          -buffer_name capture_delay -net_name capture_clock]
-        lappend inserted $sram $buffer [lmap pin $pins { get_full_name $pin }]
+        set buffer [insert_delay_before $pins sg13g2_buf_2 capture_delay capture_clock]
+        lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
+        dict set sram_of [get_full_name $buffer] $sram
       }
     }
-    estimate_parasitics $parasitics
-    set removed {}
-    foreach {sram buffer pins} $inserted {
-      set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
-      if {$worst > $latest} {
-        lappend removed [get_full_name $buffer]
-        lappend given_up $sram
-      } else {
-        set_dont_touch $buffer
-        incr delayed
-      }
-    }
-    if {[llength $removed]} {
-      remove_buffers {*}$removed
-      estimate_parasitics $parasitics
+    set removed [settle_delay_buffers $inserted $latest $parasitics]
+    incr delayed [expr {[llength $inserted] / 2 - [llength $removed]}]
+    foreach buffer $removed {
+      lappend given_up [dict get $sram_of $buffer]
     }
   }
   puts "SRAM clocks: $delayed capture buffers inserted, [llength [lsort -unique $given_up]] SRAMs left with a smaller lead"
@@ -361,22 +387,8 @@ proc delay_early_branches {spread parasitics} {
     lappend inserted [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
       -buffer_name early_delay -net_name early_clock] [dict get $registers_below $net]
   }
-  estimate_parasitics $parasitics
-  set kept 0
-  set removed {}
-  foreach {buffer pins} $inserted {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
-    if {$worst > $latest} {
-      lappend removed [get_full_name $buffer]
-    } else {
-      set_dont_touch $buffer
-      incr kept
-    }
-  }
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
-    estimate_parasitics $parasitics
-  }
+  set removed [settle_delay_buffers $inserted $latest $parasitics]
+  set branch_kept [expr {[llength $inserted] / 2 - [llength $removed]}]
 
   # Early registers on leaf nets that they share with others get a buffer before their own pins
   set pins_of_net {}
@@ -387,51 +399,19 @@ proc delay_early_branches {spread parasitics} {
   }
   set inserted {}
   dict for {net pins} $pins_of_net {
-    set x 0.0
-    set y 0.0
-    set held {}
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set box [$inst getBBox]
-      set x [expr {$x + [um [$box xMin]]}]
-      set y [expr {$y + [um [$box yMin]]}]
-      # Spare flops are dont_touch, which would stop the insertion
-      if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
-      }
-    }
-    set count [llength $pins]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name early_delay -net_name early_clock]
-    foreach inst $held {
-      $inst setDoNotTouch 1
-    }
-    lappend inserted $buffer [lmap pin $pins { get_full_name $pin }]
+    lappend inserted [insert_delay_before $pins sg13g2_buf_4 early_delay early_clock] \
+      [lmap pin $pins { get_full_name $pin }]
   }
-  estimate_parasitics $parasitics
-  set leaf_kept 0
-  set removed {}
-  foreach {buffer pins} $inserted {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
-    if {$worst > $latest} {
-      lappend removed [get_full_name $buffer]
-    } else {
-      set_dont_touch $buffer
-      incr leaf_kept
-    }
-  }
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
-    estimate_parasitics $parasitics
-  }
-  set kept "$kept on branches and $leaf_kept on leaf nets"
+  set leaf_removed [settle_delay_buffers $inserted $latest $parasitics]
+  set leaf_kept [expr {[llength $inserted] / 2 - [llength $leaf_removed]}]
+  lappend removed {*}$leaf_removed
+  set kept "$branch_kept on branches and $leaf_kept on leaf nets"
   set after [dict values [register_clock_arrivals]]
   puts [format "register clocks: %s for registers more than %.2f ns ahead of the latest one,\
     %d taken out again, spread %.3f ns before and %.3f ns after" $kept $spread [llength $removed] \
     [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrival_of]]}] \
     [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
-  return $kept
+  return [expr {$branch_kept + $leaf_kept}]
 }
 
 # Each SRAM clock pin gets a leaf buffer of its own, so taking that buffer out clocks the SRAM one
