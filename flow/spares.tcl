@@ -428,39 +428,26 @@ proc detach_spare_flops {} {
   return $flops
 }
 
-# Leaf nets of the clk tree: nets reached from the clk port through buffers and clock gates that
-# drive register clock pins. {net load_count {x y ...}} with the driver's and loads' locations.
+# Leaf nets of the clk tree (clock_tree_nets) that drive register clock pins:
+# {net load_count {x y ...}} with the driver's and loads' locations
 proc clock_leaf_nets {} {
   set block [ord::get_db_block]
+  lassign [clock_tree_nets] children sinks
   set leaves {}
-  set nets [list [[$block findBTerm clk] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  dict for {name pins} $sinks {
+    set registers [lmap pin $pins { expr {[is_spare [$block findInst [string range $pin 0 end-4]]] ? [continue] : $pin} }]
+    set net [$block findNet $name]
+    if {![llength $registers] || [llength [$net getBTerms]]} continue
     set loads 0
-    set registers 0
     set points {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set box [$inst getBBox]
+      set box [[$iterm getInst] getBBox]
       lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[$iterm isOutputSignal]} continue
-      incr loads
-      set master [$inst getMaster]
-      if {[string match sg13g2_buf_* [$master getName]] ||
-          ([string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
+      if {![$iterm isOutputSignal]} {
+        incr loads
       }
     }
-    if {$registers && [llength [$net getBTerms]] == 0} {
-      lappend leaves [list $net $loads $points]
-    }
+    lappend leaves [list $net $loads $points]
   }
   return $leaves
 }
