@@ -1,7 +1,7 @@
 # Matelasse-MMU, functional mode
 
 # Main clock
-# CLK_PERIOD from the environment selects the speed grade (6.896 ns for 145 MHz)
+# CLK_PERIOD from the environment selects the speed grade (6.896 ns for 145 MHz, 6.25 ns for 160 MHz)
 if {[info exists ::env(CLK_PERIOD)]} {
   set clk_period $::env(CLK_PERIOD)
 } else {
@@ -74,15 +74,18 @@ set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
 # Clock domain crossings
 # clk and axi_clk are asynchronous, and every path between them ends in a synchronizer or
 # in a FIFO word that is read only after its Gray pointer has passed one. Each direction is
-# bounded to one clk period at 145 MHz, so a pointer bit and the word it guards arrive
-# within one capture cycle; hold between unrelated edges has no meaning.
-set_max_delay -ignore_clock_latency 6.896 -from [get_clocks clk] -to [get_clocks axi_clk]
+# bounded to one clk period, the faster clock's, so that a pointer bit and the word it guards
+# arrive within one capture cycle; hold between unrelated edges has no meaning. The bound is
+# the 145 MHz period at the slower grades, for which the base was built, and the period itself
+# at faster ones.
+set crossing_bound [expr {min($clk_period, 6.896)}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
-set_max_delay -ignore_clock_latency 6.896 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks axi_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # Reset inputs
 # rst_n and axi_rst_n are asserted asynchronously and released through synchronizers in
 # both domains. They get the same bound as a crossing and no hold check.
-set_max_delay -ignore_clock_latency 6.896 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
