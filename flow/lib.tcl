@@ -81,11 +81,33 @@ proc set_wire_values {corners} {
   }
 }
 
+# The router's database holds the via layers' resistance at a tenth of the technology LEF's
+# value, and its extraction then read long clock branches up to 80 ps early against sign-off's.
+# Every cut layer gets the LEF's value again before an extraction.
+proc set_cut_resistances {} {
+  global platform
+  set channel [open $platform/lef/sg13g2_tech.lef]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {block name body} [regexp -all -inline {\nLAYER (\S+)\s*\n(.*?)\nEND \1\M} $text] {
+    if {![regexp {TYPE\s+CUT\s*;} $body] || ![regexp -line {^\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} continue
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    lappend found $name
+  }
+  foreach layer {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {$layer ni $found} {
+      error "sg13g2_tech.lef: no resistance read for the cut layer $layer"
+    }
+  }
+}
+
 # Sign-off extracts once with the kit's nominal rules and spreads the result to its corners by
 # scaling the capacitance. Steps that must see sign-off's slacks do the same: the nominal file,
 # then a file for each corner, read for that corner.
 proc extract_corners {nominal prefix} {
   global platform
+  set_cut_resistances
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $nominal
   set channel [open $nominal]
