@@ -8,11 +8,25 @@ if {![info exists ::env(CLK_PERIOD)]} {
 }
 set period $::env(CLK_PERIOD)
 set start_odb $::env(ECO_START)
-set setup_margin 0.0
-set hold_margin 0.0
+# The round's own settings come from the environment, each with the default of a round that
+# only repairs what fails:
+#   ECO_SETUP_MARGIN   setup slack that the repair aims at (ns)
+#   ECO_HOLD_MARGIN    hold slack that the repair aims at (ns)
+#   ECO_CAPTURE_DELAY  cell of a delay buffer before the clock pins of the registers that capture
+#                      an SRAM read with less setup slack than the margin; none by default
+#   ECO_CAPTURE_ROOM   setup slack that the paths launched by such a register must keep (ns)
+#   ECO_TOUCHED_SHARE  share of the instances that a round may touch; only the check that the
+#                      limit stops a round sets another
+proc round_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set setup_margin [round_setting ECO_SETUP_MARGIN 0.0]
+set hold_margin [round_setting ECO_HOLD_MARGIN 0.0]
+set capture_delay [round_setting ECO_CAPTURE_DELAY ""]
+set capture_room [round_setting ECO_CAPTURE_ROOM 0.5]
+set touched_share [round_setting ECO_TOUCHED_SHARE 0.04]
 set slew_margin 20
 set cap_margin 10
-set touched_share 0.04
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 
@@ -27,8 +41,10 @@ proc report_violations {name} {
   set fanouts [sta::max_fanout_violation_count]
   set summary [list "$name at $period ns"]
   foreach corner {slow fast} {
-    lappend summary [format "  %-5s setup WNS %7.3f ns, hold WNS %7.3f ns" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    lappend summary [format "  %-5s setup WNS %7.3f ns, TNS %7.3f ns, %4d ends failing; hold WNS %7.3f ns, TNS %7.3f ns, %4d ends failing" \
+      $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [failing_ends max $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] \
+      [failing_ends min $corner]]
   }
   lappend summary [format "  setup TNS %.3f ns, %d setup ends and %d hold ends failing" \
     [total_negative_slack -max] $setup_ends $hold_ends]
@@ -43,6 +59,105 @@ proc report_violations {name} {
   return [expr {$setup_ends + $hold_ends + $slews + $loads + $fanouts}]
 }
 
+# Count of the ends whose worst path fails at one corner, setup (max) or hold (min)
+proc failing_ends {side corner} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  return [llength [lmap path $paths { expr {[get_property $path slack] < 0 ? 1 : [continue]} }]]
+}
+
+# A buffer taken out again, its loads joined back to its input net. The resizer refuses to remove
+# a buffer between held nets and registers, so the database is edited directly, with the nets
+# and loads released for the moment.
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set input_held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  $inst setDoNotTouch 0
+  $output setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $input_held
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: $name could not be taken out"
+  }
+}
+
+# A delay buffer of cell before the clock pins of the registers that capture an SRAM read with
+# less setup slack than margin at the slow corner, one for each leaf net, where every path that
+# such a register launches keeps room. The SRAMs are clocked after these registers, and their
+# read paths hold no logic that sizes could speed up (run record "160 MHz timing ECO").
+# Returns the buffers.
+proc delay_sram_captures {cell margin room} {
+  set pins_of_net {}
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port] || ![[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
+    set register [get_full_name [[get_property $path endpoint] instance]]
+    set clock_pin [get_pins $register/CLK]
+    set launched [find_timing_paths -path_delay max -corner slow -from $clock_pin]
+    set launch_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : "none"}]
+    if {$launch_slack ne "none" && $launch_slack < $room} {
+      puts [format "eco: %s keeps its clock, its launched paths have %.3f ns" $register $launch_slack]
+      continue
+    }
+    puts [format "eco: %s captures at %.3f ns, launches at %s ns" $register [get_property $path slack] $launch_slack]
+    dict lappend pins_of_net [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  if {![dict size $pins_of_net]} {
+    error "eco: capture delay planned, but no SRAM read end qualifies"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values [register_clock_arrivals]]]
+  set buffers {}
+  dict for {net pins} $pins_of_net {
+    # The leaf net is held with the rest of the tree while the round repairs
+    set db_net [[ord::get_db_block] findNet $net]
+    set held [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    set buffer [insert_delay_before $pins $cell eco_capture_delay eco_capture_clock]
+    $db_net setDoNotTouch $held
+    set_dont_touch $buffer
+    lappend buffers [get_full_name $buffer] $pins
+  }
+
+  # A buffer that makes its registers later than the latest register is taken out again, since
+  # the capture registers would then set the top of the skew
+  set kept {}
+  set removed {}
+  foreach {buffer pins} $buffers {
+    set arrival [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival $pin }]]
+    if {$arrival > $latest} {
+      lappend removed $buffer
+      puts [format "eco: %s taken out, its registers would arrive at %.3f ns, after the latest at %.3f ns" \
+        $buffer $arrival $latest]
+    } else {
+      lappend kept $buffer
+      puts [format "eco: %s before %d clock pins, which arrive at %.3f ns" $buffer [llength $pins] $arrival]
+    }
+  }
+  foreach buffer $removed {
+    take_out_buffer $buffer
+  }
+  if {![llength $kept]} {
+    error "eco: every capture delay buffer made its registers the latest"
+  }
+  return $kept
+}
+
 # Master and place of every cell but fill
 proc cell_states {} {
   set states {}
@@ -54,14 +169,33 @@ proc cell_states {} {
   return $states
 }
 
+# Place of every decap cell, which the round keeps where it is
+proc decap_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
 # Cells that kept their master and place are locked while the rest is legalized, so that
-# only new and resized cells move
+# only new and resized cells move. The decap cells are locked too: left free, the legalizer
+# moved about 2,200 of them in a round that only resized 32 cells.
 proc legalize_new_cells {start} {
   set block [ord::get_db_block]
   set locked {}
   dict for {name state} [cell_states] {
     set inst [$block findInst $name]
     if {[dict exists $start $name] && [dict get $start $name] eq $state && ![$inst isFixed]} {
+      lappend locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach name [dict keys [decap_states]] {
+    set inst [$block findInst $name]
+    if {![$inst isFixed]} {
       lappend locked $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -77,15 +211,28 @@ proc legalize_new_cells {start} {
 load_stage $start_odb 1 {slow fast} steps
 set block [ord::get_db_block]
 set start [cell_states]
-# The limit counts logic cells only, since the spare pools never count toward the block's size
-set instance_count [llength [lmap name [dict keys $start] { expr {[string match spare_pool* $name] ? [continue] : $name} }]]
+set start_decaps [decap_states]
+# The limit counts logic cells only, since the spare pools never count toward the block's size.
+# It is a share of the base's cells in every round, so a later round reads the count from the
+# record of the round before.
+set start_record [file join [file dirname $start_odb] touched.txt]
+if {[file exists $start_record]} {
+  set channel [open $start_record]
+  set found [regexp -line {^instances\s+([0-9]+) } [read $channel] -> instance_count]
+  close $channel
+  if {!$found} {
+    error "$start_record: no instance count"
+  }
+} else {
+  set instance_count [llength [lmap name [dict keys $start] { expr {[string match spare_pool* $name] ? [continue] : $name} }]]
+}
 set touched_limit [expr {int($touched_share * $instance_count)}]
 
 extract_corners $build_dir/start_nominal.spef $build_dir/start
 set violations_before [report_violations start]
 
-if {$violations_before == 0} {
-  puts "eco: nothing violates, so the round changes nothing"
+if {$violations_before == 0 && [worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin} {
+  puts "eco: nothing violates or lies within the margins, so the round changes nothing"
   set violations_after 0
 } else {
   # Frozen parts: clock nets and the cells that drive them, macros and registers.
@@ -118,6 +265,10 @@ if {$violations_before == 0} {
     }
   }
   global_route -start_incremental
+  if {$capture_delay ne ""} {
+    set delayed [delay_sram_captures $capture_delay $setup_margin $capture_room]
+    puts "eco: [llength $delayed] capture delay buffers"
+  }
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
@@ -156,7 +307,7 @@ if {$violations_before == 0} {
   detailed_route -output_drc $build_dir/reports/drt.rpt -verbose 1
   set markers [finish_route]
   if {$markers} {
-    puts "detailed route: $markers markers left"
+    error "eco: detailed route left $markers markers"
   }
 
   # Antennas of the new routes
@@ -168,7 +319,9 @@ if {$violations_before == 0} {
     detailed_route -output_drc $build_dir/reports/antenna_drt.rpt -verbose 1
     set faults [check_antennas -report_file $build_dir/reports/antenna.rpt]
   }
-  puts "antenna faults left: $faults"
+  if {$faults} {
+    error "eco: $faults antenna faults left"
+  }
   check_wiring
 
   filler_placement $fill_cells
@@ -189,6 +342,13 @@ set end [cell_states]
 set removed [lmap name [dict keys $start] { expr {[dict exists $end $name] ? [continue] : $name} }]
 if {[llength $removed]} {
   error "eco: [llength $removed] cells of the start were removed, among them [lindex $removed 0]"
+}
+set end_decaps [decap_states]
+set shifted [lmap name [dict keys $start_decaps] {
+  expr {[dict exists $end_decaps $name] && [dict get $end_decaps $name] eq [dict get $start_decaps $name] ? [continue] : $name}
+}]
+if {[llength $shifted]} {
+  error "eco: [llength $shifted] decap cells were moved or removed, among them [lindex $shifted 0]"
 }
 set rows {}
 set counts {added 0 resized 0 moved 0}
@@ -214,7 +374,7 @@ set touched [llength $rows]
 set channel [open $build_dir/touched.txt w]
 puts $channel "start       $start_odb"
 puts $channel "period      $period ns"
-puts $channel "instances   $instance_count (fill and spare pools aside)"
+puts $channel "instances   $instance_count of the base (fill, decap and spare pools aside)"
 puts $channel [format "limit       %d (%.0f%%)" $touched_limit [expr {100.0 * $touched_share}]]
 dict for {kind count} $counts {
   puts $channel [format "%-11s %d" $kind $count]
