@@ -107,8 +107,14 @@ proc delay_sram_captures {cell margin room} {
   foreach path $paths {
     set start [get_property $path startpoint]
     if {[$start is_top_level_port] || ![[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
-    set register [get_full_name [[get_property $path endpoint] instance]]
-    set clock_pin [get_pins $register/CLK]
+    set register [[get_property $path endpoint] instance]
+    set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      error "eco: [get_full_name $register] has [llength $clock_pin] clock pins"
+    }
+    set register [get_full_name $register]
+
+    # A register that launches no timed path loses nothing by a later clock
     set launched [find_timing_paths -path_delay max -corner slow -from $clock_pin]
     set launch_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : "none"}]
     if {$launch_slack ne "none" && $launch_slack < $room} {
@@ -337,7 +343,8 @@ if {$violations_before == 0 && [worst_slack -max] >= $setup_margin && [worst_sla
 }
 
 # Record of the round
-# A cell counts once: as added, else as resized, else as moved
+# Counted as sign-off counts its goal: a resized cell that the legalizer also moved counts as
+# resized and as moved
 set end [cell_states]
 set removed [lmap name [dict keys $start] { expr {[dict exists $end $name] ? [continue] : $name} }]
 if {[llength $removed]} {
@@ -355,22 +362,25 @@ set counts {added 0 resized 0 moved 0}
 dict for {name state} $end {
   lassign $state master x y orient
   if {![dict exists $start $name]} {
-    set kind added
+    set kinds added
     set before -
   } else {
     set before [lindex [dict get $start $name] 0]
+    set kinds {}
     if {$before ne $master} {
-      set kind resized
-    } elseif {[dict get $start $name] ne $state} {
-      set kind moved
-    } else {
-      continue
+      lappend kinds resized
     }
+    if {[lrange [dict get $start $name] 1 end] ne [lrange $state 1 end]} {
+      lappend kinds moved
+    }
+    if {![llength $kinds]} continue
   }
-  dict incr counts $kind
-  lappend rows [format "%-8s %-48s %-20s %-20s %10.3f %10.3f" $kind $name $before $master [um $x] [um $y]]
+  foreach kind $kinds {
+    dict incr counts $kind
+  }
+  lappend rows [format "%-14s %-48s %-20s %-20s %10.3f %10.3f" [join $kinds +] $name $before $master [um $x] [um $y]]
 }
-set touched [llength $rows]
+set touched [tcl::mathop::+ {*}[dict values $counts]]
 set channel [open $build_dir/touched.txt w]
 puts $channel "start       $start_odb"
 puts $channel "period      $period ns"
@@ -382,7 +392,7 @@ dict for {kind count} $counts {
 puts $channel [format "touched     %d (%.2f%%)" $touched [expr {100.0 * $touched / $instance_count}]]
 puts $channel "violations  $violations_before before, $violations_after after"
 puts $channel ""
-puts $channel [format "%-8s %-48s %-20s %-20s %10s %10s" kind instance before after x_um y_um]
+puts $channel [format "%-14s %-48s %-20s %-20s %10s %10s" kind instance before after x_um y_um]
 puts $channel [join [lsort $rows] \n]
 close $channel
 puts [format "eco: %d of %d cells touched (added %d, resized %d, moved %d), limit %d" $touched $instance_count \
