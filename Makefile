@@ -86,7 +86,7 @@ $(BUILD_DIR)/9_fill.odb: flow/fill.tcl $(BUILD_DIR)/8_antenna.odb
 
 # Hand-off views: database, DEF, netlists, SPEF by corner, abstract, pin order and each mode's SDC, then timing models
 
-$(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(BUILD_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
+$(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(LIB_TCL) $(BUILD_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
 	$(call run_stage,flow/final.tcl,final)
 
 $(BUILD_DIR)/mmu_%.lib: flow/model.tcl $(BUILD_DIR)/mmu.odb $(BUILD_DIR)/mmu_%.spef $(SDC_FILE)
@@ -122,49 +122,89 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=1600 \
 	  $(VIEWER) -exit flow/picture.tcl
 
-# ECO: the 145 MHz revision
+# ECO revisions: the 145 MHz and 160 MHz speed grades
 # Timing ECO rounds on the routed base database, which stays as it is. Round N starts from the
 # database of round N - 1, round 1 from the base's. Up to three rounds are allowed, and
-# ECO_ROUNDS is the count that closed timing.
-ECO_PERIOD   := 6.896
+# ECO_<grade>_ROUNDS is the count that closed timing. ECO_<grade>_ROUND<N> holds the settings
+# of round N, planned from the reports of the round before (run records "145 MHz timing ECO"
+# and "160 MHz timing ECO").
 ECO_BASE_DIR ?= $(BUILD_DIR)
-ECO_DIR      ?= build/mmu_145
-ECO_ROUNDS   ?= 1
-ECO_LAST     := $(ECO_DIR)/round$(ECO_ROUNDS)
-ECO_LOGS     := $(ECO_DIR)/logs
-ECO_EQUIV    := $(foreach round,$(shell seq $(ECO_ROUNDS)),$(ECO_DIR)/round$(round)/equiv/report.json)
+ECO_GRADES   := 145 160
 
-.PHONY: eco views-145
+ECO_145_DIR    ?= build/mmu_145
+ECO_145_PERIOD := 6.896
+ECO_145_ROUNDS ?= 1
+ECO_145_ROUND1 :=
 
-eco: $(ECO_EQUIV)
+ECO_160_DIR    ?= build/mmu_160
+ECO_160_PERIOD := 6.25
+ECO_160_ROUNDS ?= 2
+# Round 1: the SRAM read paths, by sizes and buffers, aiming at 50 ps of setup slack
+ECO_160_ROUND1 := ECO_SETUP_MARGIN=0.05
+# Round 2: the SRAM read ends that sizes left under that margin, by a delay buffer before their
+# capture registers' clock pins
+ECO_160_ROUND2 := ECO_SETUP_MARGIN=0.05 ECO_CAPTURE_DELAY=sg13g2_buf_4
 
-$(ECO_DIR)/round1/mmu.odb: $(ECO_BASE_DIR)/mmu.odb
-$(ECO_DIR)/round2/mmu.odb: $(ECO_DIR)/round1/mmu.odb
-$(ECO_DIR)/round3/mmu.odb: $(ECO_DIR)/round2/mmu.odb
+# The 145 MHz revision keeps its older names, which the checks use
+ECO_DIR    = $(ECO_145_DIR)
+ECO_PERIOD = $(ECO_145_PERIOD)
 
-$(ECO_DIR)/round%/mmu.odb: flow/eco.tcl $(LIB_TCL) $(SDC_FILE)
-	mkdir -p $(@D) && BUILD_DIR=$(@D) ECO_START=$(filter %.odb,$^) CLK_PERIOD=$(ECO_PERIOD) \
-	  $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+# Rules of one grade: $(1) is the grade
+define eco_grade
+ECO_$(1)_EQUIV := $$(foreach round,$$(shell seq $$(ECO_$(1)_ROUNDS)),$$(ECO_$(1)_DIR)/round$$(round)/equiv/report.json)
+
+.PHONY: eco-$(1) views-$(1)
+
+eco-$(1): $$(ECO_$(1)_EQUIV)
+
+$$(ECO_$(1)_DIR)/round1/mmu.odb: $$(ECO_BASE_DIR)/mmu.odb
+$$(ECO_$(1)_DIR)/round2/mmu.odb: $$(ECO_$(1)_DIR)/round1/mmu.odb
+$$(ECO_$(1)_DIR)/round3/mmu.odb: $$(ECO_$(1)_DIR)/round2/mmu.odb
+
+# A round's settings are kept in its folder and rewritten only when they change, so that a
+# changed setting runs the round again
+.PRECIOUS: $$(ECO_$(1)_DIR)/round%/settings.txt
+
+$$(ECO_$(1)_DIR)/round%/settings.txt: FORCE
+	$$(if $$(filter undefined,$$(origin ECO_$(1)_ROUND$$*)),$$(error ECO_$(1)_ROUND$$* is not defined))
+	mkdir -p $$(@D)
+	echo "period $$(ECO_$(1)_PERIOD) $$(ECO_$(1)_ROUND$$*)" | cmp -s - $$@ || echo "period $$(ECO_$(1)_PERIOD) $$(ECO_$(1)_ROUND$$*)" > $$@
+
+$$(ECO_$(1)_DIR)/round%/mmu.odb: flow/eco.tcl $$(LIB_TCL) $$(SDC_FILE) $$(ECO_$(1)_DIR)/round%/settings.txt
+	mkdir -p $$(@D) && BUILD_DIR=$$(@D) ECO_START=$$(filter %.odb,$$^) CLK_PERIOD=$$(ECO_$(1)_PERIOD) \
+	  $$(ECO_$(1)_ROUND$$*) $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
 
 # Each round's netlist against the base's, register by register
-$(ECO_DIR)/round%/equiv/report.json: $(ECO_DIR)/round%/mmu.odb $(ECO_BASE_DIR)/mmu.odb
-	$(EQUIV_ENV) tools/equiv_eco.sh $(@D) $(ECO_BASE_DIR)/mmu.v $(<D)/mmu.v
+$$(ECO_$(1)_DIR)/round%/equiv/report.json: $$(ECO_$(1)_DIR)/round%/mmu.odb $$(ECO_BASE_DIR)/mmu.odb
+	$$(EQUIV_ENV) tools/equiv_eco.sh $$(@D) $$(ECO_BASE_DIR)/mmu.v $$(<D)/mmu.v
 
-# Hand-off views at 145 MHz. The last round stands in for the fill stage, so that the base's
-# own final and model scripts write them.
-views-145: $(ECO_DIR)/mmu.gds $(foreach corner,$(MODEL_CORNERS),$(ECO_DIR)/mmu_$(corner).lib) \
-  $(addprefix $(ECO_DIR)/,$(FINAL_VIEWS))
+# Hand-off views. The last round stands in for the fill stage, so that the base's own final and
+# model scripts write them.
+views-$(1): $$(ECO_$(1)_DIR)/mmu.gds $$(foreach corner,$$(MODEL_CORNERS),$$(ECO_$(1)_DIR)/mmu_$$(corner).lib) \
+  $$(addprefix $$(ECO_$(1)_DIR)/,$$(FINAL_VIEWS))
 
-$(ECO_DIR)/9_fill.odb: $(ECO_LAST)/mmu.odb $(ECO_EQUIV)
-	cp $< $@
+# The last round must leave no violation
+$$(ECO_$(1)_DIR)/9_fill.odb: $$(ECO_$(1)_DIR)/round$$(ECO_$(1)_ROUNDS)/mmu.odb $$(ECO_$(1)_EQUIV)
+	grep "^violations .*, 0 after$$$$" $$(<D)/touched.txt
+	cp $$< $$@
 
-$(addprefix $(ECO_DIR)/,$(FINAL_VIEWS)) &: flow/final.tcl $(ECO_DIR)/9_fill.odb $(SDC_FILE) constraints/mmu_shift.sdc
-	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) \
-	  $(PNR) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log
+$$(addprefix $$(ECO_$(1)_DIR)/,$$(FINAL_VIEWS)) &: flow/final.tcl $$(LIB_TCL) $$(ECO_$(1)_DIR)/9_fill.odb $$(SDC_FILE) constraints/mmu_shift.sdc
+	mkdir -p $$(ECO_$(1)_DIR)/logs && BUILD_DIR=$$(ECO_$(1)_DIR) CLK_PERIOD=$$(ECO_$(1)_PERIOD) \
+	  $$(PNR) flow/final.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/final.log
 
-$(ECO_DIR)/mmu_%.lib: flow/model.tcl $(ECO_DIR)/mmu.odb $(ECO_DIR)/mmu_%.spef $(SDC_FILE)
-	mkdir -p $(ECO_LOGS) && BUILD_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) MODEL_CORNER=$* \
-	  $(PNR) flow/model.tcl 2>&1 | tee $(ECO_LOGS)/model_$*.log
+$$(ECO_$(1)_DIR)/mmu_%.lib: flow/model.tcl $$(ECO_$(1)_DIR)/mmu.odb $$(ECO_$(1)_DIR)/mmu_%.spef $$(SDC_FILE)
+	mkdir -p $$(ECO_$(1)_DIR)/logs && BUILD_DIR=$$(ECO_$(1)_DIR) CLK_PERIOD=$$(ECO_$(1)_PERIOD) MODEL_CORNER=$$* \
+	  $$(PNR) flow/model.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/model_$$*.log
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(foreach grade,$(ECO_GRADES),$(eval $(call eco_grade,$(grade))))
+
+# The 145 MHz rounds keep their older target name
+.PHONY: eco
+eco: eco-145
 
 # Release 1.2, for the base's frozen check: its tree at the release's commit, built by its own
 # Makefile in a clean environment. A rebuild whose DEF or GDS differs from the released ones
@@ -180,6 +220,25 @@ $(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.p
 	mv $(REFERENCE_DIR)/fingerprint.new $@
 
 reference: $(REFERENCE_DIR)/fingerprint.txt
+
+# The base and the 145 MHz revision stay as release 2.0 made them: their DEF and GDS against the
+# fingerprints of the release run
+RELEASE_PRINTS := eco/release_2.0.fingerprint
+PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds
+
+.PHONY: check-unchanged check-unchanged-broken
+
+check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds
+	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_2.0.txt
+	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_2.0.txt
+	echo "DEF and GDS of both revisions as in release 2.0"
+
+# The same comparison must fail against a copy with one digit changed
+check-unchanged-broken: check-unchanged
+	sed -E '2{s/^0/x/; s/^[1-9a-f]/0/; s/^x/1/}' $(RELEASE_PRINTS) > build/fingerprint_broken.txt
+	! cmp -s $(RELEASE_PRINTS) build/fingerprint_broken.txt
+	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_2.0.txt > build/fingerprint_broken.diff
+	cat build/fingerprint_broken.diff
 
 # The pins of release 1.2, as its pin placer wrote them, committed with this rule as its generator
 frozen-pins: $(REFERENCE_DIR)/fingerprint.txt
@@ -225,25 +284,68 @@ ci-early: place
 
 own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken gate-hold gate-hold-broken
 
-# Both revisions from a clean checkout, each through the whole sign-off, then the project's own checks,
-# with the scan and reset simulations on each revision's routed netlist
-signoff: signoff-base signoff-145
+# The own checks of one ECO grade's routed database and netlist: $(1) is the grade
+define grade_checks
++$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_$(1)_DIR)/mmu.v
++$(MAKE) check-frozen check-frozen-broken FROZEN_DIR=$(ECO_$(1)_DIR)
++$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_$(1)_DIR)/mmu.odb
++$(MAKE) tree-reports REPORT_DB=$(ECO_$(1)_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_$(1)/parasitics \
+  REPORT_OUT=$(ECO_$(1)_DIR)/reports/trees CLK_PERIOD=$(ECO_$(1)_PERIOD)
+
+endef
+
+# The three revisions from a clean checkout, each through the whole sign-off, then the project's
+# own checks, with the scan and reset simulations on each revision's routed netlist
+signoff: signoff-base signoff-145 signoff-160
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
-	$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_DIR)/mmu.v
-	$(MAKE) check-frozen check-frozen-broken
 	$(MAKE) check-spares check-spares-broken
-	$(MAKE) check-spares check-spares-broken SPARE_DB=$(ECO_DIR)/mmu.odb
 	$(MAKE) lock-plan-dry lock-plan-dry-broken
-	$(MAKE) check-model check-model-broken
 	$(MAKE) tree-reports
-	$(MAKE) tree-reports REPORT_DB=$(ECO_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_145/parasitics \
-	  REPORT_OUT=$(ECO_DIR)/reports/trees CLK_PERIOD=$(ECO_PERIOD)
+	$(foreach grade,$(ECO_GRADES),$(call grade_checks,$(grade)))
+	$(MAKE) check-unchanged check-unchanged-broken
+	$(MAKE) eco-limit-broken
+	$(MAKE) check-model check-model-broken
 
 signoff-base: layout synth $(REFERENCE_DIR)/fingerprint.txt
 	signoff run signoff/mmu.toml $(SIGNOFF_ARGS) --out build/signoff/mmu
 
 signoff-145: views-145
 	signoff run signoff/mmu_145.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_145
+
+signoff-160: views-160
+	signoff run signoff/mmu_160.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_160
+
+# The round's count limit must stop a round that touches more: round 1 of the 160 MHz grade,
+# which touches 57 (39 resized, 18 of them also moved), against a limit of 23 (0.1%)
+ECO_LIMIT_DIR ?= build/eco-limit
+
+.PHONY: eco-limit-broken
+
+eco-limit-broken: $(ECO_BASE_DIR)/mmu.odb flow/eco.tcl
+	mkdir -p $(ECO_LIMIT_DIR)
+	! BUILD_DIR=$(ECO_LIMIT_DIR) ECO_START=$< CLK_PERIOD=$(ECO_160_PERIOD) $(ECO_160_ROUND1) ECO_TOUCHED_SHARE=0.001 \
+	  $(PNR) flow/eco.tcl > $(ECO_LIMIT_DIR)/eco.log 2>&1
+	grep "cells touched, over the limit of 23" $(ECO_LIMIT_DIR)/eco.log
+
+# Timing study of a grade before its rounds: the unchanged base at the grade's period, timed by
+# sign-off, whose slack check is expected to fail, then sorted into path classes on sign-off's
+# parasitics at the slow corner (setup) and the fast one (hold)
+STUDY_GRADE ?= 160
+STUDY_DIR   ?= build/study-$(STUDY_GRADE)
+
+.PHONY: eco-study
+
+eco-study: $(BUILD_DIR)/mmu.gds flow/eco_study.tcl
+	signoff run signoff/mmu_$(STUDY_GRADE).toml --only timing -D eco_dir=$(BUILD_DIR) --out $(STUDY_DIR)/signoff \
+	  > $(STUDY_DIR).log 2>&1; test $$? -le 1 || { tail -20 $(STUDY_DIR).log; exit 1; }
+	grep "^FAIL\|^PASS\|^figures" $(STUDY_DIR).log
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  STUDY_DB=$(BUILD_DIR)/mmu.odb STUDY_SPEF=$(STUDY_DIR)/signoff/parasitics/$${corner#*:}.spef \
+	  STUDY_CORNER=$${corner%%:*} STUDY_OUT=$(STUDY_DIR) CLK_PERIOD=$(ECO_$(STUDY_GRADE)_PERIOD) \
+	  LAYOUT_THREADS=4 $(PNR) flow/eco_study.tcl > $(STUDY_DIR)/study_$${corner%%:*}.log 2>&1 \
+	  || { tail -20 $(STUDY_DIR)/study_$${corner%%:*}.log; exit 1; }; \
+	done
+	cat $(STUDY_DIR)/classes_slow.txt $(STUDY_DIR)/classes_fast.txt $(STUDY_DIR)/launch_slow.tsv
 
 # A release is the same run under the release bars, with which nothing may stay open
 SIGNOFF_ARGS ?=
@@ -276,6 +378,13 @@ readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
 readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/spare_picture.tcl
+
+# The 160 MHz revision with the cells that its ECO rounds touched marked, committed with this rule
+# as its generator
+readme-eco: $(ECO_160_DIR)/9_fill.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_160_DIR)/mmu.def PICTURE=doc/eco_160.png PICTURE_WIDTH=900 \
+	  ECO_RECORDS="$(foreach round,$(shell seq $(ECO_160_ROUNDS)),$(ECO_160_DIR)/round$(round)/touched.txt)" \
+	  $(VIEWER) -exit flow/eco_picture.tcl
 
 # The README's clock tree picture of the routed base, committed with this rule as its generator
 readme-clock: $(BUILD_DIR)/9_fill.odb flow/clock_picture.tcl $(LIB_TCL)

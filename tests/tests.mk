@@ -20,30 +20,32 @@ check-floorplan-broken: $(BUILD_DIR)/4_place.odb
 
 # The ECO database against the base it was made from: macros, spare pools, Metal1 rails, Metal5
 # stripes and the vias between them
+FROZEN_DIR ?= $(ECO_DIR)
+
 frozen_check = $(CHECK_ENV) CHECK_DB=$(1) BASE_DB=$(BUILD_DIR)/mmu.odb $(PNR) tests/floorplan/check_frozen.tcl \
 	2>&1 | grep -v "^\[INFO\|^read "
 
 .PHONY: check-frozen check-frozen-broken
 
-check-frozen: $(ECO_DIR)/mmu.odb $(BUILD_DIR)/mmu.odb
-	$(call frozen_check,$<) | tee $(ECO_DIR)/reports/check_frozen.txt
-	grep -q "^FROZEN CHECK PASSED" $(ECO_DIR)/reports/check_frozen.txt
+check-frozen: $(FROZEN_DIR)/mmu.odb $(BUILD_DIR)/mmu.odb
+	$(call frozen_check,$<) | tee $(FROZEN_DIR)/reports/check_frozen.txt
+	grep -q "^FROZEN CHECK PASSED" $(FROZEN_DIR)/reports/check_frozen.txt
 
 # The same check on a copy with one SRAM moved, on a copy with one spare cell moved and on a copy
 # with one Metal5 stripe cut must fail
-check-frozen-broken: $(ECO_DIR)/mmu.odb $(BUILD_DIR)/mmu.odb
-	$(CHECK_ENV) BREAK=macro CHECK_DB=$< BROKEN_DB=$(ECO_DIR)/broken_macro.odb $(PNR) tests/floorplan/break_frozen.tcl \
+check-frozen-broken: $(FROZEN_DIR)/mmu.odb $(BUILD_DIR)/mmu.odb
+	$(CHECK_ENV) BREAK=macro CHECK_DB=$< BROKEN_DB=$(FROZEN_DIR)/broken_macro.odb $(PNR) tests/floorplan/break_frozen.tcl \
 	  > /dev/null 2>&1
-	$(CHECK_ENV) BREAK=spare CHECK_DB=$< BROKEN_DB=$(ECO_DIR)/broken_spare.odb $(PNR) tests/floorplan/break_frozen.tcl \
+	$(CHECK_ENV) BREAK=spare CHECK_DB=$< BROKEN_DB=$(FROZEN_DIR)/broken_spare.odb $(PNR) tests/floorplan/break_frozen.tcl \
 	  > /dev/null 2>&1
-	$(CHECK_ENV) BREAK=stripe CHECK_DB=$< BROKEN_DB=$(ECO_DIR)/broken_stripe.odb $(PNR) tests/floorplan/break_frozen.tcl \
+	$(CHECK_ENV) BREAK=stripe CHECK_DB=$< BROKEN_DB=$(FROZEN_DIR)/broken_stripe.odb $(PNR) tests/floorplan/break_frozen.tcl \
 	  > /dev/null 2>&1
-	! $(call frozen_check,$(ECO_DIR)/broken_macro.odb) > $(ECO_DIR)/reports/check_frozen_macro.txt
-	! $(call frozen_check,$(ECO_DIR)/broken_spare.odb) > $(ECO_DIR)/reports/check_frozen_spare.txt
-	! $(call frozen_check,$(ECO_DIR)/broken_stripe.odb) > $(ECO_DIR)/reports/check_frozen_stripe.txt
-	grep -A 3 "^FAIL macros" $(ECO_DIR)/reports/check_frozen_macro.txt
-	grep -A 3 "^FAIL spares" $(ECO_DIR)/reports/check_frozen_spare.txt
-	grep -A 3 "^FAIL VDD Metal5" $(ECO_DIR)/reports/check_frozen_stripe.txt
-	grep -q "^FROZEN CHECK FAILED" $(ECO_DIR)/reports/check_frozen_macro.txt
-	grep -q "^FROZEN CHECK FAILED" $(ECO_DIR)/reports/check_frozen_spare.txt
-	grep -q "^FROZEN CHECK FAILED" $(ECO_DIR)/reports/check_frozen_stripe.txt
+	! $(call frozen_check,$(FROZEN_DIR)/broken_macro.odb) > $(FROZEN_DIR)/reports/check_frozen_macro.txt
+	! $(call frozen_check,$(FROZEN_DIR)/broken_spare.odb) > $(FROZEN_DIR)/reports/check_frozen_spare.txt
+	! $(call frozen_check,$(FROZEN_DIR)/broken_stripe.odb) > $(FROZEN_DIR)/reports/check_frozen_stripe.txt
+	grep -A 3 "^FAIL macros" $(FROZEN_DIR)/reports/check_frozen_macro.txt
+	grep -A 3 "^FAIL spares" $(FROZEN_DIR)/reports/check_frozen_spare.txt
+	grep -A 3 "^FAIL VDD Metal5" $(FROZEN_DIR)/reports/check_frozen_stripe.txt
+	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_macro.txt
+	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_spare.txt
+	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_stripe.txt
