@@ -271,6 +271,10 @@ proc settle_delay_buffers {inserted latest parasitics} {
   }
   if {[llength $removed]} {
     remove_buffers {*}$removed
+    set left [lmap name $removed { expr {[llength [get_cells -quiet $name]] ? $name : [continue]} }]
+    if {[llength $left]} {
+      error "delay buffers that could not be taken out: $left"
+    }
     estimate_parasitics $parasitics
   }
   return $removed
