@@ -303,7 +303,7 @@ signoff: signoff-base signoff-145 signoff-160
 	$(MAKE) tree-reports
 	$(foreach grade,$(ECO_GRADES),$(call grade_checks,$(grade)))
 	$(MAKE) check-unchanged check-unchanged-broken
-	$(MAKE) eco-limit-broken
+	$(MAKE) eco-limit-broken eco-last-broken
 	$(MAKE) check-model check-model-broken
 
 signoff-base: layout synth $(REFERENCE_DIR)/fingerprint.txt
@@ -326,6 +326,24 @@ eco-limit-broken: $(ECO_BASE_DIR)/mmu.odb flow/eco.tcl
 	! BUILD_DIR=$(ECO_LIMIT_DIR) ECO_START=$< CLK_PERIOD=$(ECO_160_PERIOD) $(ECO_160_ROUND1) ECO_TOUCHED_SHARE=0.001 \
 	  $(PNR) flow/eco.tcl > $(ECO_LIMIT_DIR)/eco.log 2>&1
 	grep "cells touched, over the limit of 23" $(ECO_LIMIT_DIR)/eco.log
+
+# The last round's check must stop a grade whose rounds leave a violation: the 160 MHz grade cut
+# after round 1, which leaves one failing end
+ECO_LAST_DIR ?= build/eco-last
+
+.PHONY: eco-last-broken
+
+eco-last-broken: $(ECO_BASE_DIR)/mmu.odb flow/eco.tcl
+	rm -rf $(ECO_LAST_DIR)
+	! $(MAKE) $(ECO_LAST_DIR)/9_fill.odb ECO_160_DIR=$(ECO_LAST_DIR) ECO_160_ROUNDS=1 > $(ECO_LAST_DIR).log 2>&1
+	grep "^violations .*, 1 after" $(ECO_LAST_DIR)/round1/touched.txt
+	test ! -e $(ECO_LAST_DIR)/9_fill.odb
+
+# Arc changes between two Liberty views of the block, LIBERTY_OLD and LIBERTY_NEW
+.PHONY: liberty-diff
+
+liberty-diff:
+	python3 flow/liberty_diff.py $(LIBERTY_OLD) $(LIBERTY_NEW)
 
 # Timing study of a grade before its rounds: the unchanged base at the grade's period, timed by
 # sign-off, whose slack check is expected to fail, then sorted into path classes on sign-off's
