@@ -32,3 +32,20 @@ mmu_145,setup_slack_ns,0.542066
 mmu_145,synth_cells,18242
 mmu_145,timed_endpoints,20494
 mmu_145,wire_length_um,1.57621e+06
+mmu_160,bench_hit_latency_cycles,5
+mmu_160,bench_lookups_per_cycle,1
+mmu_160,bench_mix_end_ns,186525
+mmu_160,cell_area_um2,439255
+mmu_160,core_area_um2,1.70024e+06
+mmu_160,die_area_um2,1.75033e+06
+mmu_160,eco_cells_touched,69
+mmu_160,excepted_endpoints,4694
+mmu_160,exceptions,16
+mmu_160,hold_slack_ns,0.075026
+mmu_160,max_delays_ns,13.146
+mmu_160,period_ns,6.25
+mmu_160,power_mw,14.691
+mmu_160,setup_slack_ns,0.047595
+mmu_160,synth_cells,18242
+mmu_160,timed_endpoints,20494
+mmu_160,wire_length_um,1.5766e+06
