@@ -419,6 +419,139 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        rule.
      - Specification, "Clock gates".
      - closed
+   * - R33
+     - At 6.25 ns sizes alone leave ``walk_cache.way_entry[9]`` at -0.002 ns
+       in the ECO stage's timer, with no margin. Its DOUT wire holds one
+       buffer, and the miss is the derate on two clock branches that part at
+       level 5 of the tree. The 160 MHz grade cannot keep the clock tree as
+       frozen and have margin.
+     - high
+     - Round 2 puts 12 delay buffers before the clock pins of 20 capture
+       registers. ``[frozen]`` keeps ``clock_tree`` and names each buffer and
+       register under ``except``, with the reason.
+     - Sign-off's ``frozen`` on the revision, whose ``listed`` item fails on a
+       name that matches no change. Run record "160 MHz timing ECO".
+     - closed, 160 MHz sign-off
+   * - R34
+     - A round that left router markers or antenna faults wrote its database
+       and went on, and a grade's last round could end with failing ends.
+     - medium
+     - Markers and antenna faults stop the round. The views of a grade need
+       its last round's record to read 0 violations after.
+     - ``make views-160`` and ``make eco-last-broken``, which cuts the grade
+       after round 1 and must fail.
+     - closed, own checks
+   * - R35
+     - The capture delay step would go on with no buffer, and found a
+       register's clock pin by its name.
+     - low
+     - The step stops when no end qualifies, and takes the one pin whose role
+       is a clock. A register that launches no timed path may be delayed,
+       since no path loses by it.
+     - Round 2's log.
+     - closed
+   * - R36
+     - A later capture clock takes hold from every path into the register,
+       the scan data pin among them, can make the register the latest of the
+       tree, and a ``buf_2`` driving a leaf broke the 150 ps clock slew limit
+       at the typical corner in the base.
+     - medium
+     - ``buf_4`` cells, as the skew stage uses. A buffer that makes its
+       registers the latest of the tree is taken out again. Hold is repaired
+       after the step if it falls below the margin.
+     - Sign-off's hold in both modes at every corner (+0.075 ns at the fast
+       corner), its clock slew at the typical corner (94 ps), the tree
+       reports (skew 0.258 ns), the scan shift simulation on the revision's
+       netlist.
+     - closed, 160 MHz sign-off
+   * - R37
+     - The project's own checks knew only the base and the 145 MHz revision.
+     - medium
+     - ``make signoff`` runs the scan and reset simulations, the frozen-item,
+       spare and tree checks on each ECO grade, and the timing model check
+       on all three revisions.
+     - ``make signoff``.
+     - closed, own checks
+   * - R38
+     - A later round counted its limit from its own start, and decap cells,
+       which the kit classes as spacers, were neither locked nor counted:
+       round 1 moved 2,203 of them while it resized 39 cells.
+     - medium
+     - The limit is 4% of the base's instances in every round. Decap cells
+       are locked, and a moved or lost one stops the round. A resized cell
+       that also moved counts twice, as in sign-off's goal.
+     - Each round's record, the decap comparison in the round, and ``make
+       eco-limit-broken``, which must stop a round at a limit of 23.
+     - closed, own checks
+   * - R39
+     - The new grade edits the functional constraints, the flow's shared
+       procedures and the ECO rules that the base and the 145 MHz revision
+       are built with.
+     - medium
+     - Their DEF and GDS are compared with the fingerprints of the release
+       2.0 run.
+     - ``make check-unchanged`` and ``make check-unchanged-broken``.
+     - closed, own checks
+   * - R40
+     - The plan put the TLB SRAM's clock 194 ps after its capture register.
+       That compares a late arrival with an early one. Taken midway, the SRAM
+       leads by 7 ps, and the miss is the derate on the unshared branches.
+     - low
+     - The run record and the specification's SRAM read budgets say so, with
+       a 160 MHz column (0.25 ns for the TLB, 0.11 ns for the walk cache).
+     - Specification, "SRAM reads".
+     - closed
+   * - R41
+     - The crossing bound of 6.896 ns is longer than a ``clk`` period at
+       6.25 ns, so a Gray pointer bit could arrive a capture cycle late.
+     - high
+     - The bound is the smaller of the period and 6.896 ns. The shift
+       constraints keep 6.896 ns, since in shift both clocks run at 40 ns.
+     - Sign-off's ``slack`` at 6.25 ns. The study's crossing class keeps
+       +5.123 ns.
+     - closed, 160 MHz sign-off
+   * - R42
+     - At 6.25 ns the core outputs have 2.813 ns outside and the clock tree's
+       insertion of 2.115 ns comes off the rest.
+     - low
+     - None needed. The worst core output keeps +1.914 ns at sign-off.
+     - Specification, "Ports", and the integration notes' revision table.
+     - closed
+   * - R43
+     - The 160 MHz grade has no power target, and its power goes above the
+       145 MHz target.
+     - low
+     - Recorded, 14.69 mW on the workload, with no target. The chip must take
+       its supply share again for this grade.
+     - Sign-off's ``power`` on the revision.
+     - closed, recorded
+   * - R44
+     - A round's settings were no prerequisite of its database, so a changed
+       margin rebuilt nothing, and an undefined round ran with defaults.
+     - low
+     - Each round writes its settings to a file that changes only with them,
+       and an undefined round stops make.
+     - ``make -n views-160`` after a settings change.
+     - closed
+   * - R45
+     - The router's database holds the via layers' resistance at a tenth of
+       the technology LEF's value, so the flow's own extraction read clock
+       branches up to 80 ps early against sign-off, and the hand-off SPEF and
+       Liberty views of release 2.0 hold vias at that value.
+     - medium
+     - Each extraction sets the cut layers' resistance from the LEF. The views
+       of all three revisions are written again with it.
+     - The ECO stage's start against sign-off at 6.25 ns (-0.108 against
+       -0.104 ns); the timing model check on all three revisions.
+     - closed, release 2.1
+
+Rows R33 to R45 come from the review of the 160 MHz plan, which hunted faults
+through hold at the fast corner after resizing, scan shift with resized cells
+and delayed capture clocks, the spare pools, the Liberty view at 6.25 ns, the
+port budgets, the crossing bound and the count, and from the rounds
+themselves (R38's decap cells, R45). It found these sound: the 4% arithmetic,
+the 50 ps margin against the SRAM input hold cells (SRAM writes keep
++0.91 ns), recovery (+3.89 ns), and the spare pools, which no round takes.
 
 Rows R27 to R32 come from the review of the power recovery plan of release
 2.0, which worked the plan through normal traffic, scan shift with every gate

@@ -9,10 +9,44 @@ outline is 2,646.0 x 661.5 um, a 4:1 rectangle with the long axis east-west,
 fixed at RTL freeze. The block holds ten SRAM macros and uses Metal1 to Metal5
 for signals.
 
-Two revisions are delivered, with the same outline, pins, power grid and clock
-tree. The base revision is closed at 140 MHz. The second is the same database
-after the timing ECO for 145 MHz, for use once the core is signed off at that
-speed. Either can be dropped in without a change to the chip floorplan.
+Three revisions are delivered, with the same outline, pins, power grid and
+clock tree. The base revision is closed at 140 MHz. The others are the same
+database after timing ECO rounds for 145 MHz and for 160 MHz, for use once the
+core is signed off at that speed. The 160 MHz revision adds 12 delay buffers
+to the clock tree's leaves and resizes 39 buffers and inverters. Any of the
+three can be dropped in without a change to the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` period
+     - Setup, slow
+     - Hold, fast
+     - Power on the workload
+     - Cells against the base
+   * - Base, 140 MHz
+     - 7.142 ns
+     - +0.788 ns
+     - +0.075 ns
+     - 13.49 mW
+     - none
+   * - 145 MHz
+     - 6.896 ns
+     - +0.542 ns
+     - +0.075 ns
+     - 13.70 mW
+     - the same cells and wires
+   * - 160 MHz
+     - 6.25 ns
+     - +0.048 ns
+     - +0.075 ns
+     - 14.69 mW
+     - 12 clock delay buffers added, 39 cells resized, 18 of them moved
+
+The figures are sign-off's: release 2.0's record run for the first two and the
+record run of release 2.1 for the 160 MHz revision. The views of each are
+listed under Views.
 
 Release 2.0 is a new set of masks for both revisions, laid out again to
 lower the block's power on the workload. Its function, pins, pin order,
@@ -90,27 +124,32 @@ must be clocked that much later than the block's clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 40 12 16 16 16
 
    * - Ports
      - Clock
      - Outside share at 140 MHz
      - Outside share at 145 MHz
+     - Outside share at 160 MHz
    * - Core inputs (``if_req_*``, ``ls_req_*``), 40% of the period
      - ``clk``
      - 2.857 ns
      - 2.758 ns
+     - 2.500 ns
    * - Core outputs (``if_rsp_*``, ``ls_rsp_*``, ``*_req_ready``) and
        ``fault_irq``, 45% of the period
      - ``clk``
      - 3.214 ns
      - 3.103 ns
+     - 2.813 ns
    * - AXI inputs
      - ``axi_clk``
      - 4.5 ns
      - 4.5 ns
+     - 4.5 ns
    * - AXI outputs
      - ``axi_clk``
+     - 4.0 ns
      - 4.0 ns
      - 4.0 ns
 
@@ -271,13 +310,14 @@ again from the block's new figure after any rebuild.
 Views
 -----
 
-Both revisions are built by make from the repository alone.
+The three revisions are built by make from the repository alone.
 
 ========== ============ =================== ==================
 Revision   ``clk``      Make target         Folder
 ========== ============ =================== ==================
 Base       140 MHz      ``make views``      ``build/mmu``
 ECO        145 MHz      ``make views-145``  ``build/mmu_145``
+ECO        160 MHz      ``make views-160``  ``build/mmu_160``
 ========== ============ =================== ==================
 
 Each folder holds the views below. The timing corners are slow (1.08 V,
@@ -328,8 +368,9 @@ differ from sign-off's. In the model check that moved one port's slack by
 33 ps. Read the block's own ``constraints/mmu_func.sdc`` after the SPEF for
 timing that matches sign-off.
 
-The ECO round touched no instance, so the two revisions' DEF, netlists,
-parasitics, abstract and pin order are the same files. Their GDS files differ
+The 145 MHz ECO round touched no instance, so the base's and the 145 MHz
+revision's DEF, netlists, parasitics, abstract and pin order are the same
+files. Their GDS files differ
 only in time stamps, and their Liberty views only in one table entry of the
 slow view, by 0.01 ps. Their constraints differ in the ``clk`` period and the
 core port budgets that follow from it. A Liberty view holds no clock period,
@@ -403,6 +444,43 @@ outputs launch up to 0.41 ns later. Since ``m_axi_rvalid`` now enables the
 read-beat registers' clock gate, its setup requirement rose by 0.18 ns at the
 slow corner.
 
+Release 2.1 keeps the base's and the 145 MHz revision's DEF, GDS, netlists,
+abstract and pin order byte for byte as in release 2.0, which ``make
+check-unchanged`` compares with the fingerprints of the release 2.0 run. Their
+SPEF files and Liberty views change. The router's database holds the via
+layers' resistance at a tenth of the technology LEF's value, and release 2.0
+extracted with it, so its SPEF files carried each via at 2 ohm instead of
+20. Release 2.1 extracts with the LEF's values, as sign-off does. Compared
+with ``flow/liberty_diff.py`` against the base's views of the release 2.0
+run, at 0.1 ns of transition and 10 fF beyond the pin's capacitance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, release 2.0 to release 2.1
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion, earliest and latest, rising (ns)
+     - 1.705 to 1.744, 2.140 to 2.178
+     - 1.063 to 1.102, 1.336 to 1.399
+     - 0.704 to 0.743, 0.882 to 0.965
+   * - Latest ``clk`` output, ``ls_req_ready`` (ns)
+     - 3.266 to 3.313
+     - 1.998 to 2.046
+     - 1.246 to 1.292
+   * - Mean change of all arcs, and range (ps)
+     - +17.2, -38.3 to +77.7
+     - +17.5, -39.1 to +78.0
+     - +17.2, -38.6 to +74.9
+
+The 160 MHz revision's Liberty views differ from the base's of release 2.1 by
+at most 4.5 ps (``scan_out[6]`` at the slow corner), because its delay
+buffers and resized cells lie inside register-to-register paths. Its written
+constraints differ from the base's in the ``clk`` period, the core port
+budgets and the crossing bound of 6.25 ns.
+
 The kit's SRAM views at the fast corner are characterized at 1.32 V and
 -55 °C, while the cells' are at 1.32 V and -40 °C. The block's fast views and
 its hold sign-off pair the two as they are, and a chip-level fast corner
@@ -420,22 +498,24 @@ so scan shift is timed on the block's netlist with ``mmu_shift.sdc``.
 ``make check-model`` instantiates each view alone in a wrapper, applies the
 block's functional constraints to it, 5% OCV included, and compares every
 port's worst setup and hold slack with those of the routed block at the slow
-and fast corners of both revisions. The model is timed from the block's clock
+and fast corners of every revision. The model is timed from the block's clock
 pin, and the check adds the reference register's arrival from the block side.
 Outputs are timed in the block from a reference register, so the block's
 slack holds the credit for the tree path that the launch register shares
 with it (clock reconvergence pessimism removal). The model cannot see that
-path and reads worse by the credit, at most 0.093 ns at slow and 0.045 ns at
-fast in release 2.0 (0.088 and 0.037 ns in release 1.2), so the check takes
-the credit off the block's slack before comparing. The model is therefore
-pessimistic on outputs by that much. On the views of release 2.0, in the
-``--record`` run of commit eae743f, the check gave the following results
-at both revisions:
+path and reads worse by the credit, at most 0.125 ns at slow and 0.034 ns at
+fast in release 2.1 (0.093 and 0.045 ns in release 2.0, whose views held the
+vias at a tenth of their resistance, and 0.088 and 0.037 ns in release 1.2),
+so the check takes the credit off the block's slack before comparing. The
+model is therefore pessimistic on outputs by that much. On the views of
+release 2.1, in the ``--record`` run of commit 870d6d9, the check gave the
+following results at all three revisions:
 
-* Every timed port agrees within 6 ps for setup and 4 ps for hold at every
-  corner, once the credit is taken off.
-* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.90 ns and
-  0.94 ns at slow (0.76 and 0.38 ns at fast). The check lists them as beyond
+* Every timed port agrees within 7 ps for setup and 5 ps for hold at every
+  corner, once the credit is taken off, against a tolerance of 2% of the
+  period (0.125 ns at 160 MHz).
+* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.94 ns and
+  0.96 ns at slow (0.80 and 0.40 ns at fast). The check lists them as beyond
   the model's reach, not as agreeing. The block bounds them from the pin with
   ``set_max_delay -ignore_clock_latency``, while the model's arc is a setup
   check against the clock pin and holds the capture clock's insertion. The

@@ -19,10 +19,12 @@ Matelasse-MMU interface. This document is the plan behind that interface and
 the physical design that carries it.
 
 The block is built flat in IHP SG13G2 with ten SRAM macros. The base revision
-is closed at 140 MHz. A second revision is raised to 145 MHz by timing ECO
-rounds on the frozen base database, and both are handed over. Release 2.0
-lays out both revisions again from the current RTL, with the function, pins,
-outline and ports of release 1.2, to lower the power on the workload.
+is closed at 140 MHz. A second revision is raised to 145 MHz and a third to
+160 MHz by timing ECO rounds on the frozen base database, and all three are
+handed over. Release 2.0 lays out the base and the 145 MHz revision again
+from the current RTL, with the function, pins, outline and ports of release
+1.2, to lower the power on the workload. Release 2.1 adds the 160 MHz
+revision on the same base.
 
 Data flow
 ---------
@@ -386,12 +388,12 @@ SRAMs are not swept, since a data word is never read without a valid tag.
 Clocks, resets, scan and clock gating
 -------------------------------------
 
-=========== ================ ================ =========== ==================
-Clock       ``func`` 140 MHz ``func`` 145 MHz ``shift``   Setup uncertainty
-=========== ================ ================ =========== ==================
-``clk``     7.142 ns         6.896 ns         40.0 ns     0.2 ns
-``axi_clk`` 10.0 ns          10.0 ns          40.0 ns     0.3 ns
-=========== ================ ================ =========== ==================
+=========== ================ ================ ================ =========== ==================
+Clock       ``func`` 140 MHz ``func`` 145 MHz ``func`` 160 MHz ``shift``   Setup uncertainty
+=========== ================ ================ ================ =========== ==================
+``clk``     7.142 ns         6.896 ns         6.25 ns          40.0 ns     0.2 ns
+``axi_clk`` 10.0 ns          10.0 ns          10.0 ns          40.0 ns     0.3 ns
+=========== ================ ================ ================ =========== ==================
 
 The two clocks are asynchronous in every mode, and each keeps its port name
 as its SDC name. Hold uncertainty is 50 ps on both, and timing uses
@@ -718,8 +720,10 @@ route from 0.356 to 0.243 ns (skew stage log of the same build).
 The figures are the arrivals at the registers' clock pins, midway between
 early and late, from the clock pin of the block, by ``make tree-reports`` on
 the release 2.0 base with the parasitics of its sign-off in the ``--record``
-run of commit eae743f, and they hold for both revisions, which share the
-tree. Sign-off itself read the same 0.258 ns of skew, and release 1.2's tree
+run of commit eae743f, and they hold for the 145 MHz revision, which shares
+the tree. The 160 MHz revision's delay buffers move 20 capture flops later
+within the same spread, and its tree reports read the same insertion and
+skew. Sign-off itself read the same 0.258 ns of skew, and release 1.2's tree
 had 0.308 ns at a mean of 2.044 ns. The 40 spare flops are registers on ``clk``
 and count here, but each one shares a leaf with registers and arrives with
 them. A spare flop takes part in a timed path only once a fix uses it, and
@@ -811,17 +815,25 @@ clock-to-DOUT time and the scan flop's setup (0.31 ns through its scan mux).
 What is left covers the DOUT wire and any clock skew between the macro and its
 capture flop.
 
-=============== ================================================ ========= =========
-Macro           Budget                                           140 MHz   145 MHz
-=============== ================================================ ========= =========
-256x32 (TLB)    period - 0.2 - 5.23 x 1.05 - 0.31                1.14 ns   0.89 ns
-256x48 (walk)   period - 0.2 - 5.36 x 1.05 - 0.31                1.00 ns   0.76 ns
-=============== ================================================ ========= =========
+=============== ================================================ ========= ========= =========
+Macro           Budget                                           140 MHz   145 MHz   160 MHz
+=============== ================================================ ========= ========= =========
+256x32 (TLB)    period - 0.2 - 5.23 x 1.05 - 0.31                1.14 ns   0.89 ns   0.25 ns
+256x48 (walk)   period - 0.2 - 5.36 x 1.05 - 0.31                1.00 ns   0.76 ns   0.11 ns
+=============== ================================================ ========= ========= =========
 
-The ECO cannot touch the clock tree, so the 145 MHz figures must already hold
-in the base tree. An SRAM's clock pin must therefore never be clocked later
-than its capture flops, and this is measured after the base clock tree is
-built. The capture flops sit beside the DOUT pins to keep the wire short.
+The ECO keeps the clock tree, so the 145 MHz figures must already hold in the
+base tree. An SRAM's clock pin must therefore never be clocked later than its
+capture flops, taken midway between early and late, and this is measured
+after the base clock tree is built. The capture flops sit beside the DOUT
+pins to keep the wire short.
+
+At 160 MHz the budget no longer covers the derates on the clock. An SRAM's
+branch and its capture flops' branch part near the root, and 5% on the
+unshared 1.5 ns of each costs about 0.12 ns after the reconvergence credit.
+That is more than the walk cache's whole budget, so the 160 MHz revision
+delays the clocks of the worst capture flops (section "The 160 MHz
+revision").
 
 Ports
 ~~~~~
@@ -830,18 +842,18 @@ Port budgets count from the mean clock arrival at the port registers. The
 inside share is what remains for the flop's clock-to-output or setup, the
 port buffer and the wire.
 
-============================== ===================== =====================
-Path                           140 MHz               145 MHz
-============================== ===================== =====================
-Core input delay (40%)         2.857 ns              2.758 ns
-Core input, inside share       4.085 ns              3.938 ns
-Core output delay (45%)        3.214 ns              3.103 ns
-Core output, inside share      3.728 ns              3.593 ns
-AXI input delay                4.5 ns                4.5 ns
-AXI input, inside share        5.2 ns                5.2 ns
-AXI output delay               4.0 ns                4.0 ns
-AXI output, inside share       5.7 ns                5.7 ns
-============================== ===================== =====================
+============================== ============ ============ ============
+Path                           140 MHz      145 MHz      160 MHz
+============================== ============ ============ ============
+Core input delay (40%)         2.857 ns     2.758 ns     2.500 ns
+Core input, inside share       4.085 ns     3.938 ns     3.550 ns
+Core output delay (45%)        3.214 ns     3.103 ns     2.813 ns
+Core output, inside share      3.728 ns     3.593 ns     3.238 ns
+AXI input delay                4.5 ns       4.5 ns       4.5 ns
+AXI input, inside share        5.2 ns       5.2 ns       5.2 ns
+AXI output delay               4.0 ns       4.0 ns       4.0 ns
+AXI output, inside share       5.7 ns       5.7 ns       5.7 ns
+============================== ============ ============ ============
 
 The inside share is the period less the outside delay and the setup
 uncertainty. ``fault_irq`` is timed as a core output. Most inputs go straight to
@@ -854,15 +866,17 @@ Crossings and the region check
 
 Every path between ``clk`` and ``axi_clk`` (Gray pointers, FIFO storage to
 the reading side, and the reset handshake) is bounded with
-``set_max_delay -ignore_clock_latency`` at 6.896 ns, one ``clk`` period at
-145 MHz, and released from hold with ``set_false_path -hold``. The bound is no
-longer than the shortest period in either revision, so a Gray pointer settles
-before the next sampling edge on both sides, and one figure serves both
-revisions. No clock groups are declared.
+``set_max_delay -ignore_clock_latency`` and released from hold with
+``set_false_path -hold``. The bound is the ``clk`` period, and never more
+than 6.896 ns, one period at 145 MHz: 6.896 ns for the base and the 145 MHz
+revision, 6.25 ns for the 160 MHz one. It is no longer than the shorter
+period on either side, so a Gray pointer settles before the next sampling
+edge. The reset inputs get the same bound. In ``shift`` both clocks run at
+40 ns and the bound stays 6.896 ns. No clock groups are declared.
 
 The region check is estimated at about 4.5 ns with the region unit inside
-400 um, against 6.63 ns available at 140 MHz and 6.39 ns at 145 MHz (period
-less 0.2 ns uncertainty and 0.31 ns setup). Every address bit fans out to all
+400 um, against 6.63 ns available at 140 MHz, 6.39 ns at 145 MHz and
+5.74 ns at 160 MHz (period less 0.2 ns uncertainty and 0.31 ns setup). Every address bit fans out to all
 2 x ``NUM_REGIONS`` comparators, so the check does not close if the unit is
 stretched along the block. The floorplan gives it a placement region of its
 own for that reason.
@@ -1066,7 +1080,8 @@ Sign-off measures the block's power at the typical corner on the workload
 bench run (``+test=workload +seed=1``), from its start to the end of its
 sustained mix, with that run's activity on the routed netlist. Release 2.0
 must stay within 14.0 mW at 140 MHz and 14.3 mW at 145 MHz, judged on
-sign-off's figure. The run record "Power recovery" gives the measures that
+sign-off's figure. The 160 MHz revision has no target, and its figure is
+recorded. The run record "Power recovery" gives the measures that
 release 2.0 took and what each saved.
 
 .. list-table::
@@ -1075,7 +1090,7 @@ release 2.0 took and what each saved.
    * - Revision
      - Target
      - Release 1.2
-     - Release 2.0
+     - Releases 2.0 and 2.1
    * - 140 MHz base
      - 14.0 mW
      - 16.02 mW
@@ -1084,6 +1099,10 @@ release 2.0 took and what each saved.
      - 14.3 mW
      - 16.32 mW
      - 13.70 mW
+   * - 160 MHz revision
+     - none
+     - not made
+     - 14.69 mW (2.1 only)
 
 Release 1.2's figures are from its release run (run record "Release 1.2"),
 and release 2.0's from the ``--record`` sign-off of both revisions at commit
@@ -1311,6 +1330,30 @@ record "145 MHz timing ECO" gives release 1.0's figures. The spare pools are
 part of the frozen base: the 145 MHz revision keeps every spare cell's name,
 type and place, which ``make check-frozen`` holds.
 
+The 160 MHz revision
+--------------------
+
+Release 2.1 adds a 160 MHz speed grade under the same rules as the 145 MHz
+one, with a count goal of 2,838 over its rounds (three rounds of 946) and
+the same core port shares of the shorter period. ``signoff/mmu_160.toml``
+judges it. The base reads -0.104 ns of setup slack at 6.25 ns, all of it on
+SRAM reads (run record "160 MHz timing ECO"), so the rounds are real
+repairs:
+
+* Round 1 resizes the buffers on the DOUT wires with 50 ps of margin, which
+  leaves one walk cache end at -0.002 ns.
+* Round 2 puts one ``sg13g2_buf_4`` before the clock pins of the capture flops
+  still under the margin on each leaf net, where the paths those flops launch
+  keep at least 0.5 ns. A buffer that would make its flops the latest of the
+  tree is taken out again, so the skew stays within its target.
+
+This is the one change to the frozen clock tree in any revision: 12 buffers
+and the 20 flops behind them, named in the ``[frozen]`` table with the
+reason. The clock tree's skew at the registers stays 0.258 ns at the slow
+corner. The revision touches 69 of the base's 23,655 instances by sign-off's
+count (12 added, 39 resized, 18 of them also moved), keeps every spare cell,
+and signs off at +0.048 ns of setup and +0.075 ns of hold.
+
 Region lock
 -----------
 
@@ -1402,7 +1445,8 @@ or a sweep. Sign-off also plants three faults in the RTL
 the hazards of R1, R16 and R14) and needs the bench to fail each.
 
 Sign-off is the ``signoff`` command, with ``signoff/mmu.toml`` for the
-140 MHz revision and ``signoff/mmu_145.toml`` for the 145 MHz one. It checks
+140 MHz revision, ``signoff/mmu_145.toml`` for the 145 MHz one and
+``signoff/mmu_160.toml`` for the 160 MHz one. It checks
 the testbench on RTL and netlists, coverage and mutants, equivalence,
 crossings, timing in both modes at the slow and fast corners with extracted
 parasitics and 5% OCV, port budgets, electrical limits, layout, power grid,
@@ -1418,8 +1462,10 @@ Our own scripts cover what the command does not measure:
 * a report of every SRAM clock-pin arrival against its capture flops after
   the base clock tree,
 * the count of instances touched in each ECO round,
-* a comparison of the 145 MHz database with the base on macro places, spare
-  cells, Metal1 rails, Metal5 stripes and the supply vias between them,
+* a comparison of each ECO revision's database with the base on macro places,
+  spare cells, Metal1 rails, Metal5 stripes and the supply vias between them,
+* a comparison of the base's and the 145 MHz revision's DEF and GDS with the
+  fingerprints of the release 2.0 run,
 * an inventory of the spare pools of each revision, with their ties, open
   outputs, clock and reset, and the reach of each cell type,
 * a dry run of the region lock's spare planner on the routed base,
@@ -1437,7 +1483,7 @@ design checks, with mutants from the first landing whose testbench passes and
 coverage from RTL freeze on. It runs the flow through global placement, fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, proves that placed netlist equal to the RTL,
-and runs the early sign-off on it. ``make signoff`` rebuilds both revisions
-from a clean checkout to GDS and runs the whole sign-off and our scripts. The
-design is signed off when that run passes at both revisions and our scripts
-pass. Until then each miss stands in ``signoff/pending`` with its figure.
+and runs the early sign-off on it. ``make signoff`` rebuilds the three
+revisions from a clean checkout to GDS and runs the whole sign-off and our
+scripts. The design is signed off when that run passes at every revision and
+our scripts pass. Until then each miss stands in ``signoff/pending`` with its figure.

@@ -471,3 +471,35 @@ the sign-off command.
      - 0
      - 438,760 um² cells
      - release
+   * - 160 MHz study: the release 2.0 base timed at 6.25 ns
+     - e0eab8f
+     - sign-off's timing only, FAIL on slack as expected
+     - -0.104
+     - -0.721
+     - +0.075
+     - 0
+     - not run
+     - unchanged
+     - eco_160
+   * - 160 MHz rounds 1 and 2, first whole sign-off
+     - e0eab8f, before the ``[frozen]`` list
+     - sign-off, FAIL on ``frozen`` (the clock tree's 32 changes, not yet
+       listed) and record
+     - +0.048
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 439,255 um² cells
+     - eco_160
+   * - Release 2.1 ``--record`` runs, three revisions
+     - 870d6d9
+     - sign-off with the extra DRC rules, PASS at all three, and every own
+       check; 13.49, 13.70 and 14.69 mW
+     - +0.788, +0.542 and +0.048
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 438,760 and 439,255 um² cells
+     - eco_160
