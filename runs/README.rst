@@ -503,3 +503,14 @@ the sign-off command.
      - 0
      - 438,760 and 439,255 um² cells
      - eco_160
+   * - Release 2.1, ``make release`` from a clean checkout, three revisions
+     - c1553a5
+     - sign-off under the release bars, PASS at all three, and every own
+       check
+     - +0.788, +0.542 and +0.048
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 438,760 and 439,255 um² cells
+     - release

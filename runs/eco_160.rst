@@ -157,12 +157,14 @@ The plan was read against the specification by a fault hunt across hold at
 the fast corner after resizing, scan shift with the new cells, the spare
 pools, the Liberty view at 6.25 ns, the port budgets, the crossing bound and
 the count. Its twelve findings are design review rows R33 to R44. Five of them
-changed the ECO stage before the first real round: decap cells locked, a
-count of the base's instances in every round, router markers and antenna
-faults stopping a round, the last round required to leave no violation, and
-a round's settings tracked by make.
+changed the ECO stage before the rounds that count: a count of the base's
+instances in every round, router markers and antenna faults stopping a
+round, the last round required to leave no violation, a round's settings
+tracked by make, and the capture delay kept from the top of the skew with
+``buf_4`` cells. The review also asked whether legalization moves the decap
+cells, which the round neither locked nor counted.
 
-Two faults turned up while running the plan, before any round counted:
+Two faults turned up in trial rounds, before any round counted:
 
 * The router's database holds the via layers' resistance at a tenth of the
   technology LEF's value (Via1 2.0 ohm against 20). A trial of round 2 read
@@ -171,9 +173,9 @@ Two faults turned up while running the plan, before any round counted:
   cut layer's resistance from the LEF, and the stage and sign-off agree within
   4 ps (start: -0.108 ns against -0.104 ns). Every hand-off SPEF and Liberty
   view changes with it (design review R45).
-* The legalizer moved 2,203 decap cells in a round that only resized cells,
-  because the round locked the unchanged cells but not the decap cells, which
-  the kit's LEF classes as spacers. They are locked now, and a moved or lost
+* It does: the legalizer moved 2,203 decap cells in a round that only resized
+  cells, because the round locked the unchanged cells but not the decap
+  cells, which the kit's LEF classes as spacers. They are locked now, and a moved or lost
   decap cell stops the round.
 
 Rounds

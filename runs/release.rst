@@ -1,3 +1,107 @@
+Release 2.1
+===========
+
+Release 2.1 is commit c1553a5 (tag ``release-2.1``), which adds the 160 MHz
+revision to the base and the 145 MHz revision of release 2.0 (run record
+"160 MHz timing ECO"). ``make release`` ran on a fresh clone of that commit
+with an empty build folder: release 1.2 built from its own commit and checked
+against its fingerprints, synthesis of the RTL, the full flow of the base,
+the 145 MHz round, both 160 MHz rounds with their equivalence proofs, the
+views of all three revisions, the whole sign-off of each under the release
+bars, then the project's own checks. It took 1,670 s (28 minutes) on 15
+cores and ended with exit status 0.
+
+The verdicts, and the checks that took longest::
+
+   PASS  drc          3 of 3 items passed, 279 s
+   PASS  mutants      2 of 2 items passed, 299 s
+   PASS  power        4 of 4 items passed, 323 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  drc          3 of 3 items passed, 243 s
+   PASS  mutants      2 of 2 items passed, 291 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+   PASS  frozen       11 of 11 items passed, 42 s
+   PASS  drc          3 of 3 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 273 s
+   PASS  faults       3 of 3 items passed, 230 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_160: 32 passed; not applicable: rebuilt, levels
+
+All three reports mark the run as a release, with no check left unrun, and
+the record check found every figure within its bar of the ``--record`` runs
+of commit 870d6d9 in ``runs/signoff.csv``. ``signoff/pending`` is empty and
+the testbench is the locked one. The 160 MHz revision's ``[frozen]`` held its
+ports, logic, pins, pin order, outline, top-metal grid and clock tree to the
+base, with the 12 capture delay buffers and their 20 registers listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 145 MHz revision
+     - 160 MHz revision
+   * - Power on the workload (mW)
+     - 13.49 (target 14.0)
+     - 13.70 (target 14.3)
+     - 14.69 (no target)
+   * - Setup slack, func, slow (ns)
+     - +0.788
+     - +0.542
+     - +0.048
+   * - Hold slack, fast (ns)
+     - +0.075
+     - +0.075
+     - +0.075
+   * - Setup slack, shift, slow (ns)
+     - +4.898
+     - +4.898
+     - +4.898
+   * - Recovery slack, shift, slow (ns)
+     - +3.889
+     - +3.889
+     - +3.889
+   * - IR drop, VDD (%)
+     - 0.084
+     - 0.086
+     - 0.095
+   * - Placed cells, fill and decap aside
+     - 24,484
+     - 24,484
+     - 24,496
+   * - ECO cells touched (sign-off's count)
+     - not applicable
+     - 0 of 23,655 (limit 946)
+     - 69 in two rounds, 57 and 12 (limit 946 a round, 2,838 in all)
+   * - Mutants, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.7%, 98.3%
+     - 99.7%, 98.6%
+     - 99.7%, 98.3%
+
+The release 2.0 record above gives +3.889 ns as the shift setup slack. That
+figure is the shift mode's recovery slack; its setup slack was +4.898 ns, as
+in this run.
+
+The own checks passed: the floorplan check, the scan shift on all 8 chains
+and the four-state reset test on each revision's netlist, the gate hold
+check on all ten bench runs, the frozen check of each ECO revision against
+the base, the spare check on all three (reach 181.5 um for every gate type,
+190.7 um for the flop), the lock planner's dry run, the model check on all
+three revisions (1,674 of 1,704 port results agree, the reset inputs beyond
+the model's reach), the tree reports, and the comparison of the base's and
+the 145 MHz revision's DEF and GDS with the release 2.0 fingerprints. Each
+broken copy failed as it must, the ECO round at a limit of 23 stopped with
+``57 cells touched, over the limit of 23``, and the 160 MHz grade cut after
+round 1 got no views. ``eco/release_2.1.fingerprint`` holds the DEF and GDS
+fingerprints of all three revisions from this run; the 160 MHz revision's
+equal those of the ``--record`` run in the main checkout.
+
 Release 2.0
 ===========
 
