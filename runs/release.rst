@@ -84,7 +84,7 @@ base, with the 12 capture delay buffers and their 20 registers listed.
      - 99.7%, 98.6%
      - 99.7%, 98.3%
 
-The release 2.0 record above gives +3.889 ns as the shift setup slack. That
+The release 2.0 record below gives +3.889 ns as the shift setup slack. That
 figure is the shift mode's recovery slack; its setup slack was +4.898 ns, as
 in this run.
 
