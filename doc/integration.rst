@@ -25,28 +25,34 @@ three can be dropped in without a change to the chip floorplan.
      - Hold, fast
      - Power on the workload
      - Cells against the base
+     - Views
    * - Base, 140 MHz
      - 7.142 ns
      - +0.788 ns
      - +0.075 ns
      - 13.49 mW
      - none
+     - ``make views``, ``build/mmu``
    * - 145 MHz
      - 6.896 ns
      - +0.542 ns
      - +0.075 ns
      - 13.70 mW
      - the same cells and wires
+     - ``make views-145``, ``build/mmu_145``
    * - 160 MHz
      - 6.25 ns
      - +0.048 ns
      - +0.075 ns
      - 14.69 mW
      - 12 clock delay buffers added, 39 cells resized, 18 of them moved
+     - ``make views-160``, ``build/mmu_160``
 
-The figures are sign-off's: release 2.0's record run for the first two and the
-record run of release 2.1 for the 160 MHz revision. The views of each are
-listed under Views.
+The figures are sign-off's, from the release run of release 2.1 (commit
+c1553a5), in which the base and the 145 MHz revision read as in release 2.0.
+Each revision has the full set of views listed under Views. Pins, pin order,
+outline, ports, macros, spare cells and the top-metal power grid are the same
+in all three.
 
 Release 2.0 is a new set of masks for both revisions, laid out again to
 lower the block's power on the workload. Its function, pins, pin order,
