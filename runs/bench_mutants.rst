@@ -167,3 +167,17 @@ sign-off rule. They also pass by hand at the 145 MHz period
 (``+period_ns=6.896``). The release runs of commits 719a13c and daa481a passed the
 whole sign-off of both revisions with this bench, gate-level runs included,
 and caught 29 of 30 and 17 of 20 mutants at each.
+
+Undecided proofs
+----------------
+
+Sign-off proves a mutant equivalent to the design only within a time limit,
+and a mutant whose proof does not finish counts as a survivor. So the count
+can move by one between runs of the same inputs. On the RTL of release 2.0
+the mutant of this kind is number 104, bit 2 of ``request_port[0]``'s tail
+pointer stuck at 0 in ``index + 3'd1``: the release run of commit 122b748
+proved it equivalent at both revisions, and a clean-checkout ``make release``
+of commit 6980963 left it undecided on the 145 MHz revision, which then read
+17 of 20 control mutants caught instead of 18. The release 2.1 run of commit
+c1553a5 proved it at all three revisions (29 of 30 and 18 of 20 each). The
+bars of 85% and 70% hold either way.
