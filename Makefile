@@ -118,7 +118,7 @@ VIEWER        ?= openroad
 
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).png
 
-$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=1600 \
 	  $(VIEWER) -exit flow/picture.tcl
 
@@ -388,24 +388,24 @@ power-study:
 	  --activity $(STUDY_SIGNOFF)/activity/activity.tcl --netlist $(STUDY_LAYOUT)/mmu.v --def $(STUDY_LAYOUT)/mmu.def
 
 # The README's picture of the routed base, committed with this rule as its generator
-readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl
+readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
 
 # The README's picture of the spare pools on the routed base, committed with this rule as its generator
-readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl
+readme-spares: $(BUILD_DIR)/9_fill.odb flow/spare_picture.tcl flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/spares.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/spare_picture.tcl
 
 # The 160 MHz revision with the cells that its ECO rounds touched marked, committed with this rule
 # as its generator
-readme-eco: $(ECO_160_DIR)/9_fill.odb flow/eco_picture.tcl
+readme-eco: $(ECO_160_DIR)/9_fill.odb flow/eco_picture.tcl flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_160_DIR)/mmu.def PICTURE=doc/eco_160.png PICTURE_WIDTH=900 \
 	  ECO_RECORDS="$(foreach round,$(shell seq $(ECO_160_ROUNDS)),$(ECO_160_DIR)/round$(round)/touched.txt)" \
 	  $(VIEWER) -exit flow/eco_picture.tcl
 
 # The README's clock tree picture of the routed base, committed with this rule as its generator
-readme-clock: $(BUILD_DIR)/9_fill.odb flow/clock_picture.tcl $(LIB_TCL)
+readme-clock: $(BUILD_DIR)/9_fill.odb flow/clock_picture.tcl $(LIB_TCL) flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/clock_tree.png PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/clock_picture.tcl
 

@@ -1,12 +1,8 @@
 # Clock tree picture of a routed stage's DEF, in the open viewer run headless
 source [file join [file dirname [info script]] lib.tcl]
+source $flow_dir/picture_lib.tcl
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $sram_views/lef/$master.lef
-}
-read_def $::env(PICTURE_DEF)
+read_picture_views
 set block [ord::get_db_block]
 
 # Nets, buffers and clock gates below a clock port with their levels, counted in buffers from the
@@ -95,13 +91,8 @@ proc centre_of {name} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Legend in a strip under the die, its text about 7 pixels a character: {colour text gap}
-set die [$block getDieArea]
-set left [um [$die xMin]]
-set right [um [$die xMax]]
-set pixel [expr {($right - $left + 10) / $::env(PICTURE_WIDTH)}]
-set legend_y [expr {[um [$die yMin]] - 22 * $pixel}]
-set area [list [expr {$left - 5}] [expr {[um [$die yMin]] - 40 * $pixel}] [expr {$right + 5}] [expr {[um [$die yMax]] + 5}]]
+# Legend in a strip under the die
+set frame [picture_frame]
 set legend [list white "clk nets by buffer level:" 12]
 foreach {first last group colour} $bands {
   lappend legend $colour "$first-$last" 12
@@ -132,15 +123,11 @@ gui::show {
     add_label -position [centre_of $inst] -anchor center -color white -size 12 "\u25c7"
   }
 
-  set x [expr {$left + 6 * $pixel}]
-  foreach {colour text gap} $legend {
-    add_label -position [list $x $legend_y] -anchor "left center" -color $colour -size 11 $text
-    set x [expr {$x + (7 * [string length $text] + $gap) * $pixel}]
-  }
+  draw_legend $frame $legend
 
   # Routing, supply, cells and filler hidden, so that only the macros, the region unit's
   # placement region and the trees show
-  save_image -width $::env(PICTURE_WIDTH) -area $area \
+  save_image -width $::env(PICTURE_WIDTH) -area [dict get $frame area] \
     -display_option {Layers/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false} \
     -display_option {Misc/Instances/Names false} \

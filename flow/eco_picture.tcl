@@ -1,11 +1,7 @@
 # Layout picture of an ECO revision with the cells that its rounds touched marked, from its DEF
 # in the open viewer run headless
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $::env(SRAM_DIR)/lef/$master.lef
-}
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] picture_lib.tcl]
+read_picture_views
 
 # Touched cells by kind, from each round's record
 set block [ord::get_db_block]
@@ -32,13 +28,7 @@ puts "ECO picture: [join [lmap {kind names} $touched { expr {"[llength $names] $
 # of a pixel at README width. A resized cell that also moved is drawn as resized, and cells that
 # only moved, if any, in magenta.
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set left [expr {[$die xMin] / double($dbu)}]
-set right [expr {[$die xMax] / double($dbu)}]
-set pixel [expr {($right - $left + 10) / $::env(PICTURE_WIDTH)}]
-set legend_y [expr {[$die yMin] / double($dbu) - 22 * $pixel}]
-set area [list [expr {$left - 5}] [expr {[$die yMin] / double($dbu) - 40 * $pixel}] \
-  [expr {$right + 5}] [expr {[$die yMax] / double($dbu) + 5}]]
+set frame [picture_frame]
 set colours {resized yellow added cyan moved magenta}
 gui::show {
   dict for {kind names} $touched {
@@ -51,16 +41,16 @@ gui::show {
         -color [dict get $colours $kind] -size 16 "\u25cb"
     }
   }
-  set x [expr {$left + 6 * $pixel}]
+  set legend {}
   dict for {kind names} $touched {
-    if {![llength $names]} continue
-    set text "\u25cb [llength $names] $kind"
-    add_label -position [list $x $legend_y] -anchor "left center" -color [dict get $colours $kind] -size 11 $text
-    set x [expr {$x + (7 * [string length $text] + 30) * $pixel}]
+    if {[llength $names]} {
+      lappend legend [dict get $colours $kind] "\u25cb [llength $names] $kind" 30
+    }
   }
+  draw_legend $frame $legend
 
   # Routing, supply straps and filler hidden, so the cells and macros stand out
-  save_image -width $::env(PICTURE_WIDTH) -area $area \
+  save_image -width $::env(PICTURE_WIDTH) -area [dict get $frame area] \
     -display_option {Layers/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} \
     $::env(PICTURE)

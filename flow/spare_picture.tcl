@@ -1,10 +1,6 @@
 # Layout picture with the spare-cell pools marked, from a stage's DEF in the open viewer run headless
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $::env(SRAM_DIR)/lef/$master.lef
-}
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] picture_lib.tcl]
+read_picture_views
 
 # Pool outlines, and the pools that hold a spare flop, which is the one pool cell with a clock pin
 set block [ord::get_db_block]
@@ -37,17 +33,8 @@ puts "Spare pools: [dict size $pools] pools, [llength $flops] spare flops in [ll
 # Highlights and labels work only in the open viewer, so the marking and the picture run inside it.
 # PICTURE_AREA {x0 y0 x1 y1} in microns draws part of the block, without the legend.
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set left [expr {[$die xMin] / double($dbu)}]
-set right [expr {[$die xMax] / double($dbu)}]
-set pixel [expr {($right - $left + 10) / $::env(PICTURE_WIDTH)}]
-set legend_y [expr {[$die yMin] / double($dbu) - 22 * $pixel}]
-if {[info exists ::env(PICTURE_AREA)]} {
-  set area $::env(PICTURE_AREA)
-} else {
-  set area [list [expr {$left - 5}] [expr {[$die yMin] / double($dbu) - 40 * $pixel}] \
-    [expr {$right + 5}] [expr {[$die yMax] / double($dbu) + 5}]]
-}
+set frame [picture_frame]
+set area [expr {[info exists ::env(PICTURE_AREA)] ? $::env(PICTURE_AREA) : [dict get $frame area]}]
 gui::show {
   select -type Inst -name spare_pool* -highlight 1
   foreach name $flops {
@@ -58,11 +45,7 @@ gui::show {
     add_label -position [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
       -anchor center -color [expr {$pool in $flop_pools ? "cyan" : "yellow"}] -size 24 "\u25cb"
   }
-  set x [expr {$left + 6 * $pixel}]
-  foreach {colour text} [list yellow "\u25cb spare pool" cyan "\u25cb pool with a spare flop"] {
-    add_label -position [list $x $legend_y] -anchor "left center" -color $colour -size 11 $text
-    set x [expr {$x + (7 * [string length $text] + 30) * $pixel}]
-  }
+  draw_legend $frame [list yellow "\u25cb spare pool" 30 cyan "\u25cb pool with a spare flop" 30]
 
   # Routing, supply straps and filler hidden, so the cells and macros stand out
   save_image -width $::env(PICTURE_WIDTH) -area $area \
