@@ -137,22 +137,22 @@ proc delay_sram_captures {cell margin room} {
     set buffer [insert_delay_before $pins $cell eco_capture_delay eco_capture_clock]
     $db_net setDoNotTouch $held
     set_dont_touch $buffer
-    lappend buffers [get_full_name $buffer] $pins
+    lappend buffers [get_full_name $buffer] [lmap pin $pins { get_full_name $pin }]
   }
 
   # A buffer that makes its registers later than the latest register is taken out again, since
   # the capture registers would then set the top of the skew
   set kept {}
   set removed {}
-  foreach {buffer pins} $buffers {
-    set arrival [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival $pin }]]
+  dict for {buffer arrival} [delay_buffer_arrivals $buffers] {
     if {$arrival > $latest} {
       lappend removed $buffer
       puts [format "eco: %s taken out, its registers would arrive at %.3f ns, after the latest at %.3f ns" \
         $buffer $arrival $latest]
     } else {
       lappend kept $buffer
-      puts [format "eco: %s before %d clock pins, which arrive at %.3f ns" $buffer [llength $pins] $arrival]
+      puts [format "eco: %s before %d clock pins, which arrive at %.3f ns" $buffer \
+        [llength [dict get $buffers $buffer]] $arrival]
     }
   }
   foreach buffer $removed {
@@ -191,17 +191,14 @@ proc decap_states {} {
 # moved about 2,200 of them in a round that only resized 32 cells.
 proc legalize_new_cells {start} {
   set block [ord::get_db_block]
+  set current [cell_states]
   set locked {}
-  dict for {name state} [cell_states] {
-    set inst [$block findInst $name]
-    if {[dict exists $start $name] && [dict get $start $name] eq $state && ![$inst isFixed]} {
-      lappend locked $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  foreach name [dict keys [decap_states]] {
-    set inst [$block findInst $name]
-    if {![$inst isFixed]} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set unchanged [expr {[dict exists $start $name] && [dict exists $current $name] &&
+      [dict get $start $name] eq [dict get $current $name]}]
+    set decap [string match sg13g2_decap_* [[$inst getMaster] getName]]
+    if {($unchanged || $decap) && ![$inst isFixed]} {
       lappend locked $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }

@@ -256,13 +256,22 @@ proc insert_delay_before {pins cell name net_name} {
   return $buffer
 }
 
+# Latest clock arrival at the pins behind each delay buffer: {buffer {pin ...} ...} to
+# {buffer arrival ...}
+proc delay_buffer_arrivals {inserted} {
+  set arrivals {}
+  foreach {buffer pins} $inserted {
+    dict set arrivals $buffer [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
+  }
+  return $arrivals
+}
+
 # Delay buffers {buffer {pin ...} ...} after their insertion: one that makes any of its registers
 # later than latest is taken out again, the others stay, dont_touch. Returns the names taken out.
 proc settle_delay_buffers {inserted latest parasitics} {
   estimate_parasitics $parasitics
   set removed {}
-  foreach {buffer pins} $inserted {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival [get_pins $pin] }]]
+  dict for {buffer worst} [delay_buffer_arrivals $inserted] {
     if {$worst > $latest} {
       lappend removed [get_full_name $buffer]
     } else {
