@@ -15,12 +15,7 @@ set side [dict get {slow max fast min} $corner]
 set near_limit 0.1
 file mkdir $out
 
-set_thread_count $::env(LAYOUT_THREADS)
-read_corner_libraries $corner
-read_db $::env(STUDY_DB)
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
+load_stage $::env(STUDY_DB) 1 [list $corner] as_written
 read_spef -corner $corner $::env(STUDY_SPEF)
 
 # The unit of a pin: the first level of its instance name, spare pools and top-level cells apart
