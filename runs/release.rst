@@ -102,6 +102,23 @@ round 1 got no views. ``eco/release_2.1.fingerprint`` holds the DEF and GDS
 fingerprints of all three revisions from this run; the 160 MHz revision's
 equal those of the ``--record`` run in the main checkout.
 
+After the tag, three commits made flow scripts share code without changing
+what they make: the README pictures' common steps, the ECO stage's delay
+buffer arrival check and its locking loop, and the ECO study's loading.
+``make release`` ran again on a fresh clone of 4bb5091 with an empty build
+folder and ended with exit status 0: SIGNOFF PASS at all three revisions
+(32 checks each, record check included), with the same figures as above
+(setup +0.788, +0.542 and +0.048 ns, hold +0.075 ns, 13.49, 13.70 and
+14.69 mW, 69 cells touched at 160 MHz, mutants 29 of 30 and 18 of 20 at each
+revision), every own check passed, and the three revisions' DEF and GDS
+equal to ``eco/release_2.1.fingerprint``. It took 3,984 s (66 minutes): a CI
+run shared the 15 cores for its first 7 minutes, and the slowest checks each
+took about twice their time in the tagged run (``drc`` 536 to 550 s,
+``mutants`` 603 to 646 s). The README pictures, redrawn from a rebuild with
+the same fingerprints, came out byte for byte as committed, and the study's
+class tables and path reports (``make eco-study``) came out identical to those
+of the script before the change.
+
 Release 2.0
 ===========
 
