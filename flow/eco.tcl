@@ -106,7 +106,7 @@ proc delay_sram_captures {cell margin room} {
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   foreach path $paths {
     set start [get_property $path startpoint]
-    if {[$start is_top_level_port] || ![[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
+    if {![on_macro $start]} continue
     set register [[get_property $path endpoint] instance]
     set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
     if {[llength $clock_pin] != 1} {
@@ -115,8 +115,7 @@ proc delay_sram_captures {cell margin room} {
     set register [get_full_name $register]
 
     # A register that launches no timed path loses nothing by a later clock
-    set launched [find_timing_paths -path_delay max -corner slow -from $clock_pin]
-    set launch_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : "none"}]
+    set launch_slack [launch_slack $clock_pin slow]
     if {$launch_slack ne "none" && $launch_slack < $room} {
       puts [format "eco: %s keeps its clock, its launched paths have %.3f ns" $register $launch_slack]
       continue

@@ -27,11 +27,6 @@ proc unit_of {name} {
   return $unit
 }
 
-proc on_macro {pin} {
-  if {[$pin is_top_level_port]} { return 0 }
-  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
-}
-
 # The class of one path: asynchronous checks, ports, clock domain crossings, SRAM pins, the region
 # check (paths that start at a region register), clock gate enables, else register to register
 # by the capture unit
@@ -139,8 +134,10 @@ if {$side eq "max"} {
     if {$slack >= 0} break
     set register [[get_pins $path_end] instance]
     set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
-    set launched [find_timing_paths -path_delay max -corner $corner -from $clock_pin -group_path_count 1]
-    set launch_slack [expr {[llength $launched] ? [format %.4f [get_property [lindex $launched 0] slack]] : "none"}]
+    set launch_slack [launch_slack $clock_pin $corner]
+    if {$launch_slack ne "none"} {
+      set launch_slack [format %.4f $launch_slack]
+    }
     puts $channel "$path_end\t[format %.4f $slack]\t$launch_slack"
   }
   close $channel

@@ -256,6 +256,18 @@ proc insert_delay_before {pins cell name net_name} {
   return $buffer
 }
 
+# Whether a timing pin is on an SRAM macro
+proc on_macro {pin} {
+  if {[$pin is_top_level_port]} { return 0 }
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+# Worst setup slack at a corner of the paths that a register's clock pin launches, or none
+proc launch_slack {clock_pin corner} {
+  set launched [find_timing_paths -path_delay max -corner $corner -from $clock_pin -group_path_count 1]
+  return [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : "none"}]
+}
+
 # Latest clock arrival at the pins behind each delay buffer: {buffer {pin ...} ...} to
 # {buffer arrival ...}
 proc delay_buffer_arrivals {inserted} {
