@@ -526,3 +526,15 @@ the sign-off command.
      - 0
      - 438,760 and 439,255 um² cells
      - release
+   * - Release 2.1 flow with the shared ECO lookups, ``make release`` from
+       a clean checkout, three revisions
+     - ccc2be2
+     - sign-off under the release bars, PASS at all three, and every own
+       check; DEF and GDS equal to the release 2.1 fingerprints
+     - +0.788, +0.542 and +0.048
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 438,760 and 439,255 um² cells
+     - release

@@ -119,6 +119,17 @@ the same fingerprints, came out byte for byte as committed, and the study's
 class tables and path reports (``make eco-study``) came out identical to those
 of the script before the change.
 
+A fourth commit after the tag, ccc2be2, moved the SRAM pin test and the
+launch slack lookup that the ECO stage and the study each had into
+``flow/lib.tcl``. A rebuild gave the same fingerprints and the same ECO round
+messages, and the study the same tables; its launch table now prints every
+slack with four decimals. ``make release`` on a fresh clone of ccc2be2 with
+an empty build folder ended with exit status 0 in 2,934 s (49 minutes, a CI
+run sharing the cores for its first 5 minutes): SIGNOFF PASS at all three
+revisions with 32 checks each, the same figures and mutant survivors as the
+runs above, every own check passed, and DEF and GDS equal to
+``eco/release_2.1.fingerprint``.
+
 Release 2.0
 ===========
 
