@@ -514,8 +514,8 @@ the sign-off command.
      - 0
      - 438,760 and 439,255 um² cells
      - release
-   * - Release 2.1 flow after the tag, ``make release`` from a clean
-       checkout, three revisions
+   * - Release 2.1 flow after the release commit, ``make release`` from a
+       clean checkout, three revisions
      - 4bb5091
      - sign-off under the release bars, PASS at all three, and every own
        check; DEF and GDS equal to the release 2.1 fingerprints

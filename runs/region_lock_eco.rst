@@ -26,7 +26,7 @@ where the ignored writes aimed (13 writes ignored in seed 3). The
 locked region 5 (4 writes ignored in seed 5).
 
 To see each case fail, we built the bench of commit b6193d5 on a scratch copy
-whose ``rtl/`` came from tag ``release-1.1`` (checked against
+whose ``rtl/`` came from the release 1.1 commit c2a58f4 (checked against
 ``eco/release_1.1_rtl.sha256``), and ran every case alone with
 ``+error_limit=100000``. Every case fails there, and every case passes on the
 release 1.2 RTL. The table gives the first failing line of each case on

@@ -1,7 +1,48 @@
+Releases
+========
+
+The releases are named by commit, because a clone of the repository carries
+no tags. The lightweight tags ``release-1.0`` to ``release-2.1`` were made
+only in the working copy where the releases were built. In a clone,
+``git tag release-2.1 c1553a5`` recreates one, and likewise for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Clean-checkout run on that commit
+   * - 1.0
+     - daa481a (daa481a16d6e05098f04e8431d3f41e77cf61518)
+     - The 140 MHz base, and the 145 MHz revision by an ECO round
+     - ``make release``, SIGNOFF PASS at both revisions in 19 minutes
+   * - 1.1
+     - c2a58f4 (c2a58f4b03bf825ad14865c77cf71cd0b3abf801)
+     - Spare pools and decap cells
+     - ``make release``, SIGNOFF PASS at both revisions in 20 minutes
+   * - 1.2
+     - fc692b1 (fc692b182e21674903ba9bb787c20683ebeb4f21)
+     - Region lock on both revisions, in metal only
+     - ``make release``, SIGNOFF PASS at both revisions in 54 minutes
+   * - 2.0
+     - 122b748 (122b748bee2bed2faa3b853a3339af9ee9e8b037)
+     - New base of both revisions for lower power, with release 1.2's
+       function, pins, outline and ports
+     - ``make release``, SIGNOFF PASS at both revisions in 20 minutes
+   * - 2.1
+     - c1553a5 (c1553a57234ab0b091a14991074e027556b3fcf9)
+     - The 160 MHz revision, by two ECO rounds on the release 2.0 base
+     - ``make release``, SIGNOFF PASS at all three revisions in 28 minutes
+   * - 3.0
+     - not yet released
+     - The derivative in a 2:1 outline, closed at 145 MHz
+     - not yet run
+
 Release 2.1
 ===========
 
-Release 2.1 is commit c1553a5 (tag ``release-2.1``), which adds the 160 MHz
+Release 2.1 is commit c1553a5, which adds the 160 MHz
 revision to the base and the 145 MHz revision of release 2.0 (run record
 "160 MHz timing ECO"). ``make release`` ran on a fresh clone of that commit
 with an empty build folder: release 1.2 built from its own commit and checked
@@ -102,7 +143,7 @@ round 1 got no views. ``eco/release_2.1.fingerprint`` holds the DEF and GDS
 fingerprints of all three revisions from this run; the 160 MHz revision's
 equal those of the ``--record`` run in the main checkout.
 
-After the tag, three commits made flow scripts share code without changing
+After c1553a5, three commits made flow scripts share code without changing
 what they make: the README pictures' common steps, the ECO stage's delay
 buffer arrival check and its locking loop, and the ECO study's loading.
 ``make release`` ran again on a fresh clone of 4bb5091 with an empty build
@@ -113,13 +154,13 @@ folder and ended with exit status 0: SIGNOFF PASS at all three revisions
 revision), every own check passed, and the three revisions' DEF and GDS
 equal to ``eco/release_2.1.fingerprint``. It took 3,984 s (66 minutes): a CI
 run shared the 15 cores for its first 7 minutes, and the slowest checks each
-took about twice their time in the tagged run (``drc`` 536 to 550 s,
+took about twice their time in the release run (``drc`` 536 to 550 s,
 ``mutants`` 603 to 646 s). The README pictures, redrawn from a rebuild with
 the same fingerprints, came out byte for byte as committed, and the study's
 class tables and path reports (``make eco-study``) came out identical to those
 of the script before the change.
 
-A fourth commit after the tag, ccc2be2, moved the SRAM pin test and the
+A fourth commit after c1553a5, ccc2be2, moved the SRAM pin test and the
 launch slack lookup that the ECO stage and the study each had into
 ``flow/lib.tcl``. A rebuild gave the same fingerprints and the same ECO round
 messages, and the study the same tables; its launch table now prints every
@@ -133,7 +174,7 @@ runs above, every own check passed, and DEF and GDS equal to
 Release 2.0
 ===========
 
-Release 2.0 is commit 122b748 (tag ``release-2.0``), a new base of both
+Release 2.0 is commit 122b748, a new base of both
 revisions with the function, pins, outline and ports of release 1.2, spent
 on power (run record "Power recovery"). ``make release`` ran on a fresh clone
 of that commit with an empty build folder: release 1.2 built from its own
@@ -221,7 +262,7 @@ of eae743f ran them clean.
 Release 1.2
 ===========
 
-Release 1.2 is commit fc692b1 (tag ``release-1.2``) and adds the region lock to both revisions
+Release 1.2 is commit fc692b1 and adds the region lock to both revisions
 in metal only (run record "Region lock ECO"). ``make release`` ran on a
 fresh clone of that commit with an empty build folder: synthesis of the
 current RTL, the release 1.1 RTL from the reversed patch, the full flow of
