@@ -127,6 +127,7 @@ foreach name {clk axi_clk} {
     }
     lappend sink_levels [dict get $levels $pin_name]
   }
+  set register_depth [tcl::mathfunc::max {*}[lmap pin $registers { dict get $levels [get_full_name $pin] }]]
 
   # Arrivals by group
   set all {}
@@ -168,6 +169,17 @@ foreach name {clk axi_clk} {
     [format %.3f [expr {$last - $first}]] {*}[group_columns $sram_arrivals] \
     {*}[group_columns $capture] {*}[group_columns $rest] \
     [tcl::mathfunc::min {*}$sink_levels] [tcl::mathfunc::max {*}$sink_levels]]
+
+  # Skew limit, and the insertion and depth beside the base's
+  if {$name eq "clk" && $corner eq "slow"} {
+    set skew [expr {$last - $first}]
+    judge [expr {$skew <= $skew_limit}] [format "clk skew at the registers %.3f ns, limit %s ns" $skew $skew_limit]
+    if {$mode eq "func"} {
+      note [format "clk insertion %.3f ns at the latest register, base 2.231 ns" $last]
+      note [format "clk mean insertion %.3f ns, base 2.115 ns" [mean $all]]
+      note "clk tree depth $register_depth levels to a register, base 13"
+    }
+  }
 
   # clk latency along the long axis, in eight bins of the die's width
   if {$name eq "clk"} {
@@ -213,4 +225,5 @@ puts $channel [join [concat [list $bin_header] $bin_rows] \n]
 close $channel
 puts [join $rows \n]
 puts [join [concat [list $bin_header] $bin_rows] \n]
+write_limit_file
 puts "report_clocks $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"

@@ -78,6 +78,12 @@ proc worst_async_check {label tree delay} {
   return [list $slack [llength $slacks] $start]
 }
 
+proc judge_depth {label tree} {
+  global level_limit
+  set depth [tcl::mathfunc::max {*}[dict get $tree levels]]
+  judge [expr {$depth <= $level_limit}] "$label depth $depth levels, limit $level_limit"
+}
+
 # Table row of one tree: structure, slews and arrival spread at the sinks
 proc tree_row {label tree recovery removal} {
   global mode corner
@@ -130,6 +136,14 @@ foreach label {core_reset axi_reset} {
     puts "$label: no removal check at its sinks"
   }
   lappend rows [tree_row $label $tree $recovery $removal]
+
+  judge_depth $label $tree
+  judge [expr {[lindex $recovery 0] >= 0}] [format "%s recovery slack %+.3f ns, limit 0 ns" $label [lindex $recovery 0]]
+  if {[llength $removal]} {
+    judge [expr {[lindex $removal 0] >= 0}] [format "%s removal slack %+.3f ns, limit 0 ns" $label [lindex $removal 0]]
+  } else {
+    note "$label removal not timed"
+  }
 }
 
 # Test controls
@@ -139,10 +153,14 @@ free_test_controls
 foreach label {scan_en test_mode} {
   set tree [trace_tree [get_ports $label]]
   lappend rows [tree_row $label $tree {} {}]
+  if {$label eq "scan_en"} {
+    judge_depth $label $tree
+  }
 }
 
 set channel [open $::env(REPORT_FILE) w]
 puts $channel [join $rows \n]
 close $channel
 puts [join $rows \n]
+write_limit_file
 puts "report_controls $mode $corner: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"

@@ -3,13 +3,22 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 # Session inputs
-foreach name {REPORT_DB REPORT_SPEF_DIR REPORT_MODE REPORT_CORNER REPORT_FILE} {
+foreach name {REPORT_DB REPORT_SPEF_DIR REPORT_MODE REPORT_CORNER REPORT_FILE REPORT_LIMIT_FILE
+  TREE_SKEW_LIMIT TREE_LEVEL_LIMIT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
 }
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
+set skew_limit $::env(TREE_SKEW_LIMIT)
+set level_limit $::env(TREE_LEVEL_LIMIT)
+if {![string is double -strict $skew_limit] || $skew_limit <= 0} {
+  error "TREE_SKEW_LIMIT is no skew in ns: $skew_limit"
+}
+if {![string is integer -strict $level_limit] || $level_limit < 1} {
+  error "TREE_LEVEL_LIMIT is no count of levels: $level_limit"
+}
 set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 if {![dict exists $spef_names $corner]} {
   error "no parasitics known for the corner $corner"
@@ -71,4 +80,24 @@ proc is_buffer {cell} {
   set master [get_property $cell ref_name]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
     || [string match sg13g2_dlygate* $master]}]
+}
+
+# Lines of the limit file: a verdict on a figure against its limit, or a figure for reference
+set limit_lines {}
+proc judge {met text} {
+  global limit_lines mode corner
+  lappend limit_lines "[expr {$met ? "PASS" : "FAIL"}] $mode $corner: $text"
+}
+proc note {text} {
+  global limit_lines mode corner
+  lappend limit_lines "INFO $mode $corner: $text"
+}
+proc write_limit_file {} {
+  global limit_lines
+  set channel [open $::env(REPORT_LIMIT_FILE) w]
+  foreach line $limit_lines {
+    puts $channel $line
+    puts $line
+  }
+  close $channel
 }
