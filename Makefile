@@ -18,6 +18,7 @@ export REGION_PATTERN ?= region_unit.*
 export SCAN           ?= 1
 export SPARES         ?= 1
 export PIN_PLACEMENT  ?= constraints/mmu_pins.tcl
+export LAYOUT_SETTINGS ?= flow/settings/mmu.tcl
 export REPORTS_DIR     = $(BUILD_DIR)/reports
 
 # The layout runs on a fixed thread count, so that its results repeat exactly
@@ -57,16 +58,16 @@ views: final $(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS))
 $(BUILD_DIR)/1_setup.odb: flow/setup.tcl $(LIB_TCL) $(NETLIST) $(SDC_FILE)
 	$(call run_stage,flow/setup.tcl,1_setup)
 
-$(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl $(PIN_PLACEMENT) $(BUILD_DIR)/1_setup.odb
+$(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(PIN_PLACEMENT) $(BUILD_DIR)/1_setup.odb
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
-$(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(LAYOUT_SETTINGS) $(BUILD_DIR)/2_floorplan.odb
 	$(call run_stage,flow/pdn.tcl,3_pdn)
 
-$(BUILD_DIR)/4_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/4_place.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(BUILD_DIR)/3_pdn.odb
 	$(call run_stage,flow/place.tcl,4_place)
 
-$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(LIB_TCL) $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/spares.tcl $(LIB_TCL) $(LAYOUT_SETTINGS) $(BUILD_DIR)/4_place.odb
 	$(call run_stage,flow/cts.tcl,5_cts)
 
 $(BUILD_DIR)/5_skew.odb: flow/skew.tcl $(LIB_TCL) $(BUILD_DIR)/5_cts.odb
@@ -221,23 +222,23 @@ $(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.p
 
 reference: $(REFERENCE_DIR)/fingerprint.txt
 
-# The base and the 145 MHz revision stay as release 2.0 made them: their DEF and GDS against the
+# The three released revisions stay as release 2.1 made them: their DEF and GDS against the
 # fingerprints of the release run
-RELEASE_PRINTS := eco/release_2.0.fingerprint
-PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds
+RELEASE_PRINTS := eco/release_2.1.fingerprint
+PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_160/mmu.def mmu_160/mmu.gds
 
 .PHONY: check-unchanged check-unchanged-broken
 
-check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds
-	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_2.0.txt
-	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_2.0.txt
-	echo "DEF and GDS of both revisions as in release 2.0"
+check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds
+	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_2.1.txt
+	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_2.1.txt
+	echo "DEF and GDS of the three revisions as in release 2.1"
 
 # The same comparison must fail against a copy with one digit changed
 check-unchanged-broken: check-unchanged
 	sed -E '2{s/^0/x/; s/^[1-9a-f]/0/; s/^x/1/}' $(RELEASE_PRINTS) > build/fingerprint_broken.txt
 	! cmp -s $(RELEASE_PRINTS) build/fingerprint_broken.txt
-	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_2.0.txt > build/fingerprint_broken.diff
+	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_2.1.txt > build/fingerprint_broken.diff
 	cat build/fingerprint_broken.diff
 
 # The pins of release 1.2, as its pin placer wrote them, committed with this rule as its generator

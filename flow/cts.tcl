@@ -1,16 +1,26 @@
 source [file join [file dirname [info script]] lib.tcl]
 load_stage $build_dir/4_place.odb
 
-# Clock tree within the kit's fanout limit of 8, which binds clock nets too.
-# Buffers stand up to 400 um apart: at 160 um the tree needed 23 levels to cross the block.
+# Clock tree within the kit's fanout limit of 8, which binds clock nets too, with the settings'
+# distance between buffers
 set cluster_size 8
-set buffer_distance 400
 set max_skew 0.15
 source $flow_dir/spares.tcl
 prune_spare_flops
 set spare_flops [detach_spare_flops]
-clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+
+# The tree builder places its buffers clear of the region unit's group, so in a deep box they land
+# outside it, up to half the box away from their registers. Where the settings open the region
+# for the tree, the group is taken off while the tree is built and put back after it, and the
+# buffers inside the box join it with the region's other new cells.
+if {$region_open_for_tree} {
+  set region_members [close_region_group]
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $cts_buffer_distance \
   -max_skew $max_skew -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {$region_open_for_tree} {
+  open_region_group $region_members
+}
 join_spare_flops $spare_flops
 adopt_region_cells
 detailed_placement
@@ -24,10 +34,15 @@ set_propagated_clock [all_clocks]
 
 # SRAM clock pins against their capture flops.
 # The tree balances an SRAM clock pin like any register, so some come out tens of ps late. The
-# SRAM's own leaf buffer is taken out, which moves its clock pin one level up the tree. Where that
-# leaves less than the lead of 50 ps, which covers what later repairs move, the capture flops get
-# one more buffer on their leaf nets instead.
-lead_sram_clocks
+# settings' plan moves each SRAM's clock pin up the tree: one level, by taking out its own leaf
+# buffer (leaf), or to where it parts from its capture flops (parted). Where that leaves less than
+# the lead of 50 ps, which covers what later repairs move, the capture flops get one more buffer
+# on their leaf nets instead.
+switch $sram_clock_plan {
+  leaf { lead_sram_clocks }
+  parted { part_sram_clocks }
+  default { error "sram_clock_plan: '$sram_clock_plan' is neither leaf nor parted" }
+}
 adopt_region_cells
 detailed_placement
 estimate_parasitics -placement

@@ -26,16 +26,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline fixed at RTL freeze: 4:1, from the frozen netlist at 53% starting utilization, whole rows.
-# A netlist whose area no longer fits the band around 53% stops the run, because the outline
-# would then need to be derived again.
-set die_width 2646.0
-set die_height 661.5
-set margin_x 7.68
-set margin_y 7.56
+# Outline from the layout settings. A netlist whose area no longer fits the band around 53% stops
+# the run, because the outline would then need to be derived again.
+lassign $die_area die_lx die_ly die_width die_height
+lassign $core_margins margin_x margin_y
 set core_width [expr {$die_width - 2.0 * $margin_x}]
 set core_height [expr {$die_height - 2.0 * $margin_y}]
-set utilization_band {0.50 0.56}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
@@ -57,17 +53,21 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_signal_layers
 
-# SRAM roles
+# SRAM roles: tag and data SRAM of each TLB way, and the walk cache's two ways
 set tags [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *tag*]
 set datas [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *data*]
 set walk_caches [srams_of RM_IHPSG13_1P_256x48_c2_bm_bist *]
 if {[llength $tags] != 4 || [llength $datas] != 4 || [llength $walk_caches] != 2} {
   error "expected 4 tag, 4 data and 2 walk cache SRAMs, found: $tags / $datas / $walk_caches"
 }
+foreach way {0 1 2 3} {
+  set sram_of(tag$way) [lindex $tags $way]
+  set sram_of(data$way) [lindex $datas $way]
+}
+foreach way {0 1} {
+  set sram_of(walk$way) [lindex $walk_caches $way]
+}
 
-# Macro rows along the long edges, pins facing the middle band.
-# Within a row the macros stand apart by the channel only, and the rest of the width goes to the port gap.
-set channel 20.0
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ly [um [$core yMin]]
@@ -78,54 +78,121 @@ proc macro_width {name} { return [um [[[[ord::get_db_block] findInst $name] getM
 proc macro_height {name} { return [um [[[[ord::get_db_block] findInst $name] getMaster] getHeight]] }
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 
-set x $core_lx
-foreach way {0 1} {
-  set west_x($way) [snap $x 0.48]
-  set x [expr {$x + [macro_width [lindex $tags $way]] + $channel}]
+# SRAM rows from the settings: x and y of each role's lower-left corner, and its orientation
+foreach row $macro_rows {
+  lassign $row edge offset orient west_pack middle_pack east_pack
+  set places {}
+  set x $core_lx
+  foreach role $west_pack {
+    lappend places $role [snap $x 0.48]
+    set x [expr {$x + [macro_width $sram_of($role)] + $macro_channel}]
+  }
+  if {[llength $middle_pack]} {
+    set total [expr {$macro_channel * ([llength $middle_pack] - 1)}]
+    foreach role $middle_pack {
+      set total [expr {$total + [macro_width $sram_of($role)]}]
+    }
+    set x [expr {($core_lx + $core_ux - $total) / 2.0}]
+    foreach role $middle_pack {
+      lappend places $role [snap $x 0.48]
+      set x [expr {$x + [macro_width $sram_of($role)] + $macro_channel}]
+    }
+  }
+  set x $core_ux
+  foreach role [lreverse $east_pack] {
+    set x [snap [expr {$x - [macro_width $sram_of($role)]}] 0.48]
+    lappend places $role $x
+    set x [expr {$x - $macro_channel}]
+  }
+  foreach {role x} $places {
+    if {[info exists sram_x($role)]} {
+      error "SRAM $role stands in two macro rows"
+    }
+    set sram_x($role) $x
+    set sram_orient($role) $orient
+    switch $edge {
+      north { set sram_y($role) [expr {$core_uy - $offset - [macro_height $sram_of($role)]}] }
+      south { set sram_y($role) [expr {$core_ly + $offset}] }
+      default { error "macro row edge $edge is neither north nor south" }
+    }
+  }
 }
-set gap_lx [expr {$west_x(1) + [macro_width [lindex $tags 1]]}]
+foreach role [lsort [array names sram_of]] {
+  if {![info exists sram_x($role)]} {
+    error "SRAM $role is in no macro row"
+  }
+  place_macro -macro_name $sram_of($role) -location [list $sram_x($role) $sram_y($role)] \
+    -orientation $sram_orient($role) -exact
+  [$block findInst $sram_of($role)] setPlacementStatus LOCKED
+}
 
-set wc_x [snap [expr {$core_ux - [macro_width [lindex $walk_caches 0]]}] 0.48]
-set x $wc_x
-foreach way {3 2} {
-  set x [snap [expr {$x - $channel - [macro_width [lindex $tags $way]]}] 0.48]
-  set west_x($way) $x
-}
-set gap_ux $west_x(2)
-set gap [expr {$gap_ux - $gap_lx}]
+# SRAM sides in microns
+proc sram_west {role} { return $::sram_x($role) }
+proc sram_east {role} { return [expr {$::sram_x($role) + [macro_width $::sram_of($role)]}] }
+proc sram_south {role} { return $::sram_y($role) }
+proc sram_north {role} { return [expr {$::sram_y($role) + [macro_height $::sram_of($role)]}] }
 
-# The core ports need two tracks of 0.48 um each, shared between the two vertical pin layers
-set pin_inset 10.0
-set core_port_count [llength [get_ports {if_* ls_*}]]
-set min_gap [expr {$core_port_count * 2 * 0.48 / 2 + 2 * $pin_inset}]
-puts [format "port gap: %.1f um from x %.1f to %.1f" $gap $gap_lx $gap_ux]
-if {$gap < $min_gap} {
-  error [format "port gap of %.1f um is under the %.0f um that the core ports need: the outline is too narrow for the macro rows" $gap $min_gap]
-}
-
-set north_y [expr {$core_uy - [macro_height [lindex $tags 0]]}]
-set south_y $core_ly
-foreach way {0 1 2 3} {
-  place_macro -macro_name [lindex $tags $way] -location [list $west_x($way) $north_y] -orientation R0 -exact
-  place_macro -macro_name [lindex $datas $way] -location [list $west_x($way) $south_y] -orientation MX -exact
-}
-place_macro -macro_name [lindex $walk_caches 0] -location [list $wc_x $north_y] -orientation R0 -exact
-place_macro -macro_name [lindex $walk_caches 1] -location [list $wc_x $south_y] -orientation MX -exact
-foreach name [concat $tags $datas $walk_caches] {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
-
-# Keep-outs: rows clear of the pin edges, channels closed to cells
-set pin_halo 7.56
-set side_halo 2.88
+# Keep-outs: rows clear of the pin edges, and every gap of less than two channels between two
+# SRAMs closed to cells, west to east and north before south
 cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo
-set north_bottom $north_y
-set south_top [expr {$south_y + [macro_height [lindex $datas 0]]}]
-foreach way {0 2 3} {
-  set channel_lx [expr {$west_x($way) + [macro_width [lindex $tags $way]]}]
-  set channel_ux [expr {$way == 3 ? $wc_x : $west_x([expr {$way + 1}])}]
-  create_blockage -region [list $channel_lx $north_bottom $channel_ux $core_uy]
-  create_blockage -region [list $channel_lx $core_ly $channel_ux $south_top]
+set closed {}
+foreach first [array names sram_of] {
+  foreach second [array names sram_of] {
+    set x_gap [expr {[sram_west $second] - [sram_east $first]}]
+    set y_gap [expr {[sram_south $second] - [sram_north $first]}]
+    set y_lx [expr {max([sram_south $first], [sram_south $second])}]
+    set y_ux [expr {min([sram_north $first], [sram_north $second])}]
+    set x_lx [expr {max([sram_west $first], [sram_west $second])}]
+    set x_ux [expr {min([sram_east $first], [sram_east $second])}]
+    if {$x_gap > 0 && $x_gap < 2 * $macro_channel && $y_ux > $y_lx} {
+      lappend closed [list [sram_east $first] $y_lx [sram_west $second] $y_ux]
+    } elseif {$y_gap > 0 && $y_gap < 2 * $macro_channel && $x_ux > $x_lx} {
+      lappend closed [list $x_lx [sram_north $first] $x_ux [sram_south $second]]
+    }
+  }
+}
+foreach box [lsort -real -index 0 [lsort -real -decreasing -index 1 $closed]] {
+  create_blockage -region $box
+}
+
+# Pin regions: the span of an edge between two bounds, each an SRAM's side, the core's corner
+# ("-") or a distance along the core's edge in microns
+proc span_bound {bound corner origin side} {
+  if {$bound eq "-"} {
+    return $corner
+  }
+  if {[string is double -strict $bound]} {
+    return [expr {$origin + $bound}]
+  }
+  return [sram_$side $bound]
+}
+proc edge_span {edge from to} {
+  global core_lx core_ly core_ux core_uy
+  switch $edge {
+    north - south {
+      return [list [span_bound $from $core_lx $core_lx east] [span_bound $to $core_ux $core_lx west]]
+    }
+    west {
+      return [list [span_bound $from $core_ly $core_ly north] [span_bound $to $core_uy $core_ly south]]
+    }
+  }
+  error "no pin region on the $edge edge"
+}
+foreach {edge region} $pin_regions {
+  lassign $region from to inset
+  lassign [edge_span $edge $from $to] span_low span_high
+  set pin_span($edge) [list [expr {$span_low + $inset}] [expr {$span_high - $inset}]]
+  if {$edge eq "north"} {
+    set gap_lx $span_low
+    set gap_ux $span_high
+  }
+}
+
+# The north gap holds the 190 core-port pins and their port logic
+set gap [expr {$gap_ux - $gap_lx}]
+puts [format "port gap: %.1f um from x %.1f to %.1f" $gap $gap_lx $gap_ux]
+if {$gap < $north_gap_min} {
+  error [format "port gap of %.1f um is under the %.0f um that the core ports need: the outline is too narrow for the macro rows" $gap $north_gap_min]
 }
 
 # Pins by edge: core ports in the north gap, AXI and interrupt in the south gap, clocks, resets and scan on the west.
@@ -157,14 +224,10 @@ set sided [expr {[llength $north_order] + [llength $south_order] + [llength $wes
 if {$sided != [llength [get_ports *]]} {
   error "[expr {[llength [get_ports *]] - $sided}] ports belong to no edge"
 }
-set gap_region [format "%.2f-%.2f" [expr {$gap_lx + $pin_inset}] [expr {$gap_ux - $pin_inset}]]
-set band_region [format "%.2f-%.2f" [expr {$south_top + $pin_inset}] [expr {$north_bottom - $pin_inset}]]
-set_io_pin_constraint -pin_names $north_order -region top:$gap_region
-set_io_pin_constraint -pin_names $north_order -group -order
-set_io_pin_constraint -pin_names $south_order -region bottom:$gap_region
-set_io_pin_constraint -pin_names $south_order -group -order
-set_io_pin_constraint -pin_names $west_order -region left:$band_region
-set_io_pin_constraint -pin_names $west_order -group -order
+foreach {edge side order} [list north top $north_order south bottom $south_order west left $west_order] {
+  set_io_pin_constraint -pin_names $order -region $side:[format "%.2f-%.2f" {*}$pin_span($edge)]
+  set_io_pin_constraint -pin_names $order -group -order
+}
 
 # Since release 2.0 the pins stay exactly where release 1.2 had them, because the chip's floorplan is
 # drawn to them. The pin placer's result moves with the netlist, so its release 1.2 output is replayed
@@ -188,12 +251,10 @@ if {$::env(SCAN)} {
   source $flow_dir/scan_insert.tcl
 }
 
-# Placement region of the region unit, in the way-2 slice beside the south gap, clear of the capture flops.
+# Placement region of the region unit, where the settings put it.
 # Synthesis keeps hierarchical names on registers and clock gates only, so the unit is those cells
 # and every other cell whose loads all lie in the unit (its comparators, match vector and pick).
 set region_pattern $::env(REGION_PATTERN)
-set region_density 0.72
-set capture_strip 30.24
 set in_region {}
 foreach inst [$block getInsts] {
   if {[string match $region_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
@@ -233,22 +294,45 @@ dict for {inst flag} $in_region {
 if {!$named} {
   puts "no instance matches $region_pattern: the netlist keeps no region unit hierarchy, so no placement region is made"
 } else {
-  # The box is square where the band is tall enough, else as tall as the band. Past the width of
-  # the way-2 slice it runs on into the way-3 slice, never further.
+  # The box is square where its room is tall enough, else as tall as the room. In a slice, the
+  # room is the band between two SRAMs of one way, clear of their capture flops, and the box
+  # starts at the slice's west side and may run on east. In a room given by the settings (core
+  # coordinates), the box is centred across it and stands on its floor.
   set box_area [expr {$region_area / $region_density}]
-  set box_ly [expr {$south_top + $pin_halo + $capture_strip}]
-  set box_room [expr {$north_bottom - $pin_halo - $capture_strip - $box_ly}]
-  set box_width [expr {max(sqrt($box_area), $box_area / $box_room)}]
-  set box_height [expr {$box_area / $box_width}]
-  set box_lx $west_x(2)
-  set box_uy [expr {$box_ly + $box_height}]
-  set slice_ux [expr {$west_x(2) + [macro_width [lindex $datas 2]]}]
-  set slices_ux [expr {$west_x(3) + [macro_width [lindex $datas 3]]}]
-  if {$box_lx + $box_width > $slices_ux} {
-    error [format "region unit needs %.0f um2, more than the way-2 and way-3 slices hold" $box_area]
+  lassign $region_place place_kind
+  if {$place_kind eq "slice"} {
+    lassign $region_place place_kind below above
+    set box_ly [expr {[sram_north $below] + $pin_halo + $capture_strip}]
+    set box_room [expr {[sram_south $above] - $pin_halo - $capture_strip - $box_ly}]
+    set box_width [expr {max(sqrt($box_area), $box_area / $box_room)}]
+    set box_lx [sram_west $below]
+    if {$box_lx + $box_width > [sram_east $below]} {
+      puts [format "region unit: the box runs %.0f um past the slice of $below" [expr {$box_lx + $box_width - [sram_east $below]}]]
+    }
+  } elseif {$place_kind eq "room"} {
+    lassign $region_place place_kind room_lx room_ly room_ux room_uy
+    set box_room [expr {$room_uy - $room_ly}]
+    set box_width [expr {max(sqrt($box_area), $box_area / $box_room)}]
+    set box_lx [expr {$core_lx + ($room_lx + $room_ux - $box_width) / 2.0}]
+    set box_ly [expr {$core_ly + $room_ly}]
+    if {$box_width > $room_ux - $room_lx} {
+      error [format "region unit needs %.0f um2, more than its room of %.0f x %.0f um holds" $box_area \
+        [expr {$room_ux - $room_lx}] $box_room]
+    }
+  } else {
+    error "region_place: '$place_kind' is neither slice nor room"
   }
-  if {$box_lx + $box_width > $slice_ux} {
-    puts [format "region unit: the box runs %.0f um past the way-2 slice" [expr {$box_lx + $box_width - $slice_ux}]]
+  set box_height [expr {$box_area / $box_width}]
+  set box_uy [expr {$box_ly + $box_height}]
+  foreach role [array names sram_of] {
+    if {$box_lx < [sram_east $role] && $box_lx + $box_width > [sram_west $role] &&
+        $box_ly < [sram_north $role] && $box_uy > [sram_south $role]} {
+      error [format "region unit needs %.0f um2, and its box of %.0f x %.0f um runs into the SRAM $role" \
+        $box_area $box_width $box_height]
+    }
+  }
+  if {$box_lx + $box_width > $core_ux || $box_uy > $core_uy} {
+    error [format "region unit: its box of %.0f x %.0f um leaves the core" $box_width $box_height]
   }
   set region [odb::dbRegion_create $block region_unit]
   $region setRegionType INCLUSIVE

@@ -7,6 +7,9 @@ set sram_views $::env(SRAM_DIR)
 set sdc_file   $::env(SDC_FILE)
 set flow_dir   [file dirname [file normalize [info script]]]
 
+# Outline, arrangement, pins, grid, region, spare pools and tree plan of the configuration
+source $::env(LAYOUT_SETTINGS)
+
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # Liberty by corner
@@ -480,6 +483,111 @@ proc lead_sram_clocks {} {
   return [llength $leaves]
 }
 
+# Clock nets from a clock pin up to the clk port: {net gated ...}, gated where a clock gate stands
+# between the net and the port
+proc clock_path_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    if {[llength [$net getBTerms]]} break
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match *lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      error "clock net [$net getName] is driven by [$cell getName] ($master)"
+    }
+  }
+  set flags {}
+  set below_gate 0
+  foreach net [lreverse $nets] {
+    set driver [lindex [lmap candidate [$net getITerms] { expr {[$candidate isOutputSignal] ? $candidate : [continue]} }] 0]
+    if {$driver ne "" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+      set below_gate 1
+    }
+    lappend flags $below_gate
+  }
+  set gated {}
+  foreach net $nets flag [lreverse $flags] {
+    lappend gated $net $flag
+  }
+  return $gated
+}
+
+# Each SRAM's clock pin moves from its own leaf to the lowest net of the tree that also leads to
+# all its capture flops and is not behind a clock gate, or the next net up that has room under the
+# kit's fanout limit of 8. The SRAM then parts from its capture flops at the foot of the tree, so
+# that the derates of the separate branches cost little, and leads them by the gate and the leaf
+# levels below it. A leaf buffer that is left without loads goes.
+proc part_sram_clocks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach sram [sram_names] {
+    set chains {}
+    foreach pin [sram_capture_clocks $sram] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend chains [clock_path_nets $iterm]
+    }
+    set common {}
+    foreach {net gated} [lindex $chains 0] {
+      set shared 1
+      foreach chain [lrange $chains 1 end] {
+        if {[lsearch -exact [dict keys $chain] $net] < 0} {
+          set shared 0
+          break
+        }
+      }
+      if {$shared && !$gated} {
+        lappend common $net
+      }
+    }
+    set clock_iterm [[$block findInst $sram] findITerm A_CLK]
+    set old_net [$clock_iterm getNet]
+    set target ""
+    foreach net $common {
+      set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+      if {$net eq $old_net || $loads < 8} {
+        set target $net
+        break
+      }
+    }
+    if {$target eq ""} {
+      error "SRAM $sram: no net of the tree with room leads to all its capture flops"
+    }
+    if {$target eq $old_net} continue
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    incr moved
+
+    # A leaf buffer without loads goes, with its net
+    set net $old_net
+    while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] &&
+           ![llength [$net getBTerms]]} {
+      set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $input_net
+    }
+  }
+  puts "SRAM clocks: $moved of [llength [sram_names]] SRAMs moved to the net where they part from their capture flops"
+  return $moved
+}
+
 # A read path has about 1 ns for wire and skew, so an SRAM clocked after its capture flops eats into it
 proc report_sram_clocks {file} {
   set late_srams 0
@@ -543,6 +651,45 @@ proc adopt_region_cells {} {
     incr added [llength $joined]
   }
   puts "region unit: $added new cells joined the region"
+}
+
+# The region unit's group taken off and put back: returns {box members} and takes them again
+proc close_region_group {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion region_unit]
+  if {$region eq "NULL"} {
+    error "no region_unit placement region to open"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set members [[$block findGroup region_unit] getInsts]
+  set saved [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lmap inst $members { $inst getName }]]
+  odb::dbGroup_destroy [$block findGroup region_unit]
+  odb::dbRegion_destroy $region
+  return $saved
+}
+
+proc open_region_group {saved} {
+  set block [ord::get_db_block]
+  lassign $saved box names
+  set region [odb::dbRegion_create $block region_unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region region_unit]
+  foreach name $names {
+    $group addInst [$block findInst $name]
+  }
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set cell_box [$inst getBBox]
+    if {[$cell_box xMin] >= [lindex $box 0] && [$cell_box xMax] <= [lindex $box 2] &&
+        [$cell_box yMin] >= [lindex $box 1] && [$cell_box yMax] <= [lindex $box 3] &&
+        [string match clkbuf_* [$inst getName]]} {
+      $group addInst $inst
+      incr inside
+    }
+  }
+  puts "region unit: group put back with [llength $names] cells, and $inside tree buffers inside its box joined it"
 }
 
 # Marks or frees every tie cell's net for the repairs. The spare pools' tie nets stay dont_touch.

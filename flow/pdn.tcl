@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: rails, TopMetal1 and TopMetal2 straps, block pins on TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset [lindex $strap_offsets 0]
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $strap_pitch -offset [lindex $strap_offsets 1]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -17,13 +17,11 @@ set spare_pool_content {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 
-# Uniform grid over the band between the SRAM rows, one pool in each port gap, and extra pools
-# at the cells of the control units, placed after the first global placement. The region unit's
-# clock gates get pools of their own: a fix of a region's write enable, like the region lock of
-# release 1.2, needs about two gates beside each of the 24 gates, and the unit's other pools sit
-# at its comparators, over 230 um away.
-set spare_grid_columns 16
-set spare_grid_rows 2
+# Uniform grid, as the layout settings give it (spare_grid_area, spare_grid_columns and
+# spare_grid_rows), one pool in each port gap, and extra pools at the cells of the control units,
+# placed after the first global placement. The region unit's clock gates get pools of their own:
+# a fix of a region's write enable, like the region lock of release 1.2, needs about two gates
+# beside each of the 24 gates, and the unit's other pools sit at its comparators, over 230 um away.
 set spare_unit_pools {
   config_unit.*                  2
   walker.*                       2
@@ -85,10 +83,39 @@ proc spare_band {} {
   return [list [list [$core xMin] $south_top [$core xMax] $north_bottom] $gaps]
 }
 
+# The whole core, where pools on an SRAM move to the nearest free rows, and a gap box of the
+# macro row's height at each edge's core-port or AXI pins, across the pins' span
+proc spare_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set depth [dbu 118.78]
+  set gaps {}
+  foreach {edge ports} {north {if_* ls_*} south {m_axi_*}} {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![llength [lmap pattern $ports { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+      foreach pin [$bterm getBPins] {
+        lappend xs [[$pin getBBox] xMin]
+      }
+    }
+    if {![llength $xs]} {
+      error "spare pools: no pins on the $edge edge to put its gap pool by"
+    }
+    set y0 [expr {$edge eq "north" ? [$core yMax] - $depth : [$core yMin]}]
+    lappend gaps [list [tcl::mathfunc::min {*}$xs] $y0 [tcl::mathfunc::max {*}$xs] [expr {$y0 + $depth}]]
+  }
+  return [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $gaps]
+}
+
 # Pool targets in microns: {label x y}
 proc spare_targets {} {
-  global spare_grid_columns spare_grid_rows spare_unit_pools
-  lassign [spare_band] band gaps
+  global spare_grid_area spare_grid_columns spare_grid_rows spare_unit_pools
+  switch $spare_grid_area {
+    band { lassign [spare_band] band gaps }
+    core { lassign [spare_core] band gaps }
+    default { error "spare_grid_area: '$spare_grid_area' is neither band nor core" }
+  }
   lassign [lmap value $band { um $value }] lx ly ux uy
   set targets {}
   for {set row 0} {$row < $spare_grid_rows} {incr row} {

@@ -144,6 +144,7 @@ proc check_spares {} {
   global spare_pool_content spare_tie_cell spare_tie_fanout spare_reach_limit_um spare_flop_cell
   global spare_grid_columns spare_grid_rows spare_unit_pools plan_file
 
+  source $::env(LAYOUT_SETTINGS)
   source $plan_file
 
   # Spares taken by the region lock, and each region's write enable in release 1.1
