@@ -40,7 +40,12 @@ set_propagated_clock [all_clocks]
 # on their leaf nets instead.
 switch $sram_clock_plan {
   leaf { lead_sram_clocks }
-  parted { part_sram_clocks }
+  parted {
+    part_sram_clocks
+    adopt_region_cells
+    detailed_placement
+    trim_sram_leads $sram_clock_lead -placement
+  }
   default { error "sram_clock_plan: '$sram_clock_plan' is neither leaf nor parted" }
 }
 adopt_region_cells

@@ -588,6 +588,40 @@ proc part_sram_clocks {} {
   return $moved
 }
 
+# Delay cells before each parted SRAM's clock pin, beside the pin, until it leads its first capture
+# flop by no more than lead. Parted high in the tree, an SRAM leads by up to 1.7 ns, which its
+# address and data inputs lose from their own paths, and the SRAMs that share those inputs then
+# differ so much that hold repair pads the shared nets. Each round measures again with wires
+# estimated as parasitics says, and the cells stay dont_touch.
+proc trim_sram_leads {lead parasitics} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics $parasitics
+    set long {}
+    foreach sram [sram_names] {
+      set excess [expr {[sram_clock_margin $sram] - $lead}]
+      if {$excess > 0.3} {
+        lappend long $sram sg13g2_dlygate4sd1_1
+      } elseif {$excess > 0.1} {
+        lappend long $sram sg13g2_buf_2
+      }
+    }
+    if {![llength $long]} break
+    foreach {sram cell} $long {
+      set box [[[$block findInst $sram] findITerm A_CLK] getBBox]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $sram/A_CLK] \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_clock_delay -net_name sram_clock]
+      set_dont_touch $buffer
+      incr inserted
+    }
+  }
+  estimate_parasitics $parasitics
+  set leads [lmap sram [sram_names] { format %.3f [sram_clock_margin $sram] }]
+  puts "SRAM clocks: $inserted delay cells before SRAM clock pins, leads now $leads ns"
+  return $inserted
+}
+
 # A read path has about 1 ns for wire and skew, so an SRAM clocked after its capture flops eats into it
 proc report_sram_clocks {file} {
   set late_srams 0
@@ -690,6 +724,24 @@ proc open_region_group {saved} {
     }
   }
   puts "region unit: group put back with [llength $names] cells, and $inside tree buffers inside its box joined it"
+}
+
+# Input ports, clocks aside, whose net has any load but a single buffer get one buffer before all
+# their loads again, beside the pin
+proc restore_port_buffers {} {
+  set restored {}
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    if {![llength $loads]} continue
+    set box [[sta::sta_to_db_port $port] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name port_buffer -net_name port_buffered
+    lappend restored [get_full_name $port]
+  }
+  puts "port buffers: [llength $restored] restored ([join $restored {, }])"
 }
 
 # Marks or frees every tie cell's net for the repairs. The spare pools' tie nets stay dont_touch.

@@ -48,9 +48,12 @@ adopt_region_cells
 detailed_placement
 improve_placement
 
-# Setup repair before the tree, with the margin that the 145 MHz speed grade will need
+# Setup repair before the tree, with the margin that the 145 MHz speed grade will need. Its
+# rebuffering can leave some loads of an input port on the port's own net, so each such port gets
+# its buffer back.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
 adopt_region_cells
 detailed_placement
 
