@@ -1,8 +1,8 @@
 # Own checks of the placed design against the floorplan and scan targets
 
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
-.PHONY: check-floorplan check-floorplan-broken
+.PHONY: check-floorplan check-floorplan-broken check-floorplan-shape-broken
 
 check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/4_place.odb
 	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DB=$(BUILD_DIR)/2_floorplan.odb $(PNR) tests/floorplan/check_targets.tcl \
@@ -17,6 +17,16 @@ check-floorplan-broken: $(BUILD_DIR)/4_place.odb
 	! $(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(BUILD_DIR)/broken.odb $(PNR) tests/floorplan/check_targets.tcl \
 	  > $(BUILD_DIR)/reports/check_floorplan_broken.txt 2>&1
 	grep -c "^FAIL" $(BUILD_DIR)/reports/check_floorplan_broken.txt
+
+# The same check on a copy of the floorplan reshaped to the same area at another aspect must fail
+# on the outline, while the starting utilization still passes
+check-floorplan-shape-broken: $(BUILD_DIR)/2_floorplan.odb
+	rm -f $(BUILD_DIR)/broken_outline.odb
+	$(CHECK_ENV) CHECK_DB=$< BROKEN_DB=$(BUILD_DIR)/broken_outline.odb $(PNR) tests/floorplan/break_outline.tcl > /dev/null 2>&1
+	! $(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DB=$(BUILD_DIR)/broken_outline.odb $(PNR) tests/floorplan/check_targets.tcl \
+	  > $(BUILD_DIR)/reports/check_floorplan_shape_broken.txt 2>&1
+	grep -A 1 "^FAIL outline" $(BUILD_DIR)/reports/check_floorplan_shape_broken.txt
+	grep -q "^ok   starting utilization" $(BUILD_DIR)/reports/check_floorplan_shape_broken.txt
 
 # The ECO database against the base it was made from: macros, spare pools, Metal1 rails, Metal5
 # stripes and the vias between them

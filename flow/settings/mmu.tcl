@@ -2,6 +2,7 @@
 
 # Floorplan
 # Outline fixed at RTL freeze: 4:1, from the frozen netlist at 53% starting utilization, whole rows
+set outline_aspect 4.0
 set die_area {0 0 2646.0 661.5}
 set core_margins {7.68 7.56}
 set utilization_band {0.50 0.56}

@@ -1,18 +1,52 @@
-# Holds a placed database to the floorplan and scan targets of the specification
-# Environment: CHECK_DB (a database), CHECK_STAGE (floorplan: starting utilization; placed: the rest)
+# Holds a database to the floorplan and scan targets and to the layout settings it was built from
+# Environment: CHECK_DB, LAYOUT_SETTINGS, CHECK_STAGE (floorplan: outline and utilization; placed: all but utilization)
 
 source [file join [file dirname [info script]] views.tcl]
 read_views
+source $::env(LAYOUT_SETTINGS)
 
 proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc area_of {master} { return [expr {[um [$master getWidth]] * [um [$master getHeight]]}] }
 
-# Starting utilization, from the floorplan before any repair
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_lx [um [$die xMin]]
+set die_ly [um [$die yMin]]
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+
+# Outline: the settings' aspect to within one row
+set row_height 0.0
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite CoreSite]
+  if {$site ne "NULL"} {
+    set row_height [um [$site getHeight]]
+  }
+}
+set die_width [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set aspect [expr {$die_width / $die_height}]
+if {![info exists outline_aspect]} {
+  fail "$::env(LAYOUT_SETTINGS) gives no outline_aspect"
+} elseif {$row_height == 0.0} {
+  fail "no CoreSite in the libraries, so no row height"
+} elseif {abs($die_height - $die_width / $outline_aspect) <= $row_height} {
+  pass [format "outline %.1f x %.1f um, aspect %.3f, within one row of %g:1" $die_width $die_height $aspect $outline_aspect]
+} else {
+  fail [format "outline %.1f x %.1f um, aspect %.3f: its height is %.1f um off %g:1, more than one row (%.2f um)" \
+    $die_width $die_height $aspect [expr {$die_height - $die_width / $outline_aspect}] $outline_aspect $row_height]
+}
+
+# Starting utilization, from the floorplan before any repair
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-  set core [$block getCoreArea]
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
   set used 0.0
   foreach inst [$block getInsts] {
     set used [expr {$used + [area_of [$inst getMaster]]}]
@@ -31,99 +65,168 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   exit 0
 }
 
-# Placed design
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set die_lx [um [$die xMin]]
-set die_ly [um [$die yMin]]
-set die_ux [um [$die xMax]]
-set die_uy [um [$die yMax]]
-
-# Outline
-set aspect [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
-if {abs($aspect - 4.0) <= 0.04} {
-  pass [format "outline %.1f x %.1f um, aspect %.3f" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $aspect]
-} else {
-  fail [format "aspect %.3f, target 4:1" $aspect]
-}
-
-# Macros: two rows, pins facing the middle band, each way's tag above its data
+# SRAMs by role: the tag and data SRAM of each way and the walk cache's two ways
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-if {[llength $macros] == 10} {
-  pass "10 SRAMs placed"
-} else {
-  fail "[llength $macros] SRAMs, expected 10"
-}
-set tag_x {}
-set data_x {}
 foreach inst $macros {
-  set box [$inst getBBox]
   set name [$inst getName]
-  set orient [$inst getOrient]
-  set status [$inst getPlacementStatus]
-  set north [expr {abs([um [$box yMax]] - [um [$core yMax]]) < 0.01}]
-  set south [expr {abs([um [$box yMin]] - [um [$core yMin]]) < 0.01}]
-  if {$north && $orient eq "R0"} {
-    set row north
-  } elseif {$south && $orient eq "MX"} {
-    set row south
-  } else {
-    fail "$name sits at [um [$box yMin]] with orientation $orient: not on a macro row facing the middle"
+  if {![regexp {(\d+)} $name -> way]} {
+    fail "$name: no way number in its name"
     continue
   }
-  if {$status ni {LOCKED FIRM}} {
-    fail "$name is $status, not fixed"
-  }
   if {[string match -nocase *tag* $name]} {
-    if {$row ne "north"} { fail "$name is a tag SRAM in the $row row" }
-    regexp {(\d+)} $name -> way
-    dict set tag_x $way [$box xMin]
+    set role tag$way
   } elseif {[string match -nocase *data* $name]} {
-    if {$row ne "south"} { fail "$name is a data SRAM in the $row row" }
-    regexp {(\d+)} $name -> way
-    dict set data_x $way [$box xMin]
+    set role data$way
+  } elseif {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    set role walk$way
+  } else {
+    fail "$name is no tag, data or walk cache SRAM"
+    continue
   }
-}
-dict for {way x} $tag_x {
-  if {![dict exists $data_x $way] || [dict get $data_x $way] != $x} {
-    fail "the tag SRAM of way $way does not stand above its data SRAM"
+  if {[info exists sram($role)]} {
+    fail "$name and [$sram($role) getName] both take the role $role"
   }
+  set sram($role) $inst
 }
-if {[dict size $tag_x] == 4} {
-  pass "macro rows, orientations and way slices"
+set roles {tag0 tag1 tag2 tag3 data0 data1 data2 data3 walk0 walk1}
+if {[llength $macros] == 10 && [lsort [array names sram]] eq [lsort $roles]} {
+  pass "10 SRAMs placed, one in each role"
 } else {
-  fail "found [dict size $tag_x] tag SRAMs by name, expected 4"
+  fail "[llength $macros] SRAMs in the roles [lsort [array names sram]], expected one in each of $roles"
 }
 
-# Keep-outs: no standard cell within 2.8 um of a macro's side or 7.5 um of its pin edge
+# SRAM sides in microns
+proc sram_west {role} { return [um [[$::sram($role) getBBox] xMin]] }
+proc sram_east {role} { return [um [[$::sram($role) getBBox] xMax]] }
+proc sram_south {role} { return [um [[$::sram($role) getBBox] yMin]] }
+proc sram_north {role} { return [um [[$::sram($role) getBBox] yMax]] }
+
+# Neighbours in a pack stand apart by the channel, to within the site grid
+proc check_channels {pack} {
+  global macro_channel
+  foreach west_role [lrange $pack 0 end-1] east_role [lrange $pack 1 end] {
+    set channel [expr {[sram_west $east_role] - [sram_east $west_role]}]
+    if {abs($channel - $macro_channel) > 0.48} {
+      fail [format "%s and %s stand %.2f um apart, the channel is %.2f um" $west_role $east_role $channel $macro_channel]
+    }
+  }
+}
+
+# Macro rows from the settings: each SRAM at its row's height and orientation, fixed, and packed
+# from the west side, about the middle and from the east side
+set start $failures
+set row_of {}
+foreach row $macro_rows {
+  lassign $row edge offset orient west_pack middle_pack east_pack
+  set packed 1
+  foreach role [concat $west_pack $middle_pack $east_pack] {
+    if {[dict exists $row_of $role]} {
+      fail "$role stands in two macro rows"
+    }
+    dict set row_of $role $row
+    if {![info exists sram($role)]} {
+      fail "the macro row on the $edge edge at $offset um names $role, which no SRAM takes"
+      set packed 0
+      continue
+    }
+    switch $edge {
+      north { set side_y [sram_north $role]; set want_y [expr {$core_uy - $offset}] }
+      south { set side_y [sram_south $role]; set want_y [expr {$core_ly + $offset}] }
+      default { fail "macro row edge $edge is neither north nor south"; continue }
+    }
+    if {abs($side_y - $want_y) > 0.01} {
+      fail [format "%s has its %s side at y %.2f um, its row puts it at %.2f um" $role $edge $side_y $want_y]
+    }
+    if {[$sram($role) getOrient] ne $orient} {
+      fail "$role is placed [$sram($role) getOrient], its row turns it $orient"
+    }
+    if {[$sram($role) getPlacementStatus] ni {LOCKED FIRM}} {
+      fail "$role is [$sram($role) getPlacementStatus], not fixed"
+    }
+  }
+  if {!$packed} continue
+  if {[llength $west_pack] && abs([sram_west [lindex $west_pack 0]] - $core_lx) > 0.48} {
+    fail [format "%s has its west side at x %.2f um, the core at %.2f um" [lindex $west_pack 0] [sram_west [lindex $west_pack 0]] $core_lx]
+  }
+  if {[llength $east_pack] && abs($core_ux - [sram_east [lindex $east_pack end]]) > 0.48} {
+    fail [format "%s has its east side at x %.2f um, the core at %.2f um" [lindex $east_pack end] [sram_east [lindex $east_pack end]] $core_ux]
+  }
+  if {[llength $middle_pack]} {
+    set centre [expr {([sram_west [lindex $middle_pack 0]] + [sram_east [lindex $middle_pack end]]) / 2.0}]
+    if {abs($centre - ($core_lx + $core_ux) / 2.0) > 0.48} {
+      fail [format "the pack %s is centred at x %.2f um, the core at %.2f um" $middle_pack $centre [expr {($core_lx + $core_ux) / 2.0}]]
+    }
+  }
+  foreach pack [list $west_pack $middle_pack $east_pack] {
+    check_channels $pack
+  }
+}
+foreach role $roles {
+  if {[info exists sram($role)] && ![dict exists $row_of $role]} {
+    fail "$role is in no macro row"
+  }
+}
+if {$failures == $start} {
+  pass "[llength $macro_rows] macro rows as [file tail $::env(LAYOUT_SETTINGS)] gives them: edges, offsets, orientations and packs, every SRAM fixed"
+}
+
+# Way slices: each way's tag SRAM above its data SRAM at the same x, pins facing
+set start $failures
+foreach way {0 1 2 3} {
+  if {![info exists sram(tag$way)] || ![info exists sram(data$way)]} {
+    fail "way $way lacks its tag or data SRAM"
+    continue
+  }
+  if {abs([sram_west tag$way] - [sram_west data$way]) > 0.01} {
+    fail [format "tag%d stands at x %.2f um and data%d at %.2f um" $way [sram_west tag$way] $way [sram_west data$way]]
+  }
+  if {[$sram(tag$way) getOrient] ne "R0" || [$sram(data$way) getOrient] ne "MX" || [sram_south tag$way] < [sram_north data$way]} {
+    fail "tag$way ([$sram(tag$way) getOrient]) does not face data$way ([$sram(data$way) getOrient]) from above"
+  }
+}
+if {$failures == $start} {
+  pass "way slices: each tag SRAM faces its data SRAM from above"
+}
+
+# Keep-outs: no standard cell within the side halo of a macro's side or the pin halo of its pin
+# edge. Compared in database units, because a cell that abuts a halo must not count.
+set side_keep [dbu $side_halo]
+set pin_keep [dbu $pin_halo]
 set intruders 0
 foreach inst $macros {
   set box [$inst getBBox]
-  set pin_edge_y [expr {[$inst getOrient] eq "R0" ? [um [$box yMin]] : [um [$box yMax]]}]
-  set keep_lx [expr {[um [$box xMin]] - 2.8}]
-  set keep_ux [expr {[um [$box xMax]] + 2.8}]
-  set keep_ly [expr {min([um [$box yMin]], $pin_edge_y - 7.5)}]
-  set keep_uy [expr {max([um [$box yMax]], $pin_edge_y + 7.5)}]
+  set pin_edge_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  set keep_lx [expr {[$box xMin] - $side_keep}]
+  set keep_ux [expr {[$box xMax] + $side_keep}]
+  set keep_ly [expr {min([$box yMin], $pin_edge_y - $pin_keep)}]
+  set keep_uy [expr {max([$box yMax], $pin_edge_y + $pin_keep)}]
   foreach cell [$block getInsts] {
     if {[[$cell getMaster] isBlock] || [[$cell getMaster] getType] eq "CORE_SPACER"} continue
     set cbox [$cell getBBox]
-    if {[um [$cbox xMax]] > $keep_lx && [um [$cbox xMin]] < $keep_ux && [um [$cbox yMax]] > $keep_ly && [um [$cbox yMin]] < $keep_uy} {
+    if {[$cbox xMax] > $keep_lx && [$cbox xMin] < $keep_ux && [$cbox yMax] > $keep_ly && [$cbox yMin] < $keep_uy} {
       incr intruders
     }
   }
 }
 if {$intruders == 0} {
-  pass "macro keep-outs clear"
+  pass "macro keep-outs clear: $side_halo um at the sides, $pin_halo um at the pin edges"
 } else {
   fail "$intruders cells inside macro keep-outs"
 }
 
 # Pin sides
+proc wanted_edge {port} {
+  switch -glob $port {
+    if_* - ls_* { return north }
+    m_axi_* - fault_irq { return south }
+    default { return west }
+  }
+}
 proc pin_side {bterm} {
   global die_lx die_ly die_ux die_uy
   foreach pin [$bterm getBPins] {
@@ -139,11 +242,7 @@ set misplaced 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  switch -glob $name {
-    if_* - ls_* { set want north }
-    m_axi_* - fault_irq { set want south }
-    default { set want west }
-  }
+  set want [wanted_edge $name]
   set side [pin_side $bterm]
   if {$side ne $want} {
     fail "port $name on the $side edge, expected $want"
@@ -152,6 +251,70 @@ foreach bterm [$block getBTerms] {
 }
 if {!$misplaced} {
   pass "every signal port on its edge"
+}
+
+# Port gaps: each edge's pins inside the span that the settings give it. A bound is an SRAM's
+# side, the core's corner ("-") or a distance along the core's edge.
+proc span_bound {bound corner origin side} {
+  if {$bound eq "-"} {
+    return $corner
+  }
+  if {[string is double -strict $bound]} {
+    return [expr {$origin + $bound}]
+  }
+  return [sram_$side $bound]
+}
+foreach edge {north south west} {
+  if {![dict exists $pin_regions $edge]} {
+    fail "[file tail $::env(LAYOUT_SETTINGS)] gives no pin region for the $edge edge"
+    continue
+  }
+  lassign [dict get $pin_regions $edge] from to inset
+  if {$edge eq "west"} {
+    set span_low [span_bound $from $core_ly $core_ly north]
+    set span_high [span_bound $to $core_uy $core_ly south]
+  } else {
+    set span_low [span_bound $from $core_lx $core_lx east]
+    set span_high [span_bound $to $core_ux $core_lx west]
+  }
+  set pin_low [expr {$span_low + $inset}]
+  set pin_high [expr {$span_high - $inset}]
+  set axis [expr {$edge eq "west" ? "y" : "x"}]
+  set outside 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [wanted_edge [$bterm getName]] ne $edge} continue
+    foreach pin [lrange [$bterm getBPins] 0 0] {
+      set box [$pin getBBox]
+      if {$edge eq "west"} {
+        set position [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+      } else {
+        set position [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+      }
+      if {$position < $pin_low - 0.01 || $position > $pin_high + 0.01} {
+        incr outside
+      }
+    }
+  }
+  set start $failures
+  if {$outside} {
+    fail [format "%d %s pins outside their span, %s from %.2f to %.2f um" $outside $edge $axis $pin_low $pin_high]
+  }
+  if {$edge eq "north"} {
+    if {$pin_high - $pin_low < $north_gap_min} {
+      fail [format "the north pin span is %.1f um wide, under the %.0f um that the core ports need" [expr {$pin_high - $pin_low}] $north_gap_min]
+    }
+    foreach role [lsort [array names sram]] {
+      if {[sram_east $role] > $span_low && [sram_west $role] < $span_high && $core_uy - [sram_north $role] < 120.0} {
+        fail [format "%s stands %.1f um below the core's north side, within 120 um, across the north port gap" $role [expr {$core_uy - [sram_north $role]}]]
+      }
+    }
+  }
+  if {$failures == $start && $edge eq "north"} {
+    pass [format "north pins within x %.1f to %.1f um, %.1f um wide, no SRAM within 120 um of the core's north side across the gap" \
+      $pin_low $pin_high [expr {$pin_high - $pin_low}]]
+  } elseif {$failures == $start} {
+    pass [format "%s pins within %s %.1f to %.1f um" $edge $axis $pin_low $pin_high]
+  }
 }
 
 # Pin order: every bus from bit 0 up along its edge, the fetch port west of the load/store port
