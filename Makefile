@@ -123,6 +123,46 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture_lib.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=1600 \
 	  $(VIEWER) -exit flow/picture.tcl
 
+# The 2:1 derivative: the same netlist laid out again by the same scripts in an outline of its
+# own, from its own settings, with its own pins, at the 145 MHz period from the start
+DERIVATIVE_DIR      ?= build/mmu_2to1
+DERIVATIVE_SETTINGS ?= flow/settings/mmu_2to1.tcl
+DERIVATIVE_PERIOD   := 6.896
+derivative = $(MAKE) BUILD_DIR=$(DERIVATIVE_DIR) LAYOUT_SETTINGS=$(DERIVATIVE_SETTINGS) PIN_PLACEMENT= \
+	CLK_PERIOD=$(DERIVATIVE_PERIOD)
+
+.PHONY: layout-2to1 views-2to1 place-2to1
+
+place-2to1:
+	+$(derivative) place
+
+layout-2to1:
+	+$(derivative) layout
+
+views-2to1:
+	+$(derivative) views
+
+# Floorplan study of the derivative: each macro arrangement placed and globally routed from the
+# same netlist, then judged at both stages (run record "2:1 floorplan"). The columns are the
+# derivative's own settings.
+STUDY_2TO1_DIR          ?= build/study-2to1
+STUDY_2TO1_ARRANGEMENTS := columns:$(DERIVATIVE_SETTINGS) rows:flow/settings/mmu_2to1_rows.tcl
+
+.PHONY: floorplan-study floorplan-study-pictures readme-2to1
+
+floorplan-study: flow/floorplan_study.tcl
+	for arrangement in $(STUDY_2TO1_ARRANGEMENTS); do \
+	  name=$${arrangement%%:*}; settings=$${arrangement#*:}; dir=$(STUDY_2TO1_DIR)/$$name; \
+	  $(MAKE) grt BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings PIN_PLACEMENT= CLK_PERIOD=$(DERIVATIVE_PERIOD) \
+	    > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
+	  for stage in 4_place 6_grt; do \
+	    BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings CLK_PERIOD=$(DERIVATIVE_PERIOD) STUDY_STAGE=$$stage \
+	      STUDY_FILE=$$dir/study_$$stage.txt $(PNR) flow/floorplan_study.tcl > $$dir/logs/study_$$stage.log 2>&1 \
+	      || { tail -20 $$dir/logs/study_$$stage.log; exit 1; }; \
+	    cat $$dir/study_$$stage.txt; echo; \
+	  done; \
+	done
+
 # ECO revisions: the 145 MHz and 160 MHz speed grades
 # Timing ECO rounds on the routed base database, which stays as it is. Round N starts from the
 # database of round N - 1, round 1 from the base's. Up to three rounds are allowed, and
@@ -271,9 +311,9 @@ lock-plan-dry-broken: $(LOCK_DRY_DIR)/region_lock_plan.txt
 # netlist with the RTL, the early constraint check and the project's own checks
 CI_DIR ?= build/ci
 
-.PHONY: ci ci-function ci-layout ci-early own-checks signoff signoff-base signoff-145 release
+.PHONY: ci ci-function ci-layout ci-early ci-2to1 own-checks signoff signoff-base signoff-145 signoff-2to1 release
 
-ci: ci-function ci-layout ci-early own-checks
+ci: ci-function ci-layout ci-early own-checks ci-2to1
 
 ci-function:
 	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -283,7 +323,24 @@ ci-layout: place equiv-layout
 ci-early: place
 	signoff run signoff/mmu.toml --early $(BUILD_DIR)/4_place.def --out $(CI_DIR)/early
 
-own-checks: check-floorplan check-floorplan-broken scan-sim scan-sim-broken reset-x reset-x-broken gate-hold gate-hold-broken
+own-checks: check-floorplan check-floorplan-broken check-floorplan-shape-broken scan-sim scan-sim-broken reset-x \
+  reset-x-broken gate-hold gate-hold-broken
+
+# The derivative through placement, its floorplan checks and the early sign-off on its placed DEF,
+# because its settings are the first user of the shared flow scripts' settings after the base
+ci-2to1:
+	+$(derivative) check-floorplan check-floorplan-broken check-floorplan-shape-broken
+	signoff run signoff/mmu_2to1.toml --early $(DERIVATIVE_DIR)/4_place.def --out $(CI_DIR)/early-2to1
+
+# The own checks of the derivative's routed database and netlist
+define derivative_checks
++$(derivative) check-floorplan check-floorplan-broken check-floorplan-shape-broken
++$(derivative) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(DERIVATIVE_DIR)/mmu.v
++$(derivative) check-spares check-spares-broken
++$(derivative) lock-plan-dry lock-plan-dry-broken
++$(derivative) tree-reports REPORT_SPEF_DIR=build/signoff/mmu_2to1/parasitics
+
+endef
 
 # The own checks of one ECO grade's routed database and netlist: $(1) is the grade
 define grade_checks
@@ -295,14 +352,15 @@ define grade_checks
 
 endef
 
-# The three revisions from a clean checkout, each through the whole sign-off, then the project's
-# own checks, with the scan and reset simulations on each revision's routed netlist
-signoff: signoff-base signoff-145 signoff-160
+# The three revisions and the derivative from a clean checkout, each through the whole sign-off,
+# then the project's own checks, with the scan and reset simulations on each routed netlist
+signoff: signoff-base signoff-145 signoff-160 signoff-2to1
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
 	$(MAKE) check-spares check-spares-broken
 	$(MAKE) lock-plan-dry lock-plan-dry-broken
-	$(MAKE) tree-reports
+	$(MAKE) tree-reports tree-reports-broken
 	$(foreach grade,$(ECO_GRADES),$(call grade_checks,$(grade)))
+	$(derivative_checks)
 	$(MAKE) check-unchanged check-unchanged-broken
 	$(MAKE) eco-limit-broken eco-last-broken
 	$(MAKE) check-model check-model-broken
@@ -315,6 +373,9 @@ signoff-145: views-145
 
 signoff-160: views-160
 	signoff run signoff/mmu_160.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_160
+
+signoff-2to1: views-2to1 synth
+	signoff run signoff/mmu_2to1.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_2to1
 
 # The round's count limit must stop a round that touches more: round 1 of the 160 MHz grade,
 # which touches 57 (39 resized, 18 of them also moved), against a limit of 23 (0.1%)
@@ -389,8 +450,10 @@ power-study:
 	  --activity $(STUDY_SIGNOFF)/activity/activity.tcl --netlist $(STUDY_LAYOUT)/mmu.v --def $(STUDY_LAYOUT)/mmu.def
 
 # The README's picture of the routed base, committed with this rule as its generator
+LAYOUT_PICTURE ?= doc/layout.png
+
 readme-picture: $(BUILD_DIR)/9_fill.odb flow/picture.tcl flow/picture_lib.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/layout.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/picture.tcl
 
 # The README's picture of the spare pools on the routed base, committed with this rule as its generator
@@ -406,8 +469,10 @@ readme-eco: $(ECO_160_DIR)/9_fill.odb flow/eco_picture.tcl flow/picture_lib.tcl
 	  $(VIEWER) -exit flow/eco_picture.tcl
 
 # The README's clock tree picture of the routed base, committed with this rule as its generator
+CLOCK_PICTURE ?= doc/clock_tree.png
+
 readme-clock: $(BUILD_DIR)/9_fill.odb flow/clock_picture.tcl $(LIB_TCL) flow/picture_lib.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=doc/clock_tree.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_fill.def PICTURE=$(CLOCK_PICTURE) PICTURE_WIDTH=900 \
 	  $(VIEWER) -exit flow/clock_picture.tcl
 
 # The README's congestion picture of the routed base, committed with this rule as its generator
@@ -416,3 +481,15 @@ CONGESTION_PICTURE ?= doc/congestion.png
 readme-congestion: $(BUILD_DIR)/6_grt.odb flow/congestion_picture.tcl $(LIB_TCL)
 	mkdir -p $(LOGS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_grt.def PICTURE=$(CONGESTION_PICTURE) \
 	  PICTURE_WIDTH=900 $(VIEWER) -exit flow/congestion_picture.tcl 2>&1 | tee $(LOGS)/congestion_picture.log
+
+# The derivative's layout, clock tree and congestion pictures, and the study's arrangements at
+# global route, committed with these rules as their generator
+readme-2to1:
+	+$(derivative) readme-picture readme-clock readme-congestion LAYOUT_PICTURE=doc/layout_2to1.png \
+	  CLOCK_PICTURE=doc/clock_tree_2to1.png CONGESTION_PICTURE=doc/congestion_2to1.png
+
+floorplan-study-pictures:
+	for name in columns rows; do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STUDY_2TO1_DIR)/$$name/6_grt.def PICTURE=doc/floorplan_2to1_$$name.png \
+	    PICTURE_WIDTH=900 $(VIEWER) -exit flow/picture.tcl || exit 1; \
+	done

@@ -891,7 +891,8 @@ The outline is a 4:1 rectangle with its long axis east-west, squeezed between
 the core to the north and the interconnect to the south. The core area is the
 synthesized standard-cell area, with every flop counted at its scan size, plus
 the macros, divided by the 53% utilization. It is fixed at RTL freeze from the
-measured netlist, and the floorplan script holds the result as fixed numbers.
+measured netlist, and the layout settings (``flow/settings/mmu.tcl``) hold
+the result as fixed numbers.
 
 The derivation keeps margins of 7.68 um east and west and 7.56 um north and
 south between die and core. The die height h solves
@@ -1353,6 +1354,84 @@ reason. The clock tree's skew at the registers stays 0.258 ns at the slow
 corner. The revision touches 69 of the base's 23,655 instances by sign-off's
 count (12 added, 39 resized, 18 of them also moved), keeps every spare cell,
 and signs off at +0.048 ns of setup and +0.075 ns of hold.
+
+The 2:1 derivative
+------------------
+
+A second chip takes the unit in a 2:1 slot, with the core still to the north
+and the interconnect to the south. The derivative ``mmu_2to1`` is the frozen
+netlist of release 2.1 laid out again by the same flow scripts, with the
+same function, ports, bus order, clocks, modes, port budgets, scan chains and
+testbench. It is closed at 6.896 ns from the start and judged by
+``signoff/mmu_2to1.toml``. Everything that depends on the outline is in its
+own settings, ``flow/settings/mmu_2to1.tcl``, and the run record
+"2:1 floorplan" compares the arrangement with the one we rejected.
+
+The outline follows the derivation above with the die twice as wide as it is
+tall: 243 rows, a core of 1,851.96 x 918.54 um and a die of
+1,867.32 x 933.66 um at 53.0%. A row of five SRAMs (2,263 um) is wider than
+the core, and a north row of the four tag SRAMs would leave 125 um for the
+core ports, so the SRAMs stand in two way columns instead:
+
+.. code-block:: text
+
+   west                                                              east
+   +--------+  north pins                                   +--------+
+   | TAG0   |  ports, arbiter,   +---------------------+   | TAG2   |  R0
+   +--------+  response, config  |                     |   +--------+
+   | way 0  |                    |  region unit        |   | way 2  |
+   | band   |                    |  666 x 461 um       |   | band   |
+   +--------+                    |                     |   +--------+
+   | DATA0  |                    +---------------------+   | DATA2  |  MX
+   +--------+                                              +--------+
+   | TAG1   |       +-------------------------------+      | TAG3   |  R0
+   +--------+       | WC0                           |      +--------+
+   | way 1  | walker| walk cache band               |      | way 3  |
+   | band   | FIFOs | (200 um)                      |      | band   |
+   +--------+       | WC1                           |      +--------+
+   | DATA1  |  AXI  +-------------------------------+      | DATA3  |  MX
+   +--------+  pins                                        +--------+
+
+Each way's tag SRAM (R0) faces its data SRAM (MX) across a band of
+211.71 um, with its capture flops, compare and select between them. The upper
+way's data SRAM and the lower way's tag SRAM stand back to back, 20 um apart,
+and that gap is closed to cells. The walk caches face each other across a
+200 um band at the foot of the middle column, with the walker and the FIFOs
+beside them and the AXI pins on the south edge between DATA1 and WC1. The
+core ports sit on the north edge in the west part of the 1,019 um between TAG0
+and TAG2, above the port logic. The region unit's box takes the east part of
+the middle column over its full height at 0.65 density, 666 x 461 um, so that
+an address bit reaches its 48 comparators over a shorter span than in the
+base's 832 x 333 um box. Clocks, resets and scan enter on the west edge in the
+lower way band.
+
+=========== ============================================ ================
+Edge        Ports                                        Span (core, um)
+=========== ============================================ ================
+North       ``if_*``, ``ls_*``, fetch west of load/store 426.6 to 742.0
+South       ``m_axi_*``, ``fault_irq``                   426.6 to 617.8
+West        clocks, resets, scan                         128.8 to 320.5
+=========== ============================================ ================
+
+The spans are the pin regions that the settings give, measured from the
+core's lower-left corner; Matelasse-MMU integration notes give the pins'
+own positions.
+
+The tree is built as in the base, with two changes. The region unit's group
+is taken off while the tree is built and put back after it, with the tree's
+buffers inside its box as members, because in a box this deep the tree's
+buffers would otherwise land outside it, far from their registers. Each
+SRAM's clock pin moves to the tree net that feeds its capture flops' clock
+gate, so that the SRAM and its capture flops part next to the way, and a
+short chain of delay cells beside the SRAM's clock pin keeps its lead over its
+capture flops at about 0.3 ns. The ``clk`` tree is 9 levels deep at the tree
+stage, against the base's 13.
+
+The grid keeps the base's straps and pitch (75.6 um on TopMetal1 and
+TopMetal2), centred on the core, so the TopMetal2 straps carry supply pins on
+the west and east edges and the far end of the grid is the middle of the
+core. The spare pools keep the base's content and count, with the grid of 32
+pools spread 8 x 4 over the whole core and moved off the SRAMs.
 
 Region lock
 -----------
