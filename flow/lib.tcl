@@ -727,7 +727,8 @@ proc open_region_group {saved} {
 }
 
 # Input ports, clocks aside, whose net has any load but a single buffer get one buffer before all
-# their loads again, beside the pin
+# their loads again, beside the pin. The port's net then stays dont_touch, because the next repair
+# would otherwise take the buffer out again.
 proc restore_port_buffers {} {
   set restored {}
   foreach port [all_inputs -no_clocks] {
@@ -739,6 +740,7 @@ proc restore_port_buffers {} {
     set box [[sta::sta_to_db_port $port] getBBox]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [um [$box xMin]] [um [$box yMin]]] \
       -buffer_name port_buffer -net_name port_buffered
+    set_dont_touch $net
     lappend restored [get_full_name $port]
   }
   puts "port buffers: [llength $restored] restored ([join $restored {, }])"

@@ -479,11 +479,42 @@ proc clock_leaf_nets {} {
   return $leaves
 }
 
+# Whether a clk tree net lies behind a clock gate
+proc behind_clock_gate {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Each spare flop joins the nearest leaf net with room. Where the settings give a reach
+# (spare_flop_free_reach_um, 0 for none), a leaf that no clock gate stands ahead of is taken
+# first if one with room lies within that reach of the flop, so that a fix finds a clock that runs.
 proc join_spare_flops {flops} {
+  global spare_flop_free_reach_um
   set max_loads 8
   set leaves [clock_leaf_nets]
+  set free_reach [dbu $spare_flop_free_reach_um]
+  set gated {}
+  foreach leaf $leaves {
+    dict set gated [lindex $leaf 0] [expr {$free_reach > 0 ? [behind_clock_gate [lindex $leaf 0]] : 1}]
+  }
   set total 0
   set longest 0
+  set on_free 0
   foreach inst $flops {
     set clock_pin [$inst findITerm CLK]
     set box [$inst getBBox]
@@ -491,6 +522,8 @@ proc join_spare_flops {flops} {
     set fy [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
+    set best_free ""
+    set best_free_distance 0
     foreach leaf $leaves {
       lassign $leaf net loads points
       if {$loads >= $max_loads} continue
@@ -500,7 +533,18 @@ proc join_spare_flops {flops} {
           set best $leaf
           set best_distance $distance
         }
+        if {![dict get $gated $net] && $distance <= $free_reach && ($best_free eq "" || $distance < $best_free_distance)} {
+          set best_free $leaf
+          set best_free_distance $distance
+        }
       }
+    }
+    if {$best_free ne ""} {
+      set best $best_free
+      set best_distance $best_free_distance
+    }
+    if {$best ne "" && ![dict get $gated [lindex $best 0]]} {
+      incr on_free
     }
     if {$best eq ""} {
       error "spare pools: no clk leaf net with room for [$inst getName]"
@@ -514,6 +558,10 @@ proc join_spare_flops {flops} {
   }
   puts [format "spare pools: %d flops joined to clk leaf nets, %.1f um from the nearest pin at most, %.1f um on average" \
     [llength $flops] [um $longest] [expr {[llength $flops] ? [um $total] / [llength $flops] : 0}]]
+  if {$free_reach > 0} {
+    puts [format "spare pools: %d flops on leaves without a clock gate ahead, within %.0f um, %d on gated leaves" \
+      $on_free $spare_flop_free_reach_um [expr {[llength $flops] - $on_free}]]
+  }
 }
 
 proc keep_spare_pools {} {

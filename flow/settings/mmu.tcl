@@ -56,3 +56,6 @@ set cts_buffer_distance 400
 # The region unit's group stays on while the tree is built: its box is shallow, so the tree's
 # buffers find room beside it
 set region_open_for_tree 0
+
+# Spare flops join the nearest clk leaf with room, gated or not
+set spare_flop_free_reach_um 0

@@ -64,6 +64,11 @@ set spare_grid_area core
 set spare_grid_columns 8
 set spare_grid_rows 4
 
+# A spare flop joins a clk leaf that no clock gate stands ahead of where one with room lies within
+# 100 um, else the nearest leaf as in the base (design review R29). At 100 um 7 of the 37 flops
+# find one with no cost in skew, at 200 um 15, but the skew stage then needs 334 delay buffers.
+set spare_flop_free_reach_um 100
+
 # Clock tree
 # Each SRAM's clock pin moves to the tree net that feeds its capture flops' clock gate, so that the
 # SRAM and its capture flops part where the gate branches off, and the SRAM leads them by the gate
