@@ -588,14 +588,24 @@ proc part_sram_clocks {} {
   return $moved
 }
 
-# Delay cells before each parted SRAM's clock pin, beside the pin, until it leads its first capture
-# flop by no more than lead. Parted high in the tree, an SRAM leads by up to 1.7 ns, which its
+# A buffer and then delay cells before each parted SRAM's clock pin, beside the pin, until it leads
+# its first capture flop by no more than lead. Parted high in the tree, an SRAM leads by up to 1.7 ns, which its
 # address and data inputs lose from their own paths, and the SRAMs that share those inputs then
 # differ so much that hold repair pads the shared nets. Each round measures again with wires
 # estimated as parasitics says, and the cells stay dont_touch.
 proc trim_sram_leads {lead parasitics} {
   set block [ord::get_db_block]
   set inserted 0
+
+  # First a buffer of its own beside each SRAM's clock pin, so that the pin never hangs on a long
+  # branch net of the tree
+  foreach sram [sram_names] {
+    set box [[[$block findInst $sram] findITerm A_CLK] getBBox]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $sram/A_CLK] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_clock_delay -net_name sram_clock]
+    set_dont_touch $buffer
+    incr inserted
+  }
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics $parasitics
     set long {}
@@ -618,7 +628,7 @@ proc trim_sram_leads {lead parasitics} {
   }
   estimate_parasitics $parasitics
   set leads [lmap sram [sram_names] { format %.3f [sram_clock_margin $sram] }]
-  puts "SRAM clocks: $inserted delay cells before SRAM clock pins, leads now $leads ns"
+  puts "SRAM clocks: $inserted buffers and delay cells before SRAM clock pins, leads now $leads ns"
   return $inserted
 }
 

@@ -19,6 +19,10 @@ SLOTS = [
 ]
 
 
+# Added to the wire of a slot beyond the reach limit from its region's clock gate, in um
+BEYOND_REACH = 1.0e6
+
+
 def unescape(name):
     return name.replace('\\', '')
 
@@ -170,11 +174,16 @@ def main():
     slots = [[(f'{pool}_{cell}', pins) for cell, pins in slot] for pool in pools for slot in SLOTS]
 
     # Estimated wire of a region on a slot: enable from its driver, lock bit from its flop,
-    # the inverted enable between the two cells and the result to the clock gate
+    # the inverted enable between the two cells and the result to the clock gate. A slot with a
+    # cell beyond the reach limit from the clock gate costs so much more that it is taken only
+    # where no other is left: where the enable's driver stands far from the gate, wire alone
+    # would as soon take spares beside the driver.
     def wire(region, slot):
         cells = [places[name] for name, pins in slot]
         total = distance(region['driver'], cells[0]) + distance(cells[-1], region['gate'])
         total += distance(region['lock'], cells[-1]) + distance(cells[0], cells[-1])
+        if max(distance(cell, region['gate']) for cell in cells) > limit:
+            total += BEYOND_REACH
         return total
 
     # Logic cells and pool centres, as the spare check measures reach
@@ -211,6 +220,8 @@ def main():
         if not broken:
             break
         worst, kind, count, emptied = max(broken)
+        if not emptied:
+            raise SystemExit(f'FAIL {kind} is beyond the reach limit with no spare taken: {worst:.1f} um')
         mend = min(emptied, key=lambda pool: worst_reach(
             cells, [centres[p] for p in pools if p not in emptied or p == pool]))
         kept.add(f'{mend}_{kind}_{count - 1}')

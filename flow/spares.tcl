@@ -22,14 +22,13 @@ set spare_tie_fanout 8
 # placed after the first global placement. The region unit's clock gates get pools of their own:
 # a fix of a region's write enable, like the region lock of release 1.2, needs about two gates
 # beside each of the 24 gates, and the unit's other pools sit at its comparators, over 230 um away.
-set spare_unit_pools {
-  config_unit.*                  2
-  walker.*                       2
-  arbiter.*                      1
-  region_unit.*                  2
-  respond.*                      1
-  region_unit.g_region*.u_gate.* 5
-}
+set spare_unit_pools [list \
+  config_unit.*            2 \
+  walker.*                 2 \
+  arbiter.*                1 \
+  region_unit.*            2 \
+  respond.*                1 \
+  $region_gate_pool_cells  $region_gate_pools]
 
 # Largest Manhattan distance from any logic cell to the nearest pool of each cell type, and for
 # the spare flop from any register

@@ -57,5 +57,9 @@ set cts_buffer_distance 400
 # buffers find room beside it
 set region_open_for_tree 0
 
+# The region clock gates' five own pools stand at the gates
+set region_gate_pools 5
+set region_gate_pool_cells {region_unit.g_region*.u_gate.*}
+
 # Spare flops join the nearest clk leaf with room, gated or not
 set spare_flop_free_reach_um 0

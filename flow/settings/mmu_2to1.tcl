@@ -58,11 +58,18 @@ set strap_pitch 75.6
 set strap_offsets {18.78 43.47}
 
 # Spare pools: a uniform grid over the whole core, each pool moved off the SRAMs to the nearest
-# free rows, one pool in each port gap. 8 x 4 pools give the base's 32 grid pools over the same
-# standard-cell area.
+# free rows, one pool in each port gap. The grid spans the SRAMs too, so 8 x 4 pools would stand
+# 231.5 x 229.6 um apart, and a cell's centre would already be 230.5 um from the nearest; 8 x 5
+# brings that to 207.6 um, with 40 grid pools against the base's 32.
 set spare_grid_area core
 set spare_grid_columns 8
-set spare_grid_rows 4
+set spare_grid_rows 5
+
+# The region clock gates' five own pools stand at the regions' registers: placement leaves the 24
+# gates at the box's north-west corner, and the tree builder moves each to its registers, 300 um
+# away
+set region_gate_pools 5
+set region_gate_pool_cells {region_unit.g_region*}
 
 # A spare flop joins a clk leaf that no clock gate stands ahead of where one with room lies within
 # 100 um, else the nearest leaf as in the base (design review R29). At 100 um 7 of the 37 flops
