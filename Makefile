@@ -124,23 +124,21 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture_lib.tcl
 	  $(VIEWER) -exit flow/picture.tcl
 
 # The 2:1 derivative: the same netlist laid out again by the same scripts in an outline of its
-# own, from its own settings, with its own pins, at the 145 MHz period from the start
-DERIVATIVE_DIR      ?= build/mmu_2to1
-DERIVATIVE_SETTINGS ?= flow/settings/mmu_2to1.tcl
-DERIVATIVE_PERIOD   := 6.896
-derivative = $(MAKE) BUILD_DIR=$(DERIVATIVE_DIR) LAYOUT_SETTINGS=$(DERIVATIVE_SETTINGS) PIN_PLACEMENT= \
+# own, from its own settings, with its own pins, at the 145 MHz period from the start. The layout
+# is built in the folder base, and its ECO round writes the hand-off views (make views-2to1).
+DERIVATIVE_DIR        ?= build/mmu_2to1
+DERIVATIVE_LAYOUT_DIR ?= $(DERIVATIVE_DIR)/base
+DERIVATIVE_SETTINGS   ?= flow/settings/mmu_2to1.tcl
+DERIVATIVE_PERIOD     := 6.896
+derivative = $(MAKE) BUILD_DIR=$(DERIVATIVE_LAYOUT_DIR) LAYOUT_SETTINGS=$(DERIVATIVE_SETTINGS) PIN_PLACEMENT= \
 	CLK_PERIOD=$(DERIVATIVE_PERIOD)
 
-.PHONY: layout-2to1 views-2to1 place-2to1
+.PHONY: layout-2to1 place-2to1
 
 place-2to1:
 	+$(derivative) place
 
-layout-2to1:
-	+$(derivative) layout
-
-views-2to1:
-	+$(derivative) views
+layout-2to1: $(DERIVATIVE_LAYOUT_DIR)/mmu.odb
 
 # Floorplan study of the derivative: each macro arrangement placed and globally routed from the
 # same netlist, then judged at both stages (run record "2:1 floorplan"). The columns are the
@@ -198,7 +196,10 @@ ECO_$(1)_EQUIV := $$(foreach round,$$(shell seq $$(ECO_$(1)_ROUNDS)),$$(ECO_$(1)
 
 eco-$(1): $$(ECO_$(1)_EQUIV)
 
-$$(ECO_$(1)_DIR)/round1/mmu.odb: $$(ECO_BASE_DIR)/mmu.odb
+ECO_$(1)_BASE     ?= $$(ECO_BASE_DIR)
+ECO_$(1)_SETTINGS ?= $$(LAYOUT_SETTINGS)
+
+$$(ECO_$(1)_DIR)/round1/mmu.odb: $$(ECO_$(1)_BASE)/mmu.odb
 $$(ECO_$(1)_DIR)/round2/mmu.odb: $$(ECO_$(1)_DIR)/round1/mmu.odb
 $$(ECO_$(1)_DIR)/round3/mmu.odb: $$(ECO_$(1)_DIR)/round2/mmu.odb
 
@@ -213,11 +214,11 @@ $$(ECO_$(1)_DIR)/round%/settings.txt: FORCE
 
 $$(ECO_$(1)_DIR)/round%/mmu.odb: flow/eco.tcl $$(LIB_TCL) $$(SDC_FILE) $$(ECO_$(1)_DIR)/round%/settings.txt
 	mkdir -p $$(@D) && BUILD_DIR=$$(@D) ECO_START=$$(filter %.odb,$$^) CLK_PERIOD=$$(ECO_$(1)_PERIOD) \
-	  $$(ECO_$(1)_ROUND$$*) $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
+	  LAYOUT_SETTINGS=$$(ECO_$(1)_SETTINGS) $$(ECO_$(1)_ROUND$$*) $$(PNR) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
 
 # Each round's netlist against the base's, register by register
-$$(ECO_$(1)_DIR)/round%/equiv/report.json: $$(ECO_$(1)_DIR)/round%/mmu.odb $$(ECO_BASE_DIR)/mmu.odb
-	$$(EQUIV_ENV) tools/equiv_eco.sh $$(@D) $$(ECO_BASE_DIR)/mmu.v $$(<D)/mmu.v
+$$(ECO_$(1)_DIR)/round%/equiv/report.json: $$(ECO_$(1)_DIR)/round%/mmu.odb $$(ECO_$(1)_BASE)/mmu.odb
+	$$(EQUIV_ENV) tools/equiv_eco.sh $$(@D) $$(ECO_$(1)_BASE)/mmu.v $$(<D)/mmu.v
 
 # Hand-off views. The last round stands in for the fill stage, so that the base's own final and
 # model scripts write them.
@@ -231,17 +232,35 @@ $$(ECO_$(1)_DIR)/9_fill.odb: $$(ECO_$(1)_DIR)/round$$(ECO_$(1)_ROUNDS)/mmu.odb $
 
 $$(addprefix $$(ECO_$(1)_DIR)/,$$(FINAL_VIEWS)) &: flow/final.tcl $$(LIB_TCL) $$(ECO_$(1)_DIR)/9_fill.odb $$(SDC_FILE) constraints/mmu_shift.sdc
 	mkdir -p $$(ECO_$(1)_DIR)/logs && BUILD_DIR=$$(ECO_$(1)_DIR) CLK_PERIOD=$$(ECO_$(1)_PERIOD) \
-	  $$(PNR) flow/final.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/final.log
+	  LAYOUT_SETTINGS=$$(ECO_$(1)_SETTINGS) $$(PNR) flow/final.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/final.log
 
 $$(ECO_$(1)_DIR)/mmu_%.lib: flow/model.tcl $$(ECO_$(1)_DIR)/mmu.odb $$(ECO_$(1)_DIR)/mmu_%.spef $$(SDC_FILE)
 	mkdir -p $$(ECO_$(1)_DIR)/logs && BUILD_DIR=$$(ECO_$(1)_DIR) CLK_PERIOD=$$(ECO_$(1)_PERIOD) MODEL_CORNER=$$* \
-	  $$(PNR) flow/model.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/model_$$*.log
+	  LAYOUT_SETTINGS=$$(ECO_$(1)_SETTINGS) $$(PNR) flow/model.tcl 2>&1 | tee $$(ECO_$(1)_DIR)/logs/model_$$*.log
 endef
 
 .PHONY: FORCE
 FORCE:
 
 $(foreach grade,$(ECO_GRADES),$(eval $(call eco_grade,$(grade))))
+
+# The derivative's routed layout takes one ECO round of its own, which mends what its routing left
+# (run record "2:1 layout") and proves the result equal to the layout's netlist. Its hand-off views
+# come from that round, by the same rules as a speed grade's.
+ECO_2to1_DIR      := $(DERIVATIVE_DIR)
+ECO_2to1_BASE     := $(DERIVATIVE_LAYOUT_DIR)
+ECO_2to1_SETTINGS := $(DERIVATIVE_SETTINGS)
+ECO_2to1_PERIOD   := $(DERIVATIVE_PERIOD)
+ECO_2to1_ROUNDS   ?= 1
+ECO_2to1_ROUND1   :=
+
+$(eval $(call eco_grade,2to1))
+
+# The layout's own make builds its database; within that make this rule must not stand
+ifneq ($(BUILD_DIR),$(DERIVATIVE_LAYOUT_DIR))
+$(DERIVATIVE_LAYOUT_DIR)/mmu.odb: FORCE
+	+$(derivative) $@
+endif
 
 # The 145 MHz rounds keep their older target name
 .PHONY: eco
@@ -289,6 +308,7 @@ frozen-pins: $(REFERENCE_DIR)/fingerprint.txt
 # Dry run of the region lock's spare planner on the routed base: each of the 24 regions must
 # find its gates within the reach limit of its clock gate, with every cell type keeping its reach
 LOCK_DRY_DIR   ?= $(BUILD_DIR)/reports
+LOCK_DRY_DEF   ?= $(BUILD_DIR)/mmu.def
 LOCK_DRY_LIMIT ?= 230
 
 lock_plan = python3 flow/lock_plan.py $(1) flow/spares.tcl $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -296,7 +316,7 @@ lock_plan = python3 flow/lock_plan.py $(1) flow/spares.tcl $(PLATFORM_DIR)/lef/s
 
 .PHONY: reference frozen-pins lock-plan-dry lock-plan-dry-broken power-study
 
-$(LOCK_DRY_DIR)/region_lock_plan.txt: $(BUILD_DIR)/mmu.def flow/lock_plan.py flow/spares.tcl
+$(LOCK_DRY_DIR)/region_lock_plan.txt: $(LOCK_DRY_DEF) flow/lock_plan.py flow/spares.tcl
 	mkdir -p $(@D) && $(call lock_plan,$<) > $@
 
 lock-plan-dry: $(LOCK_DRY_DIR)/region_lock_plan.txt
@@ -330,15 +350,30 @@ own-checks: check-floorplan check-floorplan-broken check-floorplan-shape-broken 
 # because its settings are the first user of the shared flow scripts' settings after the base
 ci-2to1:
 	+$(derivative) check-floorplan check-floorplan-broken check-floorplan-shape-broken
-	signoff run signoff/mmu_2to1.toml --early $(DERIVATIVE_DIR)/4_place.def --out $(CI_DIR)/early-2to1
+	signoff run signoff/mmu_2to1.toml --early $(DERIVATIVE_LAYOUT_DIR)/4_place.def --out $(CI_DIR)/early-2to1
+
+# The floorplan must stop on a north gap under 200 um: the derivative with the four tag SRAMs in a
+# row on the north edge
+GAP_BROKEN_DIR ?= build/gap-broken
+
+.PHONY: floorplan-gap-broken
+
+floorplan-gap-broken: $(DERIVATIVE_LAYOUT_DIR)/1_setup.odb
+	rm -rf $(GAP_BROKEN_DIR) && mkdir -p $(GAP_BROKEN_DIR)
+	cp $< $(GAP_BROKEN_DIR)/
+	! BUILD_DIR=$(GAP_BROKEN_DIR) LAYOUT_SETTINGS=tests/cases/mmu_2to1_north_row.tcl PIN_PLACEMENT= \
+	  CLK_PERIOD=$(DERIVATIVE_PERIOD) $(PNR) flow/floorplan.tcl > $(GAP_BROKEN_DIR)/floorplan.log 2>&1
+	grep "port gap of .* um is under the 200 um" $(GAP_BROKEN_DIR)/floorplan.log
 
 # The own checks of the derivative's routed database and netlist
 define derivative_checks
++$(MAKE) floorplan-gap-broken
 +$(derivative) check-floorplan check-floorplan-broken check-floorplan-shape-broken
 +$(derivative) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(DERIVATIVE_DIR)/mmu.v
-+$(derivative) check-spares check-spares-broken
-+$(derivative) lock-plan-dry lock-plan-dry-broken
-+$(derivative) tree-reports REPORT_SPEF_DIR=build/signoff/mmu_2to1/parasitics
++$(derivative) check-spares check-spares-broken SPARE_DB=$(DERIVATIVE_DIR)/mmu.odb
++$(derivative) lock-plan-dry lock-plan-dry-broken LOCK_DRY_DEF=$(DERIVATIVE_DIR)/mmu.def LOCK_DRY_DIR=$(DERIVATIVE_DIR)/reports
++$(derivative) tree-reports REPORT_DB=$(DERIVATIVE_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_2to1/parasitics \
+  REPORT_OUT=$(DERIVATIVE_DIR)/reports/trees
 
 endef
 

@@ -27,7 +27,7 @@ proc tree_of {port} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
           set output_level [expr {$level + 1}]
           dict set buffers [$inst getName] $output_level
         } elseif {[string match *lgcp* $master] && $pin eq "CLK"} {
