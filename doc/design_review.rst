@@ -545,6 +545,135 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        -0.104 ns); the timing model check on all three revisions.
      - closed, release 2.1
 
+   * - R46
+     - In the 2:1 outline a north row of the four tag SRAMs leaves 145 um of
+       the 1,852 um core for the core ports, under the specification's 200 um
+       for 190 pins and their port logic, and the floorplan stopped only below
+       111.2 um (the pins alone), so it would have built it.
+     - high
+     - The derivative keeps a north gap of 200 um or more, and the floorplan
+       stops below ``north_gap_min`` (200 um) for every configuration. No
+       SRAM row of the derivative stands on the north edge between TAG0 and
+       TAG2.
+     - ``make check-floorplan`` on the derivative (north span at least
+       200 um and clear of SRAMs); ``make floorplan-gap-broken``, in which
+       the floorplan stops on a north row of the four tag SRAMs (145.0 um).
+     - open
+   * - R47
+     - Putting every spare flop on a free-running leaf brings back release
+       1.2's branches of their own (0.52 mW, run record "Power recovery")
+       with about 0.6 mW of margin at 145 MHz, and those flops count in the
+       0.30 ns skew.
+     - high
+     - A spare flop joins a free-running ``clk`` leaf only where one with room
+       lies within 100 um, otherwise the nearest leaf, as the base does. The
+       rule, its reach, its cost and how many flops stay on gated leaves are
+       in run record "2:1 layout". R29 stays open for the rest.
+     - Sign-off's power on the derivative against its 14.3 mW goal; the tree
+       reports; ``make check-spares``.
+     - open
+   * - R48
+     - The derivative's limits first bound only the die area, which any shape
+       meets (1,800 x 968.6 um passes), and the specification's 0.30 ns skew
+       was held by no failing check (``make tree-reports`` only printed), so
+       shape, skew and power would be judged by reading alone.
+     - high
+     - Die width and height windows join the area goal in the locked limits.
+       ``make check-floorplan`` checks the aspect to within a row and fails
+       on a wrong shape of the right area. The tree reports fail above 0.30 ns
+       of skew or six reset or scan enable levels. A goal holds power at
+       14.3 mW in ``signoff/mmu_2to1.toml``.
+     - ``make check-floorplan-shape-broken`` (2:1 at 1,794.7 x 971.5 um fails
+       on the aspect), ``make tree-reports-broken``, sign-off's goals.
+     - open
+   * - R49
+     - The static IR drop is locked at 3% per rail while the requirements
+       share the IR limit between levels.
+     - medium
+     - None. The block is flat, one level, and the requirements give it 3%
+       per rail.
+     - Sign-off's IR check on the derivative.
+     - open
+   * - R50
+     - CI would leave the derivative out, while this work turns the flow's
+       scripts into shared settings that a later change can break for it.
+     - medium
+     - CI places the derivative and runs its floorplan checks and the early
+       sign-off on its placed DEF, within the 20 minute aim.
+     - ``.ci/run`` on a clean checkout.
+     - open
+   * - R51
+     - The derivative's first spare grid, 8 x 4 pools over the whole core,
+       put its targets 231.5 um apart across and 229.6 um up, so a grid
+       cell's centre lay 230.5 um from the nearest target, over the 230 um
+       limit before any pool moved. On the routed derivative every gate type
+       was 241.6 um from a cell at (934, 456) um, and the lock planner then
+       stopped on a Python error instead of a FAIL line.
+     - medium
+     - An 8 x 5 grid, whose cell centres lie 207.6 um from a target. The
+       lock planner reports a reach broken before it takes a spare as a FAIL
+       line, and prices a slot beyond the reach limit from its region's clock
+       gate so high that it is taken last, since wire alone took spares
+       beside an enable driver far from the gate. The derivative's region
+       gate pools stand at the regions' registers, where the tree builder
+       puts the gates.
+     - ``make check-spares`` and ``make lock-plan-dry`` on the derivative,
+       and their ``-broken`` targets.
+     - open
+   * - R52
+     - Parted by fanout room alone, the four east SRAMs' clock pins hung on a
+       branch net of about 2,000 um, past the 400 um buffer distance. Without
+       the lead trim the tree stage read their clock slews at 0.88 to 2.11 ns
+       against the macro's 0.595 ns limit, hold repair put a 1.41 ns delay
+       cell on an address net that SRAMs of very different clock arrival
+       share, and the worst end was that address at +0.053 ns in the flow's
+       final report.
+     - medium
+     - Each parted SRAM gets a buffer of its own beside its clock pin, then
+       delay cells that trim its lead over its capture flops to about 0.3 ns.
+       No stage stops on a clock slew fault by itself; sign-off's slew check
+       covers it.
+     - Sign-off's electrical and slack checks on the derivative; the SRAM
+       clock reports of each stage.
+     - open
+   * - R53
+     - All four ways' TLB capture registers sit behind one clock gate in the
+       middle of the block, so an SRAM can share the tree with them only down
+       to that gate's input. Run record "2:1 floorplan" claimed that the
+       unshared parts were a few tens of um apart, while for ways 2 and 3
+       they held about 1.3 ns on each side, and the derates cost about
+       0.14 ns on those reads. The same record gave the north port gap as the
+       1,018.6 um free of SRAMs, while the pin region is 315 um.
+     - low
+     - The record gives the parting point, the unshared delays and their
+       cost as sign-off measures them, and both gap figures. A lower parting
+       needs a gate for each way, which the frozen netlist does not have.
+     - Run records "2:1 floorplan" and "2:1 layout".
+     - open
+   * - R54
+     - The specification described only the base: no figure of the
+       derivative's spare grid against the 230 um limit, its SRAM clock plan,
+       its region room, its pin spans or its strap offsets stood outside the
+       settings and the run record.
+     - low
+     - A section on the derivative in the specification.
+     - The section "The 2:1 derivative", read against
+       ``flow/settings/mmu_2to1.tcl``, with ``make check-floorplan`` holding
+       the placed design to the settings.
+     - open
+
+
+Rows R46 to R50 come from the review of the 2:1 derivative's plan, before its
+layout. Rows R51 to R54 come from a review of the chosen plan against the
+specification, worked through the routed derivative: normal operation, scan
+shift, the reset trees, the clock entry on the west edge and the far end of
+the tree, hold at the fast corner, the SRAM clocks and their lead, pin
+access, the grid, the spare pools at the new corners and beside the SRAMs,
+and the budgets. It found these sound on the layout with the lead trim:
+setup and hold in both modes, the clock skew (0.136 ns in 9 levels), the
+reset and scan enable trees (5 levels), scan shift at 40 ns, the port
+budgets, the SRAM read budgets, the region check (+0.941 ns), the crossing
+bound, pin access and the static IR drop at the middle of the core.
 Rows R33 to R45 come from the review of the 160 MHz plan, which hunted faults
 through hold at the fast corner after resizing, scan shift with resized cells
 and delayed capture clocks, the spare pools, the Liberty view at 6.25 ns, the

@@ -14,7 +14,10 @@ clock tree. The base revision is closed at 140 MHz. The others are the same
 database after timing ECO rounds for 145 MHz and for 160 MHz, for use once the
 core is signed off at that speed. The 160 MHz revision adds 12 delay buffers
 to the clock tree's leaves and resizes 39 buffers and inverters. Any of the
-three can be dropped in without a change to the chip floorplan.
+three can be dropped in without a change to the chip floorplan. A fourth
+configuration, the 2:1 derivative, is the same netlist laid out again in a
+2:1 outline for a second chip and closed at 145 MHz (see "The 2:1
+derivative").
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +50,21 @@ three can be dropped in without a change to the chip floorplan.
      - 14.69 mW
      - 12 clock delay buffers added, 39 cells resized, 18 of them moved
      - ``make views-160``, ``build/mmu_160``
+   * - 2:1 derivative, 145 MHz
+     - 6.896 ns
+     - +0.384 ns
+     - +0.042 ns
+     - 14.12 mW
+     - laid out anew from the same netlist
+     - ``make views-2to1``, ``build/mmu_2to1``
 
 The figures are sign-off's, from the release run of release 2.1 (commit
 c1553a5), in which the base and the 145 MHz revision read as in release 2.0.
-Each revision has the full set of views listed under Views. Pins, pin order,
+The derivative's figures are from its sign-off run with ``--record``, whose
+figures stand in ``runs/signoff.csv`` (run record "2:1 layout"). Each
+configuration has the full set of views listed under Views. Pins, pin order,
 outline, ports, macros, spare cells and the top-metal power grid are the same
-in all three.
+in the three revisions of the 4:1 outline.
 
 Release 2.0 is a new set of masks for both revisions, laid out again to
 lower the block's power on the workload. Its function, pins, pin order,
@@ -316,7 +328,8 @@ again from the block's new figure after any rebuild.
 Views
 -----
 
-The three revisions are built by make from the repository alone.
+The three revisions and the 2:1 derivative are built by make from the
+repository alone.
 
 ========== ============ =================== ==================
 Revision   ``clk``      Make target         Folder
@@ -324,6 +337,7 @@ Revision   ``clk``      Make target         Folder
 Base       140 MHz      ``make views``      ``build/mmu``
 ECO        145 MHz      ``make views-145``  ``build/mmu_145``
 ECO        160 MHz      ``make views-160``  ``build/mmu_160``
+2:1        145 MHz      ``make views-2to1`` ``build/mmu_2to1``
 ========== ============ =================== ==================
 
 Each folder holds the views below. The timing corners are slow (1.08 V,
@@ -527,6 +541,234 @@ following results at all three revisions:
   check against the clock pin and holds the capture clock's insertion. The
   chip must treat both resets as asynchronous, as the block does, and rely on
   the block's own bound for their release.
+
+The 2:1 derivative
+------------------
+
+The derivative (configuration ``mmu_2to1``) is the frozen netlist of release
+2.1 laid out again for a second chip, which has a 2:1 slot with the core still
+to the north and the interconnect to the south. It is closed at 145 MHz
+(``clk`` period 6.896 ns) from the start and has no 140 MHz version. The die
+is 1,867.32 x 933.66 um, exactly 2:1 with the long axis east-west. The core
+is 1,851.96 x 918.54 um and holds 243 rows of 3.78 um, with margins of
+7.68 um east and west and 7.56 um north and south. The origin is the die's
+lower left corner, and every position below counts from it.
+
+The base's SRAM rows are wider than this core, so the SRAMs stand in two way
+columns against the west and east edges (ways 0 and 1 in the west column,
+ways 2 and 3 in the east one), and the two walk caches face each other at the
+foot of the middle column. Run record "2:1 floorplan" gives the reasons.
+
+The derivative's layout takes one ECO round on its routed database, which
+added three buffers and resized one cell to mend a slew, and its hand-off
+views come from that round. It passed sign-off, and its figures in this
+document are those of that run (run record "2:1 layout").
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port is on the same edge as in the base, in the same order along it,
+and every bus runs bit 0 first, west to east on the north and south edges and
+south to north on the west edge. The east edge has no pins. The pins are not a
+replay of release 1.2's placement as the base's are. The flow places them in
+the span that the derivative's settings give each edge. The core ports take
+the west part of the north gap between the upper tag SRAMs, the AXI port the
+gap between the west column and the lower walk cache, and the clocks, resets
+and scan pins the band between way 1's tag and data SRAMs. The tables give
+the centres of each port's first and last pin, from the routed DEF that the
+derivative's sign-off run checked. The pin order view (``mmu.pins``) holds
+every pin in the same form as the base's.
+
+.. list-table:: North edge, Metal2, pin centres at y = 933.30 um, 0.96 um pitch
+   :header-rows: 1
+   :widths: 28 10 31 31
+
+   * - Port, after ``if_`` or ``ls_``
+     - Pins
+     - ``if_`` ports, x (um)
+     - ``ls_`` ports, x (um)
+   * - ``req_valid``
+     - 1
+     - 567.84
+     - 659.04
+   * - ``req_type``
+     - 4
+     - 568.80 to 571.68
+     - 660.00 to 662.88
+   * - ``req_asid``
+     - 9
+     - 572.64 to 580.32
+     - 663.84 to 671.52
+   * - ``req_vaddr``
+     - 32
+     - 581.28 to 611.04
+     - 672.48 to 702.24
+   * - ``req_ready``
+     - 1
+     - 612.00
+     - 703.20
+   * - ``rsp_valid``
+     - 1
+     - 612.96
+     - 704.16
+   * - ``rsp_fault``
+     - 1
+     - 613.92
+     - 705.12
+   * - ``rsp_cause``
+     - 4
+     - 614.88 to 617.76
+     - 706.08 to 708.96
+   * - ``rsp_attr``
+     - 8
+     - 618.72 to 625.44
+     - 709.92 to 716.64
+   * - ``rsp_paddr``
+     - 34
+     - 626.40 to 658.08
+     - 717.60 to 749.28
+
+.. list-table:: South edge, Metal2, pin centres at y = 0.36 um, 0.96 um pitch
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Port
+     - Pins
+     - x (um)
+   * - ``m_axi_arvalid``
+     - 1
+     - 553.44
+   * - ``m_axi_arready``
+     - 1
+     - 554.40
+   * - ``m_axi_arid[0]``
+     - 1
+     - 555.36
+   * - ``m_axi_araddr``
+     - 34
+     - 556.32 to 588.00
+   * - ``m_axi_rvalid``
+     - 1
+     - 588.96
+   * - ``m_axi_rready``
+     - 1
+     - 589.92
+   * - ``m_axi_rid[0]``
+     - 1
+     - 590.88
+   * - ``m_axi_rresp``
+     - 2
+     - 591.84 to 592.80
+   * - ``m_axi_rlast``
+     - 1
+     - 593.76
+   * - ``m_axi_rdata``
+     - 32
+     - 594.72 to 624.48
+   * - ``fault_irq``
+     - 1
+     - 625.44
+
+.. list-table:: West edge, Metal3, pin centres at x = 0.36 um, 0.84 um pitch
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Port
+     - Pins
+     - y (um)
+   * - ``axi_clk``
+     - 1
+     - 290.22
+   * - ``axi_rst_n``
+     - 1
+     - 291.06
+   * - ``scan_in``
+     - 8
+     - 291.90 to 297.78
+   * - ``scan_out``
+     - 8
+     - 298.62 to 304.50
+   * - ``scan_en``
+     - 1
+     - 305.34
+   * - ``test_mode``
+     - 1
+     - 306.18
+   * - ``rst_n``
+     - 1
+     - 307.02
+   * - ``clk``
+     - 1
+     - 307.86
+
+Power and clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are VDD and VSS, 12 straps each on TopMetal2, 2.2 um wide and
+running east-west from x = 7.68 to 1,859.52 um. Each strap therefore ends at
+the core's west and east sides, and none reaches the north or south edge. The
+VSS straps are centred at y = 51.03 to 882.63 um and the VDD straps at
+y = 88.83 to 920.43 um, each net at a 75.6 um pitch, so the two nets alternate
+every 37.8 um. The chip grid joins them on TopMetal2, as for the base. Below
+them, TopMetal1 straps of the same width and pitch run north-south, 25 of VSS
+centred at x = 26.46 to 1,840.86 um and 24 of VDD at x = 64.26 to
+1,803.06 um. The first strap of each layer is centred 18.78 um (TopMetal1)
+and 43.47 um (TopMetal2) from the core's west and south sides, where the base
+has 13.6 um for both.
+
+The derivative's sign-off run measured a static IR drop of 0.075% (0.90 mV of
+1.2 V) inside the block at the workload's power, which leaves the chip's grid
+2.92% of each rail.
+
+The derivative has a clock tree of its own. Its insertion delays, as defined
+under Clocks, are those of its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``axi_clk`` mean
+   * - Slow, 1.08 V, 125 °C
+     - 2.092 ns
+     - 1.037 ns
+   * - Typical, 1.20 V, 25 °C
+     - 1.311 ns
+     - 0.654 ns
+   * - Fast, 1.32 V, -40 °C
+     - 0.867 ns
+     - 0.434 ns
+
+At the slow corner the ``clk`` skew is 0.247 ns, and the port registers are
+within 0.141 ns of the mean ``clk`` arrival.
+
+Against the base
+~~~~~~~~~~~~~~~~
+
+These are as in the base:
+
+* the function, the RTL and the netlist
+* the ports, the edge of each, and the order of pins and bus bits along it
+* the clocks and resets, with the rules given under Clocks and Resets
+* the eight scan chains with their clocks and lengths (from the flow's scan
+  chain report of the derivative's build), although the flops along each
+  chain are ordered anew for the new placement
+* the port budgets as shares of the period, so the 145 MHz column of Boundary
+  timing applies, and the written functional constraints differ from the
+  145 MHz revision's only in their reference registers
+* the set of hand-off views and their file names
+
+These differ:
+
+* the outline, die and core
+* every pin position
+* the SRAM arrangement
+* the power strap offsets and counts
+* the clock tree and its insertion delays
+* the spare pools, which keep the base's content, on an 8 x 5 grid over the
+  whole core: 55 pools against the base's 47
+* every timing view (Liberty, SPEF and netlists), so the chip's timing must
+  be run on the derivative's own views
 
 What the block leaves to the chip
 ---------------------------------

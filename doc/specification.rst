@@ -1370,7 +1370,7 @@ own settings, ``flow/settings/mmu_2to1.tcl``, and the run record
 The outline follows the derivation above with the die twice as wide as it is
 tall: 243 rows, a core of 1,851.96 x 918.54 um and a die of
 1,867.32 x 933.66 um at 53.0%. A row of five SRAMs (2,263 um) is wider than
-the core, and a north row of the four tag SRAMs would leave 125 um for the
+the core, and a north row of the four tag SRAMs would leave 145 um for the
 core ports, so the SRAMs stand in two way columns instead:
 
 .. code-block:: text
@@ -1422,16 +1422,23 @@ is taken off while the tree is built and put back after it, with the tree's
 buffers inside its box as members, because in a box this deep the tree's
 buffers would otherwise land outside it, far from their registers. Each
 SRAM's clock pin moves to the tree net that feeds its capture flops' clock
-gate, so that the SRAM and its capture flops part next to the way, and a
-short chain of delay cells beside the SRAM's clock pin keeps its lead over its
-capture flops at about 0.3 ns. The ``clk`` tree is 9 levels deep at the tree
-stage, against the base's 13.
+gate, the deepest point that it can share with them, since one gate serves
+the read registers of all four TLB ways. A buffer of its own and a short
+chain of delay cells beside the SRAM's clock pin then keep its lead over its
+capture flops at about 0.3 ns, so that its address and data inputs keep
+their time. The ``clk`` tree is 9 levels deep at the tree stage, against the
+base's 13.
 
 The grid keeps the base's straps and pitch (75.6 um on TopMetal1 and
-TopMetal2), centred on the core, so the TopMetal2 straps carry supply pins on
-the west and east edges and the far end of the grid is the middle of the
-core. The spare pools keep the base's content and count, with the grid of 32
-pools spread 8 x 4 over the whole core and moved off the SRAMs.
+TopMetal2), centred on the core with offsets of 18.78 and 43.47 um, so the 12
+TopMetal2 straps carry supply pins on the west and east edges and the far end
+of the grid is the middle of the core. The spare pools keep the base's
+content. Their grid spans the whole core, SRAMs included, and a grid target on
+an SRAM moves to the nearest free rows, so the grid is 8 x 5: its cell centres
+lie 115.7 + 91.9 = 207.6 um from a target, within the 230 um reach. An 8 x 4
+grid, the base's count of 32, would leave them at 230.5 um. That gives 40 grid
+pools and 55 in all. The region gates' five pools stand at the regions'
+registers, where the tree builder moves the gates.
 
 Region lock
 -----------

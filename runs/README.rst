@@ -538,3 +538,63 @@ the sign-off command.
      - 0
      - 438,760 and 439,255 um² cells
      - release
+   * - 2:1 floorplan study, two way columns
+     - 98919de
+     - global route
+     - +0.790, flow
+     - 0
+     - not run
+     - 127
+     - not run
+     - region box 666 x 461 um
+     - 2:1 floorplan
+   * - 2:1 floorplan study, three SRAM rows
+     - 98919de
+     - global route
+     - +0.718, flow
+     - 0
+     - not run
+     - 1,857
+     - not run
+     - region box 1,646 x 187 um
+     - 2:1 floorplan
+   * - 2:1 derivative, first full layout
+     - not committed, before 72095e2
+     - sign-off, stopped after the electrical check
+     - +0.670, flow
+     - 0
+     - +0.076, flow
+     - 0
+     - not run
+     - not recorded
+     - 2:1 layout
+   * - 2:1 derivative with the SRAM lead trim
+     - 72095e2
+     - sign-off, FAIL on electrical (port buffer) and record
+     - +0.839
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 437,130 um² cells
+     - 2:1 layout
+   * - 2:1 derivative with the 8 x 5 spare grid and SRAM clock buffers
+     - b835674
+     - sign-off, stopped after the electrical check (slew on 3 pins)
+     - +0.325, flow
+     - 0
+     - +0.049, flow
+     - 0
+     - not run
+     - not recorded
+     - 2:1 layout
+   * - 2:1 derivative with its ECO round, ``--record``
+     - the commit of run record "2:1 layout"
+     - sign-off, PASS
+     - +0.384
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 438,927 um² cells
+     - 2:1 layout

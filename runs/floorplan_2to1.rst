@@ -30,8 +30,9 @@ Why the base's rows no longer fit
 ---------------------------------
 
 A row of the base is 4 x 416.64 + 596.48 = 2,263 um of SRAMs, wider than the
-1,852 um core. A north row of the four tag SRAMs alone, 20 um apart, leaves
-1,852 - 1,667 - 60 = 125 um for the core ports, under the 200 um that the
+1,852 um core. A north row of the four tag SRAMs alone, in two pairs 20 um apart,
+leaves 1,852 - 1,667 - 40 = 145 um for the core ports (the floorplan reads 145.0 um
+and stops, ``make floorplan-gap-broken``), under the 200 um that the
 specification's section "Pins" asks for the 190 core-port pins and their port
 logic (181 um of Metal2 at two tracks a pin). The 2:1 core is 918 um deep, so
 three rows of SRAMs fit across it, or two way columns with stacked SRAMs.
@@ -110,11 +111,16 @@ globally again for the wire and congestion figures
      - 90%
      - 100%
      - 117%
-   * - North port gap (um)
+   * - North port gap free of SRAMs (um)
      - 1,018.6
      - 1,018.6
      - 1,851.8
      - 1,851.8
+   * - North pin region (um)
+     - 315.4
+     - 315.4
+     - 399.8
+     - 399.8
    * - Walker cells from the AXI pins' centre, mean / largest (um)
      - 773 / 1,679
      - 776 / 1,681
@@ -133,7 +139,7 @@ globally again for the wire and congestion figures
 
 Timing does not decide between them: both keep over 0.6 ns of setup slack at
 6.896 ns in every class. Routing does. In the rows, every signal between the
-ports, the ways and the walker passes the 125 um openings in the tag and data
+ports, the ways and the walker passes the 145 um openings in the tag and data
 rows, and global routing leaves 1,857 tracks short, 117% of what detailed
 routing can fill next to the openings. The columns leave the middle column
 open from north to south and route the SRAM pins from its sides, with 127
@@ -234,25 +240,30 @@ gaps beside the walk caches. The tree is 9 levels deep for ``clk`` and 6 for
 ``axi_clk``, against 13 and 7 in the base, with 1.57 to 1.66 ns of latency at
 the tree stage against 1.91 to 2.18 ns.
 
-Each SRAM's capture flops sit behind a clock gate, and an SRAM cannot share a
-branch below that gate. The plan (``sram_clock_plan parted``) moves the SRAM's
+The read registers of all four TLB ways sit behind one clock gate
+(``dout_gate``) in the middle of the block, and those of the walk cache behind
+one more, so an SRAM can share the tree with its capture registers only down
+to that gate's input. The plan (``sram_clock_plan parted``) moves each SRAM's
 clock pin to the tree net that feeds the gate, or the next net up with room
-under the fanout limit of 8, so that the SRAM and its capture flops part where
-the gate branches off, next to the way, instead of at level 5 of 13 as in the
-base. Parted there, an SRAM led its capture flops by 0.68 to 1.43 ns after
-global route, the gate and the levels below it. That lead came off the
-SRAM's address and data inputs: in the first full layout with it, the slow
-corner's worst end was the address of way 2's data SRAM at +0.053 ns, behind
-a 1.38 ns hold delay cell that repair had put on an address net which SRAMs
-of very different clock arrival share. A short chain of delay cells beside
-each SRAM's clock pin now trims its lead to about 0.3 ns (``sram_clock_lead``,
-42 cells for the ten SRAMs, leads of 0.32 to 0.38 ns at the tree stage), and
-that layout's worst end rose to +0.832 ns. The unshared part of the SRAM's
-branch is then these cells beside the SRAM, and of the capture flops' branch
-the gate and its short local tree, so the separate derates act on cells a few
-tens of um apart rather than on long branches across the block. Sign-off's
-figures for the read paths are in the run record of the derivative's
-sign-off.
+under the fanout limit of 8. Parted there, an SRAM led its capture flops by
+0.68 to 1.43 ns after global route: the gate and the levels below it. That
+lead came off the SRAM's address and data inputs. In the first full layout
+with it, the four east SRAMs hung on a branch net of about 2,000 um, their
+clock slews read up to 2.11 ns at the tree stage, hold repair put a 1.41 ns
+delay cell on an address net that SRAMs of very different clock arrival
+share, and the flow's final report read the worst end at that address,
++0.053 ns. Each parted SRAM now gets a buffer of its own beside its clock
+pin and then delay cells that trim its lead to about 0.3 ns
+(``sram_clock_lead``); with that the flow's final report read +0.832 ns.
+
+This does not part the SRAMs low in the tree. Their branch leaves the
+capture registers' branch at level 1 or 2, and for ways 2 and 3 sign-off
+timed about 1.3 ns on each side apart from the shared path, so the 5% derates
+cost about 0.14 ns on those reads, no less than the 0.12 ns of the base at
+6.25 ns (run record "160 MHz timing ECO"). A lower parting needs a clock gate
+for each way, which the frozen netlist does not have. The read paths meet
+6.896 ns with margin all the same, because the lead adds to them; sign-off's
+figures are in run record "2:1 layout".
 
 Power grid, spare pools and keep-outs
 -------------------------------------
@@ -266,12 +277,20 @@ grid is the middle of the core, 934 um from either edge, against 1,323 um in
 the base. The SRAM grid is the base's: Metal5 stripes at 12 um across each
 SRAM's Metal4 supply pins.
 
-The spare pools keep the base's content and count: an 8 x 4 grid over the
-whole core (32 pools, as the base's 16 x 2 over its band), one pool at the
-north and the south pins, and the base's 13 unit pools, 47 in all. A grid
+The spare pools keep the base's content: a grid over the whole core, one pool
+at the north and one at the south pins, and the base's 13 unit pools. A grid
 target that falls on an SRAM moves to the nearest free pair of rows; the
-first row of targets, for example, moved about 14 um up, off DATA1 and the
-lower walk cache.
+first row of targets, for example, moved about 37 um up, off DATA1 and the
+lower walk cache. An 8 x 4 grid would have kept the base's count of 32 grid
+pools, but since the grid spans the SRAMs too, its cell centres lie
+115.7 + 114.8 = 230.5 um from the nearest target, and the routed layout read
+241.6 um for every gate type (design review R51). The grid is 8 x 5, whose
+cell centres lie 207.6 um from a target: 40 grid pools and 55 in all, against
+the base's 47, and ``make check-spares`` reads 208 um for every gate type.
+The region gates' five pools stand at the regions' registers rather than at
+the gates, because placement leaves the 24 region clock gates at the box's
+north-west corner and the tree builder moves each to its registers, 300 um
+away.
 
 Keep-outs are the base's: rows stop 7.56 um from an SRAM's pin edge and
 2.88 um from its sides, and every gap of less than two channels between SRAMs

@@ -49,3 +49,19 @@ mmu_160,setup_slack_ns,0.047595
 mmu_160,synth_cells,18242
 mmu_160,timed_endpoints,20494
 mmu_160,wire_length_um,1.5766e+06
+mmu_2to1,bench_hit_latency_cycles,5
+mmu_2to1,bench_lookups_per_cycle,1
+mmu_2to1,bench_mix_end_ns,203811
+mmu_2to1,cell_area_um2,438927
+mmu_2to1,core_area_um2,1.70099e+06
+mmu_2to1,die_area_um2,1.74344e+06
+mmu_2to1,excepted_endpoints,4692
+mmu_2to1,exceptions,16
+mmu_2to1,hold_slack_ns,0.041644
+mmu_2to1,max_delays_ns,6.896
+mmu_2to1,period_ns,6.896
+mmu_2to1,power_mw,14.1239
+mmu_2to1,setup_slack_ns,0.383785
+mmu_2to1,synth_cells,18242
+mmu_2to1,timed_endpoints,20492
+mmu_2to1,wire_length_um,1.73322e+06
