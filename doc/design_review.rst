@@ -558,7 +558,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - ``make check-floorplan`` on the derivative (north span at least
        200 um and clear of SRAMs); ``make floorplan-gap-broken``, in which
        the floorplan stops on a north row of the four tag SRAMs (145.0 um).
-     - open
+     - closed, release 3.0
    * - R47
      - Putting every spare flop on a free-running leaf brings back release
        1.2's branches of their own (0.52 mW, run record "Power recovery")
@@ -571,7 +571,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        in run record "2:1 layout". R29 stays open for the rest.
      - Sign-off's power on the derivative against its 14.3 mW goal; the tree
        reports; ``make check-spares``.
-     - open
+     - closed, release 3.0 (14.12 mW); R29 open for the 30 flops on gated leaves
    * - R48
      - The derivative's limits first bound only the die area, which any shape
        meets (1,800 x 968.6 um passes), and the specification's 0.30 ns skew
@@ -585,7 +585,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        14.3 mW in ``signoff/mmu_2to1.toml``.
      - ``make check-floorplan-shape-broken`` (2:1 at 1,794.7 x 971.5 um fails
        on the aspect), ``make tree-reports-broken``, sign-off's goals.
-     - open
+     - closed, release 3.0
    * - R49
      - The static IR drop is locked at 3% per rail while the requirements
        share the IR limit between levels.
@@ -593,7 +593,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - None. The block is flat, one level, and the requirements give it 3%
        per rail.
      - Sign-off's IR check on the derivative.
-     - open
+     - closed, release 3.0 (0.075%)
    * - R50
      - CI would leave the derivative out, while this work turns the flow's
        scripts into shared settings that a later change can break for it.
@@ -601,7 +601,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - CI places the derivative and runs its floorplan checks and the early
        sign-off on its placed DEF, within the 20 minute aim.
      - ``.ci/run`` on a clean checkout.
-     - open
+     - closed, release 3.0 (CI 325 s)
    * - R51
      - The derivative's first spare grid, 8 x 4 pools over the whole core,
        put its targets 231.5 um apart across and 229.6 um up, so a grid
@@ -619,7 +619,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        puts the gates.
      - ``make check-spares`` and ``make lock-plan-dry`` on the derivative,
        and their ``-broken`` targets.
-     - open
+     - closed, release 3.0 (207.8 um; regions within 226.6 um)
    * - R52
      - Parted by fanout room alone, the four east SRAMs' clock pins hung on a
        branch net of about 2,000 um, past the 400 um buffer distance. Without
@@ -635,7 +635,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        covers it.
      - Sign-off's electrical and slack checks on the derivative; the SRAM
        clock reports of each stage.
-     - open
+     - closed, release 3.0; no stage stops on a clock slew by itself
    * - R53
      - All four ways' TLB capture registers sit behind one clock gate in the
        middle of the block, so an SRAM can share the tree with them only down
@@ -649,7 +649,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        cost as sign-off measures them, and both gap figures. A lower parting
        needs a gate for each way, which the frozen netlist does not have.
      - Run records "2:1 floorplan" and "2:1 layout".
-     - open
+     - record corrected, release 3.0; parting low open, see the fix
    * - R54
      - The specification described only the base: no figure of the
        derivative's spare grid against the 230 um limit, its SRAM clock plan,
@@ -660,8 +660,7 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - The section "The 2:1 derivative", read against
        ``flow/settings/mmu_2to1.tcl``, with ``make check-floorplan`` holding
        the placed design to the settings.
-     - open
-
+     - closed, release 3.0
 
 Rows R46 to R50 come from the review of the 2:1 derivative's plan, before its
 layout. Rows R51 to R54 come from a review of the chosen plan against the

@@ -598,3 +598,16 @@ the sign-off command.
      - 0
      - 438,927 um² cells
      - 2:1 layout
+   * - Release 3.0, ``make release`` from a clean checkout, four
+       configurations
+     - 510ca36
+     - sign-off under the release bars, PASS at all four, and every own
+       check; the three revisions' DEF and GDS equal to the release 2.1
+       fingerprints
+     - +0.788, +0.542, +0.048 and +0.384
+     - 0
+     - +0.075, and +0.042 on the derivative
+     - 0
+     - 0
+     - 438,760 (base and 145 MHz), 439,255 (160 MHz) and 438,927 um² (2:1) cells
+     - release

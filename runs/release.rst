@@ -35,9 +35,104 @@ only in the working copy where the releases were built. In a clone,
      - The 160 MHz revision, by two ECO rounds on the release 2.0 base
      - ``make release``, SIGNOFF PASS at all three revisions in 28 minutes
    * - 3.0
-     - not yet released
+     - 510ca36 (510ca36a9c2705df73e57106e3045b3bda775715)
      - The derivative in a 2:1 outline, closed at 145 MHz
-     - not yet run
+     - ``make release``, SIGNOFF PASS at all four configurations in 63 minutes
+
+Release 3.0
+===========
+
+Release 3.0 is commit 510ca36, which adds the 2:1 derivative ``mmu_2to1`` to
+the three revisions of release 2.1 (run records "2:1 floorplan" and "2:1
+layout"). ``make release`` ran on a fresh clone of that commit with an empty
+build folder: release 1.2 built from its own commit and checked against its
+fingerprints, synthesis of the RTL, the base, the 145 MHz round, both
+160 MHz rounds, the derivative's layout from its own settings and its ECO
+round, each round's equivalence proof, the views of all four, the whole
+sign-off of each under the release bars, then the project's own checks. It
+took 3,773 s (63 minutes) on 15 cores, shared for its first 5 minutes with a
+CI run, and ended with exit status 0.
+
+The verdicts, and the checks that took longest::
+
+   PASS  drc          3 of 3 items passed, 486 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  mutants      2 of 2 items passed, 461 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+   PASS  faults       3 of 3 items passed, 422 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_160: 32 passed; not applicable: rebuilt, levels
+   PASS  drc          3 of 3 items passed, 480 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_2to1: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found every figure of the four within its bar of
+``runs/signoff.csv``: the three revisions' rows from commit 870d6d9 and the
+derivative's from its ``--record`` run in the main checkout on the flow of
+this commit, whose DEF and GDS the release run rebuilt byte for byte.
+``eco/release_3.0.fingerprint`` holds the DEF and GDS fingerprints of all
+four from this run; the first six lines equal ``eco/release_2.1.fingerprint``,
+and ``make check-unchanged`` passed. ``signoff/pending`` is empty, and the
+lock check passed with the locked testbench and both locked limit files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 145 MHz revision
+     - 160 MHz revision
+     - 2:1 derivative
+   * - Setup, slow corner (ns)
+     - +0.788
+     - +0.542
+     - +0.048
+     - +0.384
+   * - Hold (ns)
+     - +0.075
+     - +0.075
+     - +0.075
+     - +0.042
+   * - Power on the workload (mW)
+     - 13.49
+     - 13.70
+     - 14.69
+     - 14.12
+   * - ECO cells touched
+     - not applicable
+     - 0
+     - 69
+     - 4
+   * - Wire length (m)
+     - 1.576
+     - 1.576
+     - 1.577
+     - 1.733
+
+The own checks of the derivative in the same run: ``make floorplan-gap-broken``
+(the floorplan stops at a 145.0 um gap), ``make check-floorplan`` and its
+broken and reshaped copies, the scan shift simulation through all 8 chains
+and the four-state reset test on its routed netlist, ``make check-spares``
+(every type within 207.8 um) and ``make lock-plan-dry`` (every region within
+226.6 um), the tree reports (skew 0.246 ns, mean insertion 2.093 ns, 12
+levels, 26 limits met), and ``make check-model`` on all four revisions' views
+within 2% of their periods. The base's tree reports met the 26 limits and
+failed on their broken copy (skew 2.272 ns, core reset 9 levels).
+
+.. code-block:: text
+
+   24 regions, farthest gate 226.6 um from its clock gate, limit 230 um
+   LOCK PLAN PASSED
+   TREE CHECK PASSED: 26 limits met
+   MODEL CHECK PASSED: 2232 of 2272 port results agree, 24 unread, 16 beyond the model's reach (LIMIT)
+   DEF and GDS of the three revisions as in release 2.1
+
+``.ci/run`` on a fresh clone of 510ca36 with an empty ``HOME`` passed in
+325 s, placing the derivative and running its floorplan checks and the early
+sign-off on its placed DEF besides the base's.
 
 Release 2.1
 ===========
