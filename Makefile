@@ -58,7 +58,7 @@ views: final $(addprefix $(BUILD_DIR)/,$(FINAL_VIEWS))
 $(BUILD_DIR)/1_setup.odb: flow/setup.tcl $(LIB_TCL) $(NETLIST) $(SDC_FILE)
 	$(call run_stage,flow/setup.tcl,1_setup)
 
-$(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(PIN_PLACEMENT) $(BUILD_DIR)/1_setup.odb
+$(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl flow/pin_regions.tcl $(LAYOUT_SETTINGS) $(PIN_PLACEMENT) $(BUILD_DIR)/1_setup.odb
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
 $(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(LAYOUT_SETTINGS) $(BUILD_DIR)/2_floorplan.odb

@@ -155,29 +155,8 @@ foreach box [lsort -real -index 0 [lsort -real -decreasing -index 1 $closed]] {
   create_blockage -region $box
 }
 
-# Pin regions: the span of an edge between two bounds, each an SRAM's side, the core's corner
-# ("-") or a distance along the core's edge in microns
-proc span_bound {bound corner origin side} {
-  if {$bound eq "-"} {
-    return $corner
-  }
-  if {[string is double -strict $bound]} {
-    return [expr {$origin + $bound}]
-  }
-  return [sram_$side $bound]
-}
-proc edge_span {edge from to} {
-  global core_lx core_ly core_ux core_uy
-  switch $edge {
-    north - south {
-      return [list [span_bound $from $core_lx $core_lx east] [span_bound $to $core_ux $core_lx west]]
-    }
-    west {
-      return [list [span_bound $from $core_ly $core_ly north] [span_bound $to $core_uy $core_ly south]]
-    }
-  }
-  error "no pin region on the $edge edge"
-}
+# Pin regions: the span of an edge between two bounds, less the inset
+source $flow_dir/pin_regions.tcl
 foreach {edge region} $pin_regions {
   lassign $region from to inset
   lassign [edge_span $edge $from $to] span_low span_high

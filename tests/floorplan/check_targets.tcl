@@ -253,30 +253,16 @@ if {!$misplaced} {
   pass "every signal port on its edge"
 }
 
-# Port gaps: each edge's pins inside the span that the settings give it. A bound is an SRAM's
-# side, the core's corner ("-") or a distance along the core's edge.
-proc span_bound {bound corner origin side} {
-  if {$bound eq "-"} {
-    return $corner
-  }
-  if {[string is double -strict $bound]} {
-    return [expr {$origin + $bound}]
-  }
-  return [sram_$side $bound]
-}
+# Port gaps: each edge's pins inside the span that the settings give it, by the floorplan's own
+# reading of the settings
+source [file join [file dirname [info script]] .. .. flow pin_regions.tcl]
 foreach edge {north south west} {
   if {![dict exists $pin_regions $edge]} {
     fail "[file tail $::env(LAYOUT_SETTINGS)] gives no pin region for the $edge edge"
     continue
   }
   lassign [dict get $pin_regions $edge] from to inset
-  if {$edge eq "west"} {
-    set span_low [span_bound $from $core_ly $core_ly north]
-    set span_high [span_bound $to $core_uy $core_ly south]
-  } else {
-    set span_low [span_bound $from $core_lx $core_lx east]
-    set span_high [span_bound $to $core_ux $core_lx west]
-  }
+  lassign [edge_span $edge $from $to] span_low span_high
   set pin_low [expr {$span_low + $inset}]
   set pin_high [expr {$span_high - $inset}]
   set axis [expr {$edge eq "west" ? "y" : "x"}]
