@@ -485,9 +485,8 @@ proc lead_sram_clocks {} {
 
 # Clock nets from a clock pin up to the clk port: {net gated ...}, gated where a clock gate stands
 # between the net and the port
-proc clock_path_nets {iterm} {
+proc clock_path_nets {net} {
   set nets {}
-  set net [$iterm getNet]
   while {$net ne "NULL"} {
     lappend nets $net
     if {[llength [$net getBTerms]]} break
@@ -528,17 +527,16 @@ proc clock_path_nets {iterm} {
 
 # Each SRAM's clock pin moves from its own leaf to the lowest net of the tree that also leads to
 # all its capture flops and is not behind a clock gate, or the next net up that has room under the
-# kit's fanout limit of 8. The SRAM then parts from its capture flops at the foot of the tree, so
-# that the derates of the separate branches cost little, and leads them by the gate and the leaf
-# levels below it. A leaf buffer that is left without loads goes.
+# kit's fanout limit of 8. The SRAM then parts from its capture flops where their clock gate
+# branches off, and leads them by the gate and the levels below it. A leaf buffer that is left
+# without loads goes.
 proc part_sram_clocks {} {
   set block [ord::get_db_block]
   set moved 0
   foreach sram [sram_names] {
     set chains {}
     foreach pin [sram_capture_clocks $sram] {
-      set iterm [sta::sta_to_db_pin $pin]
-      lappend chains [clock_path_nets $iterm]
+      lappend chains [clock_path_nets [[sta::sta_to_db_pin $pin] getNet]]
     }
     set common {}
     foreach {net gated} [lindex $chains 0] {
@@ -588,22 +586,25 @@ proc part_sram_clocks {} {
   return $moved
 }
 
+# One cell before an SRAM's clock pin, beside the pin, dont_touch
+proc sram_clock_cell {sram cell} {
+  set box [[[[ord::get_db_block] findInst $sram] findITerm A_CLK] getBBox]
+  set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $sram/A_CLK] \
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_clock_delay -net_name sram_clock]
+}
+
 # A buffer and then delay cells before each parted SRAM's clock pin, beside the pin, until it leads
 # its first capture flop by no more than lead. Parted high in the tree, an SRAM leads by up to 1.7 ns, which its
 # address and data inputs lose from their own paths, and the SRAMs that share those inputs then
 # differ so much that hold repair pads the shared nets. Each round measures again with wires
 # estimated as parasitics says, and the cells stay dont_touch.
 proc trim_sram_leads {lead parasitics} {
-  set block [ord::get_db_block]
   set inserted 0
 
   # First a buffer of its own beside each SRAM's clock pin, so that the pin never hangs on a long
   # branch net of the tree
   foreach sram [sram_names] {
-    set box [[[$block findInst $sram] findITerm A_CLK] getBBox]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $sram/A_CLK] \
-      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_clock_delay -net_name sram_clock]
-    set_dont_touch $buffer
+    sram_clock_cell $sram sg13g2_buf_4
     incr inserted
   }
   for {set round 0} {$round < 8} {incr round} {
@@ -619,10 +620,7 @@ proc trim_sram_leads {lead parasitics} {
     }
     if {![llength $long]} break
     foreach {sram cell} $long {
-      set box [[[$block findInst $sram] findITerm A_CLK] getBBox]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $sram/A_CLK] \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_clock_delay -net_name sram_clock]
-      set_dont_touch $buffer
+      sram_clock_cell $sram $cell
       incr inserted
     }
   }

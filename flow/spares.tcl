@@ -478,27 +478,6 @@ proc clock_leaf_nets {} {
   return $leaves
 }
 
-# Whether a clk tree net lies behind a clock gate
-proc behind_clock_gate {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match *lgcp* $master]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # Each spare flop joins the nearest leaf net with room. Where the settings give a reach
 # (spare_flop_free_reach_um, 0 for none), a leaf that no clock gate stands ahead of is taken
 # first if one with room lies within that reach of the flop, so that a fix finds a clock that runs.
@@ -509,7 +488,7 @@ proc join_spare_flops {flops} {
   set free_reach [dbu $spare_flop_free_reach_um]
   set gated {}
   foreach leaf $leaves {
-    dict set gated [lindex $leaf 0] [expr {$free_reach > 0 ? [behind_clock_gate [lindex $leaf 0]] : 1}]
+    dict set gated [lindex $leaf 0] [expr {$free_reach > 0 ? [lindex [clock_path_nets [lindex $leaf 0]] 1] : 1}]
   }
   set total 0
   set longest 0
