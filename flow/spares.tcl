@@ -92,10 +92,11 @@ proc spare_core {} {
   foreach {edge ports} {north {if_* ls_*} south {m_axi_*}} {
     set xs {}
     foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {![llength [lmap pattern $ports { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
-      foreach pin [$bterm getBPins] {
-        lappend xs [[$pin getBBox] xMin]
+      foreach pattern $ports {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach pin [$bterm getBPins] {
+          lappend xs [[$pin getBBox] xMin]
+        }
       }
     }
     if {![llength $xs]} {
