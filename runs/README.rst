@@ -611,3 +611,15 @@ the sign-off command.
      - 0
      - 438,760 (base and 145 MHz), 439,255 (160 MHz) and 438,927 um² (2:1) cells
      - release
+   * - Release 3.0 flow after the release commit, ``make release`` from a
+       clean checkout, four configurations
+     - a0ac881
+     - sign-off under the release bars, PASS at all four, and every own
+       check; DEF and GDS equal to the release 3.0 fingerprints
+     - +0.788, +0.542, +0.048 and +0.384
+     - 0
+     - +0.075, and +0.042 on the derivative
+     - 0
+     - 0
+     - 438,760 (base and 145 MHz), 439,255 (160 MHz) and 438,927 um² (2:1) cells
+     - release

@@ -134,6 +134,17 @@ failed on their broken copy (skew 2.272 ns, core reset 9 levels).
 325 s, placing the derivative and running its floorplan checks and the early
 sign-off on its placed DEF besides the base's.
 
+After 510ca36, three commits made flow scripts share code without changing
+what they make: the floorplan and its check read the pin region spans from
+one file (``flow/pin_regions.tcl``), the spare flops' gated-leaf test uses the
+SRAM parting's clock-path walk, and the SRAM lead trim inserts its cells by
+one procedure. ``make release`` ran again on a fresh clone of a0ac881 with an
+empty build folder and ended with exit status 0 in 3,725 s: SIGNOFF PASS at
+all four configurations with the figures above (32, 32, 32 and 31 checks),
+every own check passed, and all four layouts' DEF and GDS equal to
+``eco/release_3.0.fingerprint``. ``.ci/run`` on a fresh clone of a0ac881 with
+an empty ``HOME`` passed in 305 s.
+
 Release 2.1
 ===========
 
