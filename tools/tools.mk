@@ -8,12 +8,12 @@ EQUIV   ?= eqcheck
 # Views
 KIT_VIEWS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB   ?= $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
-SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/verilog/$(name).v) \
+SRAM_LIBS   = $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_MODELS = $(foreach name,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/verilog/$(name).v) \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 DESIGN_JSON ?= design.json
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SRAM_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 
 # Synthesis
 # The netlist is frozen before the 145 MHz timing ECO, which may only resize and buffer,
