@@ -1,0 +1,140 @@
+# Sign-off of the wide-memory derivative: one 256x64 SRAM per TLB way, in the 4:1 outline, closed at
+# 145 MHz
+include = "signoff/mmu_x64.limits.toml"
+name = "mmu_x64"
+design = "designs/mmu_x64.json"
+patience = 3
+
+[vars]
+synth_dir = "build/mmu_x64/synth"
+layout_dir = "build/mmu_x64"
+
+# The derivative has its own TLB storage, and its own synthesized netlist is the reference
+[files]
+synth = "$synth_dir/mmu_synth.v"
+def = "$layout_dir/mmu.def"
+gds = "$layout_dir/mmu.gds"
+
+[power]
+# The workload run up to the end of its sustained mix; its last section waits on held reads
+to_ns = "mix_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mmu_func.sdc"]
+vars = { CLK_PERIOD = "6.896" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmu_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan flops and chains are added by the layout scripts
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets in scan shift: the tester's own timing at 25 MHz
+[[timing.port]]
+name = ["if_*", "ls_*", "fault_irq", "m_axi_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Scan ports in function carry the core port budgets of their chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
+
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rdata[8]", "m_axi_rdata[9]"]
+reason = "every read is a single beat, so rlast carries nothing; descriptor bits 9:8 are the RSW field, which Sv32 leaves to software"
+
+# Clock-domain crossings of the descriptor bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_bridge.acknowledge", "axi_bridge.clear_request", "axi_bridge.reset_request", "axi_bridge.u_request_fifo.read_gray", "axi_bridge.u_request_fifo.write_gray", "axi_bridge.u_response_fifo.write_gray"]
+reason = "the link-clear handshake flags and the Gray FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["axi_bridge.u_request_fifo.g_entry[*].word"]
+to = ["axi_bridge.m_axi_araddr", "axi_bridge.m_axi_arid"]
+reason = "request FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["axi_bridge.u_response_fifo.g_entry[*].word"]
+to = ["axi_bridge.response_error", "axi_bridge.response_id", "axi_bridge.response_word"]
+reason = "response FIFO words are read only after the synchronized write pointer shows them written"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["core_reset.first_stage", "core_reset.second_stage"]
+reason = "asserted asynchronously, released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_rst_n"]
+to = ["axi_reset.first_stage", "axi_reset.second_stage"]
+reason = "asserted asynchronously, released through the axi_clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_reset.second_stage", "core_reset.second_stage"]
+reason = "the link between the domains is reset only while both domain resets are asserted, released through a reset synchronizer on each clock"
+
+# Targets of the derivative
+# The clock runs at the 145 MHz period from the start
+[[goal]]
+figure = "period_ns"
+max = 6.896
+
+# Power on the workload, as for the 145 MHz revision
+[[goal]]
+figure = "power_mw"
+max = 14.3
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/registered_arready.patch"
+fails = "bench"
+
+# Replays that take a slot without holding the readies back, so a request already taken loses its slot
+[[fault]]
+patch = "tests/faults/replay_unreserved.patch"
+fails = "bench"
+
+# FIFO write pointers cleared by their own domain's reset, which can reach the other side before that reset does
+[[fault]]
+patch = "tests/faults/pointer_domain_reset.patch"
+fails = "bench"
+
+# Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
+[[fault]]
+patch = "tests/faults/lock_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lock_limit_open.patch"
+fails = "bench"
