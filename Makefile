@@ -25,6 +25,7 @@ export REPORTS_DIR     = $(BUILD_DIR)/reports
 export LAYOUT_THREADS ?= 8
 
 include tools/tools.mk
+export SRAM_NAMES
 include models/model.mk
 
 LIB_TCL := flow/lib.tcl
@@ -98,9 +99,8 @@ $(BUILD_DIR)/mmu_%.lib: flow/model.tcl $(BUILD_DIR)/mmu.odb $(BUILD_DIR)/mmu_%.s
 # empty bit-cell placeholders, which are allowed.
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-             $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
-GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-             $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+             $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 GDS_MERGE ?= $(FLOW_HOME)/util/def2stream.py
 
 # Both revisions' folders use the same two rules
@@ -281,23 +281,24 @@ $(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.p
 
 reference: $(REFERENCE_DIR)/fingerprint.txt
 
-# The three released revisions stay as release 2.1 made them: their DEF and GDS against the
+# The four released configurations stay as release 3.0 made them: their DEF and GDS against the
 # fingerprints of the release run
-RELEASE_PRINTS := eco/release_2.1.fingerprint
-PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_160/mmu.def mmu_160/mmu.gds
+RELEASE_PRINTS := eco/release_3.0.fingerprint
+PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_160/mmu.def mmu_160/mmu.gds \
+                  mmu_2to1/mmu.def mmu_2to1/mmu.gds
 
 .PHONY: check-unchanged check-unchanged-broken
 
-check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds
-	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_2.1.txt
-	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_2.1.txt
-	echo "DEF and GDS of the three revisions as in release 2.1"
+check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds
+	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_3.0.txt
+	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_3.0.txt
+	echo "DEF and GDS of the four configurations as in release 3.0"
 
-# The same comparison must fail against a copy with one digit changed
+# The same comparison must fail against a copy with one digit changed, in the 2:1 derivative's GDS
 check-unchanged-broken: check-unchanged
-	sed -E '2{s/^0/x/; s/^[1-9a-f]/0/; s/^x/1/}' $(RELEASE_PRINTS) > build/fingerprint_broken.txt
+	sed -E '9{s/^0/x/; s/^[1-9a-f]/0/; s/^x/1/}' $(RELEASE_PRINTS) > build/fingerprint_broken.txt
 	! cmp -s $(RELEASE_PRINTS) build/fingerprint_broken.txt
-	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_2.1.txt > build/fingerprint_broken.diff
+	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_3.0.txt > build/fingerprint_broken.diff
 	cat build/fingerprint_broken.diff
 
 # The pins of release 1.2, as its pin placer wrote them, committed with this rule as its generator

@@ -53,19 +53,18 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_signal_layers
 
-# SRAM roles: tag and data SRAM of each TLB way, and the walk cache's two ways
-set tags [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *tag*]
-set datas [srams_of RM_IHPSG13_1P_256x32_c2_bm_bist *data*]
-set walk_caches [srams_of RM_IHPSG13_1P_256x48_c2_bm_bist *]
-if {[llength $tags] != 4 || [llength $datas] != 4 || [llength $walk_caches] != 2} {
-  error "expected 4 tag, 4 data and 2 walk cache SRAMs, found: $tags / $datas / $walk_caches"
+# SRAM roles from the settings, numbered in name order
+foreach {role master pattern count} $sram_roles {
+  set found [srams_of $master $pattern]
+  if {[llength $found] != $count} {
+    error "expected $count $role SRAMs of $master, found: $found"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set sram_of($role$index) [lindex $found $index]
+  }
 }
-foreach way {0 1 2 3} {
-  set sram_of(tag$way) [lindex $tags $way]
-  set sram_of(data$way) [lindex $datas $way]
-}
-foreach way {0 1} {
-  set sram_of(walk$way) [lindex $walk_caches $way]
+if {[llength [array names sram_of]] != [llength [sram_names]]} {
+  error "[expr {[llength [sram_names]] - [llength [array names sram_of]]}] SRAMs have no role in the settings"
 }
 
 set core [$block getCoreArea]

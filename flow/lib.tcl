@@ -10,7 +10,12 @@ set flow_dir   [file dirname [file normalize [info script]]]
 # Outline, arrangement, pins, grid, region, spare pools and tree plan of the configuration
 source $::env(LAYOUT_SETTINGS)
 
-set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set sram_masters {}
+foreach {role master pattern count} $sram_roles {
+  if {$master ni $sram_masters} {
+    lappend sram_masters $master
+  }
+}
 
 # Liberty by corner
 set corner_libs(slow) sg13g2_stdcell_slow_1p08V_125C

@@ -4,7 +4,7 @@
 proc read_picture_views {} {
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-  foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  foreach master $::env(SRAM_NAMES) {
     read_lef $::env(SRAM_DIR)/lef/$master.lef
   }
   read_def $::env(PICTURE_DEF)

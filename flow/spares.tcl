@@ -18,7 +18,7 @@ set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 
 # Uniform grid, as the layout settings give it (spare_grid_area, spare_grid_columns and
-# spare_grid_rows), one pool in each port gap, and extra pools at the cells of the control units,
+# spare_grid_rows), spare_gap_pools pools spread evenly across each port gap, and extra pools at the cells of the control units,
 # placed after the first global placement. The region unit's clock gates get pools of their own:
 # a fix of a region's write enable, like the region lock of release 1.2, needs about two gates
 # beside each of the 24 gates, and the unit's other pools sit at its comparators, over 230 um away.
@@ -110,7 +110,7 @@ proc spare_core {} {
 
 # Pool targets in microns: {label x y}
 proc spare_targets {} {
-  global spare_grid_area spare_grid_columns spare_grid_rows spare_unit_pools
+  global spare_grid_area spare_grid_columns spare_grid_rows spare_gap_pools spare_unit_pools
   switch $spare_grid_area {
     band { lassign [spare_band] band gaps }
     core { lassign [spare_core] band gaps }
@@ -126,7 +126,9 @@ proc spare_targets {} {
   }
   foreach gap $gaps {
     lassign [lmap value $gap { um $value }] gx0 gy0 gx1 gy1
-    lappend targets [list gap [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]]
+    for {set pool 0} {$pool < $spare_gap_pools} {incr pool} {
+      lappend targets [list gap [expr {$gx0 + ($pool + 0.5) * ($gx1 - $gx0) / $spare_gap_pools}] [expr {($gy0 + $gy1) / 2}]]
+    }
   }
 
   # Control units: the unit's cells split into equal parts across x, a pool at the centre of each

@@ -7,6 +7,14 @@ set die_area {0 0 2646.0 661.5}
 set core_margins {7.68 7.56}
 set utilization_band {0.50 0.56}
 
+# SRAM roles: each role's master, the instance names that it matches and their count. The
+# SRAMs of a role are numbered in name order (tag0 to tag3).
+set sram_roles {
+  tag  RM_IHPSG13_1P_256x32_c2_bm_bist *tag*  4
+  data RM_IHPSG13_1P_256x32_c2_bm_bist *data* 4
+  walk RM_IHPSG13_1P_256x48_c2_bm_bist *      2
+}
+
 # SRAM rows along the long edges, pins facing the middle band. Each row gives its core edge, the
 # distance of its outer side from that edge, the orientation, and the SRAMs packed from the west
 # edge, about the middle and from the east edge. Within a pack the SRAMs stand apart by the
@@ -45,6 +53,7 @@ set strap_offsets {13.6 13.6}
 set spare_grid_area band
 set spare_grid_columns 16
 set spare_grid_rows 2
+set spare_gap_pools 1
 
 # Clock tree
 # Each SRAM's own leaf buffer is taken out, which clocks it one level ahead of its capture flops

@@ -8,6 +8,14 @@ set die_area {0 0 1867.32 933.66}
 set core_margins {7.68 7.56}
 set utilization_band {0.50 0.56}
 
+# SRAM roles: each role's master, the instance names that it matches and their count. The
+# SRAMs of a role are numbered in name order (tag0 to tag3).
+set sram_roles {
+  tag  RM_IHPSG13_1P_256x32_c2_bm_bist *tag*  4
+  data RM_IHPSG13_1P_256x32_c2_bm_bist *data* 4
+  walk RM_IHPSG13_1P_256x48_c2_bm_bist *      2
+}
+
 # SRAMs in two way columns against the west and east edges, each way's tag facing its data
 # across a band of 211.71 um: ways 0 and 1 in the west column, ways 2 and 3 in the east one. The
 # data SRAM of the upper way and the tag SRAM of the lower way stand back to back, 20 um apart.
@@ -64,6 +72,7 @@ set strap_offsets {18.78 43.47}
 set spare_grid_area core
 set spare_grid_columns 8
 set spare_grid_rows 5
+set spare_gap_pools 1
 
 # The region clock gates' five own pools stand at the regions' registers: placement leaves the 24
 # gates at the box's north-west corner, and the tree builder moves each to its registers, 300 um

@@ -1,14 +1,17 @@
-# Makes a bad input for the floorplan check: one tag SRAM turned to face the die edge, one scan data
-# pin cut from its chain and one core port moved off the north edge
+# Makes a bad input for the floorplan check: one SRAM of the settings' first role (a tag SRAM in
+# the base) turned to face the die edge, one scan data pin cut from its chain and one core port
+# moved off the north edge
 source [file join [file dirname [info script]] views.tcl]
+source $::env(LAYOUT_SETTINGS)
 read_views
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
+lassign $sram_roles role master pattern
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match -nocase *tag* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq $master && [string match -nocase $pattern [$inst getName]]} {
     $inst setPlacementStatus PLACED
-    $inst setOrient MX
+    $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R0"}]
     break
   }
 }

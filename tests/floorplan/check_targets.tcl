@@ -65,11 +65,18 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   exit 0
 }
 
-# SRAMs by role: the tag and data SRAM of each way and the walk cache's two ways
+# SRAMs by role: the first role of the settings whose master and name pattern an SRAM matches,
+# numbered by the way number in its name
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+  }
+}
+set roles {}
+foreach {kind master pattern count} $sram_roles {
+  for {set way 0} {$way < $count} {incr way} {
+    lappend roles $kind$way
   }
 }
 foreach inst $macros {
@@ -78,14 +85,15 @@ foreach inst $macros {
     fail "$name: no way number in its name"
     continue
   }
-  if {[string match -nocase *tag* $name]} {
-    set role tag$way
-  } elseif {[string match -nocase *data* $name]} {
-    set role data$way
-  } elseif {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
-    set role walk$way
-  } else {
-    fail "$name is no tag, data or walk cache SRAM"
+  set role {}
+  foreach {kind master pattern count} $sram_roles {
+    if {[[$inst getMaster] getName] eq $master && [string match -nocase $pattern $name]} {
+      set role $kind$way
+      break
+    }
+  }
+  if {$role eq ""} {
+    fail "$name ([[$inst getMaster] getName]) takes no role of the settings"
     continue
   }
   if {[info exists sram($role)]} {
@@ -93,9 +101,8 @@ foreach inst $macros {
   }
   set sram($role) $inst
 }
-set roles {tag0 tag1 tag2 tag3 data0 data1 data2 data3 walk0 walk1}
-if {[llength $macros] == 10 && [lsort [array names sram]] eq [lsort $roles]} {
-  pass "10 SRAMs placed, one in each role"
+if {[llength $macros] == [llength $roles] && [lsort [array names sram]] eq [lsort $roles]} {
+  pass "[llength $macros] SRAMs placed, one in each role"
 } else {
   fail "[llength $macros] SRAMs in the roles [lsort [array names sram]], expected one in each of $roles"
 }
@@ -175,9 +182,11 @@ if {$failures == $start} {
   pass "[llength $macro_rows] macro rows as [file tail $::env(LAYOUT_SETTINGS)] gives them: edges, offsets, orientations and packs, every SRAM fixed"
 }
 
-# Way slices: each way's tag SRAM above its data SRAM at the same x, pins facing
+# Way slices: each way's tag SRAM above its data SRAM at the same x, pins facing. A way of one
+# SRAM has no slice.
 set start $failures
-foreach way {0 1 2 3} {
+set sliced [expr {[info exists sram(tag0)] ? {0 1 2 3} : {}}]
+foreach way $sliced {
   if {![info exists sram(tag$way)] || ![info exists sram(data$way)]} {
     fail "way $way lacks its tag or data SRAM"
     continue
@@ -189,7 +198,9 @@ foreach way {0 1 2 3} {
     fail "tag$way ([$sram(tag$way) getOrient]) does not face data$way ([$sram(data$way) getOrient]) from above"
   }
 }
-if {$failures == $start} {
+if {![llength $sliced]} {
+  puts "n/a  way slices: each way is one SRAM"
+} elseif {$failures == $start} {
   pass "way slices: each tag SRAM faces its data SRAM from above"
 }
 

@@ -4,9 +4,21 @@ proc read_views {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  foreach master [sram_masters] {
     read_lef $::env(SRAM_DIR)/lef/$master.lef
   }
+}
+
+# SRAM masters of the layout settings' roles
+proc sram_masters {} {
+  source $::env(LAYOUT_SETTINGS)
+  set masters {}
+  foreach {role master pattern count} $sram_roles {
+    if {$master ni $masters} {
+      lappend masters $master
+    }
+  }
+  return $masters
 }
 
 set failures 0

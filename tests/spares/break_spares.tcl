@@ -1,11 +1,11 @@
 # Bad inputs for the spare check: one spare input pin cut from its tie net (BROKEN_PIN_DB), the
-# pool SPARE_POOL taken out with its tie nets (BROKEN_POOL_DB), and, where LOCK_PLAN names the
+# pools SPARE_POOL taken out with their tie nets (BROKEN_POOL_DB), and, where LOCK_PLAN names the
 # spares that a fix took, the first of them left on its tie cell (BROKEN_TAKEN_DB)
 source [file join [file dirname [info script]] .. floorplan views.tcl]
 read_views
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set pool $::env(SPARE_POOL)
+set pools $::env(SPARE_POOL)
 
 # Cut pin
 set names {}
@@ -69,35 +69,37 @@ if {[info exists ::env(LOCK_PLAN)]} {
   $tie_net setDoNotTouch 1
 }
 
-# Removed pool
-set nets {}
-foreach inst [$block getInsts] {
-  if {![string match ${pool}_tie_* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-      lappend nets [$iterm getNet]
-    }
-  }
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {[string match ${pool}_* [$inst getName]]} {
-    $inst setDoNotTouch 0
+# Removed pools
+foreach pool $pools {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ${pool}_tie_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 0
+        lappend nets [$iterm getNet]
       }
     }
-    odb::dbInst_destroy $inst
-    incr removed
   }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match ${pool}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  if {!$removed} {
+    error "no cell of $pool found"
+  }
+  puts "removed $pool: $removed cells, [llength $nets] tie nets"
 }
-foreach net $nets {
-  odb::dbNet_destroy $net
-}
-if {!$removed} {
-  error "no cell of $pool found"
-}
-puts "removed $pool: $removed cells, [llength $nets] tie nets"
 write_db $::env(BROKEN_POOL_DB)

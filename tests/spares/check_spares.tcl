@@ -142,7 +142,7 @@ proc net_name {inst_name pin} {
 
 proc check_spares {} {
   global spare_pool_content spare_tie_cell spare_tie_fanout spare_reach_limit_um spare_flop_cell
-  global spare_grid_columns spare_grid_rows spare_unit_pools plan_file
+  global spare_grid_columns spare_grid_rows spare_gap_pools spare_unit_pools plan_file
 
   source $::env(LAYOUT_SETTINGS)
   source $plan_file
@@ -168,7 +168,7 @@ proc check_spares {} {
 
   # Plan: pool names and each pool's cells {name master}
   set unit_pools [tcl::mathop::+ {*}[dict values $spare_unit_pools]]
-  set pool_count [expr {$spare_grid_columns * $spare_grid_rows + 2 + $unit_pools}]
+  set pool_count [expr {$spare_grid_columns * $spare_grid_rows + 2 * $spare_gap_pools + $unit_pools}]
   set types {}
   set data_inputs 0
   foreach {cell count} $spare_pool_content {
@@ -209,7 +209,7 @@ proc check_spares {} {
   set found [lsort [dict keys $pools]]
   set missing [lmap pool $planned { expr {$pool in $found ? [continue] : $pool} }]
   set extra [lmap pool $found { expr {$pool in $planned ? [continue] : $pool} }]
-  set plan_text "$spare_grid_columns x $spare_grid_rows grid, 2 port gaps, $unit_pools unit pools"
+  set plan_text "$spare_grid_columns x $spare_grid_rows grid, $spare_gap_pools in each of 2 port gaps, $unit_pools unit pools"
   if {[llength $missing] || [llength $extra]} {
     fail "pools: [llength $found] found, plan $pool_count ($plan_text), missing {$missing}, unplanned {$extra}"
   } else {
