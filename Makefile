@@ -140,26 +140,37 @@ place-2to1:
 
 layout-2to1: $(DERIVATIVE_LAYOUT_DIR)/mmu.odb
 
-# Floorplan study of the derivative: each macro arrangement placed and globally routed from the
-# same netlist, then judged at both stages (run record "2:1 floorplan"). The columns are the
-# derivative's own settings.
+# Floorplan study of a derivative: each macro arrangement placed and globally routed from the
+# same netlist, then judged at both stages (run records "2:1 floorplan" and "x64 floorplan"). The
+# first arrangement is the derivative's own settings. $(1) is the study's folder, $(2) the
+# arrangements as name:settings, $(3) the make variables of the derivative's design.
 STUDY_2TO1_DIR          ?= build/study-2to1
 STUDY_2TO1_ARRANGEMENTS := columns:$(DERIVATIVE_SETTINGS) rows:flow/settings/mmu_2to1_rows.tcl
+STUDY_X64_DIR           ?= build/study-x64
+STUDY_X64_ARRANGEMENTS   = middle:$(X64_SETTINGS) east:flow/settings/mmu_x64_east.tcl
 
-.PHONY: floorplan-study floorplan-study-pictures readme-2to1
+define floorplan_study
+mkdir -p $(1)
+for arrangement in $(2); do \
+  name=$${arrangement%%:*}; settings=$${arrangement#*:}; dir=$(1)/$$name; \
+  $(MAKE) grt $(3) BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings PIN_PLACEMENT= CLK_PERIOD=$(DERIVATIVE_PERIOD) \
+    > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
+  for stage in 4_place 6_grt; do \
+    BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings CLK_PERIOD=$(DERIVATIVE_PERIOD) STUDY_STAGE=$$stage \
+      STUDY_FILE=$$dir/study_$$stage.txt $(PNR) flow/floorplan_study.tcl > $$dir/logs/study_$$stage.log 2>&1 \
+      || { tail -20 $$dir/logs/study_$$stage.log; exit 1; }; \
+    cat $$dir/study_$$stage.txt; echo; \
+  done; \
+done
+endef
+
+.PHONY: floorplan-study floorplan-study-x64 floorplan-study-pictures floorplan-study-pictures-x64 readme-2to1
 
 floorplan-study: flow/floorplan_study.tcl
-	for arrangement in $(STUDY_2TO1_ARRANGEMENTS); do \
-	  name=$${arrangement%%:*}; settings=$${arrangement#*:}; dir=$(STUDY_2TO1_DIR)/$$name; \
-	  $(MAKE) grt BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings PIN_PLACEMENT= CLK_PERIOD=$(DERIVATIVE_PERIOD) \
-	    > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
-	  for stage in 4_place 6_grt; do \
-	    BUILD_DIR=$$dir LAYOUT_SETTINGS=$$settings CLK_PERIOD=$(DERIVATIVE_PERIOD) STUDY_STAGE=$$stage \
-	      STUDY_FILE=$$dir/study_$$stage.txt $(PNR) flow/floorplan_study.tcl > $$dir/logs/study_$$stage.log 2>&1 \
-	      || { tail -20 $$dir/logs/study_$$stage.log; exit 1; }; \
-	    cat $$dir/study_$$stage.txt; echo; \
-	  done; \
-	done
+	$(call floorplan_study,$(STUDY_2TO1_DIR),$(STUDY_2TO1_ARRANGEMENTS),)
+
+floorplan-study-x64: flow/floorplan_study.tcl
+	$(call floorplan_study,$(STUDY_X64_DIR),$(STUDY_X64_ARRANGEMENTS),$(x64_design))
 
 # ECO revisions: the 145 MHz and 160 MHz speed grades
 # Timing ECO rounds on the routed base database, which stays as it is. Round N starts from the
@@ -260,6 +271,49 @@ $(eval $(call eco_grade,2to1))
 ifneq ($(BUILD_DIR),$(DERIVATIVE_LAYOUT_DIR))
 $(DERIVATIVE_LAYOUT_DIR)/mmu.odb: FORCE
 	+$(derivative) $@
+endif
+
+# The wide-memory derivative: one 256x64 SRAM per TLB way, chosen by its design file, synthesized on
+# its own and laid out by the same scripts in the base's 4:1 slot from its own settings, at the
+# 145 MHz period from the start. Its rules run in a make of their own that reads its design file,
+# because the SRAM views follow that file. The layout is built in the folder base, and one ECO
+# round writes the hand-off views (make views-x64).
+X64_DESIGN     := designs/mmu_x64.json
+X64_DIR        ?= build/mmu_x64
+X64_LAYOUT_DIR ?= $(X64_DIR)/base
+X64_SETTINGS   ?= flow/settings/mmu_x64.tcl
+x64_design = DESIGN_JSON=$(X64_DESIGN) SYNTH_DIR=$(X64_DIR)/synth NETLIST=$(X64_DIR)/synth/mmu_synth.v
+x64 = $(MAKE) $(x64_design) BUILD_DIR=$(X64_LAYOUT_DIR) LAYOUT_SETTINGS=$(X64_SETTINGS) PIN_PLACEMENT= \
+	CLK_PERIOD=$(DERIVATIVE_PERIOD)
+
+.PHONY: layout-x64 place-x64 synth-x64 eco-x64 views-x64
+
+synth-x64:
+	+$(x64) synth
+
+place-x64:
+	+$(x64) place
+
+layout-x64:
+	+$(x64) $(X64_LAYOUT_DIR)/mmu.odb
+
+ifeq ($(DESIGN_JSON),$(X64_DESIGN))
+ECO_x64_DIR      := $(X64_DIR)
+ECO_x64_BASE     := $(X64_LAYOUT_DIR)
+ECO_x64_SETTINGS := $(X64_SETTINGS)
+ECO_x64_PERIOD   := $(DERIVATIVE_PERIOD)
+ECO_x64_ROUNDS   ?= 1
+ECO_x64_ROUND1   :=
+
+$(eval $(call eco_grade,x64))
+
+ifneq ($(BUILD_DIR),$(X64_LAYOUT_DIR))
+$(X64_LAYOUT_DIR)/mmu.odb: FORCE
+	+$(x64) $@
+endif
+else
+eco-x64 views-x64:
+	+$(MAKE) $(x64_design) $@
 endif
 
 # The 145 MHz rounds keep their older target name

@@ -1,6 +1,7 @@
-# Figures of one macro arrangement at placement or global route, for the run record "2:1 floorplan":
-# slack of the SRAM reads and the region check, wires and congestion, the north port gap, how far
-# the walker and the FIFOs sit from the AXI pins, and the region unit's box
+# Figures of one macro arrangement at placement or global route, for the run records "2:1
+# floorplan" and "x64 floorplan": slack of the SRAM reads, the tag compare, the miss requests and
+# the region check, wires and congestion, the north port gap, how far the walker and the FIFOs sit
+# from the AXI pins, and the region unit's box
 source [file join [file dirname [info script]] lib.tcl]
 set stage $::env(STUDY_STAGE)
 load_stage $build_dir/$stage.odb [expr {$stage ne "4_place"}] {slow}
@@ -13,7 +14,8 @@ proc row {label value} {
 row "settings" $::env(LAYOUT_SETTINGS)
 row "stage" $stage
 
-# Setup slack at the slow corner: all ends, SRAM reads by SRAM type, the region check
+# Setup slack at the slow corner: all ends, SRAM reads by role, the tag compare and way select,
+# the miss requests into the walker, the region check
 if {$stage eq "4_place"} {
   estimate_parasitics -placement
 } else {
@@ -28,17 +30,21 @@ proc worst_from {pins} {
 }
 row "setup WNS (ns)" [format %.3f [worst_slack -max]]
 row "setup TNS (ns)" [format %.3f [total_negative_slack -max]]
-foreach {label master} {"TLB SRAM read" RM_IHPSG13_1P_256x32_c2_bm_bist "walk cache SRAM read" RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  set pins [lmap sram [sram_names] {
-    expr {[[[$block findInst $sram] getMaster] getName] eq $master ? [get_pins $sram/A_CLK] : [continue]}
-  }]
-  row "$label, worst slack (ns)" [format %.3f [worst_from $pins]]
+foreach {role master pattern count} $sram_roles {
+  set pins [lmap sram [srams_of $master $pattern] { get_pins $sram/A_CLK }]
+  if {[llength $pins] != $count} {
+    error "expected $count $role SRAMs of $master, found [llength $pins]"
+  }
+  row "$role SRAM read, worst slack (ns)" [format %.3f [worst_from $pins]]
 }
-set region_clocks [get_pins -quiet region_unit.*/CLK]
-if {![llength $region_clocks]} {
-  error "no register of the region unit found"
+foreach {label pattern} {"tag compare and way select" "tlb.way_*" "miss request to the walker" "respond.miss_request*"
+  "region check" "region_unit.*"} {
+  set clocks [get_pins -quiet $pattern/CLK]
+  if {![llength $clocks]} {
+    error "no register of the $label found by $pattern"
+  }
+  row "$label, worst slack (ns)" [format %.3f [worst_from $clocks]]
 }
-row "region check, worst slack (ns)" [format %.3f [worst_from $region_clocks]]
 
 # Wires and congestion, from a global route of the stage
 set_global_routing_layer_adjustment Metal2 0.65
