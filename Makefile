@@ -164,7 +164,7 @@ for arrangement in $(2); do \
 done
 endef
 
-.PHONY: floorplan-study floorplan-study-x64 floorplan-study-pictures floorplan-study-pictures-x64 readme-2to1
+.PHONY: floorplan-study floorplan-study-x64 floorplan-study-pictures floorplan-study-pictures-x64 readme-2to1 readme-x64
 
 floorplan-study: flow/floorplan_study.tcl
 	$(call floorplan_study,$(STUDY_2TO1_DIR),$(STUDY_2TO1_ARRANGEMENTS),)
@@ -386,9 +386,10 @@ lock-plan-dry-broken: $(LOCK_DRY_DIR)/region_lock_plan.txt
 # netlist with the RTL, the early constraint check and the project's own checks
 CI_DIR ?= build/ci
 
-.PHONY: ci ci-function ci-layout ci-early ci-2to1 own-checks signoff signoff-base signoff-145 signoff-2to1 release
+.PHONY: ci ci-function ci-layout ci-early ci-2to1 ci-x64 own-checks signoff signoff-base signoff-145 signoff-2to1 signoff-x64 \
+  release
 
-ci: ci-function ci-layout ci-early own-checks ci-2to1
+ci: ci-function ci-layout ci-early own-checks ci-2to1 ci-x64
 
 ci-function:
 	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -406,6 +407,12 @@ own-checks: check-floorplan check-floorplan-broken check-floorplan-shape-broken 
 ci-2to1:
 	+$(derivative) check-floorplan check-floorplan-broken check-floorplan-shape-broken
 	signoff run signoff/mmu_2to1.toml --early $(DERIVATIVE_LAYOUT_DIR)/4_place.def --out $(CI_DIR)/early-2to1
+
+# The wide-memory derivative through placement, with its own synthesis, its floorplan checks, the
+# equivalence of its placed netlist with its RTL and the early sign-off on its placed DEF
+ci-x64:
+	+$(x64) check-floorplan check-floorplan-broken check-floorplan-shape-broken equiv-layout
+	signoff run signoff/mmu_x64.toml --early $(X64_LAYOUT_DIR)/4_place.def --out $(CI_DIR)/early-x64
 
 # The floorplan must stop on a north gap under 200 um: the derivative with the four tag SRAMs in a
 # row on the north edge
@@ -432,6 +439,21 @@ define derivative_checks
 
 endef
 
+# The own checks of the wide-memory derivative's function, routed database and netlist. With one
+# pool left in each port gap, the gaps' west corners are beyond the spare reach.
+X64_BROKEN_POOLS = spare_pool32 spare_pool34
+
+define x64_checks
++$(x64) check-floorplan check-floorplan-broken check-floorplan-shape-broken
++$(x64) gate-hold gate-hold-broken GATE_HOLD_DIR=$(X64_DIR)/gate-hold
++$(x64) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(X64_DIR)/mmu.v RESET_X_DIR=$(X64_DIR)/reset-x
++$(x64) check-spares check-spares-broken SPARE_DB=$(X64_DIR)/mmu.odb SPARE_BROKEN_POOL="$(X64_BROKEN_POOLS)"
++$(x64) lock-plan-dry lock-plan-dry-broken LOCK_DRY_DEF=$(X64_DIR)/mmu.def LOCK_DRY_DIR=$(X64_DIR)/reports
++$(x64) tree-reports REPORT_DB=$(X64_DIR)/mmu.odb REPORT_SPEF_DIR=build/signoff/mmu_x64/parasitics \
+  REPORT_OUT=$(X64_DIR)/reports/trees
+
+endef
+
 # The own checks of one ECO grade's routed database and netlist: $(1) is the grade
 define grade_checks
 +$(MAKE) scan-sim reset-x LAYOUT_NETLIST=$(ECO_$(1)_DIR)/mmu.v
@@ -444,13 +466,14 @@ endef
 
 # The three revisions and the derivative from a clean checkout, each through the whole sign-off,
 # then the project's own checks, with the scan and reset simulations on each routed netlist
-signoff: signoff-base signoff-145 signoff-160 signoff-2to1
+signoff: signoff-base signoff-145 signoff-160 signoff-2to1 signoff-x64
 	$(MAKE) own-checks LAYOUT_NETLIST=$(BUILD_DIR)/mmu.v
 	$(MAKE) check-spares check-spares-broken
 	$(MAKE) lock-plan-dry lock-plan-dry-broken
 	$(MAKE) tree-reports tree-reports-broken
 	$(foreach grade,$(ECO_GRADES),$(call grade_checks,$(grade)))
 	$(derivative_checks)
+	$(x64_checks)
 	$(MAKE) check-unchanged check-unchanged-broken
 	$(MAKE) eco-limit-broken eco-last-broken
 	$(MAKE) check-model check-model-broken
@@ -466,6 +489,9 @@ signoff-160: views-160
 
 signoff-2to1: views-2to1 synth
 	signoff run signoff/mmu_2to1.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_2to1
+
+signoff-x64: views-x64 synth-x64
+	signoff run signoff/mmu_x64.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_x64
 
 # The round's count limit must stop a round that touches more: round 1 of the 160 MHz grade,
 # which touches 57 (39 resized, 18 of them also moved), against a limit of 23 (0.1%)
@@ -578,8 +604,22 @@ readme-2to1:
 	+$(derivative) readme-picture readme-clock readme-congestion LAYOUT_PICTURE=doc/layout_2to1.png \
 	  CLOCK_PICTURE=doc/clock_tree_2to1.png CONGESTION_PICTURE=doc/congestion_2to1.png
 
+STUDY_PICTURE_DIR    ?= $(STUDY_2TO1_DIR)
+STUDY_PICTURE_NAMES  ?= columns rows
+STUDY_PICTURE_PREFIX ?= doc/floorplan_2to1_
+
 floorplan-study-pictures:
-	for name in columns rows; do \
-	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STUDY_2TO1_DIR)/$$name/6_grt.def PICTURE=doc/floorplan_2to1_$$name.png \
+	for name in $(STUDY_PICTURE_NAMES); do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STUDY_PICTURE_DIR)/$$name/6_grt.def PICTURE=$(STUDY_PICTURE_PREFIX)$$name.png \
 	    PICTURE_WIDTH=900 $(VIEWER) -exit flow/picture.tcl || exit 1; \
 	done
+
+# The wide-memory derivative's layout, clock tree and congestion pictures, and its study's
+# arrangements at global route, committed with these rules as their generator
+readme-x64:
+	+$(x64) readme-picture readme-clock readme-congestion LAYOUT_PICTURE=doc/layout_x64.png \
+	  CLOCK_PICTURE=doc/clock_tree_x64.png CONGESTION_PICTURE=doc/congestion_x64.png
+
+floorplan-study-pictures-x64:
+	+$(MAKE) $(x64_design) floorplan-study-pictures STUDY_PICTURE_DIR=$(STUDY_X64_DIR) STUDY_PICTURE_NAMES="middle east" \
+	  STUDY_PICTURE_PREFIX=doc/floorplan_x64_

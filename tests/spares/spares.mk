@@ -19,7 +19,7 @@ check-spares: $(SPARE_DB)
 # The same check must fail on a copy without one pool and on a copy with one spare input left open
 check-spares-broken: $(SPARE_DB)
 	mkdir -p $(SPARE_REPORTS)
-	$(CHECK_ENV) CHECK_DB=$< SPARE_POOL=$(SPARE_BROKEN_POOL) BROKEN_POOL_DB=$(SPARE_DIR)spare_broken_pool.odb \
+	$(CHECK_ENV) CHECK_DB=$< SPARE_POOL="$(SPARE_BROKEN_POOL)" BROKEN_POOL_DB=$(SPARE_DIR)spare_broken_pool.odb \
 	  BROKEN_PIN_DB=$(SPARE_DIR)spare_broken_pin.odb \
 	  $(PNR) tests/spares/break_spares.tcl > /dev/null 2>&1
 	! $(call spare_check,$(SPARE_DIR)spare_broken_pool.odb) > $(SPARE_REPORTS)/check_spares_pool.txt

@@ -2,7 +2,7 @@
 
 MODEL_CHECK_DIR ?= build/model-check
 MODEL_CHECK_CORNERS := slow fast
-MODEL_CHECK_FOLDERS = $(foreach revision,140 $(ECO_GRADES) 2to1,$(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/$(revision)/$(corner)))
+MODEL_CHECK_FOLDERS = $(foreach revision,140 $(ECO_GRADES) 2to1 x64,$(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/$(revision)/$(corner)))
 
 # Port slacks of one side: views, corner, result folder, side (block or model), further settings
 port_slacks = mkdir -p $(3) && BUILD_DIR=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(3) CHECK_SIDE=$(4) $(5) \
@@ -12,12 +12,14 @@ check_model = tclsh tests/timing_model/check_model.tcl
 
 .PHONY: check-model check-model-broken
 
-check-model: views $(foreach grade,$(ECO_GRADES),views-$(grade)) views-2to1
+check-model: views $(foreach grade,$(ECO_GRADES),views-$(grade)) views-2to1 views-x64
 	for corner in $(MODEL_CHECK_CORNERS); do \
 	  for side in block model; do \
 	    $(call port_slacks,$(BUILD_DIR),$$corner,$(MODEL_CHECK_DIR)/140/$$corner,$$side); \
 	    $(foreach grade,$(ECO_GRADES),$(call port_slacks,$(ECO_$(grade)_DIR),$$corner,$(MODEL_CHECK_DIR)/$(grade)/$$corner,$$side,CLK_PERIOD=$(ECO_$(grade)_PERIOD));) \
 	    $(call port_slacks,$(DERIVATIVE_DIR),$$corner,$(MODEL_CHECK_DIR)/2to1/$$corner,$$side,CLK_PERIOD=$(DERIVATIVE_PERIOD)); \
+	    $(call port_slacks,$(X64_DIR),$$corner,$(MODEL_CHECK_DIR)/x64/$$corner,$$side,CLK_PERIOD=$(DERIVATIVE_PERIOD) \
+	      LAYOUT_SETTINGS=$(X64_SETTINGS)); \
 	  done; \
 	done
 	$(check_model) $(MODEL_CHECK_FOLDERS) | tee $(MODEL_CHECK_DIR)/check_model.txt
