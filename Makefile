@@ -409,9 +409,11 @@ ci-2to1:
 	signoff run signoff/mmu_2to1.toml --early $(DERIVATIVE_LAYOUT_DIR)/4_place.def --out $(CI_DIR)/early-2to1
 
 # The wide-memory derivative through placement, with its own synthesis, its floorplan checks, the
-# equivalence of its placed netlist with its RTL and the early sign-off on its placed DEF
+# equivalence of its placed netlist with its RTL, the sweep check on its RTL and the early sign-off
+# on its placed DEF
 ci-x64:
 	+$(x64) check-floorplan check-floorplan-broken check-floorplan-shape-broken equiv-layout
+	+$(x64) sweep-skip sweep-skip-broken SWEEP_SKIP_DIR=$(X64_DIR)/sweep-skip
 	signoff run signoff/mmu_x64.toml --early $(X64_LAYOUT_DIR)/4_place.def --out $(CI_DIR)/early-x64
 
 # The floorplan must stop on a north gap under 200 um: the derivative with the four tag SRAMs in a
@@ -446,6 +448,7 @@ X64_BROKEN_POOLS = spare_pool32 spare_pool34
 define x64_checks
 +$(x64) check-floorplan check-floorplan-broken check-floorplan-shape-broken
 +$(x64) gate-hold gate-hold-broken GATE_HOLD_DIR=$(X64_DIR)/gate-hold
++$(x64) sweep-skip sweep-skip-broken SWEEP_SKIP_DIR=$(X64_DIR)/sweep-skip
 +$(x64) scan-sim scan-sim-broken reset-x reset-x-broken LAYOUT_NETLIST=$(X64_DIR)/mmu.v RESET_X_DIR=$(X64_DIR)/reset-x
 +$(x64) check-spares check-spares-broken SPARE_DB=$(X64_DIR)/mmu.odb SPARE_BROKEN_POOL="$(X64_BROKEN_POOLS)"
 +$(x64) lock-plan-dry lock-plan-dry-broken LOCK_DRY_DEF=$(X64_DIR)/mmu.def LOCK_DRY_DIR=$(X64_DIR)/reports

@@ -59,3 +59,29 @@ check-frozen-broken: $(FROZEN_DIR)/mmu.odb $(BUILD_DIR)/mmu.odb
 	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_macro.txt
 	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_spare.txt
 	grep -q "^FROZEN CHECK FAILED" $(FROZEN_DIR)/reports/check_frozen_stripe.txt
+
+# Sweeps of the wide-memory derivative's TLB against its SRAM words, on its RTL over every bench run
+SWEEP_SKIP_DIR ?= build/sweep-skip
+sweep_skip = $(SIM) sim -D FUNCTIONAL tests/scan/clock_gate_model.v $(SRAM_MODELS) $(1) tb/mmu_ref_model.sv tb/mmu_tb.sv \
+	tests/sweep_skip/sweep_skip_tb.sv -I tb --top sweep_skip_tb $(2)
+
+.PHONY: sweep-skip sweep-skip-broken
+
+sweep-skip: $(RTL_FILES) tests/sweep_skip/sweep_skip_tb.sv
+	mkdir -p $(SWEEP_SKIP_DIR)
+	for run in $(BENCH_RUNS); do \
+	  $(call sweep_skip,$(RTL_FILES),$${run//:/ }) > $(SWEEP_SKIP_DIR)/run.log 2>&1; \
+	  echo "$$run: $$(grep "^sweep skip:" $(SWEEP_SKIP_DIR)/run.log)"; \
+	  grep -q "^BENCH PASS" $(SWEEP_SKIP_DIR)/run.log && grep -q "^SWEEP SKIP PASS" $(SWEEP_SKIP_DIR)/run.log \
+	    || { tail -5 $(SWEEP_SKIP_DIR)/run.log; exit 1; }; \
+	done
+
+# The same check must fail on a copy whose fills leave their way marked empty
+sweep-skip-broken: $(RTL_FILES) tests/sweep_skip/sweep_skip_tb.sv
+	mkdir -p $(SWEEP_SKIP_DIR)
+	sed 's/way_occupied\[way\] <= 1.b1;/way_occupied[way] <= 1'"'"'b0;/' rtl/x64/mmu_tlb.sv > $(SWEEP_SKIP_DIR)/mmu_tlb.sv
+	! cmp -s rtl/x64/mmu_tlb.sv $(SWEEP_SKIP_DIR)/mmu_tlb.sv
+	$(call sweep_skip,$(subst rtl/x64/mmu_tlb.sv,$(SWEEP_SKIP_DIR)/mmu_tlb.sv,$(RTL_FILES)),+test=workload +seed=1) \
+	  > $(SWEEP_SKIP_DIR)/broken.log 2>&1 || true
+	grep "^sweep skip:" $(SWEEP_SKIP_DIR)/broken.log
+	grep -q "^SWEEP SKIP FAIL" $(SWEEP_SKIP_DIR)/broken.log
