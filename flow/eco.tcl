@@ -66,35 +66,6 @@ proc failing_ends {side corner} {
   return [llength [lmap path $paths { expr {[get_property $path slack] < 0 ? 1 : [continue]} }]]
 }
 
-# A buffer taken out again, its loads joined back to its input net. The resizer refuses to remove
-# a buffer between held nets and registers, so the database is edited directly, with the nets
-# and loads released for the moment.
-proc take_out_buffer {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set input_held [$input isDoNotTouch]
-  $input setDoNotTouch 0
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $inst} continue
-    set held [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $input
-    $load setDoNotTouch $held
-  }
-  $inst setDoNotTouch 0
-  $output setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  $input setDoNotTouch $input_held
-  if {[$block findInst $name] ne "NULL"} {
-    error "eco: $name could not be taken out"
-  }
-}
-
 # A delay buffer of cell before the clock pins of the registers that capture an SRAM read with
 # less setup slack than margin at the slow corner, one for each leaf net, where every path that
 # such a register launches keeps room. The SRAMs are clocked after these registers, and their

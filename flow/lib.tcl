@@ -64,11 +64,12 @@ proc load_stage {odb {tree_built 0} {corners {slow fast}} {constraints steps}} {
 
 # Wire values of the platform, with each corner's capacitance scaled as sign-off scales its
 # extraction. With the nominal values at every corner, repair saw long wires 12% lighter than
-# sign-off's slow corner does and left paths across the block short by up to 0.3 ns.
+# sign-off's slow corner does and left paths across the block short by up to 0.3 ns. The platform
+# gives Metal1 no capacitance; a layout settings file may give it one (metal1_capacitance, pF/um).
 set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc set_wire_values {corners} {
-  global platform corner_cap_scale
+  global platform corner_cap_scale metal1_capacitance
   source $platform/setRC.tcl
   set channel [open $platform/setRC.tcl]
   set text [read $channel]
@@ -81,6 +82,9 @@ proc set_wire_values {corners} {
   foreach corner $corners {
     set scale [dict get $corner_cap_scale $corner]
     foreach {line layer resistance capacitance} $layers {
+      if {$layer eq "Metal1" && [info exists metal1_capacitance]} {
+        set capacitance $metal1_capacitance
+      }
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
     foreach {line kind resistance capacitance} $wires {
@@ -286,6 +290,35 @@ proc delay_buffer_arrivals {inserted} {
   return $arrivals
 }
 
+# A buffer taken out again, its loads joined back to its input net. The resizer refuses to remove
+# a buffer between held nets and registers, so the database is edited directly, with the nets
+# and loads released for the moment.
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set input_held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  $inst setDoNotTouch 0
+  $output setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $input_held
+  if {[$block findInst $name] ne "NULL"} {
+    error "$name could not be taken out"
+  }
+}
+
 # Delay buffers {buffer {pin ...} ...} after their insertion: one that makes any of its registers
 # later than latest is taken out again, the others stay, dont_touch. Returns the names taken out.
 proc settle_delay_buffers {inserted latest parasitics} {
@@ -300,9 +333,10 @@ proc settle_delay_buffers {inserted latest parasitics} {
   }
   if {[llength $removed]} {
     remove_buffers {*}$removed
-    set left [lmap name $removed { expr {[llength [get_cells -quiet $name]] ? $name : [continue]} }]
-    if {[llength $left]} {
-      error "delay buffers that could not be taken out: $left"
+    foreach name $removed {
+      if {[llength [get_cells -quiet $name]]} {
+        take_out_buffer $name
+      }
     }
     estimate_parasitics $parasitics
   }

@@ -69,6 +69,14 @@ set region_gate_pool_cells {region_unit.g_region*.u_gate.*}
 # 100 um, else the nearest leaf, as in the 2:1 derivative
 set spare_flop_free_reach_um 100
 
+# Wire estimates
+# The platform gives Metal1 no capacitance, so every estimate prices a Metal1 wire at nothing. The
+# global router runs clock leaves that reach registers on the signal layers, and along the TLB
+# capture strips it took Metal1 for them, where the detailed router then took Metal3. Those leaves
+# came out up to 0.17 ns later at sign-off than the skew stage had seen them, and the skew 5 ps
+# over its 0.30 ns (run record "x64 layout"). Metal1 is priced as Metal2.
+set metal1_capacitance 1.69121E-04
+
 # Clock tree
 # Each SRAM's clock pin moves to the tree net that feeds its own capture flops' clock gate, so
 # that each way's SRAM and its capture flops part where that gate branches off
@@ -78,8 +86,11 @@ set sram_clock_plan parted
 # which leaves its address and data inputs the time they had
 set sram_clock_lead 0.30
 
-# Buffers stand up to 400 um apart, as in the base
-set cts_buffer_distance 400
+# Buffers stand up to 700 um apart. At the base's 400 um the tree took 13 to 15 levels and a mean
+# insertion of 2.13 to 2.48 ns to reach the registers of this block from its west edge, at or over
+# the base's 2.115 ns; at 700 um it took 10 to 12 levels and 1.70 to 1.91 ns, within the clock
+# slew limit (run record "x64 layout").
+set cts_buffer_distance 700
 
 # The region unit's group stays on while the tree is built: its box is shallow, so the tree's
 # buffers find room beside it
