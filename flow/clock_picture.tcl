@@ -95,7 +95,8 @@ proc centre_of {name} {
 set frame [picture_frame]
 set legend [list white "clk nets by buffer level:" 12]
 foreach {first last group colour} $bands {
-  lappend legend $colour "$first-$last" 12
+  if {$first > $deepest} continue
+  lappend legend $colour "$first-[expr {min($last, $deepest)}]" 12
 }
 lset legend end 30
 lappend legend white "\u25a0 buffer, levels 1-$marked_level" 30 $axi_colour "axi_clk tree" 30 white "\u25c7 clock gate" 0
