@@ -623,3 +623,73 @@ the sign-off command.
      - 0
      - 438,760 (base and 145 MHz), 439,255 (160 MHz) and 438,927 um² (2:1) cells
      - release
+   * - x64 floorplan study, ways parted by the port gaps (chosen)
+     - 25e59ee
+     - global route
+     - +0.935, study (+0.729 in the flow's report)
+     - 0
+     - not run
+     - 0
+     - not run
+     - region box 849.6 x 325.7 um
+     - x64 floorplan
+   * - x64 floorplan study, walk caches beside the port gaps
+     - 25e59ee
+     - global route
+     - +0.647, study (+0.752 in the flow's report)
+     - 0
+     - not run
+     - 0
+     - not run
+     - region box 849.6 x 325.7 um
+     - x64 floorplan
+   * - x64 floorplan study on the frozen netlist, ways parted by the port gaps (chosen)
+     - 7ae655a
+     - global route
+     - +0.678, study
+     - 0
+     - not run
+     - 1, study route
+     - not run
+     - region box 855.3 x 325.7 um
+     - x64 floorplan
+   * - x64 floorplan study on the frozen netlist, walk caches beside the port gaps
+     - 7ae655a
+     - global route
+     - +0.591, study
+     - 0
+     - not run
+     - 7, study route
+     - not run
+     - region box 855.3 x 325.7 um
+     - x64 floorplan
+   * - x64 first full layout, tree buffers 400 um apart
+     - 9680bdc
+     - sign-off: FAIL on power (15.48 mW), skew 0.305 ns in the tree reports
+     - +0.991
+     - 0
+     - +0.082
+     - not read
+     - 0
+     - 435,080 um² cells
+     - x64 layout
+   * - x64 tree trials: Metal1 priced, buffers 400 to 700 um apart, two netlists
+     - 8685075 and 85e2d05, trial settings
+     - sign-off's parasitics, slack and tree checks
+     - +0.622 to +0.985
+     - 0
+     - +0.053 to +0.090
+     - not read
+     - not run
+     - not recorded
+     - x64 layout
+   * - x64 final settings
+     - 7ae655a
+     - sign-off: 29 checks passed, ``faults`` broken by a concurrent run
+     - +0.622
+     - 0
+     - +0.081
+     - 0 on the picture's route
+     - 0
+     - 440,120 um² cells
+     - x64 layout

@@ -65,3 +65,19 @@ mmu_2to1,setup_slack_ns,0.383785
 mmu_2to1,synth_cells,18242
 mmu_2to1,timed_endpoints,20492
 mmu_2to1,wire_length_um,1.73322e+06
+mmu_x64,bench_hit_latency_cycles,5
+mmu_x64,bench_lookups_per_cycle,1
+mmu_x64,bench_mix_end_ns,203811
+mmu_x64,cell_area_um2,440121
+mmu_x64,core_area_um2,1.66103e+06
+mmu_x64,die_area_um2,1.71055e+06
+mmu_x64,excepted_endpoints,4710
+mmu_x64,exceptions,16
+mmu_x64,hold_slack_ns,0.081208
+mmu_x64,max_delays_ns,6.896
+mmu_x64,period_ns,6.896
+mmu_x64,power_mw,11.309
+mmu_x64,setup_slack_ns,0.622324
+mmu_x64,synth_cells,18362
+mmu_x64,timed_endpoints,20444
+mmu_x64,wire_length_um,1.71593e+06
