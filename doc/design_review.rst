@@ -661,6 +661,110 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        ``flow/settings/mmu_2to1.tcl``, with ``make check-floorplan`` holding
        the placed design to the settings.
      - closed, release 3.0
+   * - R55
+     - At 169 rows each port gap is about 415 um wide. The base's one spare
+       pool at a gap's centre then leaves the gap's corners about 261 um from
+       it, and the nearest pool of the band grid 249 to 266 um away, over the
+       230 um reach, while the port logic and the walker fill those gaps. The
+       base passes only because its gaps are 307 um wide (about 207 um).
+     - medium
+     - Two pools in each gap, at its quarter points, in the derivative's
+       settings only (``spare_gap_pools`` 2, and 1 in the base's and the 2:1
+       settings). A gap's corner is then about 160 um from a pool.
+     - ``make check-spares`` and ``make lock-plan-dry`` on the routed
+       derivative, every cell type within 230 um. The broken copy leaves one
+       pool in each gap and must fail.
+     - closed, release 4.0 (every type within 177.9 um, the spare flop
+       190.0 um from the registers, every region within 41.0 um of its
+       clock gate; the broken copy fails at 274.1 um)
+   * - R56
+     - A near-square region box does not fit. The middle band is 401 um deep
+       between the SRAM rows and 326 um inside the pin halos and capture
+       strips, and the walk cache slice at the east end is 596 um wide. At
+       0.200 mm² and the base's density the box is at least about
+       850 x 326 um (2.6:1).
+     - medium
+     - The derivative keeps the base's shallow box in the ways' part of the
+       band, beside the gaps (849.6 x 325.7 um at 0.72 density), so its wires
+       to the walker stay as short as in the base, where this shape closed
+       the region check with margin.
+     - ``make check-floorplan`` on the derivative, and the region check's
+       slack at 6.896 ns in the floorplan study and after routing.
+     - closed, release 4.0 (+0.762 ns at global route in the study on the
+       final netlist, +0.622 ns at sign-off, where it is the worst end)
+   * - R57
+     - ``make check-unchanged`` compared only the DEF and GDS of the base and
+       the 145 MHz and 160 MHz revisions with release 2.1's fingerprints. The
+       2:1 derivative's lines of release 3.0's fingerprints were compared by
+       no target, while the wide-memory derivative changes shared flow code
+       (the floorplan's SRAM roles, the macro lists, the gap pools and the
+       floorplan check's role list), any of which could move the 2:1 layout
+       unnoticed.
+     - medium
+     - ``make check-unchanged`` holds all four released configurations to
+       ``eco/release_3.0.fingerprint``, the 2:1 derivative's DEF and GDS
+       included. Its broken copy changes a digit of the 2:1 GDS line.
+     - ``make check-unchanged`` and ``make check-unchanged-broken`` over all
+       eight views, on the commit that adds the derivative and in the release
+       run.
+     - closed, release 4.0 (passed on the flow of 287f16d and of 7ae655a; the release
+       run is not yet made)
+   * - R58
+     - The plan priced the TLB SRAMs at about 6.2 mW against 6.50 mW by
+       their reads alone. Every sweep writes a whole word in every way, and a
+       256x64 write costs 63.4 against 33.4 for a 256x32 one in the kit's
+       typical view. The workload sweeps 55 times, so the first layout's four
+       TLB SRAMs drew 8.61 mW and the block 15.48 mW against the 14.3 mW goal.
+     - high
+     - A sweep writes only the ways that a fill has reached since the last
+       sweep ended (a flag for each way, set by a fill, cleared by the last
+       set of a sweep, set by reset). Four in five sweep writes of the
+       workload fell on words that were zero already. Fills never share a
+       cycle with a sweep and a sweep always runs from set 0 to 255, so the
+       SRAM contents are those of a full sweep.
+     - Sign-off's power on the workload; ``make sweep-skip`` on every bench
+       run (each skipped write falls on a zero word) and its broken copy;
+       the locked bench.
+     - closed, release 4.0 (11.31 mW, the TLB SRAMs 4.58 mW)
+   * - R59
+     - The platform gives Metal1 no capacitance, and the router keeps clock
+       nets that reach registers on the signal layers. It routed 181 of the
+       derivative's 841 clock nets partly on Metal1, along the TLB capture
+       strips, so the skew stage saw those leaves at a fifth to a twentieth
+       of their load and delayed registers that routing then made late: the
+       first layout's skew read 0.305 ns at sign-off against 0.30 ns.
+     - medium
+     - The derivative's estimates price Metal1 as Metal2 (a layout setting,
+       so the released layouts stay as they are).
+     - The tree reports on sign-off's parasitics.
+     - closed, release 4.0 (0.225 ns)
+
+Rows R55 to R57 come from a review of the plan for the wide-memory
+derivative, before its layout. It found no fault in ordinary operation or
+mode changes. A fill
+writes tag and data into one macro, a sweep writes whole zero words, and the
+data half is never read behind an invalid tag. A_REN is tied to
+``enable & ~write``, so no write reads through, and the BIST, bit mask and
+delay tie-offs hold at 64 bits. The locked testbench and the gate checks
+reach into no TLB SRAM, the pipeline, hit latency and throughput are
+unchanged, the per-way gates open in scan shift, and both domains' resets
+are as before. The review also found these sound: hold into the 256x64
+inputs (at most 0.48 ns against 0.43 ns for the 256x32, within hold repair),
+the outline of 169 rows, with windows that admit 168 and 169 rows only, the
+macro area goal (514,421.9 um²), the north gap (about 400 um against
+200 um), the TLB read budget (0.87 ns at 6.896 ns, the 256x64 being 24.7 ps
+slower), power (the TLB SRAMs about 6.2 mW against 6.50 mW, which R58
+later showed to leave out the sweeps), IR drop, and the skew and tree
+targets. The tag compare and way select now gather four
+ways over about 2,100 um instead of 1,350 um, which the 2:1 derivative closed
+at 6.896 ns, and the floorplan study read +0.792 ns on them at global route
+on the final netlist. Rows R58 and R59 come from the derivative's first
+layout and sign-off (run record "x64 layout"). The sweep change of R58 was
+worked through the same cases as the plan: fills and sweeps in one cycle
+(the arbiter grants no fill while a sweep runs), a sweep cut short by a
+``rst_n`` reset (the flags come out of reset set, so the next sweep writes
+every way), the first sweep after reset, scan shift (the flags are scan
+flops and reset like the rest), and a fill into a way whose flag is clear.
 
 Rows R46 to R50 come from the review of the 2:1 derivative's plan, before its
 layout. Rows R51 to R54 come from a review of the chosen plan against the

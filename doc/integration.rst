@@ -17,7 +17,10 @@ to the clock tree's leaves and resizes 39 buffers and inverters. Any of the
 three can be dropped in without a change to the chip floorplan. A fourth
 configuration, the 2:1 derivative, is the same netlist laid out again in a
 2:1 outline for a second chip and closed at 145 MHz (see "The 2:1
-derivative").
+derivative"). A fifth, the wide-memory derivative, has a netlist of its own
+with one 256x64 SRAM per TLB way, six macros in all, and is laid out in a
+4:1 outline of its own for a cost-reduced chip and closed at 145 MHz (see
+"The wide-memory derivative").
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +60,23 @@ derivative").
      - 14.12 mW
      - laid out anew from the same netlist
      - ``make views-2to1``, ``build/mmu_2to1``
+   * - Wide-memory derivative, 145 MHz
+     - 6.896 ns
+     - +0.622 ns
+     - +0.081 ns
+     - 11.31 mW
+     - its own netlist and layout, with six SRAMs
+     - ``make views-x64``, ``build/mmu_x64``
 
 The figures are sign-off's, from the release run of release 2.1 (commit
 c1553a5), in which the base and the 145 MHz revision read as in release 2.0.
-The derivative's figures are from its sign-off run with ``--record``, whose
-figures stand in ``runs/signoff.csv`` (run record "2:1 layout"). Each
-configuration has the full set of views listed under Views. Pins, pin order,
-outline, ports, macros, spare cells and the top-metal power grid are the same
-in the three revisions of the 4:1 outline.
+The 2:1 derivative's figures are from its sign-off run with ``--record``,
+whose figures stand in ``runs/signoff.csv`` (run record "2:1 layout"). The
+wide-memory derivative's figures are from its sign-off run with ``--record``
+(run record "x64 layout"). Each configuration has the full set of views
+listed under Views. Pins, pin order, outline, ports, macros, spare cells and
+the top-metal power grid are the same in the three revisions of the base's
+4:1 outline.
 
 Release 2.0 is a new set of masks for both revisions, laid out again to
 lower the block's power on the workload. Its function, pins, pin order,
@@ -328,7 +340,7 @@ again from the block's new figure after any rebuild.
 Views
 -----
 
-The three revisions and the 2:1 derivative are built by make from the
+The three revisions and the two derivatives are built by make from the
 repository alone.
 
 ========== ============ =================== ==================
@@ -338,6 +350,7 @@ Base       140 MHz      ``make views``      ``build/mmu``
 ECO        145 MHz      ``make views-145``  ``build/mmu_145``
 ECO        160 MHz      ``make views-160``  ``build/mmu_160``
 2:1        145 MHz      ``make views-2to1`` ``build/mmu_2to1``
+x64        145 MHz      ``make views-x64``  ``build/mmu_x64``
 ========== ============ =================== ==================
 
 Each folder holds the views below. The timing corners are slow (1.08 V,
@@ -767,6 +780,273 @@ These differ:
 * the clock tree and its insertion delays
 * the spare pools, which keep the base's content, on an 8 x 5 grid over the
   whole core: 55 pools against the base's 47
+* every timing view (Liberty, SPEF and netlists), so the chip's timing must
+  be run on the derivative's own views
+
+The wide-memory derivative
+--------------------------
+
+The wide-memory derivative (configuration ``mmu_x64``) is for a cost-reduced
+chip that takes the unit in the base's 4:1 slot, with the core to the north
+and the interconnect to the south. Each TLB way keeps its tag and its data in
+one 256x64 SRAM, so the block holds six SRAM macros instead of ten, and its
+netlist is its own. Its function, ports, clocks, resets and port budgets are
+the base's. It is closed at 145 MHz (``clk`` period 6.896 ns) from the start
+and has no 140 MHz version.
+
+The die is 2,615.76 x 653.94 um, exactly 4:1 with the long axis east-west,
+and so 30.24 um narrower and 7.56 um lower than the base's. The core is
+2,600.40 x 638.82 um and holds 169 rows of 3.78 um, with the base's margins
+of 7.68 um east and west and 7.56 um north and south. The origin is the
+die's lower left corner, and every position below counts from it.
+
+Macros of the wide-memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs stand in two rows along the long edges as in the base, with their
+pins facing the middle. Ways 0 and 2 stand at the west edge, and ways 1 and 3
+and the walk caches are packed from the east edge, so the port gaps lie
+between the ways, from x = 792.16 to 1,206.72 um (run record "x64
+floorplan"). The settings fix these places, and the floorplan log gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 18 12
+
+   * - Instance
+     - Macro
+     - Lower left corner (um)
+     - Orientation
+   * - ``tlb.tlb_way[0].way_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 7.68, 527.60
+     - R0
+   * - ``tlb.tlb_way[1].way_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1,206.72, 527.60
+     - R0
+   * - ``walk_cache.walk_way[0].ram.u_macro``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2,011.20, 527.60
+     - R0
+   * - ``tlb.tlb_way[2].way_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 7.68, 7.56
+     - MX
+   * - ``tlb.tlb_way[3].way_ram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1,206.72, 7.56
+     - MX
+   * - ``walk_cache.walk_way[1].ram.u_macro``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2,011.20, 7.56
+     - MX
+
+The 256x64 is 784.48 x 118.78 um and the 256x48 596.48 x 118.78 um. As in
+the base, the SRAMs are black boxes in the block's DRC and LVS.
+
+Pins of the wide-memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port is on the same edge as in the base, in the same order along it,
+and every bus runs bit 0 first, west to east on the north and south edges and
+south to north on the west edge. The east edge has no pins. As in the 2:1
+derivative, the flow places the pins in the span that the derivative's
+settings give each edge, 10 um clear of the SRAMs beside it, instead of
+replaying release 1.2's placement. The core ports and the AXI port take the
+port gaps between WAY0 and WAY1 (north) and WAY2 and WAY3 (south), in the
+pin regions x = 802.16 to 1,196.72 um, and the clocks, resets and scan pins
+the west edge between WAY2 and WAY0, in y = 136.34 to 517.60 um. The tables
+give the centres of each port's first and last pin, from the pin order view
+(``mmu.pins``) of the derivative's routed layout, which holds every pin in
+the same form as the base's.
+
+.. list-table:: North edge, Metal2, pin centres at y = 653.58 um, 0.96 um pitch
+   :header-rows: 1
+   :widths: 28 10 31 31
+
+   * - Port, after ``if_`` or ``ls_``
+     - Pins
+     - ``if_`` ports, x (um)
+     - ``ls_`` ports, x (um)
+   * - ``req_valid``
+     - 1
+     - 855.84
+     - 947.04
+   * - ``req_type``
+     - 4
+     - 856.80 to 859.68
+     - 948.00 to 950.88
+   * - ``req_asid``
+     - 9
+     - 860.64 to 868.32
+     - 951.84 to 959.52
+   * - ``req_vaddr``
+     - 32
+     - 869.28 to 899.04
+     - 960.48 to 990.24
+   * - ``req_ready``
+     - 1
+     - 900.00
+     - 991.20
+   * - ``rsp_valid``
+     - 1
+     - 900.96
+     - 992.16
+   * - ``rsp_fault``
+     - 1
+     - 901.92
+     - 993.12
+   * - ``rsp_cause``
+     - 4
+     - 902.88 to 905.76
+     - 994.08 to 996.96
+   * - ``rsp_attr``
+     - 8
+     - 906.72 to 913.44
+     - 997.92 to 1,004.64
+   * - ``rsp_paddr``
+     - 34
+     - 914.40 to 946.08
+     - 1,005.60 to 1,037.28
+
+.. list-table:: South edge, Metal2, pin centres at y = 0.36 um, 0.96 um pitch
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Port
+     - Pins
+     - x (um)
+   * - ``m_axi_arvalid``
+     - 1
+     - 971.04
+   * - ``m_axi_arready``
+     - 1
+     - 972.00
+   * - ``m_axi_arid[0]``
+     - 1
+     - 972.96
+   * - ``m_axi_araddr``
+     - 34
+     - 973.92 to 1,005.60
+   * - ``m_axi_rvalid``
+     - 1
+     - 1,006.56
+   * - ``m_axi_rready``
+     - 1
+     - 1,007.52
+   * - ``m_axi_rid[0]``
+     - 1
+     - 1,008.48
+   * - ``m_axi_rresp``
+     - 2
+     - 1,009.44 to 1,010.40
+   * - ``m_axi_rlast``
+     - 1
+     - 1,011.36
+   * - ``m_axi_rdata``
+     - 32
+     - 1,012.32 to 1,042.08
+   * - ``fault_irq``
+     - 1
+     - 1,043.04
+
+.. list-table:: West edge, Metal3, pin centres at x = 0.36 um, 0.84 um pitch
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Port
+     - Pins
+     - y (um)
+   * - ``axi_clk``
+     - 1
+     - 313.74
+   * - ``axi_rst_n``
+     - 1
+     - 314.58
+   * - ``scan_in``
+     - 8
+     - 315.42 to 321.30
+   * - ``scan_out``
+     - 8
+     - 322.14 to 328.02
+   * - ``scan_en``
+     - 1
+     - 328.86
+   * - ``test_mode``
+     - 1
+     - 329.70
+   * - ``rst_n``
+     - 1
+     - 330.54
+   * - ``clk``
+     - 1
+     - 331.38
+
+Power and clocks of the wide-memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the TopMetal2 straps, 2.2 um wide and running east-west
+from x = 7.68 to 2,607.84 um, the core's west and east sides: 9 of VSS
+centred at y = 24.57 to 629.37 um and 8 of VDD at y = 62.37 to 591.57 um,
+each net at a 75.6 um pitch, so the two nets alternate every 37.8 um. The
+chip grid joins them on TopMetal2, as for the base, which has 8 straps of
+each. Below them, TopMetal1 straps of the same width and pitch run
+north-south, 35 of VSS centred at x = 22.68 to 2,593.08 um and 34 of VDD at
+x = 60.48 to 2,555.28 um. The first strap of each layer is centred 15.0 um
+(TopMetal1) and 17.01 um (TopMetal2) from the core's west and south sides,
+which centres the VSS straps on the core. Metal5 stripes cross the SRAMs'
+Metal4 supply pins as in the base, and each SRAM's array supply is tied to
+VDD inside the block. These figures are from the grid stage of the
+derivative's settings, which do not depend on the SRAM arrangement.
+
+The derivative's static IR drop inside the block is 0.052% (0.63 mV, VDD), and the
+chip's grid keeps the rest of the 3% of each rail.
+
+The derivative has a clock tree of its own. Its insertion delays, as defined
+under Clocks, on sign-off's parasitics (``make tree-reports``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``axi_clk`` mean
+   * - Slow, 1.08 V, 125 °C
+     - 1.695 ns
+     - 0.967 ns
+   * - Typical, 1.20 V, 25 °C
+     - 1.087 ns
+     - 0.626 ns
+   * - Fast, 1.32 V, -40 °C
+     - 0.737 ns
+     - 0.430 ns
+
+The wide-memory derivative against the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are as in the base:
+
+* the function, the ports, the edge of each, and the order of pins and bus
+  bits along it
+* the clocks and resets, with the rules given under Clocks and Resets
+* the eight scan chains with their clocks and lengths (510 or 511 flops on
+  each ``clk`` chain, 159 on ``axi_clk``, by the flow's scan chain report of
+  the chosen arrangement's placement in the floorplan study), although the
+  flops along each chain are ordered anew
+* the port budgets as shares of the period, so the 145 MHz column of
+  Boundary timing applies
+* the set of hand-off views and their file names
+
+These differ:
+
+* the netlist: six SRAM macros instead of ten, and 63 clock gates instead of
+  60, one capture gate for each TLB way
+* the outline, die and core, and every pin position
+* the power strap counts and offsets
+* the clock tree and its insertion delays
+* the spare pools, which keep the base's content and grid, with two pools in
+  each port gap instead of one: 49 pools against the base's 47
 * every timing view (Liberty, SPEF and netlists), so the chip's timing must
   be run on the derivative's own views
 

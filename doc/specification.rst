@@ -1440,6 +1440,304 @@ grid, the base's count of 32, would leave them at 230.5 um. That gives 40 grid
 pools and 55 in all. The region gates' five pools stand at the regions'
 registers, where the tree builder moves the gates.
 
+The wide-memory derivative
+--------------------------
+
+A cost-reduced chip takes the unit in the base's 4:1 slot, with the core to
+the north and the interconnect to the south, and with fewer and wider
+memories. In the derivative ``mmu_x64`` each TLB way keeps its tag and its
+data in one RM_IHPSG13_1P_256x64_c2_bm_bist, and the walk cache keeps its two
+256x48 SRAMs. That makes six macros and 514,422 um² against the base's ten
+and 537,608 um². The derivative is closed at 6.896 ns from the start, with
+the base's function, clocks, modes, port prefixes, edges, pin order, port
+budgets and locked testbench, and ``signoff/mmu_x64.toml`` judges it.
+``NUM_REGIONS`` stays 24.
+
+Only the TLB storage changes. The design file ``designs/mmu_x64.json``
+takes the variant ``rtl/x64/mmu_tlb.sv`` of module ``mmu_tlb`` and the
+wrapper ``rtl/mmu_sram_256x64.sv`` in place of the base's TLB files, so no
+change reaches the base's netlist. The flow's SRAM roles, macro lists and gap
+pools became settings for the derivative, so ``make check-unchanged`` now
+holds the DEF and GDS of all four released configurations to release 3.0's
+fingerprints. The layout settings are ``flow/settings/mmu_x64.tcl``, and
+``make layout-x64`` and ``make views-x64`` build the derivative in
+``build/mmu_x64``.
+
+The derivative's RTL is frozen at commit 85e2d05, whose RTL passed sign-off in full first.
+
+The wide word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 8 18 26
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Clock to DOUT, slow corner
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - WAY0 to WAY3
+     - 4
+     - 784.48 x 118.78
+     - 5.15 to 5.32 ns, 5.25 ns in the budget
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - WC0, WC1
+     - 2
+     - 596.48 x 118.78
+     - as in the base
+
+Every pin of the 256x64 is on its bottom edge. DOUT[31:0] lie over the west
+half of the macro and DOUT[63:32] over the east half, with the clock, address
+and controls in the middle, 386 to 389 um from the west side. A way's word
+holds the tag word of section "Memories" in bits 31:0 and the data word in
+bits 63:32. Each half's read pins then lie over its own capture flops, the
+tag's under the west half and the data's under the east half.
+
+The read times cover the same clock slews and DOUT loads as the base's table,
+and the 256x64 is 24.7 ps slower than the 256x32 throughout. The TLB read
+budget at 145 MHz is therefore 6.896 - 0.2 - 5.25 x 1.05 - 0.31 = 0.87 ns,
+against 0.89 ns with the 256x32.
+
+The wrapper ties the BIST port, A_DLY and A_BM as the base's wrappers do and
+drives A_REN with ``enable & ~write``, so A_REN is never high in a write and
+A_DOUT keeps the word last read. A fill writes the tag and the data together
+into its own way's macro and leaves the other three ways alone. A sweep
+writes a zero word, which clears the valid bit and the data half with it.
+The data half is never read behind an invalid tag.
+
+A 256x64 write costs nearly twice a 256x32 one (63.4 against 33.4 in the
+kit's typical view), so a sweep that wrote all four ways would cost more than
+the base's, which writes only the tag SRAMs. On the workload that put the
+first layout at 15.48 mW (run record "x64 layout"). A sweep therefore skips
+the ways that hold no valid entry. Each way has a flag in
+``way_occupied``, set by reset and by a fill into the way, and cleared by the
+last set of a sweep, and a sweep enables and writes only the ways whose flag
+is set. A way with a clear flag holds only zero words, because the arbiter
+grants no fill while a sweep runs and a sweep always runs from set 0 to set
+255. The SRAM contents are then those of a full sweep. For example, three
+region writes in a row sweep three times, but only the first finds a filled
+way. On the workload four in five sweep writes are skipped, and the TLB SRAMs
+draw 4.58 mW. ``make sweep-skip`` checks on every bench run that each skipped
+write would have written over a zero word.
+
+Each way's 57 read capture registers have a clock gate of their own,
+``tlb.tlb_way[N].dout_gate``, with the enable that the base's single
+``dout_gate`` has (``capture_read``). ``scan_en`` opens them in shift like
+every other gate. The derivative therefore has 63 gates against the base's
+60. With a gate for each way, an SRAM and its capture flops can share the
+tree down to their own gate, where the base and the 2:1 derivative part them
+above one gate that serves all four ways (Matelasse-MMU design review, R53).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Base
+     - Derivative, first (8685075)
+     - Derivative, frozen (85e2d05)
+   * - Cells, logic and SRAMs
+     - 18,252 (18,242 and 10)
+     - 18,154 (18,148 and 6)
+     - 18,368 (18,362 and 6)
+   * - Registers
+     - 3,731
+     - 3,731
+     - 3,735
+   * - Clock gates
+     - 60
+     - 63
+     - 63
+   * - Area, and logic alone
+     - 847,186.5 um², 309,579 um²
+     - 823,485.0 um², 309,063 um²
+     - 825,578.5 um², 311,157 um²
+   * - Cell area with every flop at scan size
+     - 363,838 um²
+     - 363,285 um²
+     - 365,435 um²
+   * - SRAM area
+     - 537,608 um²
+     - 514,422 um²
+     - 514,422 um²
+
+The frozen RTL adds the four sweep flags and their enables, and its synthesis
+returned 214 more cells than the first.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as in section "Floorplan", from the derivative's own
+netlist. Its 363,285 um² of cells at scan size and 514,422 um² of macros
+give 1,656,051 um² of core at 53%. Then (4h - 15.36)(h - 15.12) = 1,656,051 um²
+gives a die height of 652.9 um and a core height of 637.8 um, or 168.7
+rows, which rounds to 169 rows of 3.78 um. The core is 2,600.40 x 638.82 um
+and the die 2,615.76 x 653.94 um (1,710,550 um²), exactly 4:1 and 2.3%
+smaller than the base's. The frozen netlist's 365,435 um² give the same 169
+rows, and its floorplan log reads::
+
+   outline: cells 365435 um2 with scan, macros 514422 um2, core 2600.4 x 638.8 um, die 2615.8 x 653.9 um, utilization 53.0%
+
+The starting utilization was 52.8% on the first netlist and is 53.0% on the
+frozen one. With 168 rows it would be 53.3%. The windows of the
+derivative's limits (die area 1,685,000 to 1,720,000 um², width 2,595 to 2,625 um, height 648 to
+658 um) admit 168 and 169 rows only.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+The SRAMs stand in the base's two rows along the long edges, with their pins
+facing the middle band, the north row in R0 and the south row in MX. Way 0
+and way 2 stand at the west edge. Way 1, way 3 and the walk caches are packed
+from the east edge, 20 um apart, so each row's port gap lies between its two
+ways and the core ports sit at the middle of the TLB.
+
+.. code-block:: text
+
+   west                                                                      east
+   +------------------+-----------+------------------+  +-------------+
+   | WAY0  tag | data | north gap | WAY1  tag | data |  | WC0         |  R0
+   +------------------+   pins    +------------------+  +-------------+
+   | way 0 and way 2  | ports,    | region unit box, 849.6 x 325.7 um   |
+   | capture flops    | arbiter,  | between the capture strips of       |
+   |                  | response  | way 1 and way 3          walk cache |
+   |                  |           |                          datapath   |
+   |                  | walker,   |                                     |
+   |                  | FIFOs     |                                     |
+   +------------------+   pins    +------------------+  +-------------+
+   | WAY2  tag | data | south gap | WAY3  tag | data |  | WC1         |  MX
+   +------------------+-----------+------------------+  +-------------+
+
+============ ================= ================= ================= =================
+Row          West SRAM         Port gap          Middle SRAM       East SRAM
+============ ================= ================= ================= =================
+North (R0)   WAY0, 7.68 to     792.16 to         WAY1, 1,206.72 to WC0, 2,011.20 to
+             792.16            1,206.72          1,991.20          2,607.68
+South (MX)   WAY2, as WAY0     as north          WAY3, as WAY1     WC1, as WC0
+============ ================= ================= ================= =================
+
+The positions are x in um from the die's lower left corner. The north row
+spans y = 527.60 to 646.38 um and the south row y = 7.56 to 126.34 um, which
+leaves a middle band of 401.26 um between them, against the base's 409 um.
+As in the base, the port buffers, arbiter and response stage sit under the
+north gap, the walker and FIFOs above the south gap, the walk cache datapath
+between WC0 and WC1, and each way's capture flops in a 30.24 um strip along
+its SRAM's pin edge.
+
+The other arrangement that we studied keeps the base's order, with ways 0 and
+1 (and 2 and 3) side by side from the west edge, the walk caches at the east
+edge and the port gaps between the ways and the walk caches. We placed and
+globally routed both from the same netlist (run record "x64 floorplan").
+Neither overflowed. On the first netlist the chosen one kept
++0.935 ns of setup slack at global route against +0.647 ns, with more slack on
+the way read, the walk cache read, the tag compare and way select and the
+miss requests, its FIFOs within 299 um of the AXI pins' centre against
+1,188 um, and a less busy Metal2. It cost 2.5% more wire and 0.05 ns on the
+region check. Run again on the frozen netlist with the final settings, the
+study read +0.678 against +0.591 ns, with the chosen arrangement ahead on the
+SRAM reads, the miss requests, the FIFO distances and wire, and behind on the
+tag compare (+0.792 against +1.342 ns) and the region check.
+
+=========== ============================================ ======== =========================
+Edge        Ports                                        Pins     Pin region (um)
+=========== ============================================ ======== =========================
+North       ``if_*``, ``ls_*``, fetch west of load/store 190      x = 802.16 to 1,196.72
+South       ``m_axi_*``, ``fault_irq``                   76       x = 802.16 to 1,196.72
+West        clocks, resets, scan                         22       y = 136.34 to 517.60
+=========== ============================================ ======== =========================
+
+Each port gap is 414.6 um wide, and the pin regions keep 10 um from the SRAMs
+on either side, so the 181 um of north pins (190 on Metal2 at 0.96 um) and
+the 72 um of south pins fit with room. The north gap is twice the 200 um
+below which the floorplan stops. The west pins lie between WAY2 and WAY0.
+The pins are placed in these regions by the flow, not replayed from release
+1.2, and Matelasse-MMU integration notes give their positions.
+
+Region unit box
+~~~~~~~~~~~~~~~
+
+A near-square box, as first planned, does not fit the band. At the
+base's 0.72 density the unit's 199,210 um² (11,951 cells) needs about
+276,700 um², 526 um on a side if square. The band is 401.26 um deep between
+the SRAM rows and 325.7 um inside the pin halos (7.56 um) and capture strips
+(30.24 um) on both sides, and the walk cache slice at the east end is only
+596 um wide. So the box keeps the base's shallow shape, 855.3 x 325.7 um for
+the frozen netlist's 200,546 um² (2.63:1, against the base's 832.7 x
+333.2 um), at (1,206.7, 164.1) um. It starts at the west edge of the way 1
+and way 3 slice, beside the gaps, and runs 71 um past that slice's east end. Its wires to the walker above the
+south gap stay as short as in the base, where this shape closed the region
+check with margin (Matelasse-MMU design review, R56). The floorplan study
+read +0.762 ns on the region check at global route, and sign-off reads
++0.622 ns, the block's worst setup end.
+
+Spare pools of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pools keep the base's content and the base's 16 x 2 grid over the band
+between the SRAM rows. The band is 2,600.2 x 401.3 um, so the grid targets
+stand 162.5 um apart across and 200.6 um up, and a grid cell's corner lies
+81.3 + 100.3 = 181.6 um from its pool.
+
+The port gaps are the hard case. A gap is 414.6 um wide and 118.78 um deep,
+full of port logic in the north and walker cells in the south. One pool at
+its centre, as in the base, leaves the gap's corners about 261 um away, and
+the nearest grid pool is 249 to 266 um from them, over the 230 um reach. The
+base passes only because its gaps are 307 um wide, which puts the corners
+about 207 um from the pool. Each gap of the derivative therefore takes two
+pools, at its quarter points (``spare_gap_pools``, 1 in the base's and the
+2:1 settings), and a corner is then about 160 um from the nearer one
+(Matelasse-MMU design review, R55). The base's eight pools at the control
+units and five at the region clock gates stay, so there are 32 + 4 + 8 + 5 =
+49 pools against the base's 47. A spare flop joins a free-running ``clk``
+leaf with room within 100 um, otherwise the nearest leaf, as in the 2:1
+derivative, which puts 11 of the 44 spare flops on free-running leaves.
+``make check-spares`` on the routed derivative reads 177.9 um for every gate
+type and 190.0 um for the spare flop from the registers.
+
+Grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The straps keep the base's 75.6 um pitch on TopMetal1 and TopMetal2. The
+first strap stands 15.0 um (TopMetal1) and 17.01 um (TopMetal2) from the
+core's west and south sides, which centres the 35 VSS straps of TopMetal1 on
+the core's width of 2,600.40 um and the 9 VSS straps of TopMetal2 on its
+height of 638.82 um. The VDD straps lie between them, 34 and 8. The
+TopMetal2 straps are the block's supply pins, as in the base. The SRAM grid
+is the base's, with Metal5 stripes across the 256x64's Metal4 supply pins.
+Sign-off's static IR drop is 0.052% on VDD and 0.052% on VSS.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in the base, with the region unit's group kept on,
+because the box is shallow and the tree's buffers find room beside it, but
+with buffers up to 700 um apart. At the base's 400 um the tree took 13 to 15
+levels to a register and 2.13 to 2.48 ns of mean insertion on the
+derivative's two netlists, at or over the base's 13 levels and 2.115 ns; at
+700 um it takes 10 levels and 1.695 ns, within the clock slew limit (run
+record "x64 layout"). The estimates of the derivative's flow price Metal1 as
+Metal2 (``metal1_capacitance``). The platform gives Metal1 no capacitance,
+and the router draws many clock leaves partly on Metal1 along the capture
+strips, so without it the skew stage saw those leaves far too light and the
+first layout's skew came out 0.305 ns. The SRAMs part from the tree where their
+capture flops do. ``sram_clock_plan parted`` moves each way's SRAM clock pin
+to the tree net that feeds its own ``dout_gate``, and the two walk caches to
+the net that feeds the walk cache's gate, which they share. A buffer of the
+SRAM's own and delay cells beside its clock pin then trim its lead over its
+capture flops to about 0.30 ns (``sram_clock_lead``), so that its address
+and data inputs keep their time. A TLB SRAM and its capture flops then share
+the tree down to the input of their way's gate, where the 2:1 derivative left
+about 1.3 ns unshared on each side. In the routed layout the SRAMs lead their
+first capture flops by 0.307 to 0.403 ns at the slow corner.
+
+The tree targets are the base's: 0.30 ns of ``clk`` skew at the slow corner
+and at most six levels on the resets and ``scan_en``, which ``make
+tree-reports`` holds. On sign-off's parasitics the derivative reads 0.225 ns
+of skew, 1.695 ns of mean insertion, 10 levels to a register, and 5 levels
+on ``rst_n`` and ``scan_en``. Its power goal is the 145 MHz revision's
+14.3 mW on the workload, and sign-off reads 11.31 mW.
+
 Region lock
 -----------
 

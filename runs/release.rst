@@ -38,13 +38,105 @@ only in the working copy where the releases were built. In a clone,
      - 510ca36 (510ca36a9c2705df73e57106e3045b3bda775715)
      - The derivative in a 2:1 outline, closed at 145 MHz
      - ``make release``, SIGNOFF PASS at all four configurations in 63 minutes
+   * - 4.0
+     - not yet released
+     - The wide-memory derivative, one 256x64 SRAM per TLB way in a 4:1
+       outline of its own, closed at 145 MHz
+     - not yet run
+
+Each configuration keeps the layout of the release that made it, and later
+release runs rebuild it byte for byte, which ``make check-unchanged`` holds
+to the fingerprints of the latest release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Added in release
+     - DEF and GDS made in release
+     - Rebuilt unchanged in release
+   * - 140 MHz base
+     - 1.0
+     - 2.0 (122b748)
+     - 2.1, 3.0
+   * - 145 MHz revision
+     - 1.0
+     - 2.0 (122b748)
+     - 2.1, 3.0
+   * - 160 MHz revision
+     - 2.1
+     - 2.1 (c1553a5)
+     - 3.0
+   * - 2:1 derivative
+     - 3.0
+     - 3.0 (510ca36)
+     - none yet
+   * - Wide-memory derivative
+     - 4.0
+     - 4.0
+     - none yet
+
+Release 4.0
+===========
+
+Release 4.0 adds the wide-memory derivative ``mmu_x64`` to the four
+configurations of release 3.0 (run records "x64 floorplan" and "x64 layout",
+and the specification's section "The wide-memory derivative"). The
+derivative has its own RTL variant of the TLB and its own netlist, and its
+layout settings place four 256x64 SRAMs and the two walk caches in a
+2,615.76 x 653.94 um outline. ``make release`` builds the four released
+configurations as release 3.0 does, then the derivative's synthesis from its
+design file, its layout and ECO round, the views of all five, the whole
+sign-off of each under the release bars and the project's own checks. The
+four released configurations must come out with their DEF and GDS equal to
+``eco/release_3.0.fingerprint``, all eight views compared by ``make
+check-unchanged``, whose broken copy changes a digit of the 2:1 GDS line and
+must fail (design review R57).
+
+The release run on a fresh clone has not been made yet. The derivative's
+figures below are those of its ``--record`` sign-off on 7ae655a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wide-memory derivative
+   * - Setup slack, func, slow (ns)
+     - +0.622
+   * - Hold slack, fast (ns)
+     - +0.081
+   * - Setup slack, shift, slow (ns)
+     - +4.795
+   * - Power on the workload (mW), goal 14.3
+     - 11.31
+   * - Static IR drop, VDD (%)
+     - 0.052
+   * - ``clk`` skew and mean insertion delay, slow (ns)
+     - 0.225 and 1.695
+   * - Placed cells, fill and decap aside
+     - 24,891
+   * - ECO cells touched
+     - 0
+   * - Spare reach, and the lock planner's farthest gate (um)
+     - 177.9 (190.0 for the flop), 41.0
+   * - Wire length (m)
+     - 1.716
+   * - Mutants caught, all and control
+     - 97% (29 of 30), 90% (18 of 20)
+   * - Coverage, lines and branches
+     - 99.7%, 98.6%
 
 Release 3.0
 ===========
 
 Release 3.0 is commit 510ca36, which adds the 2:1 derivative ``mmu_2to1`` to
 the three revisions of release 2.1 (run records "2:1 floorplan" and "2:1
-layout"). ``make release`` ran on a fresh clone of that commit with an empty
+layout"). The derivative is the frozen netlist of release 2.1 laid out again
+by the same flow scripts from its own settings (``flow/settings/mmu_2to1.tcl``,
+``make views-2to1``) in a 1,867.32 x 933.66 um outline, with two way columns
+against the west and east edges. It is closed at 145 MHz, judged by
+``signoff/mmu_2to1.toml``, and has one ECO round of 4 cells on its routed
+database. ``make release`` ran on a fresh clone of that commit with an empty
 build folder: release 1.2 built from its own commit and checked against its
 fingerprints, synthesis of the RTL, the base, the 145 MHz round, both
 160 MHz rounds, the derivative's layout from its own settings and its ECO
@@ -158,6 +250,29 @@ views of all three revisions, the whole sign-off of each under the release
 bars, then the project's own checks. It took 1,670 s (28 minutes) on 15
 cores and ended with exit status 0.
 
+What the release adds, and why:
+
+* A 160 MHz revision (``signoff/mmu_160.toml``, ``make views-160``), made
+  from the routed release 2.0 base by two ECO rounds, with the same RTL,
+  pins, outline, ports, macros, spare cells and power grid. At 6.25 ns the
+  base missed setup by 0.104 ns, on 18 SRAM read paths and nothing else.
+* Round 1 resized 39 buffers and inverters on the SRAM read wires. Round 2
+  put 12 delay buffers before the clock pins of 20 capture registers that
+  sizes could not bring to 50 ps of slack, because the derates on the SRAMs'
+  and the registers' separate clock branches take 0.12 ns. These buffers are
+  the one change to the frozen clock tree, and sign-off's ``[frozen]`` table
+  names each of them and their registers with the reason.
+* The crossing and reset-input bound follows the period above 145 MHz, so at
+  6.25 ns it is 6.25 ns. The base and the 145 MHz revision keep 6.896 ns.
+* The flow's extraction sets the via layers' resistance from the technology
+  LEF, which the router's database held at a tenth. The hand-off SPEF and
+  Liberty views of all three revisions come from it, so the base's and the
+  145 MHz revision's timing views move against release 2.0 (integration
+  notes, section "Views"), while their DEF and GDS stay release 2.0's.
+* The ECO stage keeps the decap cells in place, counts its limit as sign-off
+  counts its goal, stops on router markers and antenna faults, and takes a
+  grade's settings round by round from the Makefile.
+
 The verdicts, and the checks that took longest::
 
    PASS  drc          3 of 3 items passed, 279 s
@@ -178,7 +293,8 @@ The verdicts, and the checks that took longest::
 
 All three reports mark the run as a release, with no check left unrun, and
 the record check found every figure within its bar of the ``--record`` runs
-of commit 870d6d9 in ``runs/signoff.csv``. ``signoff/pending`` is empty and
+of commit 870d6d9 in ``runs/signoff.csv``. That ``make signoff
+SIGNOFF_ARGS=--record`` run had also passed at all three revisions. ``signoff/pending`` is empty and
 the testbench is the locked one. The 160 MHz revision's ``[frozen]`` held its
 ports, logic, pins, pin order, outline, top-metal grid and clock tree to the
 base, with the 12 capture delay buffers and their 20 registers listed.
@@ -242,16 +358,17 @@ the base, the spare check on all three (reach 181.5 um for every gate type,
 190.7 um for the flop), the lock planner's dry run, the model check on all
 three revisions (1,674 of 1,704 port results agree, the reset inputs beyond
 the model's reach), the tree reports, and the comparison of the base's and
-the 145 MHz revision's DEF and GDS with the release 2.0 fingerprints. Each
-broken copy failed as it must, the ECO round at a limit of 23 stopped with
+the 145 MHz revision's DEF and GDS with the release 2.0 fingerprints, so
+their sign-off figures are release 2.0's. Each broken copy failed as it must, the ECO round at a limit of 23 stopped with
 ``57 cells touched, over the limit of 23``, and the 160 MHz grade cut after
 round 1 got no views. ``eco/release_2.1.fingerprint`` holds the DEF and GDS
 fingerprints of all three revisions from this run; the 160 MHz revision's
 equal those of the ``--record`` run in the main checkout.
 
 After c1553a5, three commits made flow scripts share code without changing
-what they make: the README pictures' common steps, the ECO stage's delay
-buffer arrival check and its locking loop, and the ECO study's loading.
+what they make: the README pictures' common steps (7a1d2cf), the ECO stage's
+delay buffer arrival check and its locking loop (6e3efd2), and the ECO
+study's loading (4bb5091).
 ``make release`` ran again on a fresh clone of 4bb5091 with an empty build
 folder and ended with exit status 0: SIGNOFF PASS at all three revisions
 (32 checks each, record check included), with the same figures as above
@@ -281,8 +398,9 @@ Release 2.0
 ===========
 
 Release 2.0 is commit 122b748, a new base of both
-revisions with the function, pins, outline and ports of release 1.2, spent
-on power (run record "Power recovery"). ``make release`` ran on a fresh clone
+revisions laid out again from the RTL with the function, pins, outline and
+ports of release 1.2, for a quarter less clock and register power on the
+workload (run record "Power recovery"). ``make release`` ran on a fresh clone
 of that commit with an empty build folder: release 1.2 built from its own
 commit fc692b1 and checked against ``eco/release_1.2.fingerprint``, synthesis
 of the RTL, the full flow of the base with the skew stage, the 145 MHz ECO
