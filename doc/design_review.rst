@@ -707,8 +707,8 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - ``make check-unchanged`` and ``make check-unchanged-broken`` over all
        eight views, on the commit that adds the derivative and in the release
        run.
-     - closed, release 4.0 (passed on the flow of 287f16d and of 7ae655a; the release
-       run is not yet made)
+     - closed, release 4.0 (passed on the flow of 287f16d and of 7ae655a,
+       and in the release run of d8e34de)
    * - R58
      - The plan priced the TLB SRAMs at about 6.2 mW against 6.50 mW by
        their reads alone. Every sweep writes a whole word in every way, and a

@@ -223,7 +223,7 @@ not applicable and ``record`` writing the derivative's rows of
      - 1.695 and 0.225
      - 2.115 and 0.258
    * - Placed cells, fill and decap aside
-     - 24,891: 23,818 logic and 1,073 in 49 spare pools
+     - 24,695: 23,818 logic and 877 in 49 spare pools
      - 24,484: 23,645 logic and 839 in 47 spare pools
    * - Cell area (um²)
      - 440,121

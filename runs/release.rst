@@ -39,10 +39,10 @@ only in the working copy where the releases were built. In a clone,
      - The derivative in a 2:1 outline, closed at 145 MHz
      - ``make release``, SIGNOFF PASS at all four configurations in 63 minutes
    * - 4.0
-     - not yet released
+     - d8e34de (d8e34de442f430275f8938f962b9bdc5fc0fa4d3)
      - The wide-memory derivative, one 256x64 SRAM per TLB way in a 4:1
        outline of its own, closed at 145 MHz
-     - not yet run
+     - ``make release``, SIGNOFF PASS at all five configurations in 94 minutes
 
 Each configuration keeps the layout of the release that made it, and later
 release runs rebuild it byte for byte, which ``make check-unchanged`` holds
@@ -58,43 +58,78 @@ to the fingerprints of the latest release run.
    * - 140 MHz base
      - 1.0
      - 2.0 (122b748)
-     - 2.1, 3.0
+     - 2.1, 3.0, 4.0
    * - 145 MHz revision
      - 1.0
      - 2.0 (122b748)
-     - 2.1, 3.0
+     - 2.1, 3.0, 4.0
    * - 160 MHz revision
      - 2.1
      - 2.1 (c1553a5)
-     - 3.0
+     - 3.0, 4.0
    * - 2:1 derivative
      - 3.0
      - 3.0 (510ca36)
-     - none yet
+     - 4.0
    * - Wide-memory derivative
      - 4.0
-     - 4.0
+     - 4.0 (d8e34de)
      - none yet
 
 Release 4.0
 ===========
 
-Release 4.0 adds the wide-memory derivative ``mmu_x64`` to the four
-configurations of release 3.0 (run records "x64 floorplan" and "x64 layout",
-and the specification's section "The wide-memory derivative"). The
-derivative has its own RTL variant of the TLB and its own netlist, and its
-layout settings place four 256x64 SRAMs and the two walk caches in a
-2,615.76 x 653.94 um outline. ``make release`` builds the four released
-configurations as release 3.0 does, then the derivative's synthesis from its
-design file, its layout and ECO round, the views of all five, the whole
-sign-off of each under the release bars and the project's own checks. The
-four released configurations must come out with their DEF and GDS equal to
-``eco/release_3.0.fingerprint``, all eight views compared by ``make
-check-unchanged``, whose broken copy changes a digit of the 2:1 GDS line and
-must fail (design review R57).
+Release 4.0 is commit d8e34de, which adds the wide-memory derivative
+``mmu_x64`` to the four configurations of release 3.0 (run records "x64
+floorplan" and "x64 layout", and the specification's section "The
+wide-memory derivative"). The derivative has its own RTL variant of the TLB
+and its own netlist, and its layout settings place four 256x64 SRAMs and the
+two walk caches in a 2,615.76 x 653.94 um outline. ``make release`` ran on a
+fresh clone of that commit with an empty build folder: release 1.2 built
+from its own commit and checked against its fingerprints, synthesis of the
+RTL, the base, the 145 MHz round, both 160 MHz rounds, the 2:1 derivative's
+layout and ECO round, the wide-memory derivative's synthesis from its design
+file, its layout and its ECO round, each round's equivalence proof, the
+views of all five, the whole sign-off of each under the release bars, then
+the project's own checks. It took 5,665 s (94 minutes) on 15 cores and ended
+with exit status 0.
 
-The release run on a fresh clone has not been made yet. The derivative's
-figures below are those of its ``--record`` sign-off on 7ae655a.
+The verdicts, and the checks that took longest::
+
+   PASS  drc          3 of 3 items passed, 410 s
+   PASS  mutants      2 of 2 items passed, 481 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  mutants      2 of 2 items passed, 484 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+   PASS  faults       3 of 3 items passed, 466 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_160: 32 passed; not applicable: rebuilt, levels
+   PASS  faults       6 of 6 items passed, 515 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_2to1: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  mutants      2 of 2 items passed, 565 s
+   PASS  faults       6 of 6 items passed, 541 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_x64: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found every figure of the five within its bar of
+``runs/signoff.csv``: the three revisions' rows from commit 870d6d9, the 2:1
+derivative's from its ``--record`` run on the flow of 510ca36, and the
+wide-memory derivative's from its ``--record`` run on 7ae655a. The release
+run's sign-off report of the derivative gives the timing, power, IR drop,
+wire length and mutant figures of the table below to the last digit shown,
+and its placed count of 24,695 cells equals the layout log's 23,818 logic
+and 877 spare-pool cells (681 spares and 196 tie cells). ``make check-unchanged`` found the DEF and GDS of the four
+earlier configurations equal to ``eco/release_3.0.fingerprint``, all eight
+views, and its broken copy, with a digit of the 2:1 GDS line changed, failed
+as it must (design review R57). ``eco/release_4.0.fingerprint`` holds the
+fingerprints of all ten views from this run; its first eight lines equal
+release 3.0's. ``signoff/pending`` is empty, and the lock check passed in each
+of the five sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +149,7 @@ figures below are those of its ``--record`` sign-off on 7ae655a.
    * - ``clk`` skew and mean insertion delay, slow (ns)
      - 0.225 and 1.695
    * - Placed cells, fill and decap aside
-     - 24,891
+     - 24,695
    * - ECO cells touched
      - 0
    * - Spare reach, and the lock planner's farthest gate (um)
@@ -125,6 +160,35 @@ figures below are those of its ``--record`` sign-off on 7ae655a.
      - 97% (29 of 30), 90% (18 of 20)
    * - Coverage, lines and branches
      - 99.7%, 98.6%
+
+The other four configurations' figures are release 3.0's (table there).
+
+The own checks of the wide-memory derivative in the same run: ``make
+check-floorplan`` and its broken and reshaped copies, the per-way gate hold
+and sweep-skip tests with their broken copies, the scan shift simulation
+through all 8 chains and the four-state reset test on its routed netlist
+with their broken copies, ``make check-spares`` (every cell type within
+177.9 um, the spare flop within 190.0 um; with pools 32 and 34 taken out it
+failed at 274.1 um), ``make lock-plan-dry`` (every region within 41.0 um,
+and its broken copy failed), and the tree reports (skew 0.225 ns, mean
+insertion 1.695 ns and 10 levels against the base's 2.115 ns and 13, the
+reset and scan-enable trees within 5 levels, 26 limits met). ``make
+check-model`` passed on all five configurations' views and failed on its
+two broken copies. The base's tree reports met the 26 limits and failed on
+their broken copy (skew 2.272 ns, core reset 9 levels).
+
+.. code-block:: text
+
+   SPARE CHECK PASSED
+   24 regions, farthest gate 41.0 um from its clock gate, limit 230 um
+   LOCK PLAN PASSED
+   TREE CHECK PASSED: 26 limits met
+   MODEL CHECK PASSED: 2790 of 2840 port results agree, 30 unread, 20 beyond the model's reach (LIMIT)
+   DEF and GDS of the four configurations as in release 3.0
+
+``.ci/run`` on a fresh clone of d8e34de with an empty ``HOME`` passed in
+389 s, placing the wide-memory derivative and running its floorplan checks
+besides those of the base and the 2:1 derivative.
 
 Release 3.0
 ===========
