@@ -335,24 +335,25 @@ $(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.p
 
 reference: $(REFERENCE_DIR)/fingerprint.txt
 
-# The four released configurations stay as release 3.0 made them: their DEF and GDS against the
+# The five released configurations stay as release 4.0 made them: their DEF and GDS against the
 # fingerprints of the release run
-RELEASE_PRINTS := eco/release_3.0.fingerprint
+RELEASE_PRINTS := eco/release_4.0.fingerprint
 PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_160/mmu.def mmu_160/mmu.gds \
-                  mmu_2to1/mmu.def mmu_2to1/mmu.gds
+                  mmu_2to1/mmu.def mmu_2to1/mmu.gds mmu_x64/mmu.def mmu_x64/mmu.gds
 
 .PHONY: check-unchanged check-unchanged-broken
 
-check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds
-	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_3.0.txt
-	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_3.0.txt
-	echo "DEF and GDS of the four configurations as in release 3.0"
+check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds \
+                 $(X64_DIR)/mmu.gds
+	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_release.txt
+	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_release.txt
+	echo "DEF and GDS of the five configurations as in release 4.0"
 
 # The same comparison must fail against a copy with one digit changed, in the 2:1 derivative's GDS
 check-unchanged-broken: check-unchanged
 	sed -E '9{s/^0/x/; s/^[1-9a-f]/0/; s/^x/1/}' $(RELEASE_PRINTS) > build/fingerprint_broken.txt
 	! cmp -s $(RELEASE_PRINTS) build/fingerprint_broken.txt
-	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_3.0.txt > build/fingerprint_broken.diff
+	! grep -v "^#" build/fingerprint_broken.txt | diff - build/fingerprint_release.txt > build/fingerprint_broken.diff
 	cat build/fingerprint_broken.diff
 
 # The pins of release 1.2, as its pin placer wrote them, committed with this rule as its generator

@@ -1457,9 +1457,10 @@ Only the TLB storage changes. The design file ``designs/mmu_x64.json``
 takes the variant ``rtl/x64/mmu_tlb.sv`` of module ``mmu_tlb`` and the
 wrapper ``rtl/mmu_sram_256x64.sv`` in place of the base's TLB files, so no
 change reaches the base's netlist. The flow's SRAM roles, macro lists and gap
-pools became settings for the derivative, so ``make check-unchanged`` now
-holds the DEF and GDS of all four released configurations to release 3.0's
-fingerprints. The layout settings are ``flow/settings/mmu_x64.tcl``, and
+pools became settings for the derivative, so ``make check-unchanged`` held
+the DEF and GDS of all four released configurations to release 3.0's
+fingerprints up to the release 4.0 run, and holds all five to that run's
+fingerprints since. The layout settings are ``flow/settings/mmu_x64.tcl``, and
 ``make layout-x64`` and ``make views-x64`` build the derivative in
 ``build/mmu_x64``.
 

@@ -190,6 +190,12 @@ their broken copy (skew 2.272 ns, core reset 9 levels).
 389 s, placing the wide-memory derivative and running its floorplan checks
 besides those of the base and the 2:1 derivative.
 
+After d8e34de, ``make check-unchanged`` compares all ten views with
+``eco/release_4.0.fingerprint``, the wide-memory derivative's DEF and GDS
+included, and its broken copy still changes a digit of the 2:1 GDS line. In
+the release run's build folder it passed on the ten views, and the broken
+copy failed, in 18 s. Its next full run is the next release run.
+
 Release 3.0
 ===========
 
