@@ -2,7 +2,7 @@ Releases
 ========
 
 The releases are named by commit, because a clone of the repository carries
-no tags. The lightweight tags ``release-1.0`` to ``release-2.1`` were made
+no tags. The lightweight tags ``release-1.0`` to ``release-4.0`` were made
 only in the working copy where the releases were built. In a clone,
 ``git tag release-2.1 c1553a5`` recreates one, and likewise for the others.
 
@@ -195,6 +195,8 @@ After d8e34de, ``make check-unchanged`` compares all ten views with
 included, and its broken copy still changes a digit of the 2:1 GDS line. In
 the release run's build folder it passed on the ten views, and the broken
 copy failed, in 18 s. Its next full run is the next release run.
+``.ci/run`` on a fresh clone of 1ffc16c with an empty ``HOME`` passed in
+469 s.
 
 Release 3.0
 ===========
