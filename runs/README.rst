@@ -693,3 +693,41 @@ the sign-off command.
      - 0
      - 440,120 um² cells
      - x64 layout
+   * - x64 final settings, recorded
+     - 7ae655a
+     - sign-off with ``--record``: PASS, 30 checks, the derivative's rows of
+       ``runs/signoff.csv``
+     - +0.622
+     - 0
+     - +0.081
+     - 0 on the picture's route
+     - 0
+     - 440,121 um² cells
+     - x64 layout
+   * - Release 4.0, ``make release`` from a clean checkout, five
+       configurations, first attempt
+     - d8e34de
+     - cut off by a machine stop after the first three sign-offs had passed;
+       not resumed, and replaced by the run below
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release
+   * - Release 4.0, ``make release`` from a clean checkout, five
+       configurations
+     - d8e34de
+     - sign-off under the release bars, PASS at all five, and every own
+       check; the four earlier configurations' DEF and GDS equal to the
+       release 3.0 fingerprints
+     - +0.788, +0.542, +0.048, +0.384 and +0.622
+     - 0
+     - +0.075, +0.042 on the 2:1 and +0.081 on the wide-memory derivative
+     - wide-memory: 3 edges one track over at the first route, no marker
+       after repair; the others not read
+     - 0
+     - 438,760 (base and 145 MHz), 439,255 (160 MHz), 438,927 (2:1) and
+       440,121 um² (wide-memory) cells
+     - release

@@ -92,7 +92,10 @@ layout and ECO round, the wide-memory derivative's synthesis from its design
 file, its layout and its ECO round, each round's equivalence proof, the
 views of all five, the whole sign-off of each under the release bars, then
 the project's own checks. It took 5,665 s (94 minutes) on 15 cores and ended
-with exit status 0.
+with exit status 0. A first run of the same commit on another fresh clone was
+cut off by a machine stop after the sign-offs of the base and the two
+revisions had passed; it was not resumed, and the run above replaced it
+from an empty build folder.
 
 The verdicts, and the checks that took longest::
 
