@@ -343,8 +343,8 @@ PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_16
 
 .PHONY: check-unchanged check-unchanged-broken
 
-check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds \
-                 $(X64_DIR)/mmu.gds
+# The wide-memory derivative's views come from its own make, as for its sign-off
+check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds views-x64
 	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_release.txt
 	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_release.txt
 	echo "DEF and GDS of the five configurations as in release 4.0"
