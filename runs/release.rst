@@ -199,7 +199,11 @@ included, and its broken copy still changes a digit of the 2:1 GDS line. In
 the release run's build folder it passed on the ten views, and the broken
 copy failed, in 18 s. Its next full run is the next release run.
 ``.ci/run`` on a fresh clone of 1ffc16c with an empty ``HOME`` passed in
-469 s.
+469 s. Commit 6d705da makes ``make check-unchanged`` ask for the wide-memory
+views through their own make (``views-x64``), since the top-level make has
+no rule for that derivative's database; in the release run's build folder
+the check then passed again, with nothing rebuilt, and ``.ci/run`` on a
+fresh clone of 6d705da with an empty ``HOME`` passed in 418 s.
 
 Release 3.0
 ===========
