@@ -385,6 +385,10 @@ package mmu_ref_pkg;
         result.megapage = 1'b1;
         return result;
       end
+      if (pte[PTE_D] || pte[PTE_A] || pte[PTE_U]) begin
+        result.ending = WALK_PAGE_FAULT;
+        return result;
+      end
 
       address = {pte[31:10], 12'h000} + {22'h0, vaddr[21:12], 2'b00};
       if (!descriptor_allowed(address)) begin

@@ -491,6 +491,22 @@
     end
     settle();
 
+    // first-level pointers with D, A or U set, which Sv32 reserves in a pointer
+    for (int i = 0; i < 3; i++) begin
+      bit [9:0] vpn1 = 10'h119 + 10'(i);
+      bit [9:0] reserved [3] = '{FLAG_D, FLAG_A, FLAG_U};
+      vaddr = {vpn1, 10'h007, 12'h000};
+      map_page(vaddr, random_page(MEMORY_RWX), LEAF_RWX | FLAG_U);
+      map_page(vaddr + 32'h1000, random_page(MEMORY_RWX), LEAF_RWX);
+      table_address = second_level(vpn1);
+      set_first_level(vpn1, {table_address[33:12], FLAG_V | reserved[i]});
+      for (int op = 0; op < 3; op++) begin
+        any_port(vaddr | random_offset(), WORK_ASID, PRIV_USER, 2'(op));
+        any_port((vaddr + 32'h1000) | random_offset(), WORK_ASID, PRIV_SUPERVISOR, 2'(op));
+      end
+    end
+    settle();
+
     // descriptor reads that the regions refuse, on other second-level tables, and bus errors
     for (int i = 0; i < 6; i++) begin
       bit [9:0] vpn1 = 10'h150 + 10'(i);
