@@ -214,7 +214,8 @@ Virtual-Memory System", with these choices:
 
 * The first-level table is at ``ROOT.ppn << 12``. A PTE address is
   ``(ppn << 12) + (vpn_i << 2)``, 34 bits wide.
-* A PTE with V = 0, or with W = 1 and R = 0, gives a page fault.
+* A PTE with V = 0, or with W = 1 and R = 0, or a first-level pointer with
+  D, A or U set, gives a page fault.
 * A leaf at the first level is a megapage. If its PPN[9:0] is not zero it
   gives a page fault. The physical address is
   ``{ppn[21:10], vaddr[21:0]}``.
@@ -232,14 +233,13 @@ Virtual-Memory System", with these choices:
   address space. Hits on entries of other address spaces are still
   answered.
 
-The walker keeps the first-level pointers it has read in a walk cache of two
-ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the rest of VPN[1]
-and the ASID. After a walk has read the pointer for a VPN[1] and ASID, the
-next walk under the same VPN[1] and ASID reads only its second-level
-descriptor, as long as no sweep, ``ROOT`` write or other walk came between
-and a sweep has come since the last ``ROOT`` write.
-Later walks may read the first level again once other pointers have taken
-the set.
+The walker keeps the first-level pointers that pass these checks in a walk
+cache of two ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the
+rest of VPN[1] and the ASID. After a walk has read the pointer for a VPN[1]
+and ASID, the next walk under the same VPN[1] and ASID reads only its
+second-level descriptor, as long as no sweep, ``ROOT`` write or other walk
+came between and a sweep has come since the last ``ROOT`` write. Later walks
+may read the first level again once other pointers have taken the set.
 
 A page fault takes precedence over a region refusal of the final page,
 because the page tables are checked first. A TLB entry made from a PTE with

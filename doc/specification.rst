@@ -188,14 +188,15 @@ Walks
        ASID. A hit supplies the second-level table and skips the next step.
    * - First-level read
      - Address ``ROOT.ppn << 12`` plus ``VPN[1] << 2``, region-checked and
-       then sent to the request FIFO. A valid pointer is written into the
-       walk cache.
+       then sent to the request FIFO. A pointer that passes the PTE checks
+       is written into the walk cache.
    * - Second-level read
      - Address ``pointer.ppn << 12`` plus ``VPN[0] << 2``, region-checked and
        sent.
    * - PTE checks
-     - V, R/W/X encoding, megapage alignment, A and D, U against the
-       privilege, and the permission for the operation.
+     - V, R/W/X encoding, D, A and U clear in a first-level pointer,
+       megapage alignment, A and D in a leaf, U against the privilege, and
+       the permission for the operation.
    * - Page check
      - First and last address of the 4 KiB page, two passes.
    * - Access check
@@ -1786,7 +1787,8 @@ Bench run             What it shows
                       request-to-response distance of any hit not behind an
                       older miss, a packet or a sweep (goal at most 5). Its
                       activity feeds the power check.
-``translate``         Every kind of leaf and pointer, megapages, refused and
+``translate``         Every kind of leaf and pointer, first-level pointers
+                      with D, A or U set among them, megapages, refused and
                       failing descriptor reads, identity mapping, the
                       reserved privilege, and address-space switches by one
                       ``ROOT`` packet with requests of the old ASID beside

@@ -324,8 +324,10 @@ module mmu_walker
     end
 
     // descriptor decode
+    // Sv32 reserves D, A and U in a pointer, so a pointer with any of them set ends the walk with a page fault.
     assign pte_invalid = !slot[index].pte[PTE_VALID]
-                      || (slot[index].pte[PTE_WRITE] && !slot[index].pte[PTE_READ]);
+                      || (slot[index].pte[PTE_WRITE] && !slot[index].pte[PTE_READ])
+                      || (!pte_leaf && (slot[index].pte[PTE_DIRTY] || slot[index].pte[PTE_ACCESSED] || slot[index].pte[PTE_USER]));
     assign pte_leaf = slot[index].pte[PTE_READ] || slot[index].pte[PTE_EXECUTE];
     assign write_dirty = request.operation != OPERATION_WRITE || slot[index].pte[PTE_DIRTY];
     assign leaf_ok = page_allowed({slot[index].pte[PTE_EXECUTE], slot[index].pte[PTE_WRITE], slot[index].pte[PTE_READ]},
