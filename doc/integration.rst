@@ -274,7 +274,8 @@ synchronizer of its own. The rules for the chip are these:
 * An AXI responder must drop its own outstanding reads on ``axi_rst_n``.
 * The core may offer a request in the first cycle after ``rst_n`` rises. It is
   not taken until ``ready`` rises, which happens after the reset synchronizer
-  and the initial sweep of the TLB and walk cache (256 ``clk`` cycles).
+  and the initial sweep of the TLB and walk cache. Matelasse-MMU interface,
+  section "Resets", gives the edge at which it is taken.
 * ``m_axi_arvalid`` and ``m_axi_rready`` are low while the interconnect side
   is in reset, and ``fault_irq`` is low during ``rst_n``.
 

@@ -155,11 +155,11 @@ Response attributes
      - Execute allowed by both
    * - 4:3
      - mtype
-     - Memory type of the region that holds the page, zero where no region
-       holds it
+     - Memory type of the region that decides for the physical address,
+       zero where no region holds it
    * - 5
      - global
-     - The page table entry had G set
+     - The leaf PTE had G set
    * - 6
      - megapage
      - The translation came from a 4 MiB leaf
@@ -238,16 +238,26 @@ cache of two ways by 256 sets, indexed by VPN[1] bits 7:0 and tagged by the
 rest of VPN[1] and the ASID. After a walk has read the pointer for a VPN[1]
 and ASID, the next walk under the same VPN[1] and ASID reads only its
 second-level descriptor, as long as no sweep, ``ROOT`` write or other walk
-came between and a sweep has come since the last ``ROOT`` write. Later walks
-may read the first level again once other pointers have taken the set.
+came between and a sweep has come since the last ``ROOT`` write. Identity
+walks neither read nor fill the walk cache and do not count as other walks
+here. Later walks may read the first level again once other pointers have
+taken the set.
 
-A page fault takes precedence over a region refusal of the final page,
-because the page tables are checked first. A TLB entry made from a PTE with
-G set matches every ASID. A translation is cached in the TLB and answered
-from there until it is swept. Which entry of a full set is replaced is free,
-so a page that was used earlier can be walked again at any time. Software must send an invalidate after it changes a PTE, as it
-would execute SFENCE.VMA, and before it gives an ASID that has been used to
-another root.
+A page fault takes precedence over a region refusal of the final page, because
+the page tables are checked first. A walk fills the TLB when it reaches a leaf
+with V and A set, a valid R/W encoding and, at the first level, PPN[9:0] zero,
+and the page can be held (see section "Region protection"). It fills even when
+the page's permissions or the region refuse the request, and an identity walk
+fills likewise. Every other walk fills nothing, whether it meets V clear, W
+without R, a reserved bit in a pointer, a pointer at the second level, a
+misaligned megapage, A clear, a non-current ASID, or a refused or failed
+descriptor read. A TLB entry made from a leaf with G set matches every ASID. G
+in a first-level pointer is ignored. A translation is cached in the TLB and
+answered from there until it is swept. A fill takes an empty way of its set
+while there is one. Which entry of a full set is replaced is free, so a page
+that was used earlier can be walked again at any time. Software must send an
+invalidate after it changes a PTE, as it would execute SFENCE.VMA, and before
+it gives an ASID that has been used to another root.
 
 The root and the ASID are written together by one ``ROOT`` packet, so no
 request can walk one address space's tables under another's ASID. For
@@ -403,7 +413,8 @@ table (0x001, ``0x103 + 4r``, a region ``r`` at or above ``NUM_REGIONS``, any ot
 index) and a privilege of 2. A configuration packet on the fetch port is
 refused with cause 1. A refused packet does not wait for the other port or
 for walks to finish, and does not hold either port. It is answered in order
-behind the older requests of its own port, like a lookup.
+behind the older requests of its own port, like a lookup that hits, within
+the 5 cycles of section "Timing and ordering".
 
 An accepted packet takes effect after every request accepted before it, on
 either port, has responded and no walk is in flight. A fetch request accepted
@@ -411,14 +422,16 @@ in the same cycle as the packet is ordered before it. Because every input
 goes straight into a flop, the ready outputs of the cycle after the packet
 are set before the packet is decoded, so one request per port can still be
 taken in that cycle. Both ``req_ready`` outputs are low from the second
-cycle after the packet until its effect is complete. The requests taken in
-the cycle after the packet wait behind it and see its effect. A write to ``INVALIDATE`` or to any region register, one that a
+cycle after the packet through the cycle of its response. The requests
+taken in the cycle after the packet wait behind it and see its effect. A write to ``INVALIDATE`` or to any region register, one that a
 lock ignores included, sweeps all
 256 sets of the TLB and the walk cache, which holds lookups for 256 cycles.
 After a write to ``ROOT`` the walk cache is neither read nor filled until the
 next sweep, so a walk never follows a pointer cached under an earlier root.
 The response (``rsp_fault`` = 0, ``rsp_paddr`` and ``rsp_attr`` zero) comes
-when the effect, sweep included, is complete.
+when the effect, sweep included, is complete. That is at most 3 cycles, or
+259 with a sweep, after the later of the cycle after the packet's transfer
+and the last response of an older request.
 
 Fault record and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,11 +523,14 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
-domain. No port takes a transfer while the logic behind it is in reset: the
-request ports' ``ready`` is low during ``rst_n`` and until the initial sweep
-has cleared the TLB and walk cache (256 cycles after the reset
-synchronizer releases), and ``m_axi_rready`` and ``m_axi_arvalid`` are low
-while the interconnect side is in reset.
+domain. No port takes a transfer while the logic behind it is in reset. The
+request ports' ``ready`` is low during ``rst_n`` and while the initial sweep
+clears the TLB and walk cache, which ends 256 cycles after the reset
+synchronizer releases. The readies are first high in the 258th cycle after
+that release, so a request offered from the start is taken at the 260th
+rising edge of ``clk`` after ``rst_n`` rises, or at the 258th with
+``test_mode`` high. ``m_axi_rready`` and ``m_axi_arvalid`` are low while the
+interconnect side is in reset.
 
 * ``rst_n`` alone: every request in flight is dropped without a response, the
   regions, ``ROOT`` and the fault record return to their reset values, and the initial sweep runs again. The interconnect side stops
@@ -524,9 +540,14 @@ while the interconnect side is in reset.
 * ``axi_rst_n`` alone: the interconnect side forgets its outstanding reads.
   While the ``clk`` side sees the interconnect side in reset, every walk that
   waits for a descriptor, or reaches the point of sending one, ends with an
-  access fault and fills nothing. Walks started after ``axi_rst_n`` is
-  released, and seen released on the ``clk`` side, run normally. An AXI
-  responder must drop its own outstanding reads on ``axi_rst_n``.
+  access fault and fills nothing. The ``clk`` side sees the release at most
+  5 ``axi_clk`` and 10 ``clk`` periods after ``axi_rst_n`` rises, by the
+  18th ``clk`` edge at 160 MHz. The worst case is a 40 ns reset, whose clear
+  handshake is still under way at the rise. A walk reaches the point of
+  sending a descriptor 8 or more cycles after its request is taken, so walks
+  taken 10 or more ``clk`` cycles after ``axi_rst_n`` rises run normally at
+  every rated clock. An AXI responder must drop its own outstanding reads on
+  ``axi_rst_n``.
 
 * Both resets together clear the link between the domains as well. A reset
   of one domain alone clears the link by a handshake: the other domain sees

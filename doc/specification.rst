@@ -106,8 +106,9 @@ Every input port goes straight into a flop, and every output, the two
 the handshake, because a registered ``arready`` would leave ``arvalid`` high
 for one more cycle and issue the read twice.
 
-The TLB and the walk cache each take the way to fill from a round-robin
-pointer of their own that steps on every fill. No use history is kept.
+The TLB and the walk cache each fill a way that the walk saw empty. Only
+when it saw none do they take the way from a round-robin pointer of their
+own, which steps on every fill. No use history is kept.
 
 Region checks
 ~~~~~~~~~~~~~
@@ -248,12 +249,12 @@ ordering".
   cycle after the packet are set before it is decoded, so each port can take
   one more request then. The packet moves from the load/store holding
   register into the packet register, and both readies are low from the
-  second cycle after it until its answer. The requests taken in the cycle
-  after it wait in their holding registers, which neither issue nor hand
-  their request to the in-flight buffer while the configuration unit is
-  busy. They issue after the packet's answer, fetch first, and so see its
-  effect. The packet's own response comes when its effect, sweep included,
-  is complete.
+  second cycle after it through the cycle of its response. The requests
+  taken in the cycle after it wait in their holding registers, which neither
+  issue nor hand their request to the in-flight buffer while the
+  configuration unit is busy. They issue after the packet's answer, fetch
+  first, and so see its effect. The packet's own response comes when its
+  effect, sweep included, is complete.
 * A region write or an invalidate sweeps all 256 sets of the TLB and the walk
   cache, holding lookups for 256 cycles. An invalidate may clear more than it
   names, never less.
@@ -347,7 +348,7 @@ Bits    Field         Notes
 20:12   ``asid``      ASID. An identity entry holds its privilege class in bit 12
                       (1 machine, 0 user or supervisor) and zero above it.
 21      ``valid``
-22      ``global``    PTE G. The ASID is not compared.
+22      ``global``    Leaf PTE G. The ASID is not compared.
 23      ``identity``  Identity-mapped entry
 24      ``megapage``  4 KiB fragment of a megapage
 31:25   zero
@@ -432,9 +433,9 @@ It is held in reset only while both pins are low, so it leaves reset after
 the first of them rises. For example, at power-up with ``axi_rst_n``
 released 10 ns before ``rst_n``, the ``clk`` side of the link is released at
 the second ``clk`` edge after ``axi_rst_n`` rises, before the ``clk`` domain
-itself. No port shows when the link leaves reset, because the initial sweep
-keeps the request ports closed for 256 cycles after ``rst_n`` and the
-handshake settles well within them.
+itself. No port shows when the link leaves reset, because the request ports
+stay closed through the initial sweep (Matelasse-MMU interface, section
+"Resets") and the handshake settles well within it.
 
 Every flop is a scan flop. The chains are stitched by location after the
 first global placement, and a chain never mixes clocks. There are 8 chains.
