@@ -105,6 +105,11 @@ modes = ["func"]
 from = ["axi_reset.second_stage", "core_reset.second_stage"]
 reason = "the link between the domains is reset only while both domain resets are asserted, released through a reset synchronizer on each clock"
 
+# Power on the workload, the specification's target at 140 MHz
+[[goal]]
+figure = "power_mw"
+max = 14.0
+
 # Faults special to this design
 [[fault]]
 patch = "tests/faults/registered_arready.patch"

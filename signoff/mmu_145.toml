@@ -126,6 +126,11 @@ figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
 max = 946
 
+# Power on the workload, the specification's target at 145 MHz
+[[goal]]
+figure = "power_mw"
+max = 14.3
+
 # Faults special to this design
 # Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
 [[fault]]
