@@ -192,8 +192,9 @@ ECO_160_ROUNDS ?= 2
 # Round 1: the SRAM read paths, by sizes and buffers, aiming at 50 ps of setup slack
 ECO_160_ROUND1 := ECO_SETUP_MARGIN=0.05
 # Round 2: the SRAM read ends that sizes left under that margin, by a delay buffer before their
-# capture registers' clock pins
-ECO_160_ROUND2 := ECO_SETUP_MARGIN=0.05 ECO_CAPTURE_DELAY=sg13g2_buf_4
+# capture registers' clock pins. The smallest buffer puts the one such register 13 ps after the
+# latest register, which the skew target leaves room for.
+ECO_160_ROUND2 := ECO_SETUP_MARGIN=0.05 ECO_CAPTURE_DELAY=sg13g2_buf_1 ECO_CAPTURE_LATE=0.02
 
 # The 145 MHz revision keeps its older names, which the checks use
 ECO_DIR    = $(ECO_145_DIR)
@@ -498,16 +499,16 @@ signoff-x64: views-x64 synth-x64
 	signoff run signoff/mmu_x64.toml $(SIGNOFF_ARGS) --out build/signoff/mmu_x64
 
 # The round's count limit must stop a round that touches more: round 1 of the 160 MHz grade,
-# which touches 57 (39 resized, 18 of them also moved), against a limit of 23 (0.1%)
+# which counts 15 (11 resized, 4 of them also moved), against a limit of 11 (0.05%)
 ECO_LIMIT_DIR ?= build/eco-limit
 
 .PHONY: eco-limit-broken
 
 eco-limit-broken: $(ECO_BASE_DIR)/mmu.odb flow/eco.tcl
 	mkdir -p $(ECO_LIMIT_DIR)
-	! BUILD_DIR=$(ECO_LIMIT_DIR) ECO_START=$< CLK_PERIOD=$(ECO_160_PERIOD) $(ECO_160_ROUND1) ECO_TOUCHED_SHARE=0.001 \
+	! BUILD_DIR=$(ECO_LIMIT_DIR) ECO_START=$< CLK_PERIOD=$(ECO_160_PERIOD) $(ECO_160_ROUND1) ECO_TOUCHED_SHARE=0.0005 \
 	  $(PNR) flow/eco.tcl > $(ECO_LIMIT_DIR)/eco.log 2>&1
-	grep "cells touched, over the limit of 23" $(ECO_LIMIT_DIR)/eco.log
+	grep "cells touched, over the limit of 11" $(ECO_LIMIT_DIR)/eco.log
 
 # The last round's check must stop a grade whose rounds leave a violation: the 160 MHz grade cut
 # after round 1, which leaves one failing end

@@ -15,6 +15,7 @@ set start_odb $::env(ECO_START)
 #   ECO_CAPTURE_DELAY  cell of a delay buffer before the clock pins of the registers that capture
 #                      an SRAM read with less setup slack than the margin; none by default
 #   ECO_CAPTURE_ROOM   setup slack that the paths launched by such a register must keep (ns)
+#   ECO_CAPTURE_LATE   time by which such a register may arrive after the latest register (ns)
 #   ECO_TOUCHED_SHARE  share of the instances that a round may touch; only the check that the
 #                      limit stops a round sets another
 proc round_setting {name default} {
@@ -24,6 +25,7 @@ set setup_margin [round_setting ECO_SETUP_MARGIN 0.0]
 set hold_margin [round_setting ECO_HOLD_MARGIN 0.0]
 set capture_delay [round_setting ECO_CAPTURE_DELAY ""]
 set capture_room [round_setting ECO_CAPTURE_ROOM 0.5]
+set capture_late [round_setting ECO_CAPTURE_LATE 0.0]
 set touched_share [round_setting ECO_TOUCHED_SHARE 0.04]
 set slew_margin 20
 set cap_margin 10
@@ -71,7 +73,7 @@ proc failing_ends {side corner} {
 # such a register launches keeps room. The SRAMs are clocked after these registers, and their
 # read paths hold no logic that sizes could speed up (run record "160 MHz timing ECO").
 # Returns the buffers.
-proc delay_sram_captures {cell margin room} {
+proc delay_sram_captures {cell margin room late} {
   set pins_of_net {}
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -110,15 +112,15 @@ proc delay_sram_captures {cell margin room} {
     lappend buffers [get_full_name $buffer] [lmap pin $pins { get_full_name $pin }]
   }
 
-  # A buffer that makes its registers later than the latest register is taken out again, since
-  # the capture registers would then set the top of the skew
+  # A buffer that makes its registers later than the latest register by more than late is taken
+  # out again, since the capture registers would then raise the top of the skew
   set kept {}
   set removed {}
   dict for {buffer arrival} [delay_buffer_arrivals $buffers] {
-    if {$arrival > $latest} {
+    if {$arrival > $latest + $late} {
       lappend removed $buffer
-      puts [format "eco: %s taken out, its registers would arrive at %.3f ns, after the latest at %.3f ns" \
-        $buffer $arrival $latest]
+      puts [format "eco: %s taken out, its registers would arrive at %.3f ns, more than %.3f ns after the latest at %.3f ns" \
+        $buffer $arrival $late $latest]
     } else {
       lappend kept $buffer
       puts [format "eco: %s before %d clock pins, which arrive at %.3f ns" $buffer \
@@ -129,7 +131,7 @@ proc delay_sram_captures {cell margin room} {
     take_out_buffer $buffer
   }
   if {![llength $kept]} {
-    error "eco: every capture delay buffer made its registers the latest"
+    error "eco: every capture delay buffer made its registers too late"
   }
   return $kept
 }
@@ -239,7 +241,7 @@ if {$violations_before == 0 && [worst_slack -max] >= $setup_margin && [worst_sla
   }
   global_route -start_incremental
   if {$capture_delay ne ""} {
-    set delayed [delay_sram_captures $capture_delay $setup_margin $capture_room]
+    set delayed [delay_sram_captures $capture_delay $setup_margin $capture_room $capture_late]
     puts "eco: [llength $delayed] capture delay buffers"
   }
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {

@@ -112,7 +112,7 @@ reason = "the link between the domains is reset only while both domain resets ar
 
 # ECO targets
 # The clock runs at the 145 MHz period, no cell of the base is removed, and the rounds together
-# touch no more than one round may (4% of the base's 23,655 instances, fill, decap and spare pools aside)
+# touch no more than one round may (4% of the base's 23,189 instances, fill, decap and spare pools aside)
 [[goal]]
 figure = "period_ns"
 max = 6.896
@@ -124,7 +124,7 @@ max = 0
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 946
+max = 927
 
 # Power on the workload, the specification's target at 145 MHz
 [[goal]]

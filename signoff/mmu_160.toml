@@ -33,27 +33,17 @@ sdc = ["constraints/mmu_shift.sdc"]
 # the filled DEF would equal the final one byte for byte, and the check refuses to compare a
 # layout with itself.
 #
-# The clock tree is kept but for the capture delay of round 2: 12 delay buffers
-# (eco_capture_delay*), each between a leaf net and the clock pins of the registers below. These
-# 20 registers capture SRAM reads that sizes could not bring to the margin, because the SRAMs'
-# clock branches part from the registers' near the root and the derates on both take about
-# 0.12 ns (run record "160 MHz timing ECO"). The names are those that round 2 reports.
+# The clock tree is kept but for the capture delay of round 2: one delay buffer
+# (eco_capture_delay*) between a leaf net and the clock pin of the register below. This register
+# captures a tag SRAM read that sizes could not bring to the margin, because the SRAMs' clock
+# branches part from the registers' near the root and the derates on both take about 0.12 ns
+# (run record "160 MHz timing ECO"). The names are those that round 2 reports.
 [frozen]
 start = "$base_dir/8_antenna.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "after netlist freeze the logic, pins and power grid stay as in the 140 MHz database, and so does the clock tree but for 12 delay buffers before the clock pins of 20 SRAM capture registers, added in round 2 because sizes alone left their SRAM reads without setup margin"
-except = [
-  "eco_capture_delay*",
-  "tlb.way_data[1]$_DFF_P_", "tlb.way_data[2]$_DFF_P_", "tlb.way_data[6]$_DFF_P_",
-  "tlb.way_data[7]$_DFF_P_", "tlb.way_data[9]$_DFF_P_", "tlb.way_data[10]$_DFF_P_",
-  "tlb.way_data[18]$_DFF_P_", "tlb.way_data[19]$_DFF_P_", "tlb.way_data[21]$_DFF_P_",
-  "tlb.way_data[26]$_DFF_P_", "tlb.way_data[27]$_DFF_P_", "tlb.way_data[28]$_DFF_P_",
-  "tlb.way_data[30]$_DFF_P_", "tlb.way_tag[24]$_DFF_P_", "walk_cache.way_entry[9]$_DFF_P_",
-  "walk_cache.way_entry[17]$_DFF_P_", "walk_cache.way_entry[18]$_DFF_P_",
-  "walk_cache.way_entry[19]$_DFF_P_", "walk_cache.way_entry[20]$_DFF_P_",
-  "walk_cache.way_entry[21]$_DFF_P_"
-]
+reason = "after netlist freeze the logic, pins and power grid stay as in the 140 MHz database, and so does the clock tree but for one delay buffer before the clock pin of an SRAM capture register, added in round 2 because sizes alone left its SRAM read without setup margin"
+except = ["eco_capture_delay*", "tlb.way_tag[73]$_DFF_P_"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -129,7 +119,7 @@ reason = "the link between the domains is reset only while both domain resets ar
 
 # ECO targets
 # The clock runs at the 160 MHz period, no cell of the base is removed, and the rounds together
-# touch no more than three rounds may (each 4% of the base's 23,655 instances, fill, decap and
+# touch no more than three rounds may (each 4% of the base's 23,189 instances, fill, decap and
 # spare pools aside, checked by the ECO stage round by round)
 [[goal]]
 figure = "period_ns"
@@ -142,7 +132,7 @@ max = 0
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 2838
+max = 2781
 
 # Faults special to this design
 # Region writes that a lock must ignore: the lock term dropped, read from the X bit, or left off LIMIT
