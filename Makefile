@@ -336,9 +336,9 @@ $(REFERENCE_DIR)/fingerprint.txt: eco/release_1.2.fingerprint flow/fingerprint.p
 
 reference: $(REFERENCE_DIR)/fingerprint.txt
 
-# The five released configurations stay as release 4.0 made them: their DEF and GDS against the
-# fingerprints of the release run
-RELEASE_PRINTS := eco/release_4.0.fingerprint
+# The five released configurations stay as release 5.0 made them: their DEF and GDS against the
+# fingerprints of that release's layouts
+RELEASE_PRINTS := eco/release_5.0.fingerprint
 PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_160/mmu.def mmu_160/mmu.gds \
                   mmu_2to1/mmu.def mmu_2to1/mmu.gds mmu_x64/mmu.def mmu_x64/mmu.gds
 
@@ -348,7 +348,7 @@ PRINTED_VIEWS  := mmu/mmu.def mmu/mmu.gds mmu_145/mmu.def mmu_145/mmu.gds mmu_16
 check-unchanged: $(BUILD_DIR)/mmu.gds $(ECO_145_DIR)/mmu.gds $(ECO_160_DIR)/mmu.gds $(DERIVATIVE_DIR)/mmu.gds views-x64
 	cd build && python3 $(CURDIR)/flow/fingerprint.py $(PRINTED_VIEWS) > fingerprint_release.txt
 	grep -v "^#" $(RELEASE_PRINTS) | diff - build/fingerprint_release.txt
-	echo "DEF and GDS of the five configurations as in release 4.0"
+	echo "DEF and GDS of the five configurations as in release 5.0"
 
 # The same comparison must fail against a copy with one digit changed, in the 2:1 derivative's GDS
 check-unchanged-broken: check-unchanged
