@@ -86,11 +86,11 @@ set sram_clock_plan parted
 # which leaves its address and data inputs the time they had
 set sram_clock_lead 0.30
 
-# Buffers stand up to 700 um apart. At the base's 400 um the tree took 13 to 15 levels and a mean
-# insertion of 2.13 to 2.48 ns to reach the registers of this block from its west edge, at or over
-# the base's 2.115 ns; at 700 um it took 10 to 12 levels and 1.70 to 1.91 ns, within the clock
-# slew limit (run record "x64 layout").
-set cts_buffer_distance 700
+# Buffers stand up to 400 um apart, as in the base. At 700 um the tree of this netlist came out
+# 0.36 ns apart, and the skew stage's one buffer for each early branch left 0.384 ns at sign-off.
+# At 400 um the skew stage left 0.238 ns and sign-off 0.252 ns, with 14 levels and a mean
+# insertion of 2.16 ns (run record "Walker pointer repair").
+set cts_buffer_distance 400
 
 # The region unit's group stays on while the tree is built: its box is shallow, so the tree's
 # buffers find room beside it
