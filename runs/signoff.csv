@@ -68,16 +68,16 @@ mmu_2to1,wire_length_um,1.74446e+06
 mmu_x64,bench_hit_latency_cycles,5
 mmu_x64,bench_lookups_per_cycle,1
 mmu_x64,bench_mix_end_ns,203811
-mmu_x64,cell_area_um2,436338
+mmu_x64,cell_area_um2,435679
 mmu_x64,core_area_um2,1.66103e+06
 mmu_x64,die_area_um2,1.71055e+06
 mmu_x64,excepted_endpoints,4712
 mmu_x64,exceptions,16
-mmu_x64,hold_slack_ns,0.054201
+mmu_x64,hold_slack_ns,0.052679
 mmu_x64,max_delays_ns,6.896
 mmu_x64,period_ns,6.896
-mmu_x64,power_mw,11.3215
-mmu_x64,setup_slack_ns,0.90962
+mmu_x64,power_mw,11.5097
+mmu_x64,setup_slack_ns,0.912895
 mmu_x64,synth_cells,18294
 mmu_x64,timed_endpoints,20446
-mmu_x64,wire_length_um,1.60028e+06
+mmu_x64,wire_length_um,1.59905e+06
