@@ -97,8 +97,9 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        the choice of ``NUM_REGIONS`` and the corrected size entered in the
        specification. Sign-off check ``size``. At the allowed maximum of 24
        regions the design places about 23,000 to 24,000 cells (23,056 at the
-       final sign-off, where the reset and scan trees replaced repair
-       chains), and the planned size was corrected to that.
+       release 1.0 sign-off, where the reset and scan trees replaced repair
+       chains, and 23,179 logic cells in release 5.0), and the planned size
+       was corrected to that.
      - closed, with the size below 31,000 as explained
    * - R7
      - The gap column held the ports, arbiter, response stage, walker, FIFOs
@@ -126,7 +127,8 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - Report of every SRAM clock-pin arrival against its capture flops after
        the base tree, and the SRAM read paths' slack at 140 and 145 MHz, in a
        run record. Sign-off check ``slack`` at both revisions. After the base
-       tree every SRAM is clocked 80 to 223 ps before its first capture flop.
+       tree of release 5.0 every SRAM is clocked 51 to 191 ps before its first
+       capture flop.
      - closed, final sign-off of both revisions
    * - R9
      - A page split by a small region. Two stores on either side of the split
@@ -426,9 +428,10 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        level 5 of the tree. The 160 MHz grade cannot keep the clock tree as
        frozen and have margin.
      - high
-     - Round 2 puts 12 delay buffers before the clock pins of 20 capture
-       registers. ``[frozen]`` keeps ``clock_tree`` and names each buffer and
-       register under ``except``, with the reason.
+     - Round 2 puts delay buffers before the clock pins of the capture
+       registers still short of the margin, one before one register in
+       release 5.0. ``[frozen]`` keeps ``clock_tree`` and names each buffer
+       and register under ``except``, with the reason.
      - Sign-off's ``frozen`` on the revision, whose ``listed`` item fails on a
        name that matches no change. Run record "160 MHz timing ECO".
      - closed, 160 MHz sign-off
@@ -456,12 +459,14 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        tree, and a ``buf_2`` driving a leaf broke the 150 ps clock slew limit
        at the typical corner in the base.
      - medium
-     - ``buf_4`` cells, as the skew stage uses. A buffer that makes its
-       registers the latest of the tree is taken out again. Hold is repaired
-       after the step if it falls below the margin.
-     - Sign-off's hold in both modes at every corner (+0.075 ns at the fast
-       corner), its clock slew at the typical corner (94 ps), the tree
-       reports (skew 0.258 ns), the scan shift simulation on the revision's
+     - The delay cell is a setting of the round (``sg13g2_buf_1`` before a
+       single register in release 5.0). A buffer that makes its registers
+       more than ``ECO_CAPTURE_LATE`` (20 ps) later than the latest register
+       of the tree is taken out again. Hold is repaired after the step if it
+       falls below the margin.
+     - Sign-off's hold in both modes at every corner (+0.088 ns at the fast
+       corner), its clock slew at the typical corner (62 ps), the tree
+       reports (skew 0.233 ns), the scan shift simulation on the revision's
        netlist.
      - closed, 160 MHz sign-off
    * - R37
@@ -481,15 +486,15 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        are locked, and a moved or lost one stops the round. A resized cell
        that also moved counts twice, as in sign-off's goal.
      - Each round's record, the decap comparison in the round, and ``make
-       eco-limit-broken``, which must stop a round at a limit of 23.
+       eco-limit-broken``, which must stop a round at a limit of 11.
      - closed, own checks
    * - R39
      - The new grade edits the functional constraints, the flow's shared
        procedures and the ECO rules that the base and the 145 MHz revision
        are built with.
      - medium
-     - Their DEF and GDS are compared with the fingerprints of the release
-       2.0 run.
+     - Their DEF and GDS are compared with the fingerprints of the released
+       layouts, those of release 5.0 since that release.
      - ``make check-unchanged`` and ``make check-unchanged-broken``.
      - closed, own checks
    * - R40
@@ -512,17 +517,18 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
      - closed, 160 MHz sign-off
    * - R42
      - At 6.25 ns the core outputs have 2.813 ns outside and the clock tree's
-       insertion of 2.115 ns comes off the rest.
+       insertion (2.115 ns in release 2.1) comes off the rest.
      - low
-     - None needed. The worst core output keeps +1.914 ns at sign-off.
+     - None needed. The worst core output keeps +1.887 ns at sign-off in
+       release 5.0.
      - Specification, "Ports", and the integration notes' revision table.
      - closed
    * - R43
      - The 160 MHz grade has no power target, and its power goes above the
        145 MHz target.
      - low
-     - Recorded, 14.69 mW on the workload, with no target. The chip must take
-       its supply share again for this grade.
+     - Recorded, 14.38 mW on the workload in release 5.0, with no target.
+       The chip must take its supply share again for this grade.
      - Sign-off's ``power`` on the revision.
      - closed, recorded
    * - R44
@@ -571,7 +577,8 @@ it exists and passes. Bench runs are named by their ``+test`` argument, as in
        in run record "2:1 layout". R29 stays open for the rest.
      - Sign-off's power on the derivative against its 14.3 mW goal; the tree
        reports; ``make check-spares``.
-     - closed, release 3.0 (14.12 mW); R29 open for the 30 flops on gated leaves
+     - closed, release 3.0 (14.12 mW); R29 open for the flops on gated leaves
+       (29 in release 5.0)
    * - R48
      - The derivative's limits first bound only the die area, which any shape
        meets (1,800 x 968.6 um passes), and the specification's 0.30 ns skew

@@ -12,8 +12,8 @@ for signals.
 Three revisions are delivered, with the same outline, pins, power grid and
 clock tree. The base revision is closed at 140 MHz. The others are the same
 database after timing ECO rounds for 145 MHz and for 160 MHz, for use once the
-core is signed off at that speed. The 160 MHz revision adds 12 delay buffers
-to the clock tree's leaves and resizes 39 buffers and inverters. Any of the
+core is signed off at that speed. The 160 MHz revision adds one delay buffer
+before the clock pin of one register and resizes 11 cells. Any of the
 three can be dropped in without a change to the chip floorplan. A fourth
 configuration, the 2:1 derivative, is the same netlist laid out again in a
 2:1 outline for a second chip and closed at 145 MHz (see "The 2:1
@@ -34,56 +34,52 @@ with one 256x64 SRAM per TLB way, six macros in all, and is laid out in a
      - Views
    * - Base, 140 MHz
      - 7.142 ns
-     - +0.788 ns
-     - +0.075 ns
-     - 13.49 mW
+     - +0.879 ns
+     - +0.088 ns
+     - 13.25 mW
      - none
      - ``make views``, ``build/mmu``
    * - 145 MHz
      - 6.896 ns
-     - +0.542 ns
-     - +0.075 ns
-     - 13.70 mW
+     - +0.633 ns
+     - +0.088 ns
+     - 13.44 mW
      - the same cells and wires
      - ``make views-145``, ``build/mmu_145``
    * - 160 MHz
      - 6.25 ns
-     - +0.048 ns
-     - +0.075 ns
-     - 14.69 mW
-     - 12 clock delay buffers added, 39 cells resized, 18 of them moved
+     - +0.066 ns
+     - +0.088 ns
+     - 14.38 mW
+     - 1 clock delay buffer added, 11 cells resized, 4 of them moved
      - ``make views-160``, ``build/mmu_160``
    * - 2:1 derivative, 145 MHz
      - 6.896 ns
-     - +0.384 ns
-     - +0.042 ns
-     - 14.12 mW
+     - +0.589 ns
+     - +0.059 ns
+     - 14.01 mW
      - laid out anew from the same netlist
      - ``make views-2to1``, ``build/mmu_2to1``
    * - Wide-memory derivative, 145 MHz
      - 6.896 ns
-     - +0.622 ns
-     - +0.081 ns
-     - 11.31 mW
+     - +0.913 ns
+     - +0.053 ns
+     - 11.51 mW
      - its own netlist and layout, with six SRAMs
      - ``make views-x64``, ``build/mmu_x64``
 
-The figures are sign-off's, from the release run of release 2.1 (commit
-c1553a5), in which the base and the 145 MHz revision read as in release 2.0.
-The 2:1 derivative's figures are from its sign-off run with ``--record``,
-whose figures stand in ``runs/signoff.csv`` (run record "2:1 layout"). The
-wide-memory derivative's figures are from its sign-off run with ``--record``
-(run record "x64 layout"). Each configuration has the full set of views
-listed under Views. Pins, pin order, outline, ports, macros, spare cells and
-the top-metal power grid are the same in the three revisions of the base's
-4:1 outline.
+The figures are sign-off's, from the release 5.0 run. Each configuration has
+the full set of views listed under Views. Pins, pin order, outline, ports,
+macros, spare cells and the top-metal power grid are the same in the three
+revisions of the base's 4:1 outline.
 
-Release 2.0 is a new set of masks for both revisions, laid out again to
-lower the block's power on the workload. Its function, pins, pin order,
-outline, ports and top-metal power grid are those of release 1.2, so the chip
-floorplan and pin assignment stand, but every cell and wire below the top
-metal is new and the timing views moved (see Views). The region lock, which
-release 1.2 added in metal, is now part of the RTL.
+Release 5.0 is a new set of masks for all five configurations, laid out
+again from RTL that repairs the page-table walker (run record "Walker pointer
+repair"). Their pins, pin order, outlines, ports and top-metal power grids
+are those of release 4.0, so the chip floorplans and pin assignments stand,
+but every cell and wire below the top metal is new and the timing views
+moved (see Views). The region lock, which release 1.2 added in metal, is
+part of the RTL.
 
 What each port does is specified in Matelasse-MMU interface, and the block's
 own design in Matelasse-MMU specification.
@@ -204,13 +200,12 @@ Pin             How to drive it
 The insertion delay is the clock arrival at a domain's registers, midway
 between early and late arrival, counted from the block's clock pin. Skew is
 the latest less the earliest register. Both revisions have the same clock
-tree. The figures are from ``make tree-reports`` on the base of release 2.0
-(the ``--record`` run of commit eae743f) with the parasitics of its
-sign-off. They include the 40 spare flops, which sit on leaves of the
-``clk`` tree beside registers and arrive with them. The SRAM clock pins are
-not registers, and at the slow corner they lead their capture flops by up to
-0.2 ns on purpose (one lags by 7 ps, see Matelasse-MMU specification, section
-"Clock tree").
+tree. The figures are from ``make tree-reports`` on the base of release 5.0
+with the parasitics of its sign-off in the release 5.0 run. They include the
+43 spare flops, which sit on leaves of the ``clk`` tree beside registers and
+arrive with them. The SRAM clock pins are not registers, and at the slow
+corner they lead their capture flops by 0.09 to 0.21 ns on purpose (see
+Matelasse-MMU specification, section "Clock tree").
 
 .. list-table::
    :header-rows: 1
@@ -224,30 +219,30 @@ not registers, and at the slow corner they lead their capture flops by up to
      - ``axi_clk`` mean
      - ``axi_clk`` latest
    * - Slow, 1.08 V, 125 °C
-     - 1.974 ns
-     - 2.115 ns
-     - 2.231 ns
-     - 1.066 ns
+     - 1.837 ns
+     - 1.942 ns
+     - 2.056 ns
+     - 1.074 ns
      - 1.097 ns
-     - 1.111 ns
+     - 1.105 ns
    * - Typical, 1.20 V, 25 °C
-     - 1.225 ns
-     - 1.336 ns
-     - 1.416 ns
-     - 0.665 ns
-     - 0.694 ns
-     - 0.704 ns
+     - 1.169 ns
+     - 1.237 ns
+     - 1.299 ns
+     - 0.673 ns
+     - 0.697 ns
+     - 0.703 ns
    * - Fast, 1.32 V, -40 °C
-     - 0.812 ns
-     - 0.896 ns
-     - 0.965 ns
-     - 0.445 ns
-     - 0.466 ns
-     - 0.472 ns
+     - 0.784 ns
+     - 0.835 ns
+     - 0.879 ns
+     - 0.451 ns
+     - 0.469 ns
+     - 0.475 ns
 
-So the ``clk`` skew is 0.258, 0.191 and 0.153 ns at the three corners, and the
-``axi_clk`` skew 0.044, 0.039 and 0.028 ns. Sign-off measured the port
-registers within 0.098 ns of the mean ``clk`` arrival at the slow corner.
+So the ``clk`` skew is 0.220, 0.131 and 0.095 ns at the three corners, and the
+``axi_clk`` skew 0.031, 0.031 and 0.024 ns. Sign-off measured the port
+registers within 0.105 ns of the mean ``clk`` arrival at the slow corner.
 Release 1.2's tree had a mean ``clk`` insertion of 2.044 ns and a skew of
 0.308 ns at the slow corner (run record "Release 1.2").
 
@@ -288,9 +283,8 @@ clocks with ``scan_en`` and ``test_mode`` high, and capture runs with
 ``scan_en`` low and ``test_mode`` high. In shift each ``scan_in`` and
 ``scan_out`` is timed against its chain's clock with 16 ns of the 40 ns
 period outside the block. The lengths are those of the flow's scan chain
-report for the base of release 2.0 (the build of the ``--record`` run of
-commit eae743f), the same as in release 1.2, and the 145 MHz revision
-keeps them.
+report for the base of release 5.0 (the build of the release 5.0 run), the
+same as in release 1.2, and the 145 MHz revision keeps them.
 
 ======= =========== ======
 Chain   Clock       Flops
@@ -310,7 +304,7 @@ With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
 clock gate in the block is opened by ``scan_en``, so every chain shifts
 without further set-up.
 
-The 40 spare flops of the spare pools are on no chain. Their data, scan data
+The 43 spare flops of the spare pools are on no chain. Their data, scan data
 and scan enable pins are tied low, and they are clocked from leaves of the
 ``clk`` tree (most of them behind a clock gate, which ``scan_en`` opens in
 shift) and reset with the core, so they hold 0 in every mode. A pattern
@@ -330,11 +324,11 @@ the SRAMs, and the Metal1 rails. Each SRAM's array supply is tied to VDD
 inside the block.
 
 The specification's limit is 3% static IR drop on each rail. Drops add across
-the levels of a hierarchy, and the ``--record`` runs of release 2.0 (commit
-eae743f) measured 0.084% (1.00 mV of 1.2 V) inside the base block and
-0.086% (1.04 mV) inside the 145 MHz block, on VDD, the worse rail, from their
+the levels of a hierarchy, and the sign-offs of the release 5.0 run
+measured 0.059% (0.71 mV of 1.2 V) inside the base block and 0.061%
+(0.73 mV) inside the 145 MHz block, on VDD, the worse rail, from their
 TopMetal2 pins at the workload's power (Matelasse-MMU specification, section
-"Workload power"). That leaves the chip's grid 2.91% of each rail up to the
+"Workload power"). That leaves the chip's grid 2.93% of each rail up to the
 block's pins. Release 1.2 measured 0.096% and 0.099%. The share must be taken
 again from the block's new figure after any rebuild.
 
@@ -404,21 +398,18 @@ timing that matches sign-off.
 
 The 145 MHz ECO round touched no instance, so the base's and the 145 MHz
 revision's DEF, netlists, parasitics, abstract and pin order are the same
-files. Their GDS files differ
-only in time stamps, and their Liberty views only in one table entry of the
-slow view, by 0.01 ps. Their constraints differ in the ``clk`` period and the
-core port budgets that follow from it. A Liberty view holds no clock period,
-so the chip's own constraints choose the revision's ``clk``.
+files. Their GDS files differ only in time stamps, and their Liberty views
+are identical. Their constraints differ in the ``clk`` period and the core
+port budgets that follow from it. A Liberty view holds no clock period, so
+the chip's own constraints choose the revision's ``clk``.
 
-Release 2.0 changes every layout view and timing model against release 1.2:
-the database, DEF, GDS, both netlists, the SPEF files and the Liberty views.
-The pins, the pin order, the outline, the ports and the TopMetal1 and
-TopMetal2 grid with their vias are those of release 1.2, which sign-off's
-``[frozen]`` check of the base holds against release 1.2 rebuilt from its own
-commit. The pin order view is the same file byte for byte, the abstract
-differs only in its pins' antenna values, and the written constraints differ
-only in the reference register that the port budgets name. The chip's timing
-must be run again on the new views.
+The views of release 5.0 differ from release 4.0's in every configuration,
+because every layout is new: the database, DEF, GDS, both netlists, the SPEF
+files and the Liberty views. The pins, the pin order, the outline, the ports
+and the TopMetal1 and TopMetal2 grid with their vias are unchanged, and
+sign-off's ``[frozen]`` check of the base holds them against release 1.2
+rebuilt from its own commit. The chip's timing must be run again on the new
+views.
 
 We compared the base's Liberty views of release 2.0, from the build signed
 off in the ``--record`` run, arc by arc against release 1.2's. Every table
@@ -478,13 +469,13 @@ outputs launch up to 0.41 ns later. Since ``m_axi_rvalid`` now enables the
 read-beat registers' clock gate, its setup requirement rose by 0.18 ns at the
 slow corner.
 
-Release 2.1 keeps the base's and the 145 MHz revision's DEF, GDS, netlists,
-abstract and pin order byte for byte as in release 2.0, which ``make
-check-unchanged`` compares with the fingerprints of the release 2.0 run. Their
-SPEF files and Liberty views change. The router's database holds the via
-layers' resistance at a tenth of the technology LEF's value, and release 2.0
+Release 2.1 kept the base's and the 145 MHz revision's DEF, GDS, netlists,
+abstract and pin order byte for byte as in release 2.0, and changed their
+SPEF files and Liberty views. The router's database holds the via layers'
+resistance at a tenth of the technology LEF's value, and release 2.0
 extracted with it, so its SPEF files carried each via at 2 ohm instead of
-20. Release 2.1 extracts with the LEF's values, as sign-off does. Compared
+20. Since release 2.1 the views are extracted with the LEF's values, as
+sign-off does. Compared
 with ``flow/liberty_diff.py`` against the base's views of the release 2.0
 run, at 0.1 ns of transition and 10 fF beyond the pin's capacitance:
 
@@ -537,19 +528,19 @@ pin, and the check adds the reference register's arrival from the block side.
 Outputs are timed in the block from a reference register, so the block's
 slack holds the credit for the tree path that the launch register shares
 with it (clock reconvergence pessimism removal). The model cannot see that
-path and reads worse by the credit, at most 0.125 ns at slow and 0.034 ns at
-fast in release 2.1 (0.093 and 0.045 ns in release 2.0, whose views held the
+path and reads worse by the credit, at most 0.136 ns at slow and 0.060 ns at
+fast in release 5.0 (0.093 and 0.045 ns in release 2.0, whose views held the
 vias at a tenth of their resistance, and 0.088 and 0.037 ns in release 1.2),
 so the check takes the credit off the block's slack before comparing. The
 model is therefore pessimistic on outputs by that much. On the views of
-release 2.1, in the ``--record`` run of commit 870d6d9, the check gave the
-following results at all three revisions:
+release 5.0, in the release 5.0 run, the check gave the following results at
+all five configurations:
 
-* Every timed port agrees within 7 ps for setup and 5 ps for hold at every
+* Every timed port agrees within 9 ps for setup and 6 ps for hold at every
   corner, once the credit is taken off, against a tolerance of 2% of the
   period (0.125 ns at 160 MHz).
-* ``rst_n`` and ``axi_rst_n`` read better in the model, by 1.94 ns and
-  0.96 ns at slow (0.80 and 0.40 ns at fast). The check lists them as beyond
+* ``rst_n`` and ``axi_rst_n`` read better in the model, by up to 1.93 ns and
+  1.00 ns at slow (0.80 and 0.42 ns at fast). The check lists them as beyond
   the model's reach, not as agreeing. The block bounds them from the pin with
   ``set_max_delay -ignore_clock_latency``, while the model's arc is a setup
   check against the clock pin and holds the capture clock's insertion. The
@@ -559,8 +550,8 @@ following results at all three revisions:
 The 2:1 derivative
 ------------------
 
-The derivative (configuration ``mmu_2to1``) is the frozen netlist of release
-2.1 laid out again for a second chip, which has a 2:1 slot with the core still
+The derivative (configuration ``mmu_2to1``) is the base's netlist of release
+5.0 laid out again for a second chip, which has a 2:1 slot with the core still
 to the north and the interconnect to the south. It is closed at 145 MHz
 (``clk`` period 6.896 ns) from the start and has no 140 MHz version. The die
 is 1,867.32 x 933.66 um, exactly 2:1 with the long axis east-west. The core
@@ -573,10 +564,9 @@ columns against the west and east edges (ways 0 and 1 in the west column,
 ways 2 and 3 in the east one), and the two walk caches face each other at the
 foot of the middle column. Run record "2:1 floorplan" gives the reasons.
 
-The derivative's layout takes one ECO round on its routed database, which
-added three buffers and resized one cell to mend a slew, and its hand-off
-views come from that round. It passed sign-off, and its figures in this
-document are those of that run (run record "2:1 layout").
+The derivative's layout takes one ECO round on its routed database, and its
+hand-off views come from that round, which touches no cell in release 5.0.
+Its figures in this document are those of the release 5.0 run.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -730,9 +720,9 @@ centred at x = 26.46 to 1,840.86 um and 24 of VDD at x = 64.26 to
 and 43.47 um (TopMetal2) from the core's west and south sides, where the base
 has 13.6 um for both.
 
-The derivative's sign-off run measured a static IR drop of 0.075% (0.90 mV of
-1.2 V) inside the block at the workload's power, which leaves the chip's grid
-2.92% of each rail.
+The derivative's sign-off run measured a static IR drop of 0.067% (0.81 mV of
+1.2 V, on VSS) inside the block at the workload's power, which leaves the
+chip's grid 2.93% of each rail.
 
 The derivative has a clock tree of its own. Its insertion delays, as defined
 under Clocks, are those of its sign-off run:
@@ -744,17 +734,17 @@ under Clocks, are those of its sign-off run:
      - ``clk`` mean
      - ``axi_clk`` mean
    * - Slow, 1.08 V, 125 °C
-     - 2.092 ns
-     - 1.037 ns
+     - 2.181 ns
+     - 1.026 ns
    * - Typical, 1.20 V, 25 °C
-     - 1.311 ns
-     - 0.654 ns
+     - 1.371 ns
+     - 0.647 ns
    * - Fast, 1.32 V, -40 °C
-     - 0.867 ns
-     - 0.434 ns
+     - 0.915 ns
+     - 0.430 ns
 
-At the slow corner the ``clk`` skew is 0.247 ns, and the port registers are
-within 0.141 ns of the mean ``clk`` arrival.
+At the slow corner the ``clk`` skew is 0.232 ns, and the port registers are
+within 0.058 ns of the mean ``clk`` arrival.
 
 Against the base
 ~~~~~~~~~~~~~~~~
@@ -1001,7 +991,7 @@ Metal4 supply pins as in the base, and each SRAM's array supply is tied to
 VDD inside the block. These figures are from the grid stage of the
 derivative's settings, which do not depend on the SRAM arrangement.
 
-The derivative's static IR drop inside the block is 0.052% (0.63 mV, VDD), and the
+The derivative's static IR drop inside the block is 0.061% (0.73 mV, VDD), and the
 chip's grid keeps the rest of the 3% of each rail.
 
 The derivative has a clock tree of its own. Its insertion delays, as defined
@@ -1014,14 +1004,14 @@ under Clocks, on sign-off's parasitics (``make tree-reports``):
      - ``clk`` mean
      - ``axi_clk`` mean
    * - Slow, 1.08 V, 125 °C
-     - 1.695 ns
-     - 0.967 ns
+     - 2.161 ns
+     - 1.075 ns
    * - Typical, 1.20 V, 25 °C
-     - 1.087 ns
-     - 0.626 ns
+     - 1.360 ns
+     - 0.690 ns
    * - Fast, 1.32 V, -40 °C
-     - 0.737 ns
-     - 0.430 ns
+     - 0.905 ns
+     - 0.471 ns
 
 The wide-memory derivative against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,10 +21,9 @@ the physical design that carries it.
 The block is built flat in IHP SG13G2 with ten SRAM macros. The base revision
 is closed at 140 MHz. A second revision is raised to 145 MHz and a third to
 160 MHz by timing ECO rounds on the frozen base database, and all three are
-handed over. Release 2.0 lays out the base and the 145 MHz revision again
-from the current RTL, with the function, pins, outline and ports of release
-1.2, to lower the power on the workload. Release 2.1 adds the 160 MHz
-revision on the same base.
+handed over. Release 5.0 lays out all three again from the current RTL,
+which repairs the page-table walker, with the pins, outline and ports of
+release 1.2 (run record "Walker pointer repair").
 
 Data flow
 ---------
@@ -637,8 +636,8 @@ the smaller lead, because its capture flops would set the top of the spread.
 The 50 ps covers what later repair moves. This capture delay is added at the
 tree stage only. Added again at the routing stage, in a session with both
 corners loaded, it had pushed capture flops past the latest register. On the
-release 2.0 base all ten SRAMs moved up one level, one capture buffer was
-kept and two SRAMs were left with a smaller lead (tree stage log of the build
+release 5.0 base all ten SRAMs moved up one level, one capture buffer was
+kept and one SRAM was left with a smaller lead (tree stage log of the build
 that was signed off).
 
 The skew target is 0.30 ns between any two ``clk`` registers at the slow
@@ -669,9 +668,9 @@ target, for what detailed routing and extraction move:
 
 The buffers are ``buf_4``, because a ``buf_2`` driving a full leaf left clock
 pins over the 150 ps slew limit at the typical corner. The routing stage then
-routes the block again. On the release 2.0 base the stage put buffers on 9
-branches and 59 leaf nets, took none out, and brought the spread on its trial
-route from 0.356 to 0.243 ns (skew stage log of the same build).
+routes the block again. On the release 5.0 base the stage put a buffer on
+one branch and on no leaf net, took none out, and brought the spread on its
+trial route from 0.243 to 0.212 ns (skew stage log of the same build).
 
 .. list-table::
    :header-rows: 1
@@ -684,67 +683,65 @@ route from 0.356 to 0.243 ns (skew stage log of the same build).
      - Skew
    * - ``clk``
      - slow
-     - 1.974 ns
-     - 2.115 ns
-     - 2.231 ns
-     - 0.258 ns
+     - 1.837 ns
+     - 1.942 ns
+     - 2.056 ns
+     - 0.220 ns
    * - ``clk``
      - typical
-     - 1.225 ns
-     - 1.336 ns
-     - 1.416 ns
-     - 0.191 ns
+     - 1.169 ns
+     - 1.237 ns
+     - 1.299 ns
+     - 0.131 ns
    * - ``clk``
      - fast
-     - 0.812 ns
-     - 0.896 ns
-     - 0.965 ns
-     - 0.153 ns
+     - 0.784 ns
+     - 0.835 ns
+     - 0.879 ns
+     - 0.095 ns
    * - ``axi_clk``
      - slow
-     - 1.066 ns
+     - 1.074 ns
      - 1.097 ns
-     - 1.111 ns
-     - 0.044 ns
+     - 1.105 ns
+     - 0.031 ns
    * - ``axi_clk``
      - typical
-     - 0.665 ns
-     - 0.694 ns
-     - 0.704 ns
-     - 0.039 ns
+     - 0.673 ns
+     - 0.697 ns
+     - 0.703 ns
+     - 0.031 ns
    * - ``axi_clk``
      - fast
-     - 0.445 ns
-     - 0.466 ns
-     - 0.472 ns
-     - 0.028 ns
+     - 0.451 ns
+     - 0.469 ns
+     - 0.475 ns
+     - 0.024 ns
 
 The figures are the arrivals at the registers' clock pins, midway between
 early and late, from the clock pin of the block, by ``make tree-reports`` on
-the release 2.0 base with the parasitics of its sign-off in the ``--record``
-run of commit eae743f, and they hold for the 145 MHz revision, which shares
-the tree. The 160 MHz revision's delay buffers move 20 capture flops later
-within the same spread, and its tree reports read the same insertion and
-skew. Sign-off itself read the same 0.258 ns of skew, and release 1.2's tree
-had 0.308 ns at a mean of 2.044 ns. The 40 spare flops are registers on ``clk``
-and count here, but each one shares a leaf with registers and arrives with
-them. A spare flop takes part in a timed path only once a fix uses it, and
-the fix is then timed with that flop's own arrival.
+the release 5.0 base with the parasitics of its sign-off in the release 5.0
+run, and they hold for the 145 MHz revision, which shares the tree. The
+160 MHz revision's delay buffer moves one capture register later (section
+"The 160 MHz revision"). Sign-off itself read 0.219 ns of skew on the base,
+and release 1.2's tree had 0.308 ns at a mean of 2.044 ns. The 43 spare
+flops are registers on ``clk`` and count here, but each one shares a leaf
+with registers and arrives with them. A spare flop takes part in a timed
+path only once a fix uses it, and the fix is then timed with that flop's own
+arrival.
 
 The skew stage can only delay, so the latest branch sets the top of the
-spread and the stage's aim sets the bottom. A listing of every register's
-arrival with the same database, parasitics and session set-up shows, at the
-slow corner, the load/store port's in-flight pointers (``head`` and
-``replay_index`` of ``request_port[1]``) at the early end, on an ungated leaf
-near x = 760 um, and the registers of region 15 behind their clock gate near
-x = 1,190 um at the late end. The spare flops of pools 04 and 43 sit on these
-two leaves.
+spread and the stage's aim sets the bottom. On the release 2.0 base, a
+listing of every register's arrival with the parasitics of its sign-off
+showed, at the slow corner, the load/store port's in-flight pointers
+(``head`` and ``replay_index`` of ``request_port[1]``) at the early end, on
+an ungated leaf near x = 760 um, and the registers of region 15 behind their
+clock gate near x = 1,190 um at the late end. The spare flops of pools 04
+and 43 sat on these two leaves.
 
-SRAM clock pins are not registers and are left out. In the same listing at
-the slow corner, nine SRAMs lead their first capture flops by 39 to 200 ps.
-DATA0 is clocked 7 ps after its first capture flop, against the rule under
-"SRAM reads", which takes 7 ps from its read budget. It led by 165 ps after
-the tree stage, and the routing stage's repairs and the extraction moved it.
+SRAM clock pins are not registers and are left out. On the release 5.0 base
+every SRAM leads its first capture flop by 93 to 209 ps at the slow corner,
+in the flow's final report (``reports/sram_clocks_final.rpt``).
 
 Reset and test-control trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -773,35 +770,35 @@ pins as loads.
      - Worst slew, slow
      - Recovery and removal, slow
    * - Core reset (``rst_n``)
-     - 2,098
+     - 2,101
      - 5
      - 304
-     - 0.301 ns
-     - +4.779 ns, +1.226 ns
+     - 0.223 ns
+     - +4.888 ns, +1.219 ns
    * - AXI reset (``axi_rst_n``)
      - 46
      - 3
      - 8
-     - 0.104 ns
-     - +8.337 ns, +1.063 ns
+     - 0.110 ns
+     - +8.304 ns, +1.096 ns
    * - ``scan_en``
      - 3,791
      - 5
      - 544
-     - 0.389 ns
+     - 0.436 ns
      - not timed, constant in each mode
    * - ``test_mode``
      - 4
      - 2
      - 2
-     - 0.082 ns
+     - 0.083 ns
      - not timed, constant in each mode
 
 The root of each reset is the output of its test-mode selector behind the
-synchronizer. The core reset's loads include the 40 spare flops, and
+synchronizer. The core reset's loads include the 43 spare flops, and
 ``scan_en`` reaches every flop and clock gate. Figures are from ``make
-tree-reports`` on the release 2.0 base with the parasitics of its sign-off in
-the ``--record`` run of commit eae743f, at 140 MHz. Release 1.0's are in
+tree-reports`` on the release 5.0 base with the parasitics of its sign-off in
+the release 5.0 run, at 140 MHz. Release 1.0's are in
 the run record "Reset and test-control trees". Every slew stays within
 sign-off's slew limits.
 
@@ -918,7 +915,8 @@ adds the spare pools and decap cells (run records "Spare cells" and
 "Region lock ECO"). Release 2.0 changes the RTL for power, with more clock
 gates and no added register (Matelasse-MMU design review, rows R27 to R32),
 and lays out both revisions again inside the same outline (run record "Power
-recovery").
+recovery"). Release 5.0 repairs the page-table walker and lays out every
+configuration again inside its outline (run record "Walker pointer repair").
 
 For planning we take about 16 um² per placed cell. A scan flop is 63.5 um², a
 two-input gate 7.3 um², and roughly one placed cell in eight is a flop. The
@@ -1081,11 +1079,11 @@ Workload power
 
 Sign-off measures the block's power at the typical corner on the workload
 bench run (``+test=workload +seed=1``), from its start to the end of its
-sustained mix, with that run's activity on the routed netlist. Release 2.0
-must stay within 14.0 mW at 140 MHz and 14.3 mW at 145 MHz, judged on
-sign-off's figure. The 160 MHz revision has no target, and its figure is
-recorded. The run record "Power recovery" gives the measures that
-release 2.0 took and what each saved.
+sustained mix, with that run's activity on the routed netlist. The block
+must stay within 14.0 mW at 140 MHz and 14.3 mW at 145 MHz, which sign-off
+holds as goals on its own figure. The 160 MHz revision has no target, and
+its figure is recorded. The run record "Power recovery" gives the measures
+that release 2.0 took and what each saved.
 
 .. list-table::
    :header-rows: 1
@@ -1093,23 +1091,22 @@ release 2.0 took and what each saved.
    * - Revision
      - Target
      - Release 1.2
-     - Releases 2.0 and 2.1
+     - Release 5.0
    * - 140 MHz base
      - 14.0 mW
      - 16.02 mW
-     - 13.49 mW
+     - 13.25 mW
    * - 145 MHz revision
      - 14.3 mW
      - 16.32 mW
-     - 13.70 mW
+     - 13.44 mW
    * - 160 MHz revision
      - none
      - not made
-     - 14.69 mW (2.1 only)
+     - 14.38 mW
 
 Release 1.2's figures are from its release run (run record "Release 1.2"),
-and release 2.0's from the ``--record`` sign-off of both revisions at commit
-eae743f.
+and release 5.0's from the sign-off of each revision in the release 5.0 run.
 
 Size
 ----
@@ -1150,32 +1147,31 @@ The first synthesis and a trial placement (run record "Region count trial")
 showed about 540 synthesized cells a region, not 300, and about 22,300
 placed cells at 24 regions. So ``NUM_REGIONS`` is 24, the allowed value
 nearest 31,000 placed cells, and the planned size is corrected to the
-measured one. The figures below are release 2.0's, from the sign-off of the
-base in the ``--record`` run of commit eae743f and from the synthesis and
-layout reports of the build that it signed off.
+measured one. The figures below are release 5.0's, from the sign-off of the
+base in the release 5.0 run and from the synthesis and layout reports of the
+build that it signed off.
 
 ===================================================== =======================
 Figure                                                Value
 ===================================================== =======================
 Synthesized cells at 16 regions (trial)               13,797
 ``NUM_REGIONS`` chosen                                24
-Synthesized cells at 24 regions, macros aside, and    18,242 (17,253)
+Synthesized cells at 24 regions, macros aside, and    18,138 (17,335)
 with buffers and ties also aside in brackets
 Flops                                                 3,731
-Placed cells, fill and decap aside, and the           24,484 (23,645 logic and
-corrected planned size                                839 in spare pools),
+Placed cells, fill and decap aside, and the           24,021 (23,179 logic and
+corrected planned size                                842 in spare pools),
                                                       planned 24,000 for the
                                                       logic
 Die and core                                          2,646.0 x 661.5 um,
                                                       2,630.4 x 646.4 um
-Utilization at RTL freeze, and after routing          53.0%, 57.4% (decap
+Utilization at RTL freeze, and after routing          53.0%, 57.3% (decap
 (sign-off's figure, which leaves decap cells out)     cells take 15.6% more)
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159,
-(``axi_clk``)                                         and the 40 spare flops
+(``axi_clk``)                                         and the 43 spare flops
                                                       on none
-Decap cells (estimated gate capacitance)              20,090 ``decap_8`` and
-                                                      1,486 ``decap_4``,
-                                                      265,944 um² (1.0 nF)
+Decap cells (estimated gate capacitance)              21,472 ``decap_8`` and
+                                                      ``decap_4`` (1.0 nF)
 ===================================================== =======================
 
 Release 1.1 (the ``--record`` run of commit b04a814) had 18,228 synthesized
@@ -1233,9 +1229,9 @@ The spare flop's ``RESET_B`` is on the core reset before the reset tree is
 built, so that tree takes it as a load. Its ``CLK`` leaves ``clk`` while the
 clock tree is built and then joins the nearest leaf net of the ``clk`` tree
 that drives fewer than eight loads, the kit's fanout limit. Most such leaves
-are behind a clock gate. On the release 2.0 base the 40 flops joined leaves
-33.4 um on average and 91.9 um at most from their nearest pin (tree stage log
-of the build signed off). Until release 1.2 the flop was one of the tree
+are behind a clock gate. On the release 5.0 base the 43 flops joined leaves
+34.9 um on average and 107.2 um at most from their nearest pin (tree stage
+log of the build signed off). Until release 1.2 the flop was one of the tree
 builder's sinks, and the tree ran branches of its own out to the pools, 87
 buffers for 42 flops that toggled every cycle, drew 0.90 mW on the workload
 and set both ends of the skew (run record "Power recovery"). As placed, the
@@ -1248,7 +1244,7 @@ also gives it a ``scan_en`` branch and a place in a chain.
 Count and spread
 ~~~~~~~~~~~~~~~~
 
-There are 47 pools, and on the release 2.0 base 40 of them keep the spare
+There are 47 pools, and on the release 5.0 base 43 of them keep the spare
 flop. Each pool is two rows high and about 32 um wide. They are
 placed after the first global placement, before the timed placement and the
 repairs, so that both see them, and they are fixed and marked ``dont_touch``:
@@ -1276,7 +1272,7 @@ the reach limit held back for the moves of the later repairs. The other flops
 are taken out with their nets (``flow/spares.tcl``). We cannot choose on the
 first global placement, because the timed placement then moves registers by
 up to 200 um, which had left one 338 um from the nearest flop (Matelasse-MMU
-design review, R28). On the release 2.0 base, seven grid pools lost their
+design review, R28). On the release 5.0 base, four grid pools lost their
 flop.
 
 The reach of a cell type is the largest Manhattan distance from any logic
@@ -1291,10 +1287,11 @@ leaves room for the small moves to a free place. A ``sg13g2_buf_4`` drives
 ``make lock-plan-dry`` runs the region lock's planner on the routed base as a
 dry run, and fails unless each of the 24 regions finds its gates within the
 reach limit of its clock gate while the spares left keep every type's reach.
-On the release 2.0 base it took 43 spares, five ``mux2_1`` and 19 pairs, all
-from the five pools at the region clock gates, and the farthest gate stood
-37.2 um from its clock gate (``reports/region_lock_plan.txt`` of the
-build signed off in the ``--record`` run). For comparison, release 1.2's fix
+On the release 5.0 base it takes 43 spares, five ``mux2_1`` and 19 pairs,
+from the five pools at the region clock gates and one grid pool, and the
+farthest gate stands 71.3 um from its clock gate
+(``reports/region_lock_plan.txt`` of the build signed off in the release 5.0
+run). For comparison, release 1.2's fix
 on the release 1.1 layout took gates 238 to 300 um from their clock gates for
 eight regions.
 
@@ -1321,11 +1318,11 @@ the frozen 140 MHz database under these rules:
 * ``signoff/mmu_145.toml`` includes the same locked limits as
   ``signoff/mmu.toml`` and adds a ``[frozen]`` table and its own targets.
 
-Release 2.0 makes the 145 MHz revision again from its new base, as release
-1.1 did. The base already met 6.896 ns at sign-off, with +0.542 ns of
+Release 5.0 makes the 145 MHz revision again from its new base, as releases
+1.1 and 2.0 did. The base already met 6.896 ns at sign-off, with +0.633 ns of
 setup slack at the slow corner, because the base flow repairs setup with the
 0.25 ns margin above. The one round found nothing to mend and touched none of
-the base's 23,655 instances against a limit of 946, and no RTL or test change
+the base's 23,189 instances against a limit of 927, and no RTL or test change
 was needed, so ``eco/`` holds no patch. The 4% counts the base's instances
 with fill, decap and the spare pools aside, the ten SRAMs included. Release
 1.1 had +0.683 ns of slack and 23,477 instances (limit 939), and the run
@@ -1337,34 +1334,40 @@ The 160 MHz revision
 --------------------
 
 Release 2.1 adds a 160 MHz speed grade under the same rules as the 145 MHz
-one, with a count goal of 2,838 over its rounds (three rounds of 946) and
+one, with a count goal of 2,781 over its rounds (three rounds of 927) and
 the same core port shares of the shorter period. ``signoff/mmu_160.toml``
-judges it. The base reads -0.104 ns of setup slack at 6.25 ns, all of it on
-SRAM reads (run record "160 MHz timing ECO"), so the rounds are real
+judges it. The base reads -0.012 ns of setup slack at 6.25 ns, at one end,
+a tag SRAM read of TLB way 2 (``tlb.way_tag[73]``), so the rounds are real
 repairs:
 
-* Round 1 resizes the buffers on the DOUT wires with 50 ps of margin, which
-  leaves one walk cache end at -0.002 ns.
-* Round 2 puts one ``sg13g2_buf_4`` before the clock pins of the capture flops
-  still under the margin on each leaf net, where the paths those flops launch
-  keep at least 0.5 ns. A buffer that would make its flops the latest of the
-  tree is taken out again, so the skew stays within its target.
+* Round 1 repairs the SRAM read paths by sizes, aiming at 50 ps of margin.
+  It resizes 11 cells and moves 4 of them, which leaves that end at
+  -0.017 ns after routing, because sizes cannot speed the SRAM's own read.
+* Round 2 puts one ``sg13g2_buf_1``, the kit's smallest buffer, before the
+  clock pins of the capture flops still under the margin on each leaf net,
+  where the paths those flops launch keep at least 0.5 ns. A buffer that
+  would make its flops more than 20 ps later than the latest register of the
+  tree (``ECO_CAPTURE_LATE``) is taken out again, so the skew stays within
+  its target.
 
-This is the one change to the frozen clock tree in any revision: 12 buffers
-and the 20 flops behind them, named in the ``[frozen]`` table with the
-reason. The clock tree's skew at the registers stays 0.258 ns at the slow
-corner. The revision touches 69 of the base's 23,655 instances by sign-off's
-count (12 added, 39 resized, 18 of them also moved), keeps every spare cell,
-and signs off at +0.048 ns of setup and +0.075 ns of hold.
+This is the one change to the frozen clock tree in any revision: one buffer
+and the register behind it, named in the ``[frozen]`` table with the
+reason. That register arrives 13 ps after the latest register, and the clock
+tree's skew at the registers is 0.233 ns at the slow corner. The revision
+touches 16 of the base's 23,189 instances by sign-off's count (1 added,
+11 resized, 4 of them also moved), keeps every spare cell, and signs off
+at +0.066 ns of setup and +0.088 ns of hold. Run record "Walker pointer
+repair" gives the rounds of release 5.0 and why round 2 takes the late
+register.
 
 The 2:1 derivative
 ------------------
 
 A second chip takes the unit in a 2:1 slot, with the core still to the north
-and the interconnect to the south. The derivative ``mmu_2to1`` is the frozen
-netlist of release 2.1 laid out again by the same flow scripts, with the
-same function, ports, bus order, clocks, modes, port budgets, scan chains and
-testbench. It is closed at 6.896 ns from the start and judged by
+and the interconnect to the south. The derivative ``mmu_2to1`` is the base's
+netlist laid out again by the same flow scripts, with the same function,
+ports, bus order, clocks, modes, port budgets, scan chains and testbench.
+It is closed at 6.896 ns from the start and judged by
 ``signoff/mmu_2to1.toml``. Everything that depends on the outline is in its
 own settings, ``flow/settings/mmu_2to1.tcl``, and the run record
 "2:1 floorplan" compares the arrangement with the one we rejected.
@@ -1428,8 +1431,8 @@ gate, the deepest point that it can share with them, since one gate serves
 the read registers of all four TLB ways. A buffer of its own and a short
 chain of delay cells beside the SRAM's clock pin then keep its lead over its
 capture flops at about 0.3 ns, so that its address and data inputs keep
-their time. The ``clk`` tree is 9 levels deep at the tree stage, against the
-base's 13.
+their time. The ``clk`` tree reaches its registers in up to 13 levels,
+against the base's 11.
 
 The grid keeps the base's straps and pitch (75.6 um on TopMetal1 and
 TopMetal2), centred on the core with offsets of 18.78 and 43.47 um, so the 12
@@ -1461,12 +1464,14 @@ wrapper ``rtl/mmu_sram_256x64.sv`` in place of the base's TLB files, so no
 change reaches the base's netlist. The flow's SRAM roles, macro lists and gap
 pools became settings for the derivative, so ``make check-unchanged`` held
 the DEF and GDS of all four released configurations to release 3.0's
-fingerprints up to the release 4.0 run, and holds all five to that run's
-fingerprints since. The layout settings are ``flow/settings/mmu_x64.tcl``, and
-``make layout-x64`` and ``make views-x64`` build the derivative in
-``build/mmu_x64``.
+fingerprints up to the release 4.0 run. It now holds all five to the
+fingerprints of the release 5.0 layouts. The layout settings are
+``flow/settings/mmu_x64.tcl``, and ``make layout-x64`` and ``make views-x64``
+build the derivative in ``build/mmu_x64``.
 
 The derivative's RTL is frozen at commit 85e2d05, whose RTL passed sign-off in full first.
+Release 5.0 adds the walker repair to it, and its synthesis gives 18,294
+logic cells besides the six SRAMs.
 
 The wide word
 ~~~~~~~~~~~~~
@@ -1537,7 +1542,7 @@ above one gate that serves all four ways (Matelasse-MMU design review, R53).
    :header-rows: 1
 
    * - Synthesis
-     - Base
+     - Base, release 4.0
      - Derivative, first (8685075)
      - Derivative, frozen (85e2d05)
    * - Cells, logic and SRAMs
@@ -1671,8 +1676,8 @@ the frozen netlist's 200,546 um² (2.63:1, against the base's 832.7 x
 and way 3 slice, beside the gaps, and runs 71 um past that slice's east end. Its wires to the walker above the
 south gap stay as short as in the base, where this shape closed the region
 check with margin (Matelasse-MMU design review, R56). The floorplan study
-read +0.762 ns on the region check at global route, and sign-off reads
-+0.622 ns, the block's worst setup end.
+read +0.762 ns on the region check at global route, and at sign-off the
+block's worst setup end is a walk cache read at +0.913 ns.
 
 Spare pools of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1694,9 +1699,9 @@ pools, at its quarter points (``spare_gap_pools``, 1 in the base's and the
 units and five at the region clock gates stay, so there are 32 + 4 + 8 + 5 =
 49 pools against the base's 47. A spare flop joins a free-running ``clk``
 leaf with room within 100 um, otherwise the nearest leaf, as in the 2:1
-derivative, which puts 11 of the 44 spare flops on free-running leaves.
-``make check-spares`` on the routed derivative reads 177.9 um for every gate
-type and 190.0 um for the spare flop from the registers.
+derivative, which puts 5 of the 45 spare flops on free-running leaves.
+``make check-spares`` on the routed derivative reads 180.6 um for every gate
+type and 176.8 um for the spare flop from the registers.
 
 Grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1708,22 +1713,20 @@ the core's width of 2,600.40 um and the 9 VSS straps of TopMetal2 on its
 height of 638.82 um. The VDD straps lie between them, 34 and 8. The
 TopMetal2 straps are the block's supply pins, as in the base. The SRAM grid
 is the base's, with Metal5 stripes across the 256x64's Metal4 supply pins.
-Sign-off's static IR drop is 0.052% on VDD and 0.052% on VSS.
+Sign-off's static IR drop is 0.061% on VDD and 0.046% on VSS.
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built as in the base, with the region unit's group kept on,
-because the box is shallow and the tree's buffers find room beside it, but
-with buffers up to 700 um apart. At the base's 400 um the tree took 13 to 15
-levels to a register and 2.13 to 2.48 ns of mean insertion on the
-derivative's two netlists, at or over the base's 13 levels and 2.115 ns; at
-700 um it takes 10 levels and 1.695 ns, within the clock slew limit (run
-record "x64 layout"). The estimates of the derivative's flow price Metal1 as
-Metal2 (``metal1_capacitance``). The platform gives Metal1 no capacitance,
-and the router draws many clock leaves partly on Metal1 along the capture
-strips, so without it the skew stage saw those leaves far too light and the
-first layout's skew came out 0.305 ns. The SRAMs part from the tree where their
+because the box is shallow and the tree's buffers find room beside it, and
+with buffers up to 400 um apart, as in the base. Run record "Walker pointer
+repair" gives why the 700 um of release 4.0 no longer serves. The estimates
+of the derivative's flow price Metal1 as Metal2 (``metal1_capacitance``).
+The platform gives Metal1 no capacitance, and the router draws many clock
+leaves partly on Metal1 along the capture strips, so without it the skew
+stage saw those leaves far too light and the first layout's skew came out
+0.305 ns. The SRAMs part from the tree where their
 capture flops do. ``sram_clock_plan parted`` moves each way's SRAM clock pin
 to the tree net that feeds its own ``dout_gate``, and the two walk caches to
 the net that feeds the walk cache's gate, which they share. A buffer of the
@@ -1732,14 +1735,14 @@ capture flops to about 0.30 ns (``sram_clock_lead``), so that its address
 and data inputs keep their time. A TLB SRAM and its capture flops then share
 the tree down to the input of their way's gate, where the 2:1 derivative left
 about 1.3 ns unshared on each side. In the routed layout the SRAMs lead their
-first capture flops by 0.307 to 0.403 ns at the slow corner.
+first capture flops by 0.288 to 0.383 ns at the slow corner.
 
 The tree targets are the base's: 0.30 ns of ``clk`` skew at the slow corner
 and at most six levels on the resets and ``scan_en``, which ``make
-tree-reports`` holds. On sign-off's parasitics the derivative reads 0.225 ns
-of skew, 1.695 ns of mean insertion, 10 levels to a register, and 5 levels
+tree-reports`` holds. On sign-off's parasitics the derivative reads 0.252 ns
+of skew, 2.161 ns of mean insertion, 14 levels to a register, and 5 levels
 on ``rst_n`` and ``scan_en``. Its power goal is the 145 MHz revision's
-14.3 mW on the workload, and sign-off reads 11.31 mW.
+14.3 mW on the workload, and sign-off reads 11.51 mW.
 
 Region lock
 -----------
@@ -1852,8 +1855,8 @@ Our own scripts cover what the command does not measure:
 * the count of instances touched in each ECO round,
 * a comparison of each ECO revision's database with the base on macro places,
   spare cells, Metal1 rails, Metal5 stripes and the supply vias between them,
-* a comparison of the base's and the 145 MHz revision's DEF and GDS with the
-  fingerprints of the release 2.0 run,
+* a comparison of the DEF and GDS of all five configurations with the
+  fingerprints of the release 5.0 layouts,
 * an inventory of the spare pools of each revision, with their ties, open
   outputs, clock and reset, and the reach of each cell type,
 * a dry run of the region lock's spare planner on the routed base,

@@ -175,9 +175,9 @@ foreach name {clk axi_clk} {
     set skew [expr {$last - $first}]
     judge [expr {$skew <= $skew_limit}] [format "clk skew at the registers %.3f ns, limit %s ns" $skew $skew_limit]
     if {$mode eq "func"} {
-      note [format "clk insertion %.3f ns at the latest register, base 2.231 ns" $last]
-      note [format "clk mean insertion %.3f ns, base 2.115 ns" [mean $all]]
-      note "clk tree depth $register_depth levels to a register, base 13"
+      note [format "clk insertion %.3f ns at the latest register, base 2.056 ns" $last]
+      note [format "clk mean insertion %.3f ns, base 1.942 ns" [mean $all]]
+      note "clk tree depth $register_depth levels to a register, base 11"
     }
   }
 

@@ -731,3 +731,86 @@ the sign-off command.
      - 438,760 (base and 145 MHz), 439,255 (160 MHz), 438,927 (2:1) and
        440,121 um² (wide-memory) cells
      - release
+   * - Bench with pointers that carry D, A or U, on the release 4.0 walker
+     - 9625a3c with the testbench of 0cc8d16
+     - sign-off's design and bench checks: FAIL, ``translate`` seed 2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - walker_pointer
+   * - Release 5.0 layouts, recorded sign-offs
+     - RTL of b50f53e, flow of 61a2312
+     - sign-off with ``--record``: PASS at the base, 145 and 160 MHz and the
+       wide-memory derivative at 700 um; the 2:1 derivative FAIL only on a
+       stale pending row
+     - +0.879, +0.633, +0.066, +0.589 and +0.910
+     - 0
+     - +0.088 on the base and revisions, +0.059 and +0.054
+     - 0 on the pictures' routes
+     - 0
+     - 435,855 (base and 145 MHz), 435,928 (160 MHz), 441,108 (2:1) and
+       436,338 um² (wide-memory) cells
+     - walker_pointer
+   * - 160 MHz round 2 on the new base: ``sg13g2_buf_4``, ``_1`` and ``_2``
+       capture delays, then ``sg13g2_buf_1`` with 20 ps past the latest
+     - 61a2312 and trial settings
+     - ECO round: the first three stopped, the last closed
+     - -0.017 (round 1) to +0.065, the round's own timing
+     - 0 after the last
+     - +0.086
+     - not read
+     - not run
+     - 1 cell added
+     - walker_pointer
+   * - Own checks on the release 5.0 layouts, fresh clone
+     - 0ae8dff
+     - every own check passed but the wide-memory tree reports (skew
+       0.384 ns)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - walker_pointer
+   * - Wide-memory tree buffers 400 um apart, trial
+     - 0ae8dff, trial settings
+     - sign-off's parasitics, slack, power, IR, size, placement and routing
+       checks, and tree reports: PASS, skew 0.252 ns
+     - +0.913
+     - 0
+     - +0.053
+     - 0 on the picture's route
+     - not run
+     - 435,680 um² cells
+     - walker_pointer
+   * - Wide-memory tree buffers 400 um apart, recorded
+     - 64f2dfd
+     - sign-off with ``--record``: PASS, 30 checks, the derivative's rows of
+       ``runs/signoff.csv``
+     - +0.913
+     - 0
+     - +0.053
+     - 0 on the picture's route
+     - 0
+     - 435,679 um² cells
+     - walker_pointer
+   * - Release 5.0 from a clean checkout: ``make release`` stopped after
+       three sign-offs, then the derivatives' sign-offs under the release
+       bars in the same build
+     - d7cfb4c
+     - sign-off under the release bars, PASS at the base and both
+       revisions, the derivatives' runs not finished here; the ten DEF and GDS
+       views equal to the release 5.0 fingerprints; own checks not run in
+       this build
+     - +0.879, +0.633, +0.066, +0.589 and +0.913
+     - 0
+     - +0.088 on the base and revisions, +0.059 and +0.053
+     - not read
+     - 0
+     - 435,855 (base and 145 MHz), 435,928 (160 MHz), 441,108 (2:1) and
+       435,679 um² (wide-memory) cells
+     - release

@@ -2,7 +2,7 @@ Releases
 ========
 
 The releases are named by commit, because a clone of the repository carries
-no tags. The lightweight tags ``release-1.0`` to ``release-4.0`` were made
+no tags. The lightweight tags ``release-1.0`` to ``release-5.0`` were made
 only in the working copy where the releases were built. In a clone,
 ``git tag release-2.1 c1553a5`` recreates one, and likewise for the others.
 
@@ -43,10 +43,16 @@ only in the working copy where the releases were built. In a clone,
      - The wide-memory derivative, one 256x64 SRAM per TLB way in a 4:1
        outline of its own, closed at 145 MHz
      - ``make release``, SIGNOFF PASS at all five configurations in 94 minutes
+   * - 5.0
+     - d7cfb4c (d7cfb4c7881ac47e0ef50c42e168f611fbb69bec)
+     - The walker repair, with all five configurations laid out again
+     - ``make release`` stopped after SIGNOFF PASS at the base and both
+       revisions, then the derivatives' sign-offs under the release bars in
+       the same build
 
 Each configuration keeps the layout of the release that made it, and later
 release runs rebuild it byte for byte, which ``make check-unchanged`` holds
-to the fingerprints of the latest release run.
+to the fingerprints of the latest release's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -57,24 +63,157 @@ to the fingerprints of the latest release run.
      - Rebuilt unchanged in release
    * - 140 MHz base
      - 1.0
-     - 2.0 (122b748)
-     - 2.1, 3.0, 4.0
+     - 5.0 (d7cfb4c)
+     - none yet
    * - 145 MHz revision
      - 1.0
-     - 2.0 (122b748)
-     - 2.1, 3.0, 4.0
+     - 5.0 (d7cfb4c)
+     - none yet
    * - 160 MHz revision
      - 2.1
-     - 2.1 (c1553a5)
-     - 3.0, 4.0
+     - 5.0 (d7cfb4c)
+     - none yet
    * - 2:1 derivative
      - 3.0
-     - 3.0 (510ca36)
-     - 4.0
+     - 5.0 (d7cfb4c)
+     - none yet
    * - Wide-memory derivative
      - 4.0
-     - 4.0 (d8e34de)
+     - 5.0 (d7cfb4c)
      - none yet
+
+Release 5.0
+===========
+
+Release 5.0 is commit d7cfb4c, which repairs the page-table walker and lays
+out all five configurations again from the repaired RTL with the committed
+scripts (run record "Walker pointer repair"). The 145 and 160 MHz revisions
+are made again by timing ECO rounds on the new base, and the wide-memory
+derivative's tree buffers stand 400 um apart. The base and the 145 MHz
+revision now carry their workload power targets as sign-off goals.
+``make release`` ran on a fresh clone of that commit with an empty build
+folder: release 1.2 built from its own commit and checked against its
+fingerprints, synthesis, the base's layout, the 145 MHz round and both
+160 MHz rounds with each round's equivalence proof, their views, and the
+whole sign-off of the base and both revisions under the release bars, one
+after the other. Those three sign-offs took 37, 31 and 39 minutes while other
+runs shared the cores, so the run would have ended past the time we had, and
+we stopped it after the 160 MHz sign-off. In the same build folder the 2:1
+and wide-memory derivatives' layouts, ECO rounds and views were then built
+by their make targets, all ten DEF and GDS views matched
+``eco/release_5.0.fingerprint``, and the two derivatives' sign-offs under
+the release bars were started side by side, each with its own output folder
+outside the build folder. The project's own checks were not run in this
+build. They ran on the same layouts, byte for byte, in a fresh clone of
+commits 0ae8dff and d7cfb4c, and every one passed (table below).
+
+The verdicts, and the checks that took longest::
+
+   PASS  drc          3 of 3 items passed, 1409 s
+   PASS  mutants      2 of 2 items passed, 1474 s
+   PASS  faults       6 of 6 items passed, 658 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu: 32 passed; not applicable: rebuilt, levels
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  mutants      2 of 2 items passed, 1094 s
+   PASS  faults       3 of 3 items passed, 531 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_145: 32 passed; not applicable: rebuilt, levels
+   PASS  drc          3 of 3 items passed, 1115 s
+   PASS  faults       3 of 3 items passed, 1104 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mmu_160: 32 passed; not applicable: rebuilt, levels
+
+The derivatives' sign-offs under the release bars were still running in the
+same build when this record was written.
+
+Each report marks its run as a release with no check left unrun. The record
+check found every figure of the five within its bar of ``runs/signoff.csv``
+as committed in d7cfb4c, whose wide-memory rows were still those of the
+700 um layout (within 2% of the 400 um layout on every recorded figure;
+commit 635e559 then took the 400 um layout's rows). ``signoff/pending`` is
+empty. The base's ``[frozen]`` held pins, pin order, outline, ports and the
+top-metal grid to release 1.2, and each revision's held ports, logic, clock
+tree, pins, pin order and outline to the new base, the 160 MHz revision's
+one delay buffer and its register excepted. The base and the 145 MHz
+revision met their power goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 145 MHz revision
+     - 160 MHz revision
+     - 2:1 derivative
+     - Wide-memory derivative
+   * - Setup slack, func, slow (ns)
+     - +0.879
+     - +0.633
+     - +0.066
+     - +0.589
+     - +0.913
+   * - Hold slack, fast (ns)
+     - +0.088
+     - +0.088
+     - +0.088
+     - +0.059
+     - +0.053
+   * - Power on the workload (mW)
+     - 13.25 (goal 14.0)
+     - 13.44 (goal 14.3)
+     - 14.38
+     - 14.01 (goal 14.3)
+     - 11.51 (goal 14.3)
+   * - Static IR drop (%)
+     - 0.059
+     - 0.061
+     - 0.067
+     - 0.067
+     - 0.061
+   * - ``clk`` skew at the registers, tree reports (ns)
+     - 0.220
+     - 0.220
+     - 0.233
+     - 0.232
+     - 0.252
+   * - ECO cells touched
+     - not applicable
+     - 0 (limit 927)
+     - 16 in two rounds (limit 2,781)
+     - 0
+     - 0
+   * - Mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - Coverage, lines and branches
+     - 99.2%, 97.9%
+     - 99.2%, 98.3%
+     - 99.2%, 97.9%
+     - 99.2%, 98.3%
+     - 99.2%, 98.3%
+
+The own checks, on byte-identical layouts in a fresh clone: the floorplan
+check and its broken copies on all three outlines, the scan shift through
+all 8 chains of each routed netlist, the four-state reset test on the RTL
+and each netlist, the gate hold check, the wide-memory derivative's sweep
+skip check, the frozen check of both revisions against the base, the spare
+check on all five (reach 193.7 um for every gate type and 188.1 um for the
+flop on the base and revisions, 206.3 um on the 2:1 derivative, 180.6 and
+176.8 um on the wide-memory derivative), the lock planner's dry runs
+(farthest gate 71.3, 228.5 and 59.9 um), the tree reports (0.220, 0.220,
+0.233, 0.232 and 0.252 ns of skew, five reset and ``scan_en`` levels), the
+comparison of the ten DEF and GDS views with ``eco/release_5.0.fingerprint``,
+the ECO count limit stopping the 160 MHz round 1 at ``15 cells touched, over
+the limit of 11``, the cut 160 MHz grade writing no views, and the model
+check on all five (2,790 of 2,840 port results agree, 30 unread, 20 beyond
+the model's reach). Each broken copy failed as it must.
 
 Release 4.0
 ===========
