@@ -802,8 +802,7 @@ the sign-off command.
        three sign-offs, then the derivatives' sign-offs under the release
        bars in the same build
      - d7cfb4c
-     - sign-off under the release bars, PASS at the base and both
-       revisions, the derivatives' runs not finished here; the ten DEF and GDS
+     - sign-off under the release bars, PASS at all five; the ten DEF and GDS
        views equal to the release 5.0 fingerprints; own checks not run in
        this build
      - +0.879, +0.633, +0.066, +0.589 and +0.913

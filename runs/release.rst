@@ -48,7 +48,7 @@ only in the working copy where the releases were built. In a clone,
      - The walker repair, with all five configurations laid out again
      - ``make release`` stopped after SIGNOFF PASS at the base and both
        revisions, then the derivatives' sign-offs under the release bars in
-       the same build
+       the same build, SIGNOFF PASS at both
 
 Each configuration keeps the layout of the release that made it, and later
 release runs rebuild it byte for byte, which ``make check-unchanged`` holds
@@ -101,9 +101,9 @@ runs shared the cores, so the run would have ended past the time we had, and
 we stopped it after the 160 MHz sign-off. In the same build folder the 2:1
 and wide-memory derivatives' layouts, ECO rounds and views were then built
 by their make targets, all ten DEF and GDS views matched
-``eco/release_5.0.fingerprint``, and the two derivatives' sign-offs under
-the release bars were started side by side, each with its own output folder
-outside the build folder. The project's own checks were not run in this
+``eco/release_5.0.fingerprint``, and the two derivatives were signed off
+under the release bars side by side, each with its own output folder outside
+the build folder. The project's own checks were not run in this
 build. They ran on the same layouts, byte for byte, in a fresh clone of
 commits 0ae8dff and d7cfb4c, and every one passed (table below).
 
@@ -127,14 +127,26 @@ The verdicts, and the checks that took longest::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mmu_160: 32 passed; not applicable: rebuilt, levels
 
-The derivatives' sign-offs under the release bars were still running in the
-same build when this record was written.
+   PASS  mutants      2 of 2 items passed, 1432 s
+   PASS  drc          3 of 3 items passed, 1464 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1255 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_2to1: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  drc          3 of 3 items passed, 1286 s
+   PASS  mutants      2 of 2 items passed, 1748 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1075 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mmu_x64: 31 passed; not applicable: frozen, rebuilt, levels
 
 Each report marks its run as a release with no check left unrun. The record
 check found every figure of the five within its bar of ``runs/signoff.csv``
 as committed in d7cfb4c, whose wide-memory rows were still those of the
 700 um layout (within 2% of the 400 um layout on every recorded figure;
-commit 635e559 then took the 400 um layout's rows). ``signoff/pending`` is
+commit 635e559 then took the 400 um layout's rows). CI on fresh clones with an empty HOME
+passed on 635e559 in 1,017 s and on f47cea8, the record of this release, in
+1,080 s. ``signoff/pending`` is
 empty. The base's ``[frozen]`` held pins, pin order, outline, ports and the
 top-metal grid to release 1.2, and each revision's held ports, logic, clock
 tree, pins, pin order and outline to the new base, the 160 MHz revision's
