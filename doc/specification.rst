@@ -1051,8 +1051,8 @@ density to 832.7 x 333.2 um. It starts at the west edge of the way-2 slice and
 runs 416 um into the way-3 slice, keeping 30 um strips clear by each macro
 row for the capture flops. The north gap came out at 306.7 um. This change
 was reviewed like the plan (Matelasse-MMU design review, R11). After routing
-the region check's worst path takes 4.1 ns from the address flop, with 2.4 ns
-of slack at 140 MHz by the flow's own extraction, and the check is neither
+that layout's region check took 4.1 ns from the address flop, with 2.4 ns of
+slack at 140 MHz by the flow's own extraction, and the check is neither
 split nor stretched.
 
 Power
@@ -1170,8 +1170,9 @@ Utilization at RTL freeze, and after routing          53.0%, 57.3% (decap
 Scan flops in chains 0 to 6 (``clk``) and 7           510 or 511 each, 159,
 (``axi_clk``)                                         and the 43 spare flops
                                                       on none
-Decap cells (estimated gate capacitance)              21,472 ``decap_8`` and
-                                                      ``decap_4`` (1.0 nF)
+Decap cells (estimated gate capacitance)              20,194 ``decap_8`` and
+                                                      1,278 ``decap_4``,
+                                                      265,755 um² (1.0 nF)
 ===================================================== =======================
 
 Release 1.1 (the ``--record`` run of commit b04a814) had 18,228 synthesized
@@ -1526,8 +1527,8 @@ is set. A way with a clear flag holds only zero words, because the arbiter
 grants no fill while a sweep runs and a sweep always runs from set 0 to set
 255. The SRAM contents are then those of a full sweep. For example, three
 region writes in a row sweep three times, but only the first finds a filled
-way. On the workload four in five sweep writes are skipped, and the TLB SRAMs
-draw 4.58 mW. ``make sweep-skip`` checks on every bench run that each skipped
+way. On the workload four in five sweep writes are skipped, and in release 4.0 the
+TLB SRAMs drew 4.58 mW. ``make sweep-skip`` checks on every bench run that each skipped
 write would have written over a zero word.
 
 Each way's 57 read capture registers have a clock gate of their own,
@@ -1733,8 +1734,8 @@ the net that feeds the walk cache's gate, which they share. A buffer of the
 SRAM's own and delay cells beside its clock pin then trim its lead over its
 capture flops to about 0.30 ns (``sram_clock_lead``), so that its address
 and data inputs keep their time. A TLB SRAM and its capture flops then share
-the tree down to the input of their way's gate, where the 2:1 derivative left
-about 1.3 ns unshared on each side. In the routed layout the SRAMs lead their
+the tree down to the input of their way's gate, where the 2:1 derivative's
+release 3.0 layout left about 1.3 ns unshared on each side. In the routed layout the SRAMs lead their
 first capture flops by 0.288 to 0.383 ns at the slow corner.
 
 The tree targets are the base's: 0.30 ns of ``clk`` skew at the slow corner
