@@ -813,3 +813,15 @@ the sign-off command.
      - 435,855 (base and 145 MHz), 435,928 (160 MHz), 441,108 (2:1) and
        435,679 um² (wide-memory) cells
      - release
+   * - ``axi_rst_n`` release bound, directed testbench outside the
+       repository
+     - RTL of b50f53e
+     - simulation only: no walk faulted later than 7 cycles after the rise
+       with legal pulses
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - axi_reset_bound
